@@ -1,0 +1,145 @@
+Cheju-MC interface
+==================
+
+The block has three input links and one output link of the valid/ready kind,
+a daisy-chained settings ring, two clocks with their resets, and the scan
+ports. Every port is registered next to its pin. The arithmetic behind the
+pixel values is given in ``plan.rst``.
+
+Ports
+-----
+
+=================== ===== ===== ========= =====================================
+port                dir   width clock     function
+=================== ===== ===== ========= =====================================
+clk_core            in    1               core clock, 140 MHz
+rst_core_n          in    1               core reset, asynchronous, active low
+clk_ring            in    1               ring clock, 25 MHz, asynchronous
+rst_ring_n          in    1               ring reset, asynchronous, active low
+node_valid          in    1     clk_core  node beat offered
+node_ready          out   1     clk_core  node beat taken when both are high
+node_data           in    64    clk_core  four node vectors, lane 0 in 15:0
+fill_prev_valid     in    1     clk_core  previous-frame fill beat offered
+fill_prev_ready     out   1     clk_core  fill beat taken when both are high
+fill_prev_data      in    64    clk_core  two window words
+fill_next_valid     in    1     clk_core  next-frame fill beat offered
+fill_next_ready     out   1     clk_core  fill beat taken when both are high
+fill_next_data      in    64    clk_core  two window words
+pix_valid           out   1     clk_core  pixel pair offered
+pix_ready           in    1     clk_core  pixel pair taken when both are high
+pix_data            out   32    clk_core  ``{Cr, Y1, Cb, Y0}``
+pix_pos             out   23    clk_core  ``{quad_row, quad_column,
+                                          row_in_quad, pair_in_row}``
+ring_in             in    1     clk_ring  serial settings in
+ring_out            out   1     clk_ring  serial settings out, bit 0 of the
+                                          shift register
+ring_shift          in    1     clk_ring  shift enable
+ring_update         in    1     clk_ring  copy the shift register to the hold
+                                          register
+scan_en             in    1               scan shift enable, 0 in operation
+test_mode           in    1               reset bypass for test, 0 in operation
+scan_in             in    9               scan chain inputs
+scan_out            out   9               scan chain outputs
+=================== ===== ===== ========= =====================================
+
+Links
+-----
+
+A transfer takes place at a rising edge of ``clk_core`` where valid and ready
+are both high. A sender must hold valid and its data until the transfer. The
+block's ready may rise and fall without a transfer, and the block never
+waits for ready before it raises ``pix_valid``. Once ``pix_valid`` is high,
+the block holds it and ``pix_data`` and ``pix_pos`` until the pair is taken.
+
+``node_ready`` is high when the block is awake, not in reset, the node FIFO
+has room for the beat, and either a quad is under way or, at a frame start,
+the pending ``enable`` is 1. At a frame start it also waits while a quad of
+the frame before last is still in the block, because the new frame's settings
+go into that frame's bank. Only frames of one or two quads can meet this.
+``fill_*_ready`` is high when the block is awake,
+not in reset, the frame's settings are latched, the frame has strips left, and
+the slot of the strip being written is released.
+
+Settings ring
+-------------
+
+On a rising edge of ``clk_ring`` with ``ring_shift`` high, the shift register
+moves one place toward bit 0: bit 38 takes ``ring_in`` and the old bit 0 is
+lost. ``ring_out`` shows bit 0. On a rising edge with ``ring_update`` high,
+the hold register takes the shift register's value before that edge, so an
+edge with both high updates with the old contents. The fields are given in
+``plan.rst``.
+
+The update reaches the core's pending copy by a hand-over. If no hand-over is
+in progress it starts at once, otherwise the latest update waits and starts
+when the current one ends. A hand-over takes at most 3 ``clk_ring`` cycles and
+4 ``clk_core`` cycles.
+
+Frame starts and settings
+-------------------------
+
+The pending copy becomes a frame's settings at the edge where the first beat
+of the frame's quad 0 is taken. If a hand-over completes at that same edge,
+the order is free: the frame takes either the old or the new copy, whole.
+Software avoids the race by updating between frames, or accepts either
+outcome. A cleared ``enable`` stops acceptance at the next frame start and
+never in mid-frame.
+
+Resets
+------
+
+================= ============================================================
+event             effect
+================= ============================================================
+both resets       every register at its reset value, settings at defaults
+core reset alone  node FIFO, leaf walk, pipeline, output FIFO and scoreboards
+                  empty, quad count at quad 0 of a frame; pending copy kept
+ring reset alone  shift and hold registers at defaults, a waiting update
+                  cancelled; core unchanged, a hand-over in progress completes
+================= ============================================================
+
+While ``rst_core_n`` is low, ``node_ready``, ``fill_prev_ready``,
+``fill_next_ready`` and ``pix_valid`` are low. Count the rising edges of
+``clk_core`` after ``rst_core_n`` rises from 1. With ``node_valid`` held high
+from the first cycle and the pending ``enable`` at 1, the first node beat is
+taken at an edge between the 3rd and the 8th. The fill links first take a beat
+after the first beat of quad 0 is taken. The estimator and the frame-store
+client restart with ``rst_core_n`` at the first beat of a frame.
+
+Count the rising edges of ``clk_ring`` after ``rst_ring_n`` rises.
+``ring_shift`` and ``ring_update`` are ignored at edges 1 and 2 and act from
+edge 3.
+
+Resource races
+--------------
+
+=============================== =============================================
+race                            outcome
+=============================== =============================================
+fill write and read on one bank never on one address: reads touch only the
+                                three live strips, writes only the released
+                                slot
+update against a frame start    order free, whole old or whole new settings
+core reset against a transfer   no transfer at or after the edge where reset
+                                is asserted
+ring reset against a hand-over  the hand-over completes with the transfer
+                                register's value
+wake-up against the gate        a valid seen as the gate closes reopens it,
+closing                         and the beat is taken exactly once
+=============================== =============================================
+
+Idle
+----
+
+When nothing is pending the block stops its clock. While it sleeps the ready
+outputs are low. A ``node_valid`` that could start or continue a quad, a fill
+valid that the fill unit could take, or a settings hand-over wakes it, and the
+ready outputs may rise two cycles later.
+
+Scan
+----
+
+In operation ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` carries
+whatever the chains' last flops hold. In scan shift both are 1, both clocks
+run at 25 MHz, and each ``scan_in[n]`` reaches ``scan_out[n]`` through one
+chain: chains 0 to 7 on ``clk_core`` and chain 8 on ``clk_ring``.

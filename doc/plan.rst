@@ -1,0 +1,327 @@
+Cheju-MC specification
+======================
+
+Cheju-MC is the motion compensator of a 1080p60 frame-rate converter. For every
+16x16 top quad it takes a 5x5 grid of node vectors from the motion estimator,
+splits the quad into leaves of 16, 8 or 4 pixels where the motion is uneven,
+forms a bilinear vector for each output pixel, and blends quarter-pel samples
+fetched from two reference windows, one of the previous frame and one of the
+next. It is one flat macro, ``cheju_mc``, on IHP SG13G2 at 140 MHz, with eight
+256x32 two-port SRAMs and about 31,000 standard cells.
+
+This document fixes every number that the RTL, the reference model and the
+testbench need. What is seen at the ports and through the settings ring is
+given in full in ``interface.rst``.
+
+Data flow
+---------
+
+Everything runs on ``clk_core`` except the settings ring, which runs on
+``clk_ring``.
+
+============== ==============================================================
+unit           function
+============== ==============================================================
+node FIFO      takes 7 beats per quad into ``NODE_FIFO_QUADS`` grids of flops
+subdivider     decides the splits of the head grid and walks its leaves
+leaf setup     multiplies the leaf corners by the phase factors, forms the
+               start and step values of the stepper, one leaf ahead
+interpolator   steps both pixels of a pair for both frames, rounds, clamps,
+               forms the bank addresses and the conflict flag, issues
+window fill    one per frame, writes its window from the fill link and keeps
+               the strip scoreboard
+window         one per frame, four bank wrappers, address and tap registers
+sample filter  one per frame, quarter-pel bilinear, luma for both pixels and
+               one Cb and Cr per pair
+blend          mixes the two frames by the phase
+pixel output   output FIFO with credits to the interpolator, pixel link
+settings ring  shift and hold registers on ``clk_ring``, hand-over to the core
+idle control   wake-up flops and the main clock gate
+============== ==============================================================
+
+Node vectors
+------------
+
+A node vector is two signed 8-bit components in quarter pixels,
+``{y[7:0], x[7:0]}``. The 25 nodes of a quad lie on a 5x5 grid at 4-pixel
+spacing. Node ``(i, j)`` (row ``i``, column ``j``, both 0 to 4) sits at pixel
+``(4j, 4i)`` of the quad, so row 4 and column 4 lie on the next quad's first
+row and column. Nodes travel in raster order, node ``5i + j`` being the
+``n``-th, four per 64-bit beat, lane ``k`` in bits ``16k+15:16k``. A quad
+takes 7 beats. Beat ``b`` carries nodes ``4b`` to ``4b+3``, and beat 6
+carries node 24 in lane 0, with lanes 1 to 3 ignored.
+
+Quads arrive in raster order over the frame: quad rows top to bottom, and in
+each quad row the columns left to right. The frame is ``width`` quads wide
+and ``height`` quads high (both 1 to 255, from the settings of that frame).
+The block counts the quads itself, because the link carries no markers.
+
+Subdivision
+-----------
+
+For a square of the grid with corner nodes ``a``, ``b``, ``c``, ``d``, the
+spread of a component is ``max - min`` over the four corners (0 to 255). The
+square splits when the spread of x or of y is greater than the threshold.
+
+* Level 0: the quad, corners ``(0,0)``, ``(0,4)``, ``(4,0)``, ``(4,4)``,
+  threshold ``threshold0``. If it does not split, the quad is one leaf of 16.
+* Level 1: each 8x8 quarter, corners two nodes apart, threshold
+  ``threshold1``. If it does not split, it is a leaf of 8, else four leaves
+  of 4 with corners on adjacent nodes.
+
+With a threshold of 255 a square never splits, and with 0 it splits on any
+difference. Leaves are walked in Z order at both levels (top left, top right,
+bottom left, bottom right), and inside a leaf the pairs go in raster order:
+rows top to bottom, and in each row pixels ``(0,1)``, ``(2,3)`` and so on.
+Every quad therefore gives 128 pairs, in this order.
+
+Interpolated displacement
+-------------------------
+
+For a leaf of size ``S`` (16, 8 or 4) with corners ``c00`` (top left),
+``c10`` (top right), ``c01`` (bottom left) and ``c11`` (bottom right), a pixel
+at offset ``(u, v)`` inside the leaf (``u`` across, ``v`` down, 0 to ``S-1``)
+has, per component, the exact sum
+
+``A = k x ((S-u)(S-v) c00 + u(S-v) c10 + (S-u)v c01 + uv c11) x m``
+
+with ``k = 256 / S^2`` (1, 4 or 16) and the frame factor ``m``:
+
+* next frame: ``m = phase`` (0 to 63),
+* previous frame: ``m = phase - 64`` (-64 to -1).
+
+The displacement in quarter pixels is rounded once, by adding half and
+flooring: ``d = floor((A + 8192) / 16384)``. ``A`` fits in 23 bits signed, and
+``d`` lies in -127 to 128. So the next-frame sample lies at
+``p + v x phase / 64`` and the previous-frame sample at
+``p - v x (64 - phase) / 64``, as the requirements word it.
+
+Example. A leaf of 16 with every corner at x = 5 and phase 32 gives, for the
+next frame, ``A = 1 x 256 x 5 x 32 = 40960`` and ``d = floor(49152/16384) = 3``
+(2.5 rounded up), and for the previous frame ``A = -40960`` and
+``d = floor(-32768/16384) = -2`` (-2.5 rounded up).
+
+Positions, clamp and taps
+-------------------------
+
+A pixel's frame position is ``X = 16 qc + lx + u`` and ``Y = 16 qr + ly + v``
+for quad column ``qc``, quad row ``qr`` and leaf origin ``(lx, ly)`` in the
+quad. In quarter pixels the sample lies at ``Px = 4X + dx`` and
+``Py = 4Y + dy``. Each is clamped, per frame and per pixel:
+
+* ``Px`` to ``[64 qc - 64, 64 qc + 119]``, that is columns ``16qc - 16`` to
+  ``16qc + 29.75``,
+* ``Py`` to ``[64 qr - 32, 64 qr + 91]``, that is rows ``16qr - 8`` to
+  ``16qr + 22.75``.
+
+The bounds keep every tap that a read fetches, luma and chroma, inside the
+three live strips and inside the 32 window rows, so no read ever touches the
+slot being filled.
+
+After the clamp, ``Xi = Px >> 2``, ``fx = Px & 3``, ``Yi = Py >> 2`` and
+``fy = Py & 3`` (arithmetic shift, that is floor). The luma sample is
+
+``L = ((4-fx)(4-fy) Y[Yi][Xi] + fx(4-fy) Y[Yi][Xi+1] + (4-fx)fy Y[Yi+1][Xi]
++ fx fy Y[Yi+1][Xi+1] + 8) >> 4``
+
+where ``Y[row][column]`` is the luma of the reference frame at that frame
+position, as the window holds it.
+
+Chroma is 4:2:2, one Cb and one Cr for each even column. A pair uses pixel 0's
+clamped position for its chroma. The rounded luma displacement is halved and
+floored onto the chroma grid: ``Pc = Px0 >> 1``, in quarter chroma samples, so
+``Ci = Pc >> 2`` and ``fcx = Pc & 3``, with the rows and ``fy`` of pixel 0.
+``Cb`` and ``Cr`` follow the luma formula with ``Ci``, ``fcx`` and chroma
+sample ``Ci`` meaning the chroma of frame columns ``2Ci`` and ``2Ci+1``.
+
+Example. Pixel 0 at ``X = 10`` with ``dx = 3``: ``Px0 = 43``, ``Pc = 21``,
+``Ci = 5``, ``fcx = 1``, so chroma is read a quarter chroma sample right of
+chroma sample 5 (1.5 rounded down to 1). With ``dx = -3``: ``Px0 = 37``,
+``Pc = 18``, ``Ci = 4``, ``fcx = 2``. With Cb taps 0 and 160 and ``fy = 0``,
+``fcx = 1`` gives ``(3x4x0 + 1x4x160 + 8) >> 4 = 40``.
+
+Reference window and memories
+-----------------------------
+
+Each window holds 64 columns by 32 rows of 8-bit 4:2:2 pixels, two pixels per
+32-bit word, ``{Cr, Y1, Cb, Y0}`` (``Y0`` in bits 7:0), so 32 words by 32
+rows. Window column is frame column mod 64, and window word is window column
+divided by two. For quad row ``qr`` window row ``r`` holds frame row
+``16 qr - 8 + r``.
+
+Bank ``(r, w)`` (row parity ``r``, word parity ``w``) holds the words of its
+parities at address ``{row[4:1], word[4:1]}``. A read fetches a 2x2 block of
+words, two adjacent words by two adjacent rows, which takes exactly one word
+from every bank. All eight banks are ``RM_IHPSG13_2P_256x32_c2_bm_bist``:
+port A writes (fill), port B reads (taps), BIST inputs inactive, ``A_DLY`` and
+``B_DLY`` at 1, byte mask all ones. The SRAM has no collision handling, so a
+read and a write must never meet on one address. The window's slot rule
+guarantees it, and the bank wrapper asserts it.
+
+Pair issue and conflicts
+------------------------
+
+The block of pixel 0 in a frame starts at word ``Ci`` (that is ``Px0 >> 3``)
+and row ``Yi0``. It holds all of pixel 0's luma and the pair's chroma taps.
+Pixel 1 fits that block when ``Yi1 = Yi0`` and ``2Ci <= Xi1 <= 2Ci + 2``
+(frame columns, before any wrap). A pair is conflict-free when pixel 1 fits in
+both frames. It then issues in one cycle. Otherwise it conflicts and takes two
+cycles: the first reads pixel 0's block in both frames, the second reads the
+block at word ``Xi1 >> 1`` and row ``Yi1`` in both frames. A conflict-free pair
+never takes a second cycle. The conflict count is the number of conflicting
+pairs.
+
+The stepper's next pair depends on this decision, so the decision and the
+update it gates are taken in one cycle. The pair register holds the bank
+addresses and the conflict flag of the next pair, computed a cycle ahead, and
+the interpolator issues only against credits for free output FIFO entries,
+so pixel-link back-pressure never reaches the issue loop. After issue nothing
+stalls.
+
+Sample filter and blend
+-----------------------
+
+Each filter gives ``Y0``, ``Y1``, ``Cb`` and ``Cr`` of its frame by the
+formulas above. The blend gives, per component,
+
+``out = (phase x next + (64 - phase) x previous + 32) >> 6``
+
+with the phase of the pair's own frame. The pixel word is
+``pix_data = {Cr, Y1, Cb, Y0}`` and its position
+``pix_pos = {quad_row[7:0], quad_column[7:0], row_in_quad[3:0],
+pair_in_row[2:0]}``, where ``row_in_quad = ly + v`` and
+``pair_in_row = (lx + u) / 2``. Pairs leave in issue order.
+
+Window fill
+-----------
+
+Each fill link carries its frame's window contents in 16-column strips. For
+every quad row ``qr`` of the frame it sends strips ``-1`` to ``width``
+(the frame-store client supplies the padding outside the frame), each strip as
+32 rows of 4 beats, top row first. Beat ``k`` of a row holds strip words
+``2k`` (bits 31:0) and ``2k+1`` (bits 63:32). Strip ``s`` covers frame columns
+``16s`` to ``16s+15`` and lands in slot ``s mod 4`` (strip ``-1`` in slot 3).
+
+For quad column ``q`` the live strips are ``q-1``, ``q`` and ``q+1``. A slot is
+released once the last read of the last quad that uses it has reached the
+SRAM: after quad ``q`` of a row, strip ``q-1``, and after the row's last quad,
+its three strips. The fill unit writes a strip only into a released slot, and a
+quad issues only once its three strips are complete. At a quad-row change,
+the new row's strip ``-1`` goes into slot 3, which the old row's last quad
+still reads unless ``width`` is 2 mod 4. So strips ``-1``, 0 and 1 of the new
+row load after that quad, 384 cycles at ``width = 120`` (256 when ``width``
+mod 4 is 2). A fill unit starts a frame's strips only once that frame's
+settings are latched, and counts strips and rows with that frame's width and
+height.
+
+Settings
+--------
+
+The ring is a 39-bit shift register. Its fields, their bit positions and
+defaults are:
+
+========== ======= ======= ===================================================
+field      bits    default use
+========== ======= ======= ===================================================
+enable     0       0       frames start only while 1
+threshold0 8:1     16      level 0 split threshold, quarter pixels
+threshold1 16:9    8       level 1 split threshold, quarter pixels
+phase      22:17   32      temporal position of the output frame, 64ths
+width      30:23   120     frame width in quads, 1 to 255
+height     38:31   68      frame height in quads, 1 to 255
+========== ======= ======= ===================================================
+
+The host shifts 39 bits into ``ring_in``, bit 0 first, and pulses
+``ring_update``. The update copies the shift register into the hold register.
+A request and acknowledge hand-over then copies the hold register, through a
+transfer register, into the core's pending copy.
+
+Settings change only at frame starts. The pending copy becomes a frame's
+settings when the first beat of that frame's quad 0 is taken, never in
+mid-frame, even when the block drains between quads. The core keeps two
+settings banks, and every quad carries a one-bit bank tag through the
+subdivider, leaf setup, issue and blend, so that a leaf and its pairs use the
+thresholds and phase of their own frame while the next frame starts.
+
+Reset and clocks
+----------------
+
+================ ========== ================ ===========================
+clock            port       functional       scan shift
+================ ========== ================ ===========================
+core             clk_core   7.142 ns         40 ns
+ring             clk_ring   40 ns, async     40 ns
+================ ========== ================ ===========================
+
+Each domain has an asynchronous active-low reset, asserted at once and
+released through a two-stage synchronizer. ``test_mode`` bypasses the
+synchronizers. The transfer register, its request and the core's pending copy
+with its acknowledge are reset only while both resets are asserted. So a reset
+of one domain alone can neither start nor lose a hand-over.
+
+A core reset alone empties the node FIFO, the leaf walk, the pipeline, the
+output FIFO and both strip scoreboards, and restarts the quad count at quad 0
+of a frame. The pending copy keeps the last settings handed over, and the
+next frame latches it as usual. The estimator and the frame-store client
+restart with ``rst_core_n`` at the first beat of a frame.
+
+A ring reset alone returns the shift and hold registers to their defaults and
+cancels an update that is still waiting for the hand-over. It changes nothing
+in the core. ``ring_shift`` and ``ring_update`` are ignored at the first two
+``clk_ring`` rising edges after ``rst_ring_n`` rises, and act from the third.
+
+Idle and clock gating
+---------------------
+
+The main clock gate sits next to the ``clk_core`` pin. Only the root segment,
+the wake-up flops and the hand-over's synchronizer on the core side stay
+clocked while it is closed.
+
+The gate opens on any of:
+
+* ``node_valid``, when a quad is under way, or at a frame start while the
+  pending ``enable`` is 1,
+* a hand-over request from the ring,
+* a fill valid, while that fill unit could take a beat: its frame's settings
+  are latched, the frame has strips left to fill, and the next strip's slot is
+  released.
+
+A frame-store client holds valid on its next beat while every slot is full,
+and between frames, so a waiting fill valid alone never opens the gate.
+
+The gate closes when none of the wake-up conditions holds and the node FIFO,
+the leaf walk, the pipeline and the output FIFO are empty, ``pix_valid`` is
+low and no hand-over is in progress. Before it closes the ready outputs go
+low, so no beat is taken or repeated while the clock is stopped. After a
+wake-up the ready outputs may rise two cycles later. While the block sleeps
+``node_ready``, ``fill_prev_ready`` and ``fill_next_ready`` are low.
+
+Each SRAM port clock has its own gate at the macro, enabled only in cycles
+that read or write that bank. Idle standard-cell power (enabled, no quad
+pending, fill valids still high) must be at most 15% of the workload's.
+
+Pipeline and output FIFO
+------------------------
+
+From issue to the pixel link a pair passes the issue register, the address
+register at the banks, the SRAM read, the tap register, the filter input, two
+filter stages, two blend stages and the output FIFO, about ten cycles. The
+interpolator issues only when the output FIFO has a free entry counted with
+all pairs in flight, so the FIFO needs at least the pipeline's depth plus two
+entries to keep a conflict-free stream going. ``OUTPUT_FIFO_DEPTH`` is 16.
+
+Throughput budget
+-----------------
+
+A conflict-free leaf issues a pair every cycle, so a quad takes at least 128
+cycles. The workload sends 128 quads of a 120-quad-wide frame and must average
+1.1 pixels per cycle: 32,768 pixels in at most 29,789 cycles from the first
+node beat taken to the last pair leaving. The first three strips take 384
+cycles, the quad-row change 384 and the pipeline about 12, which leaves about
+226 cycles per quad against 128 when no pair conflicts.
+
+Size
+----
+
+``NODE_FIFO_QUADS`` (1 to 4, planned 2) sets the node FIFO's depth in grids
+and moves the size most. At 1 each quad waits about 7 cycles for its grid.
