@@ -9,8 +9,8 @@ fetched from two reference windows, one of the previous frame and one of the
 next. It is one flat macro, ``cheju_mc``, on IHP SG13G2 at 140 MHz, with eight
 256x32 two-port SRAMs and about 31,000 standard cells.
 
-This document fixes every number that the RTL, the reference model and the
-testbench need. What is seen at the ports and through the settings ring is
+Every number that the RTL, the reference model, the testbench and the layout
+need is given here. What is seen at the ports and through the settings ring is
 given in full in ``interface.rst``.
 
 Data flow
@@ -243,15 +243,47 @@ settings banks, and every quad carries a one-bit bank tag through the
 subdivider, leaf setup, issue and blend, so that a leaf and its pairs use the
 thresholds and phase of their own frame while the next frame starts.
 
-Reset and clocks
-----------------
+Clocking
+--------
 
-================ ========== ================ ===========================
-clock            port       functional       scan shift
-================ ========== ================ ===========================
-core             clk_core   7.142 ns         40 ns
-ring             clk_ring   40 ns, async     40 ns
-================ ========== ================ ===========================
+========= ========== ============ ================== ============
+clock     port       functional   uncertainty,       scan shift
+                                  setup and hold
+========= ========== ============ ================== ============
+core      clk_core   7.142 ns     0.21 ns, 0.05 ns   40 ns
+ring      clk_ring   40 ns, async 1.0 ns, 0.05 ns    40 ns
+========= ========== ============ ================== ============
+
+The two clocks are asynchronous in both modes and meet only in the settings
+hand-over. Setup is met at the slow corner (1.08 V, 125 C) and hold at the
+slow and fast corners, with 5% OCV derates.
+
+The main clock gate sits next to the ``clk_core`` pin on the south edge. Only
+the root segment, the wake-up flops and the hand-over's synchronizer on the
+core side stay clocked while it is closed. The rest of the tree is below it,
+the branches to the eight macros included, because at idle those branches
+would outweigh the logic.
+
+The wake-up flops sample ``node_valid`` and the fill valids, so timing treats
+them as port registers, and they must keep to the port-skew bound given under
+Port budgets. Each sits next to its pin on a short ungated branch, and that
+branch is balanced to the gated tree's insertion delay. A wake-up flop at the
+root would be clocked 1.5 to 2.5 ns early.
+
+Each SRAM port clock has its own gate at the macro, enabled only in cycles
+that read or write that bank. That is sixteen gates below the main one. The
+tap registers are clocked a few hundred ps after their SRAM's ``B_CLK``, and
+the tap-to-filter hop gives that time back (see SRAM read budget). Apart from
+the taps, the tree is built for low skew.
+
+``clk_ring`` clocks only the ring's shift and hold registers and the ring side
+of the hand-over, next to the south pins. Every clock gate, inferred or
+instantiated, takes ``scan_en`` as its test enable, so the whole tree runs in
+scan shift. Chains 0 to 7 are on ``clk_core`` and chain 8 on ``clk_ring``, so
+no chain crosses a clock.
+
+Resets
+------
 
 Each domain has an asynchronous active-low reset, asserted at once and
 released through a two-stage synchronizer. ``test_mode`` bypasses the
@@ -273,11 +305,7 @@ in the core. ``ring_shift`` and ``ring_update`` are ignored at the first two
 Idle and clock gating
 ---------------------
 
-The main clock gate sits next to the ``clk_core`` pin. Only the root segment,
-the wake-up flops and the hand-over's synchronizer on the core side stay
-clocked while it is closed.
-
-The gate opens on any of:
+The main clock gate opens on any of:
 
 * ``node_valid``, when a quad is under way, or at a frame start while the
   pending ``enable`` is 1,
@@ -296,9 +324,8 @@ low, so no beat is taken or repeated while the clock is stopped. After a
 wake-up the ready outputs may rise two cycles later. While the block sleeps
 ``node_ready``, ``fill_prev_ready`` and ``fill_next_ready`` are low.
 
-Each SRAM port clock has its own gate at the macro, enabled only in cycles
-that read or write that bank. Idle standard-cell power (enabled, no quad
-pending, fill valids still high) must be at most 15% of the workload's.
+Idle standard-cell power (enabled, no quad pending, fill valids still high)
+must be at most 15% of the workload's.
 
 Pipeline and output FIFO
 ------------------------
@@ -309,6 +336,13 @@ filter stages, two blend stages and the output FIFO, about ten cycles. The
 interpolator issues only when the output FIFO has a free entry counted with
 all pairs in flight, so the FIFO needs at least the pipeline's depth plus two
 entries to keep a conflict-free stream going. ``OUTPUT_FIFO_DEPTH`` is 16.
+
+A credit is taken at issue and comes back when the pair leaves the FIFO. With
+``pix_ready`` high and a pair issued every cycle, about ten credits sit in the
+pipeline at any time, one is in the FIFO's output stage and one is on its way
+back to the issue count, so the stream needs about 12. The 16 entries leave 4
+spare for a pipeline that ends up a stage or two deeper, and hold 16 pairs
+while ``pix_ready`` is low.
 
 Throughput budget
 -----------------
@@ -325,3 +359,155 @@ Size
 
 ``NODE_FIFO_QUADS`` (1 to 4, planned 2) sets the node FIFO's depth in grids
 and moves the size most. At 1 each quad waits about 7 cycles for its grid.
+
+Floorplan
+---------
+
+The core is sized from the cell and SRAM areas at a starting utilization of
+54% and an aspect ratio of 3:2, long edge north. The cell area will come from
+synthesis, so we size the first outline with the planned 500,000 um2, and the
+flow derives the outline again from the synthesized area with the same
+utilization and aspect ratio.
+
+=============================== ==============
+item                            area, um2
+=============================== ==============
+one SRAM, 702.83 x 136.97 um    96,267
+eight SRAMs                     770,133
+standard cells, planned         500,000
+cells and SRAMs                 1,270,133
+core at 54%                     2,352,098
+=============================== ==============
+
+At 3:2 the core is sqrt(1.5 x 2,352,098) = 1,878 um wide and 1,252 um high,
+so about 1,880 by 1,250 um, or 2.35 mm2.
+
+The previous-frame window lies along the north edge and the next-frame window
+along the south edge. Each window is two pairs of banks, word parity 0 in the
+west and word parity 1 in the east. In a pair, the row parity 0 bank is placed
+R0 above and the row parity 1 bank MX below. The SRAM has every signal pin on
+its lower long edge, so the two banks of a pair face each other across a shared
+channel of about 60 um, which holds their address and tap registers. Halos are
+about 20 um elsewhere. No bank is rotated by 90 degrees. The flow places the
+banks by querying masters and instance names.
+
+========== ========= ======= ====== ===========
+window     bank      band    column orientation
+========== ========= ======= ====== ===========
+previous   r0, w0    north   west   R0
+previous   r1, w0    north   west   MX
+previous   r0, w1    north   east   R0
+previous   r1, w1    north   east   MX
+next       r0, w0    south   west   R0
+next       r1, w0    south   west   MX
+next       r0, w1    south   east   R0
+next       r1, w1    south   east   MX
+========== ========= ======= ====== ===========
+
+A pair with its channel is 2 x 136.97 + 60 = 334 um high, about 374 um with
+its halos, and the two pairs of a window take 2 x 702.83 = 1,406 um of the
+width. That leaves a spine of about 390 um between the west and east pairs of
+each window, and a logic band of about 500 um (1,250 - 2 x 374) across the
+middle of the die.
+
+============== =============================================================
+region         contents
+============== =============================================================
+north spine    previous-frame fill unit and sample filter, between the
+               channels, so the tap data runs along the channels to it
+logic band     from west to east: node FIFO by the node pins, subdivider,
+               leaf setup, interpolator and issue, blend, pixel output by
+               the pixel pins
+south spine    next-frame fill unit and sample filter, settings ring, idle
+               control, main clock gate by the ``clk_core`` pin
+============== =============================================================
+
+The accumulators, the pair register and the issue register sit together in
+the middle of the logic band. So the one-cycle issue loop stays inside the
+band and never crosses the macro field.
+
+====== ============================================================ =====
+edge   ports                                                        pins
+====== ============================================================ =====
+north  ``fill_prev_*``, ``fill_next_*``                             132
+west   ``node_*``                                                   66
+east   ``pix_*``                                                    57
+south  ``ring_*``, clocks, resets, ``scan_en``, ``test_mode``,      28
+       ``scan_in``, ``scan_out``
+====== ============================================================ =====
+
+Signals route on Metal1 to Metal5.
+
+Power grid
+----------
+
+=========== =========== ====================================================
+layer       direction   use
+=========== =========== ====================================================
+Metal1      horizontal  rails along the standard-cell rows
+Metal5      horizontal  straps, which also cross the SRAMs' Metal4 supply pins
+TopMetal1   vertical    straps, which carry the block's supply pins
+TopMetal2               left to the chip
+=========== =========== ====================================================
+
+The SRAMs' supply pins are vertical Metal4 bars at the east end of each bank,
+and the Metal5 straps over a bank connect to them where they cross. ``VSS!``
+runs the full height of the bank, while ``VDD!`` covers only the 47 um next to
+the pin edge and ``VDDARRAY!`` the rest, so the straps over a bank are placed
+to cross both. ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins
+``VSS``. The Metal1 rails reach the TopMetal1 straps through via stacks where
+they cross. Metal2 to Metal4 carry no grid and stay free for signals. The static drop from the TopMetal1 pins is
+at most 3% on each rail at the workload's power, which is 36 mV at 1.2 V.
+
+SRAM read budget
+----------------
+
+The read from a bank to its tap register is the tightest path of the block.
+
+=================================== ========
+slow corner                         ns
+=================================== ========
+``clk_core`` period                 7.142
+``B_CLK`` to ``B_DOUT``             5.4
+the same with the 5% late derate    5.7
+setup uncertainty                   0.21
+tap register setup, scan flop       0.38
+left for wire and clock skew        0.85
+=================================== ========
+
+So each tap register is placed within about 50 um of its ``B_DOUT`` pin, has
+nothing in front of its D input, and is clocked a few hundred ps after its
+SRAM. The tap-to-filter hop runs along the channel to the spine and has a
+whole cycle, so it gives that time back.
+
+SRAM inputs need about 1 ns of hold at the slow corner and 0.4 ns at the fast
+one. Hold buffers therefore go on the bank side of the address register, where
+the path into the SRAM has room for them.
+
+Port budgets
+------------
+
+Every port is registered next to its pin. The budgets count from the mean
+clock arrival at the port registers, the minimum delays are 0, and each port
+register is clocked within 500 ps of that mean.
+
+============== =============== ====== =========== ========= =============
+interface      ports           edge   delay in    left of   after 0.21 ns
+                                      and out     7.142 ns  uncertainty
+============== =============== ====== =========== ========= =============
+node vectors   ``node_*``      west   2.9 ns      4.24 ns   4.03 ns
+previous fill  ``fill_prev_*`` north  3.9 ns      3.24 ns   3.03 ns
+next fill      ``fill_next_*`` north  3.9 ns      3.24 ns   3.03 ns
+pixel output   ``pix_*``       east   3.2 ns      3.94 ns   3.73 ns
+============== =============== ====== =========== ========= =============
+
+What is left covers the input buffer, wire and setup of an input register, or
+the clock-to-output, wire and output buffer of an output register, together
+with that register's clock offset from the mean. The fill links, the
+tightest, keep about 2.5 ns after a 0.5 ns offset. The ring ports have 16 ns
+in and out of the 40 ns ``clk_ring`` period, which leaves 23 ns after the
+1.0 ns uncertainty. In scan shift every port has 16 ns of 40 ns.
+
+The next-frame fill unit sits on the south spine, about 1,050 um from the
+north pins. ``fill_next`` crosses the die from its north pins in two pipeline
+stages, so no stage carries the whole distance in one cycle.

@@ -1,0 +1,152 @@
+Cheju-MC design review
+======================
+
+Before design work the plan was worked through with concrete cases against
+the requirements, and every fault that a case could show was fixed in the
+specification (``plan.rst`` and ``interface.rst``). Each row gives the failing
+case, its severity, the fix and the run that covers it. A run named
+``test=NAME`` is a run of the testbench. Serious means wrong pixels, lost or
+repeated beats, or a missed target. Minor means a wrong figure or an undefined
+rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - row
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The quads of a frame arrive with gaps, so the block drains between
+       quads. An update written for the next frame was applied at the first
+       gap, and the rest of the frame was blended with the new phase. A new
+       width moved the row end in mid-frame.
+     - serious
+     - The pending copy becomes a frame's settings only when the first beat of
+       that frame's quad 0 is taken.
+     - ``test=gaps``
+   * - R2
+     - Back-to-back frames with different phase. Leaf setup runs a leaf ahead
+       of issue and the blend about ten cycles behind it, so a single switch
+       point scaled the new frame's first leaf with the old phase, or blended
+       the old frame's last pairs with the new one. With next 200, previous
+       100 and the phase going from 26 to 51, a pair came out as 180 instead
+       of 141.
+     - serious
+     - Two settings banks, and a one-bit bank tag carried by every quad, leaf
+       and pair. The fill units start a frame's strips only once its settings
+       are latched.
+     - ``test=settings``
+   * - R3
+     - After the last quad the fourth slot is full and both fill readies are
+       low, but the frame-store client keeps valid high on its next beat. If
+       any fill valid opens the main clock gate, the whole tree runs at
+       140 MHz through idle, the macro branches included. That is an
+       estimated 25 to 50% of the workload's power against the 15% limit.
+     - serious
+     - A fill valid wakes the block only while its fill unit could take the
+       beat (see R11).
+     - ``test=workload`` idle window with the fill sources valid, idle-power
+       measurement
+   * - R4
+     - ``pix_ready`` is low at the end of a frame and no input is valid. The
+       gate closed with ``pix_valid`` high, and the formatter took the same
+       pair at every edge until some input woke the block.
+     - serious
+     - The gate closes only when the node FIFO, the leaf walk, the pipeline
+       and the output FIFO are empty, ``pix_valid`` is low, no hand-over is in
+       progress and the ready outputs are low.
+     - ``test=idle_frame``, with ``pix_ready`` held low for several thousand
+       cycles after the last quad
+   * - R5
+     - A core reset alone in the middle of a quad's grid and of a strip. The
+       links carry no markers, so the block took the estimator's fourth beat
+       as the first of a quad and the 51st fill beat as the first of strip
+       -1, and stayed misaligned.
+     - serious
+     - The estimator and the frame-store client restart with ``rst_core_n`` at
+       the first beat of a frame. A core reset empties the scoreboards and
+       restarts the quad count at quad 0.
+     - ``test=reset_core``, with node and fill beats offered in the first
+       cycle after the reset
+   * - R6
+     - A ring reset alone. A hand-over toggle that reset to 1 looked like an
+       update, so the core took the defaults and ``enable`` fell with nothing
+       written. A shift in the first cycles after ``rst_ring_n`` rose was lost
+       in the reset synchronizer and moved every field along the ring.
+     - serious
+     - A request and acknowledge hand-over that a reset of one side alone can
+       neither start nor lose. ``ring_shift`` and ``ring_update`` are ignored
+       at the first two ``clk_ring`` edges after reset and act from the third.
+     - ``test=reset_ring``, with ring accesses at the first and the first
+       accepted edge
+   * - R7
+     - Wake-up flops at the clock root. They sample ``node_valid`` and the
+       fill valids, so they are port registers and must be clocked within
+       500 ps of the mean. At the root they were 1.5 to 2.5 ns early, and a
+       fill valid had 1.2 ns for 1.25 mm of wire.
+     - serious
+     - Each wake-up flop sits next to its pin on a short ungated branch,
+       balanced to the gated tree's insertion delay.
+     - clocks check of the full sign-off, port-skew script on the routed
+       design
+   * - R8
+     - At a width of 120 the new row's strip -1 goes to slot 3, which the old
+       row's last quad still reads, so a quad-row change costs 384 cycles
+       rather than 256.
+     - minor
+     - Throughput budget redone. About 226 cycles per quad remain against
+       128, so it still closes.
+     - ``test=workload``, figure ``pixels_per_kilocycle``
+   * - R9
+     - A zoom of 1/16 across 1,920 pixels needs vectors spanning 120 pixels,
+       but 8-bit quarter-pel vectors span 64.
+     - minor
+     - The workload zooms by 1/32 about the frame centre.
+     - ``test=workload``, whose generator checks every vector's range and
+       reports its leaf and conflict counts
+   * - R10
+     - The outline first quoted, 1,900 by 1,265 um, gives 1,270,133 /
+       2,403,500 = 52.8% utilization, not 54%.
+     - minor
+     - About 1,880 by 1,250 um (2.35 mm2) at 54% and 3:2, derived again from
+       the synthesized area.
+     - floorplan check in CI, on the placed design's utilization
+   * - R11
+     - Between frames the frame-store client offers the next frame's first
+       fill beat while the fill unit waits for that frame's settings. A free
+       slot alone was enough to wake the block, so the waiting beat held the
+       main clock gate open through the gap.
+     - serious
+     - A fill valid wakes the block only while its fill unit can take a beat:
+       the frame's settings are latched, strips are left and the next strip's
+       slot is released.
+     - ``test=idle_frame``, idle-power measurement
+   * - R12
+     - A ring reset during a settings hand-over could load defaults or a mix
+       of old and new bits into the core, or lose the update.
+     - serious
+     - The hand-over copies from a transfer register. The transfer register,
+       its request, the core's pending copy and the acknowledge are reset
+       only while both domains are in reset. The transfer register is loaded
+       only when no hand-over is in progress, and the latest update waits.
+     - ``test=reset_ring``
+   * - R13
+     - A conflicting pair near the edge of the window. Its second block
+       reached one word past the live strips into the slot being filled, so a
+       read and a write met on one SRAM address.
+     - serious
+     - Clamp bounds that keep every fetched 2x2 block inside the live strips
+       (columns ``16qc - 16`` to ``16qc + 29.75``), and an assertion in the
+       bank wrapper.
+     - ``test=extremes``, which clamps at every window edge
+   * - R14
+     - The rounding of the halved chroma displacement was undefined, so the
+       model and the RTL could differ by a quarter chroma sample.
+     - minor
+     - The rounded luma position of pixel 0 is halved and floored onto the
+       chroma grid (``Pc = Px0 >> 1``), with worked examples in the
+       specification.
+     - chroma check against the model in every run
