@@ -1,0 +1,38 @@
+// Core side of the settings hand-over, on the ungated core clock
+module settings_core (
+  input  logic        clock,
+  input  logic        both_reset_n,
+  input  logic        transfer_request,
+  input  logic [38:0] transfer_data,
+  output logic        transfer_acknowledge,
+  output logic [38:0] pending_settings,
+  output logic        handover_pending
+);
+
+  // Defaults of height, width, phase, threshold1, threshold0 and enable
+  localparam logic [38:0] DEFAULTS = {8'd68, 8'd120, 6'd32, 8'd8, 8'd16, 1'b0};
+
+  logic request_synchronized;
+
+  synchronizer #(.WIDTH(1)) u_request_sync (
+    .clock        (clock),
+    .reset_n      (both_reset_n),
+    .data         (transfer_request),
+    .synchronized (request_synchronized)
+  );
+
+  assign handover_pending = request_synchronized ^ transfer_acknowledge;
+
+  // The transfer register has been stable since the request toggled, so we copy it
+  // without synchronizing its bits
+  always_ff @(posedge clock or negedge both_reset_n) begin
+    if (!both_reset_n) begin
+      pending_settings <= DEFAULTS;
+      transfer_acknowledge <= 1'b0;
+    end else if (handover_pending) begin
+      pending_settings <= transfer_data;
+      transfer_acknowledge <= request_synchronized;
+    end
+  end
+
+endmodule
