@@ -1,0 +1,78 @@
+// One window bank: two-port SRAM, port A writes and port B reads
+module bank_wrapper (
+  input  logic        clock,
+  input  logic        scan_en,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  logic write_clock;
+  logic read_clock;
+
+  // Port clocks pulse only in cycles that use the port
+  clock_gate u_write_gate (
+    .clock       (clock),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  // Memory, BIST inactive
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
+    .A_CLK       (write_clock),
+    .A_MEN       (write_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (read_clock),
+    .B_MEN       (read_enable),
+    .B_WEN       (1'b0),
+    .B_REN       (read_enable),
+    .B_ADDR      (read_address),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (read_data),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+  // The memory has no collision handling. Scan shift drives the enables
+  // with shift data, so we check only in operation.
+  always_ff @(posedge clock) begin
+    if (!scan_en && write_enable && read_enable) begin
+      assert (write_address != read_address)
+        else $error("bank read and write on address %0d in one cycle", read_address);
+    end
+  end
+
+endmodule
