@@ -1,0 +1,118 @@
+# Cheju-MC build: synthesis, layout through detailed placement, checks and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+NODE_FIFO_QUADS ?= 2
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/cheju_mc.sdc
+CONFIG := signoff/cheju_mc.toml
+
+BUILD := build/flow
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/cheju_mc.v
+ORFS_DIR := $(BUILD)/orfs
+RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/base
+LOGS := $(ORFS_DIR)/logs/ihp-sg13g2/cheju_mc/base
+REPORTS := $(BUILD)/reports
+PLACED_NETLIST := $(RESULTS)/3_3_place_gp.v
+GLOBAL_DEF := $(RESULTS)/3_3_place_gp.def
+LEGAL_DEF := $(RESULTS)/3_5_place_dp.def
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+
+include tools/tools.mk
+
+STAMP := scripts/stamp
+FLOOR_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
+                 flow/tracks.tcl flow/pdn.tcl flow/supply_check.tcl flow/flow_reports.tcl $(SDC)
+GLOBAL_SCRIPTS := flow/pins.tcl flow/scan_stitch.tcl flow/placed.tcl
+LEGAL_SCRIPTS := flow/legal.tcl
+
+.PHONY: synth floorplan global-place place ci-flow equivalence early check-floorplan \
+        check-floorplan-selftest check-flow-selftest bench signoff-ci ci FORCE
+
+# Stamps
+# Each holds a hash of its stage's inputs and changes only with their content.
+$(BUILD)/synth.stamp: FORCE
+	@STAMP_SETTINGS="$(RTL_FILES) $(NODE_FIFO_QUADS)" $(STAMP) $@ $(RTL_FILES) $(SDC) $(TOOL_SCRIPTS)
+
+$(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOOR_SCRIPTS) $(TOOL_SCRIPTS)
+
+$(BUILD)/global.stamp: $(RESULTS)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/floorplan.stamp $(GLOBAL_SCRIPTS)
+
+$(BUILD)/legal.stamp: $(RESULTS)/3_3_place_gp.odb FORCE
+	@$(STAMP) $@ $(BUILD)/global.stamp $(LEGAL_SCRIPTS)
+
+$(BUILD)/equivalence.stamp: $(PLACED_NETLIST) FORCE
+	@STAMP_SETTINGS="$(RTL_FILES) $(NODE_FIFO_QUADS)" $(STAMP) $@ $(PLACED_NETLIST) $(RTL_FILES) $(TOOL_SCRIPTS)
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(BUILD)/synth.stamp
+	$(synthesize)
+
+# Floorplan, macros and grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS)
+	$(ORFS) do-yosys do-1_synth do-floorplan
+
+# Global placement, pins and scan chains
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb $(PLACED_NETLIST) $(GLOBAL_DEF) &: $(BUILD)/global.stamp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Detailed placement
+place: $(RESULTS)/3_5_place_dp.odb
+
+$(RESULTS)/3_5_place_dp.odb $(LEGAL_DEF) &: $(BUILD)/legal.stamp
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Flow checks through global placement
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	python3 scripts/check_flow.py --logs $(LOGS) --reports $(REPORTS) --synth-log $(SYNTH_DIR)/synth.log \
+	    --stage 3_3_place_gp
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(EQUIVALENCE_DIR)/passed
+
+$(EQUIVALENCE_DIR)/passed: $(BUILD)/equivalence.stamp
+	$(prove_equivalence)
+	touch $@
+
+# Early sign-off on the placed design
+early: $(GLOBAL_DEF)
+	signoff run $(CONFIG) --early $(GLOBAL_DEF) --out build/signoff/early
+
+# Floorplan and scan targets
+FLOORPLAN_CHECK_ARGS = --def $(GLOBAL_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST) \
+    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+
+check-floorplan: $(GLOBAL_DEF)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS)
+
+check-floorplan-selftest: $(GLOBAL_DEF)
+	python3 scripts/check_floorplan_selftest.py $(FLOORPLAN_CHECK_ARGS) --cases tests/cases
+
+# The flow checks must fail on reports with a fault of each kind.
+FAULTY := $(BUILD)/flow_faulty
+
+check-flow-selftest:
+	@rm -rf $(FAULTY) && python3 scripts/unpack_case.py tests/cases/flow_faulty.case $(FAULTY)
+	@output=$$(python3 scripts/check_flow.py --logs $(FAULTY)/logs --reports $(FAULTY)/reports \
+	    --synth-log $(FAULTY)/synth.log --stage 3_3_place_gp); status=$$?; \
+	    sed 's/^/    expected: /' <<< "$$output"; \
+	    test $$status -eq 1 && grep -q "FAIL, 6 faults" <<< "$$output" \
+	    && echo "flow-selftest: 1 passed, 0 failed" \
+	    || { echo "flow-selftest: 0 passed, 1 failed"; exit 1; }
+
+# Testbench and design files
+bench signoff-ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+
+ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest check-flow-selftest

@@ -1,0 +1,56 @@
+# Layout settings for cheju_mc, read by OpenROAD-flow-scripts
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export FLOW_REPORTS ?= $(PROJECT_DIR)/build/flow/reports
+export DESIGN_NAME = cheju_mc
+export DESIGN_NICKNAME = cheju_mc
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = $(PROJECT_DIR)/constraints/cheju_mc.sdc
+
+# Memories
+export SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+# Corners
+export CORNERS = slow fast
+
+# Floorplan
+# The core holds the synthesized cells and the eight SRAMs at 54%, 3 wide by
+# 2 high. The margin carries the supply ring on Metal5 and TopMetal1.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 20
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# The macro script draws its own halos, so the macro placer adds none.
+export MACRO_PLACE_HALO = 0 0
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_check.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Pins and scan
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/legal.tcl
+
+# Repair
+# Hold into the SRAMs needs a margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0

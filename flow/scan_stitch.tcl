@@ -1,0 +1,171 @@
+# Scan chains stitched by place after the first global placement: eight on
+# clk_core and one on clk_ring, each starting and ending at the south edge
+
+set block [ord::get_db_block]
+set core_chains 8
+set ring_chain 8
+
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *gcp* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {_(buf|inv)_} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc output_net {block inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+proc serpentine {flops} {
+    set xs [lmap flop $flops { lindex [$flop getLocation] 0 }]
+    set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set up {}
+    set down {}
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        if {$x <= $middle} {
+            lappend up [list $y $x $flop]
+        } else {
+            lappend down [list $y $x $flop]
+        }
+    }
+    set order [lsort -integer -index 0 $up]
+    lappend order {*}[lsort -integer -decreasing -index 0 $down]
+    return [lmap entry $order { lindex $entry 2 }]
+}
+
+# Flops by clock
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root eq "clk_core"} {
+        lappend core_flops $inst
+    } elseif {$root eq "clk_ring"} {
+        lappend ring_flops $inst
+    } else {
+        utl::error FLW 730 "Scan flop [$inst getName] has no clock from clk_core or clk_ring."
+    }
+}
+
+# Core chains in columns of equal length, across the die from west to east
+set core_flops [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}}} $core_flops]
+set chains {}
+set count [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last [expr {($chain + 1) * $count / $core_chains - 1}]
+    lappend chains [serpentine [lrange $core_flops $first $last]]
+}
+lappend chains [serpentine $ring_flops]
+
+# Synchronizers
+# A synchronizer's first stage must feed its second stage and nothing else,
+# so the second stage follows it in the chain.
+set by_register {}
+foreach flop [concat $core_flops $ring_flops] {
+    dict set by_register [lindex [split [$flop getName] {$}] 0] $flop
+}
+set second_stages {}
+dict for {register flop} $by_register {
+    if {[regsub {stage1} $register stage2 twin] && [dict exists $by_register $twin]} {
+        dict set second_stages [$flop getName] [dict get $by_register $twin]
+    }
+}
+set twins [dict values $second_stages]
+set ordered {}
+foreach chain $chains {
+    set order {}
+    foreach flop $chain {
+        if {$flop in $twins} continue
+        lappend order $flop
+        if {[dict exists $second_stages [$flop getName]]} {
+            lappend order [dict get $second_stages [$flop getName]]
+        }
+    }
+    lappend ordered $order
+}
+
+# Stitch
+set report {}
+set index 0
+foreach chain $ordered {
+    set input [$block findBTerm "scan_in\[$index\]"]
+    set output [$block findBTerm "scan_out\[$index\]"]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        utl::error FLW 731 "Chain $index has no scan_in or scan_out port."
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_$index"]
+        $input connect $net
+    }
+    foreach flop $chain {
+        # The tap registers are fixed and untouchable, so they are freed for
+        # the stitch alone.
+        set held [$flop isDoNotTouch]
+        $flop setDoNotTouch 0
+        set pin [$flop findITerm SCD]
+        if {[$pin getNet] ne "NULL"} {
+            $pin disconnect
+        }
+        $pin connect $net
+        set net [output_net $block $flop]
+        $flop setDoNotTouch $held
+    }
+
+    # The scan output was tied low until now.
+    set old [$output getNet]
+    $output disconnect
+    $output connect $net
+    while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        set driver [lindex [$old getITerms] 0]
+        set inst [$driver getInst]
+        set next "NULL"
+        set input_pin [$inst findITerm A]
+        if {$input_pin ne "NULL"} {
+            set next [$input_pin getNet]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+        set old $next
+    }
+
+    set clock [expr {$index == $ring_chain ? "clk_ring" : "clk_core"}]
+    lappend report "chain $index $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+    incr index
+}
+
+source [file join [file dirname [info script]] flow_reports.tcl]
+write_lines scan_chains.rpt $report
+puts "Scan: [join $report {; }]"
