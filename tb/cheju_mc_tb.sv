@@ -247,6 +247,39 @@ module cheju_mc_tb;
   longint release_node_edge = -1;
   bit expect_quiet = 1'b0;
   bit expect_node_refused = 1'b0;
+  int release_edge_min = 3;
+  bit release_window = 1'b1;
+
+  // Quads in the block, oldest first, and the quads whose last pair has left
+  localparam int NODE_FIFO_QUADS = 2;
+  quad_t accepted[$];
+  int head_pairs = 0;
+  bit quad_done[longint];
+
+  // Quad whose last pair releases the strip in each slot, -1 when the slot is free
+  longint slot_release_quad[2][4] = '{'{-1, -1, -1, -1}, '{-1, -1, -1, -1}};
+
+  // Liveness bounds in core cycles
+  localparam int AWAKE_BOUND = 8;
+  localparam int FILL_TAKE_BOUND = 10;
+  localparam int WAKE_TAKE_BOUND = 10;
+  int awake_wait = 0;
+  int fill_wait[2] = '{0, 0};
+
+  // Held sources and the directed wake-up
+  localparam int WAKE_NONE = -1;
+  localparam int WAKE_NODE = 2;
+  int node_quad_limit = -1;
+  longint fill_limit[2] = '{-1, -1};
+  int wake_source = WAKE_NONE;
+  int wake_offset = 0;
+  longint wake_raise = -1;
+  bit wake_ready_low = 1'b0;
+  int wakes_checked = 0;
+  bit latency_frame = 1'b0;
+  longint latency_raise = -1;
+  longint last_transfer = 0;
+  bit pix_taken = 1'b0;
 
   function automatic logic [63:0] node_beat_data(quad_t quad, int beat);
     logic [63:0] data;
@@ -286,6 +319,85 @@ module cheju_mc_tb;
     end
   endtask
 
+  function automatic longint quad_key(int frame, int quad_row, int quad_column);
+    return (longint'(frame) << 16) | (quad_row << 8) | quad_column;
+  endfunction
+
+  function automatic bit frame_last_quad(quad_t quad);
+    settings_t settings;
+    settings = frame_settings[quad.frame];
+    return quad.quad_row == int'(settings.height) - 1 && quad.quad_column == int'(settings.width) - 1;
+  endfunction
+
+  function automatic int strip_slot(int strip);
+    return (strip + 4) % 4;
+  endfunction
+
+  function automatic bit node_held();
+    return node_quad_limit >= 0 && quads_sent >= node_quad_limit;
+  endfunction
+
+  function automatic bit fill_paused(int link);
+    return fill_limit[link] >= 0 && fill_beats[link] >= fill_limit[link];
+  endfunction
+
+  // No offer now, and none after a beat being taken at this edge
+  function automatic bit fill_idle(int link);
+    if (!fill_offer[link])
+      return 1'b1;
+    return fill_taken[link] && fill_limit[link] >= 0 && fill_beats[link] + 1 >= fill_limit[link];
+  endfunction
+
+  // A beat the fill unit must take: settings latched and the slot released
+  function automatic bit fill_takeable(int link);
+    int frame;
+    longint release_quad;
+    frame = fill_frame[link];
+    if (!rst_core_n || !frame_start_edge.exists(frame) || frame_start_edge[frame] >= cycle - 1)
+      return 1'b0;
+    release_quad = slot_release_quad[link][strip_slot(fill_strip[link])];
+    return release_quad < 0 || quad_done.exists(release_quad);
+  endfunction
+
+  // The armed source offers only once the block has been quiet for wake_offset cycles
+  function automatic bit wake_due(int source);
+    if (expected.size() != 0 || pix_waiting)
+      return 1'b0;
+    if (source != WAKE_NODE && (node_valid || node_queue.size() > 0 && !node_held()))
+      return 1'b0;
+    if (source != FRAME_PREVIOUS && !fill_idle(FRAME_PREVIOUS))
+      return 1'b0;
+    if (source != FRAME_NEXT && !fill_idle(FRAME_NEXT))
+      return 1'b0;
+    return cycle >= last_transfer + 1 + wake_offset;
+  endfunction
+
+  function automatic void wake_raised(logic ready);
+    wake_raise = cycle;
+    wake_ready_low = !ready;
+  endfunction
+
+  // Readies rise at the earliest two cycles after the wake-up, so a beat offered
+  // with its ready low goes at the third edge or later
+  function automatic void wake_taken(string name);
+    longint edge_number;
+    string ready_level;
+    edge_number = cycle - wake_raise + 1;
+    ready_level = "high";
+    if (wake_ready_low)
+      ready_level = "low";
+    $display("wake-up by %s at offset %0d: ready %s when offered, taken at edge %0d", name, wake_offset,
+             ready_level, edge_number);
+    if (wake_ready_low && edge_number < 3)
+      fail($sformatf("%s taken at edge %0d after a wake-up, before the third", name, edge_number));
+    if (edge_number > WAKE_TAKE_BOUND)
+      fail($sformatf("%s taken at edge %0d after it was offered to a quiet block, bound %0d",
+                     name, edge_number, WAKE_TAKE_BOUND));
+    wakes_checked++;
+    wake_source = WAKE_NONE;
+    wake_raise = -1;
+  endfunction
+
   task automatic fill_restart(int link, int frame);
     fill_frame[link] = frame;
     fill_quad_row[link] = 0;
@@ -308,11 +420,21 @@ module cheju_mc_tb;
           release_node_edge = cycle - 1;
           edge_number = release_node_edge - release_edge + 1;
           $display("first node beat after the core reset taken at edge %0d", edge_number);
-          if (edge_number < 3 || edge_number > 8)
-            fail($sformatf("first node beat after reset taken at edge %0d, outside 3 to 8", edge_number));
+          if (release_window && (edge_number < release_edge_min || edge_number > 8))
+            fail($sformatf("first node beat after reset taken at edge %0d, outside %0d to 8", edge_number,
+                           release_edge_min));
         end
         if (quad.quad_row == 0 && quad.quad_column == 0) begin
           frame_start_edge[quad.frame] = cycle - 1;
+          if (latency_frame) begin
+            longint edge_number;
+            edge_number = cycle - latency_raise;
+            $display("frame %0d offered after the hand-over bound and started at edge %0d", quad.frame, edge_number);
+            if (edge_number > AWAKE_BOUND)
+              fail($sformatf("frame start offered after the hand-over bound taken only at edge %0d", edge_number));
+            latency_frame = 1'b0;
+            latency_raise = -1;
+          end
           if (!pending_settings.enable)
             fail($sformatf("frame %0d started while enable is 0", quad.frame));
           else if (pending_settings !== frame_settings[quad.frame])
@@ -324,6 +446,7 @@ module cheju_mc_tb;
         model.quad(quad.grid, frame_settings[quad.frame], quad.quad_row, quad.quad_column, expected);
         pairs_expected += 128;
         quads_sent++;
+        accepted.push_back(quad);
         void'(node_queue.pop_front());
         node_beat = 0;
       end else begin
@@ -345,17 +468,29 @@ module cheju_mc_tb;
       end else if (node_gap > 0) begin
         node_gap--;
         allowed = 1'b0;
+      end else if (node_beat == 0 && quad.quad_row == 0 && quad.quad_column == 0 && latency_frame) begin
+        allowed = !ring_busy && $realtime >= last_update_ns + 3.0 * 40.0 + 4.0 * period_ns;
       end else if (node_beat == 0 && quad.quad_row == 0 && quad.quad_column == 0
                    && !frame_start_free && !settings_settled()) begin
+        allowed = 1'b0;
+      end else if (node_beat == 0 && node_held()) begin
+        allowed = 1'b0;
+      end else if (node_beat == 0 && wake_source == WAKE_NODE && !wake_due(WAKE_NODE)) begin
         allowed = 1'b0;
       end
       if (allowed) begin
         node_valid = 1'b1;
         node_data = node_beat_data(quad, node_beat);
+        if (node_beat == 0 && wake_source == WAKE_NODE)
+          wake_raised(ready);
+        if (node_beat == 0 && latency_frame && latency_raise < 0)
+          latency_raise = cycle;
       end
     end
 
     node_taken = node_valid && ready;
+    if (node_taken && wake_source == WAKE_NODE && wake_raise >= 0)
+      wake_taken("node beat");
   endtask
 
   task automatic fill_step(int link, logic ready);
@@ -367,6 +502,13 @@ module cheju_mc_tb;
         fail($sformatf("fill link %0d took a beat of frame %0d before the frame started", link, frame));
       if (check_release && release_node_edge < 0)
         fail($sformatf("fill link %0d took a beat after the core reset before the first node beat", link));
+      if (fill_row[link] == 31 && fill_beat_index[link] == 3) begin
+        settings_t settings;
+        settings = fill_settings(frame);
+        slot_release_quad[link][strip_slot(fill_strip[link])]
+          = quad_key(frame, fill_quad_row[link], (fill_strip[link] + 1 < int'(settings.width))
+                                                 ? fill_strip[link] + 1 : int'(settings.width) - 1);
+      end
       fill_advance(link);
       fill_offer[link] = 1'b0;
       if (fill_gap_percent > 0 && random_percent(fill_gap_percent))
@@ -376,8 +518,11 @@ module cheju_mc_tb;
     if (!fill_offer[link]) begin
       if (fill_gap[link] > 0)
         fill_gap[link]--;
-      else if (frame_settings.size() > 0)
+      else if (frame_settings.size() > 0 && !fill_paused(link) && (wake_source != link || wake_due(link))) begin
         fill_offer[link] = 1'b1;
+        if (wake_source == link)
+          wake_raised(ready);
+      end
     end
 
     if (fill_offer[link]) begin
@@ -398,6 +543,19 @@ module cheju_mc_tb;
     end
 
     fill_taken[link] = fill_offer[link] && ready;
+    if (fill_taken[link] && wake_source == link && wake_raise >= 0)
+      wake_taken(link == FRAME_PREVIOUS ? "previous fill beat" : "next fill beat");
+
+    if (fill_offer[link] && !fill_taken[link] && fill_takeable(link)) begin
+      fill_wait[link]++;
+      if (fill_wait[link] > FILL_TAKE_BOUND) begin
+        fail($sformatf("fill link %0d left a beat it can take (frame %0d, quad row %0d, strip %0d) for %0d cycles",
+                       link, fill_frame[link], fill_quad_row[link], fill_strip[link], fill_wait[link]));
+        fill_wait[link] = 0;
+      end
+    end else begin
+      fill_wait[link] = 0;
+    end
   endtask
 
   task automatic pixel_step(logic valid, logic [31:0] data, logic [22:0] position);
@@ -414,8 +572,17 @@ module cheju_mc_tb;
     else
       pix_ready = random_percent(pix_ready_percent);
 
+    pix_taken = valid && pix_ready;
     if (valid && pix_ready) begin
       pairs_received++;
+      if (accepted.size() > 0) begin
+        head_pairs++;
+        if (head_pairs == 128) begin
+          quad_done[quad_key(accepted[0].frame, accepted[0].quad_row, accepted[0].quad_column)] = 1'b1;
+          void'(accepted.pop_front());
+          head_pairs = 0;
+        end
+      end
       last_pair_edge = cycle;
       if (expected.size() == 0) begin
         fail($sformatf("unexpected pair %h at position %h", data, position));
@@ -480,6 +647,22 @@ module cheju_mc_tb;
     fill_step(FRAME_PREVIOUS, fill_prev_ready_now);
     fill_step(FRAME_NEXT, fill_next_ready_now);
 
+    if (pix_taken || node_taken || fill_taken[FRAME_PREVIOUS] || fill_taken[FRAME_NEXT])
+      last_transfer = cycle;
+
+    // A quad in the block keeps it awake, so between quads of a frame node_ready must rise
+    if (rst_core_n && node_beat == 0 && accepted.size() >= 1 && accepted.size() < NODE_FIFO_QUADS
+        && !frame_last_quad(accepted[accepted.size() - 1])) begin
+      awake_wait++;
+      if (awake_wait > AWAKE_BOUND && node_ready_now !== 1'b1) begin
+        fail($sformatf("node_ready low %0d cycles after the last beat with %0d quad in the block and room in the FIFO",
+                       awake_wait, accepted.size()));
+        awake_wait = 0;
+      end
+    end else begin
+      awake_wait = 0;
+    end
+
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog after %0d cycles, %0d of %0d pairs received, %0d quads left to send",
                      cycle, pairs_received, pairs_expected + 128 * node_queue.size(), node_queue.size()));
@@ -542,9 +725,13 @@ module cheju_mc_tb;
   endtask
 
   // Core reset alone; the sources restart at the first beat of frame restart_frame
-  task automatic core_reset(int restart_frame, int cycles_low);
+  task automatic core_reset(int restart_frame, int cycles_low, int field = FIELD_RANDOM);
     @(posedge clk_core);
     #(period_ns / 4.0);
+    core_reset_now(restart_frame, cycles_low, field);
+  endtask
+
+  task automatic core_reset_now(int restart_frame, int cycles_low, int field = FIELD_RANDOM);
     rst_core_n = 1'b0;
     #(period_ns / 8.0);
     if (node_ready !== 1'b0 || fill_prev_ready !== 1'b0 || fill_next_ready !== 1'b0 || pix_valid !== 1'b0)
@@ -552,6 +739,9 @@ module cheju_mc_tb;
     $display("core reset at %0.1f ns with %0d pairs of interrupted quads dropped", $realtime, expected.size());
     pairs_expected -= expected.size();
     expected.delete();
+    accepted.delete();
+    head_pairs = 0;
+    slot_release_quad = '{'{-1, -1, -1, -1}, '{-1, -1, -1, -1}};
     node_queue.delete();
     node_beat = 0;
     node_gap = 0;
@@ -560,7 +750,7 @@ module cheju_mc_tb;
     pix_waiting = 1'b0;
     fill_restart(FRAME_PREVIOUS, restart_frame);
     fill_restart(FRAME_NEXT, restart_frame);
-    queue_frame(restart_frame, FIELD_RANDOM);
+    queue_frame(restart_frame, field);
     release_node_edge = -1;
     check_release = 1'b1;
     @(posedge clk_core);
@@ -569,6 +759,44 @@ module cheju_mc_tb;
     #(period_ns / 4.0);
     rst_core_n = 1'b1;
   endtask
+
+  // Ring helpers for the hand-over cases: a load without update, and one edge's controls
+  task automatic ring_load(settings_t settings);
+    ring_busy = 1'b1;
+    @(negedge clk_ring);
+    for (int i = 0; i < 39; i++) begin
+      ring_shift = 1'b1;
+      ring_in = settings[i];
+      @(negedge clk_ring);
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+  endtask
+
+  task automatic ring_edge(bit update, bit shift, bit data);
+    ring_update = update;
+    ring_shift = shift;
+    ring_in = data;
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+  endtask
+
+  // Ring reset alone from now, released 10 ns after a rising edge, and past the two ignored edges
+  task automatic ring_reset_pulse();
+    rst_ring_n = 1'b0;
+    ring_cycles(2);
+    @(posedge clk_ring);
+    #10.0;
+    rst_ring_n = 1'b1;
+    ring_cycles(3);
+  endtask
+
+  // Settings whose shift by one place, with bit 38 from ring_in at 0, gives the value asked for
+  function automatic settings_t settings_before_shift(settings_t settings, bit enable);
+    return {settings[37:0], enable};
+  endfunction
 
   // Wait until every queued quad went in and every pair came out
   task automatic drain(int limit);
@@ -698,8 +926,11 @@ module cheju_mc_tb;
     int first;
     int second;
     int third;
+    int fourth;
+    int fifth;
+    int sixth;
     settings_t settings;
-    cycle_limit = 20000;
+    cycle_limit = 30000;
     settings = make_settings(4, 2, 17, 10, 5);
     first = add_frame(settings);
     power_up(settings);
@@ -719,6 +950,26 @@ module cheju_mc_tb;
     core_reset(third, 6);
     pix_ready_percent = 100;
     drain(6000);
+
+    // Reset while conflicting pairs issue, then a quad whose pairs are all conflict-free
+    fourth = add_frame(settings);
+    queue_frame(fourth, FIELD_EXTREME);
+    while (head_pairs == 0 || expected.size() < 40 || !expected[10].conflict || !expected[11].conflict)
+      @(negedge clk_core);
+    fifth = add_frame(settings);
+    stimulus.uniform_x = 0;
+    stimulus.uniform_y = 0;
+    core_reset(fifth, 3, FIELD_UNIFORM);
+    drain(6000);
+
+    // With test_mode the reset bypasses its synchronizer, so the first beat may come from edge 1
+    test_mode = 1'b1;
+    release_edge_min = 1;
+    sixth = add_frame(settings);
+    core_reset(sixth, 5);
+    drain(6000);
+    test_mode = 1'b0;
+    release_edge_min = 3;
     finish_run();
   endtask
 
@@ -846,6 +1097,165 @@ module cheju_mc_tb;
     finish_run();
   endtask
 
+  // A small frame on the settings handed over last, run to its last pair
+  task automatic run_frame(settings_t settings, int field = FIELD_RANDOM);
+    int frame;
+    frame = add_frame(settings);
+    queue_frame(frame, field);
+    drain(8000);
+  endtask
+
+  function automatic settings_t random_settings(int width, int height);
+    return make_settings(width, height, random_range(0, 63), random_range(0, 40), random_range(0, 24));
+  endfunction
+
+  // Hand-overs against a second update, a ring reset, a core reset and both resets
+  task automatic run_handover();
+    settings_t first;
+    settings_t shifted;
+    settings_t earlier;
+    settings_t loaded;
+    int handovers;
+    int frame;
+    cycle_limit = 40000;
+    first = random_settings(1, 1);
+    power_up(first);
+    handovers = 1;
+    run_frame(first);
+
+    // An update during a hand-over waits, and the latest one is handed over after it. We
+    // shift by one place between the two updates, so the waiting value is the earlier one
+    // moved down a bit. The acknowledge of the first cannot be back on the ring side at
+    // the next edge, so the second update always waits.
+    shifted = make_settings(3, 1, random_range(0, 63), random_range(0, 12), 8);
+    earlier = settings_before_shift(shifted, 1'b1);
+    ring_load(earlier);
+    ring_edge(1'b1, 1'b1, 1'b0);
+    ring_edge(1'b1, 1'b0, 1'b0);
+    ring_busy = 1'b0;
+    handovers += 2;
+    run_frame(shifted);
+
+    // Ring reset at each offset after an update, which completes its hand-over regardless
+    for (int offset = 0; offset <= 5; offset++) begin
+      loaded = random_settings(1, 1);
+      ring_load(loaded);
+      ring_edge(1'b1, 1'b0, 1'b0);
+      ring_cycles(offset);
+      $display("ring reset %0d ring cycles after an update", offset);
+      ring_reset_pulse();
+      pending_settings = loaded;
+      ring_busy = 1'b0;
+      handovers++;
+      run_frame(loaded);
+    end
+
+    // Ring reset right after a second update cancels it, and the first is kept
+    shifted = random_settings(1, 1);
+    earlier = settings_before_shift(shifted, 1'b1);
+    ring_load(earlier);
+    ring_edge(1'b1, 1'b1, 1'b0);
+    ring_edge(1'b1, 1'b0, 1'b0);
+    ring_reset_pulse();
+    pending_settings = earlier;
+    ring_busy = 1'b0;
+    handovers++;
+    run_frame(earlier);
+
+    // Ring reset five cycles after the second update, which by then has started
+    shifted = make_settings(3, 1, random_range(0, 63), random_range(0, 40), random_range(0, 24));
+    earlier = settings_before_shift(shifted, 1'b1);
+    ring_load(earlier);
+    ring_edge(1'b1, 1'b1, 1'b0);
+    ring_edge(1'b1, 1'b0, 1'b0);
+    ring_cycles(5);
+    ring_reset_pulse();
+    pending_settings = shifted;
+    ring_busy = 1'b0;
+    handovers += 2;
+    run_frame(shifted);
+
+    // Core reset during a hand-over, a few ns to three core cycles after the update edge
+    for (int delay = 0; delay < 3; delay++) begin
+      loaded = random_settings(1, 1);
+      ring_load(loaded);
+      ring_update = 1'b1;
+      @(posedge clk_ring);
+      $display("core reset %0.1f ns after an update", 2.0 + delay * period_ns);
+      frame = add_frame(loaded);
+      release_window = 1'b0;
+      fork
+        begin
+          @(negedge clk_ring);
+          ring_update = 1'b0;
+        end
+        begin
+          #(2.0 + delay * period_ns);
+          core_reset_now(frame, 4);
+        end
+      join
+      ring_busy = 1'b0;
+      handovers++;
+      drain(8000);
+      release_window = 1'b1;
+    end
+
+    // Leave the acknowledge at 1, then both resets and a write from the first edge that acts
+    if (handovers % 2 == 0) begin
+      loaded = random_settings(1, 1);
+      ring_write(loaded);
+      run_frame(loaded);
+    end
+    loaded = random_settings(2, 1);
+    both_resets(loaded);
+    drain(8000);
+    finish_run();
+  endtask
+
+  // Both resets with the block idle. The ring then updates at edge 3 with the defaults and
+  // shifts from the same edge, and the next frame is offered once the hand-over bound is past.
+  task automatic both_resets(settings_t settings);
+    int frame;
+    ring_busy = 1'b1;
+    @(negedge clk_ring);
+    #5.0;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #(period_ns / 8.0);
+    if (node_ready !== 1'b0 || fill_prev_ready !== 1'b0 || fill_next_ready !== 1'b0 || pix_valid !== 1'b0)
+      fail("a ready or pix_valid stayed high as both resets were asserted");
+    pairs_expected -= expected.size();
+    expected.delete();
+    accepted.delete();
+    head_pairs = 0;
+    slot_release_quad = '{'{-1, -1, -1, -1}, '{-1, -1, -1, -1}};
+    node_queue.delete();
+    node_beat = 0;
+    node_gap = 0;
+    node_taken = 1'b0;
+    node_valid = 1'b0;
+    pix_waiting = 1'b0;
+    pending_settings = SETTINGS_DEFAULT;
+    frame = add_frame(settings);
+    fill_restart(FRAME_PREVIOUS, frame);
+    fill_restart(FRAME_NEXT, frame);
+    queue_frame(frame, FIELD_RANDOM);
+    latency_frame = 1'b1;
+    ring_cycles(3);
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b1;
+    @(posedge clk_ring);
+    #10.0;
+    rst_ring_n = 1'b1;
+    ring_cycles(3);
+    ring_edge(1'b1, 1'b1, settings[0]);
+    for (int i = 1; i < 39; i++)
+      ring_edge(1'b0, 1'b1, settings[i]);
+    ring_edge(1'b1, 1'b0, 1'b0);
+    ring_busy = 1'b0;
+  endtask
+
   task automatic drain_pairs_only();
     while (expected.size() > 0 || node_beat != 0)
       @(negedge clk_core);
@@ -906,6 +1316,77 @@ module cheju_mc_tb;
     finish_run();
   endtask
 
+  // Wake-ups by each source at offsets 0 to 6 cycles after the block's last transfer
+  task automatic wake_up(int source, int offset, longint limit);
+    int checked;
+    int waited;
+    checked = wakes_checked;
+    wake_offset = offset;
+    if (source == WAKE_NODE)
+      node_quad_limit++;
+    else
+      fill_limit[source] = limit;
+    wake_source = source;
+    waited = 0;
+    while (wakes_checked == checked) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("wake-up by source %0d at offset %0d never offered", source, offset));
+        wake_source = WAKE_NONE;
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_wake();
+    settings_t settings;
+    int frame;
+    int row_beats;
+    cycle_limit = 25000;
+    settings = make_settings(1, 8, 36, 12, 6);
+    row_beats = 3 * 128;
+    frame = add_frame(settings);
+    fill_limit = '{0, 0};
+    node_quad_limit = 1;
+    power_up(settings);
+    stimulus.uniform_x = 9;
+    stimulus.uniform_y = -5;
+    queue_quad(frame, 0, 0, FIELD_UNIFORM);
+    for (int quad_row = 1; quad_row < 8; quad_row++)
+      queue_quad(frame, quad_row, 0, FIELD_RANDOM);
+
+    // A quad of one leaf waiting for its strips, with both fill sources paused, keeps the
+    // block awake once the subdivider and leaf setup have passed it on
+    wait_for_quads(1);
+    core_cycles(200);
+    if (expected.size() != 128)
+      fail("the first quad did not wait for its strips");
+    fill_limit = '{row_beats, row_beats};
+    while (fill_beats[FRAME_PREVIOUS] < row_beats || fill_beats[FRAME_NEXT] < row_beats)
+      @(negedge clk_core);
+
+    // Each row: previous fill alone, next fill alone, then the row's quad
+    for (int offset = 0; offset <= 6; offset++) begin
+      wake_up(FRAME_PREVIOUS, offset, row_beats * (offset + 2));
+      wake_up(FRAME_NEXT, offset, row_beats * (offset + 2));
+      wake_up(WAKE_NODE, offset, 0);
+    end
+
+    // A frame start that wakes the block
+    settings = make_settings(1, 1, 12, 20, 10);
+    ring_write(settings);
+    frame = add_frame(settings);
+    queue_frame(frame, FIELD_RANDOM);
+    wake_up(WAKE_NODE, 4, 0);
+    node_quad_limit = -1;
+    fill_limit = '{-1, -1};
+    drain(8000);
+    if (wakes_checked != 22)
+      fail($sformatf("%0d wake-ups checked, 22 planned", wakes_checked));
+    finish_run();
+  endtask
+
   // A small complete frame, idle with the fill sources still valid, then another frame
   task automatic run_idle();
     int first;
@@ -945,6 +1426,8 @@ module cheju_mc_tb;
       "extremes": run_extremes();
       "idle": run_idle();
       "large": run_large();
+      "handover": run_handover();
+      "wake": run_wake();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;

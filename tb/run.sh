@@ -1,8 +1,11 @@
 #!/bin/sh
 # Build the testbench with Verilator and run every bench run
+# BENCH_BUILD, BENCH_RTL and BENCH_RUNS replace the build folder, the RTL folder and the run list
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
+rtl=${BENCH_RTL:-$root/rtl}
+runs=${BENCH_RUNS:-$root/tb/runs.txt}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
@@ -12,7 +15,7 @@ verilator --binary --timing -j 3 --top-module cheju_mc_tb -Mdir "$build/obj" \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $root/rtl/*.sv \
+  "$rtl"/*.sv \
   $root/tb/cheju_mc_model.sv $root/tb/cheju_mc_stimulus.sv $root/tb/cheju_mc_tb.sv \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
@@ -33,5 +36,5 @@ while read -r run; do
   fi
   printf '%-28s %-5s %6.1f s  %s\n' "$name" "$result" "$(echo "$end - $start" | bc)" \
     "$(grep -m1 'BENCH FAIL\|%Error' "$log" || true)"
-done < "$root/tb/runs.txt"
+done < "$runs"
 exit $status
