@@ -26,7 +26,7 @@ rule.
      - serious
      - The pending copy becomes a frame's settings only when the first beat of
        that frame's quad 0 is taken.
-     - ``test=gaps``
+     - ``test=settings``, with quads 450 cycles apart
    * - R2
      - Back-to-back frames with different phase. Leaf setup runs a leaf ahead
        of issue and the blend about ten cycles behind it, so a single switch
@@ -58,8 +58,8 @@ rule.
      - The gate closes only when the node FIFO, the leaf walk, the pipeline
        and the output FIFO are empty, ``pix_valid`` is low, no hand-over is in
        progress and the ready outputs are low.
-     - ``test=idle_frame``, with ``pix_ready`` held low for several thousand
-       cycles after the last quad
+     - ``test=gaps``, with ``pix_ready`` held low for several thousand cycles
+       after the last quad and then released
    * - R5
      - A core reset alone in the middle of a quad's grid and of a strip. The
        links carry no markers, so the block took the estimator's fourth beat
@@ -69,7 +69,7 @@ rule.
      - The estimator and the frame-store client restart with ``rst_core_n`` at
        the first beat of a frame. A core reset empties the scoreboards and
        restarts the quad count at quad 0.
-     - ``test=reset_core``, with node and fill beats offered in the first
+     - ``test=core_reset``, with node and fill beats offered in the first
        cycle after the reset
    * - R6
      - A ring reset alone. A hand-over toggle that reset to 1 looked like an
@@ -80,7 +80,7 @@ rule.
      - A request and acknowledge hand-over that a reset of one side alone can
        neither start nor lose. ``ring_shift`` and ``ring_update`` are ignored
        at the first two ``clk_ring`` edges after reset and act from the third.
-     - ``test=reset_ring``, with ring accesses at the first and the first
+     - ``test=ring_reset``, with ring accesses at the first and the first
        accepted edge
    * - R7
      - Wake-up flops at the clock root. They sample ``node_valid`` and the
@@ -123,7 +123,7 @@ rule.
      - A fill valid wakes the block only while its fill unit can take a beat:
        the frame's settings are latched, strips are left and the next strip's
        slot is released.
-     - ``test=idle_frame``, idle-power measurement
+     - ``test=idle`` and ``test=wake``, idle-power measurement
    * - R12
      - A ring reset during a settings hand-over could load defaults or a mix
        of old and new bits into the core, or lose the update.
@@ -132,7 +132,7 @@ rule.
        its request, the core's pending copy and the acknowledge are reset
        only while both domains are in reset. The transfer register is loaded
        only when no hand-over is in progress, and the latest update waits.
-     - ``test=reset_ring``
+     - ``test=handover``
    * - R13
      - A conflicting pair near the edge of the window. Its second block
        reached one word past the live strips into the slot being filled, so a
