@@ -1,0 +1,195 @@
+# Cheju-MC's own sign-off checks and their self-tests
+
+OWN_BUILD := build/scripts
+OWN_SCRIPTS := scripts/signoff
+OWN_THREADS ?= 4
+RESULTS ?= build/flow/orfs/results/ihp-sg13g2/cheju_mc/base
+REPORTS ?= build/flow/reports
+SYNTH_NETLIST ?= build/flow/synth/cheju_mc.v
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+OWN_ENV := env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) THREADS=$(OWN_THREADS)
+OPENROAD_BATCH := openroad -no_init -no_splash -exit -threads $(OWN_THREADS)
+CELL_MODELS := $(OWN_BUILD)/cells/sg13g2_cells.v
+
+include tools/own_checks.mk
+
+OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization
+
+.PHONY: check-own check-own-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
+
+# Every check runs, and the target fails if any of them fails.
+check-own:
+	@status=0; for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+check-own-selftest:
+	@status=0; for check in $(OWN_CHECKS); do \
+	    echo "== $$check-selftest"; $(MAKE) --no-print-directory $$check-selftest || status=1; done; exit $$status
+
+# A self-test runs a check on a bad input: a copy that a case in tests/cases
+# spoils, or a layout of the wrong stage. It passes when the check fails and
+# prints the expected line.
+case_expect = $(shell sed -n 's/^expect: //p' $(1))
+case_file = $(shell sed -n 's/^file: //p' $(1))
+
+define expect_failure
+	@$(3) > $(4) 2>&1; status=$$?; \
+	grep -v '^\[INFO\|^\[WARNING' $(4) | tail -12 | sed 's/^/    /'; \
+	if [ $$status -ne 0 ] && grep -q '^$(2)' $(4); then \
+	    echo "PASS $(1): the check fails with '$(2)'"; \
+	else \
+	    echo "FAIL $(1): the check did not fail with '$(2)'"; exit 1; \
+	fi
+endef
+
+# Cell models from the typical Liberty
+# read_liberty leaves out the clock gates, whose models are in clock_gate_cells.v.
+$(CELL_MODELS): $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# Scan shift
+SCAN_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_3_place_gp.v)
+SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
+SCAN_DIR := $(OWN_BUILD)/scan
+
+check-scan: $(CELL_MODELS)
+	@$(OWN_ENV) $(OWN_SCRIPTS)/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODELS) $(SCAN_DIR)
+
+check-scan-selftest: $(CELL_MODELS)
+	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/scan_cut_link.case $(SCAN_NETLIST) $(SCAN_DIR)_selftest/netlist.v
+	$(call expect_failure,scan_cut_link,$(call case_expect,tests/cases/scan_cut_link.case),\
+	    $(OWN_ENV) $(OWN_SCRIPTS)/scan_shift.sh $(SCAN_DIR)_selftest/netlist.v $(SCAN_REPORT) $(CELL_MODELS) \
+	    $(SCAN_DIR)_selftest/run,$(SCAN_DIR)_selftest/check.log)
+
+# Four-state reset
+# The RTL runs with the kit's SRAM model and clock-gate cell, whose models
+# need the kit's primitives first.
+RESET_DIR ?= $(OWN_BUILD)/reset_x
+RESET_SEEDS ?= 1 2
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+define reset_files
+	@mkdir -p $(dir $(2))
+	@{ echo -DFUNCTIONAL; \
+	   echo $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
+	   echo $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v; \
+	   echo $(KIT_CELLS)/sg13g2_udp.v; \
+	   echo $(KIT_CELLS)/sg13g2_stdcell.v; \
+	   for file in $(1); do echo $$file; done; \
+	   echo $(OWN_SCRIPTS)/reset_x_tb.sv; } > $(2)
+endef
+
+RESET_RTL ?= $(RTL_FILES)
+
+check-reset-x:
+	$(call reset_files,$(RESET_RTL),$(RESET_DIR)/files.f)
+	@status=0; for seed in $(RESET_SEEDS); do \
+	    $(call four_state_simulation,$(RESET_DIR)/files.f,reset_x_tb,$$seed) > $(RESET_DIR)/seed_$$seed.log 2>&1; \
+	    echo "seed $$seed"; grep '^FAIL\|^reset-x\|^RESET\|rror' $(RESET_DIR)/seed_$$seed.log | head -8; \
+	    tail -1 $(RESET_DIR)/seed_$$seed.log | grep -qx 'RESET PASS' || status=1; \
+	done; exit $$status
+
+RESET_CASE := tests/cases/reset_x_pix_valid.case
+RESET_SPOILED = $(call case_file,$(RESET_CASE))
+
+check-reset-x-selftest:
+	@python3 $(OWN_SCRIPTS)/spoil.py $(RESET_CASE) $(RESET_SPOILED) $(RESET_DIR)_selftest/$(notdir $(RESET_SPOILED))
+	$(call expect_failure,reset_x_pix_valid,$(call case_expect,$(RESET_CASE)),\
+	    $(MAKE) --no-print-directory check-reset-x RESET_DIR=$(RESET_DIR)_selftest/run \
+	    RESET_RTL="$(patsubst $(RESET_SPOILED),$(RESET_DIR)_selftest/$(notdir $(RESET_SPOILED)),$(RTL_FILES))",\
+	    $(RESET_DIR)_selftest/check.log)
+
+# Idle power
+# The idle and full-load reports in build/scripts/power are hand-off views.
+POWER_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_3_place_gp.v)
+POWER_DEF ?= $(basename $(POWER_NETLIST)).def
+POWER_SPEF ?= $(wildcard $(basename $(POWER_NETLIST)).spef)
+POWER_DIR := $(OWN_BUILD)/power
+POWER_CASE := tests/cases/power_idle_clock_running.case
+
+check-power-idle: $(CELL_MODELS)
+	@$(OWN_ENV) $(OWN_SCRIPTS)/idle_power.sh $(POWER_NETLIST) $(POWER_DEF) "$(POWER_SPEF)" $(CELL_MODELS) $(POWER_DIR)
+
+check-power-idle-selftest:
+	@test -s $(POWER_DIR)/work/idle.saif -a -s $(POWER_DIR)/full_load_power.rpt || $(MAKE) --no-print-directory check-power-idle || true
+	@python3 $(OWN_SCRIPTS)/spoil.py $(POWER_CASE) $(POWER_DIR)/work/idle.saif $(POWER_DIR)_selftest/idle.saif
+	@$(OWN_ENV) POWER_DEF=$(POWER_DEF) POWER_SPEF="$(POWER_SPEF)" POWER_SDC=constraints/cheju_mc.sdc \
+	    POWER_SCOPE=TOP/cheju_mc_tb/dut POWER_SAIF=$(POWER_DIR)_selftest/idle.saif POWER_WINDOW=idle \
+	    POWER_REPORT=$(POWER_DIR)_selftest/idle_power.rpt \
+	    $(OPENROAD_BATCH) $(OWN_SCRIPTS)/window_power.tcl > $(POWER_DIR)_selftest/power.log 2>&1 \
+	    || { tail -5 $(POWER_DIR)_selftest/power.log; echo "FAIL $(notdir $(POWER_CASE)): no report"; exit 1; }
+	$(call expect_failure,power_idle_clock_running,$(call case_expect,$(POWER_CASE)),\
+	    python3 $(OWN_SCRIPTS)/power_ratio.py $(POWER_DIR)/full_load_power.rpt $(POWER_DIR)_selftest/idle_power.rpt,\
+	    $(POWER_DIR)_selftest/check.log)
+
+# Clock tree
+# Insertion delay: at most 3.0 ns at the slow corner, about 40% of the period,
+# because the 5% derate on the clock network grows with the part of the tree
+# that launch and capture do not share. Spread: the tree is built for low skew apart
+# from the taps, so every other register and each SRAM clock pin keeps the
+# 0.5 ns that the plan allows port registers about the mean. Taps: clocked a
+# few hundred ps after their SRAM's B_CLK, within the 0.85 ns that the read
+# leaves for wire and skew.
+CLOCK_DEF ?= $(RESULTS)/6_final.def
+CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF)).spef)
+CLOCK_CORNERS ?= slow typ fast
+CLOCK_LIMITS := CLOCK_INSERTION_NS=3.0 CLOCK_WINDOW_NS=0.5 TAP_OFFSET_MIN_NS=0.1 TAP_OFFSET_MAX_NS=0.6
+CLOCK_DIR ?= $(OWN_BUILD)/clock_tree
+
+define clock_tree
+	@mkdir -p $(2)
+	@test -s $(1) || { echo "FAIL clock tree: no layout $(1)"; exit 1; }; \
+	echo "clock tree: $(1) with $(if $(3),$(3),parasitics estimated from placement)"; \
+	status=0; for corner in $(CLOCK_CORNERS); do \
+	    $(OWN_ENV) $(CLOCK_LIMITS) CLOCK_CORNER=$$corner CLOCK_DEF=$(1) CLOCK_SPEF="$(3)" \
+	        CLOCK_SDC=constraints/cheju_mc.sdc $(OPENROAD_BATCH) $(OWN_SCRIPTS)/clock_tree.tcl \
+	        > $(2)/$$corner.log 2>&1 || status=1; \
+	    grep '^PASS\|^FAIL\|^note: tap\|^clock-tree' $(2)/$$corner.log; \
+	    tail -1 $(2)/$$corner.log | grep -q "^clock-tree $$corner: .* 0 failed" || status=1; \
+	done; exit $$status
+endef
+
+check-clock-tree:
+	$(call clock_tree,$(CLOCK_DEF),$(CLOCK_DIR),$(CLOCK_SPEF))
+
+# The placed design has no tree yet.
+check-clock-tree-selftest:
+	@mkdir -p $(CLOCK_DIR)_selftest
+	$(call expect_failure,placed design,FAIL tree,\
+	    $(MAKE) --no-print-directory check-clock-tree CLOCK_DEF=$(RESULTS)/3_5_place_dp.def \
+	    CLOCK_SPEF= CLOCK_DIR=$(CLOCK_DIR)_selftest/run,$(CLOCK_DIR)_selftest/check.log)
+
+# Utilization
+# At the floorplan the synthesized cells and SRAMs fill 54% of the core, and
+# the final design must still leave room for routing.
+UTILIZATION_NETLIST ?= $(SYNTH_NETLIST)
+UTILIZATION_PLACED_DEF ?= $(RESULTS)/3_3_place_gp.def
+UTILIZATION_FINAL_DEF ?= $(RESULTS)/6_final.def
+UTILIZATION_DIR ?= $(OWN_BUILD)/utilization
+
+define utilization
+	@mkdir -p $(UTILIZATION_DIR)
+	@test -s $(2) || { echo "FAIL utilization $(1): no DEF $(2)"; exit 1; }; \
+	$(OWN_ENV) UTILIZATION_STAGE=$(1) UTILIZATION_DEF=$(2) UTILIZATION_NETLIST=$(3) \
+	    UTILIZATION_MIN=$(4) UTILIZATION_MAX=$(5) $(OPENROAD_BATCH) $(OWN_SCRIPTS)/utilization.tcl \
+	    > $(UTILIZATION_DIR)/$(1).log 2>&1; status=$$?; \
+	grep '^PASS\|^FAIL\|^note' $(UTILIZATION_DIR)/$(1).log || tail -3 $(UTILIZATION_DIR)/$(1).log; \
+	test $$status -eq 0 && grep -q '^PASS' $(UTILIZATION_DIR)/$(1).log
+endef
+
+check-utilization:
+	@test -s $(UTILIZATION_NETLIST) || { echo "FAIL utilization floorplan: no netlist $(UTILIZATION_NETLIST)"; exit 1; }
+	$(call utilization,floorplan,$(UTILIZATION_PLACED_DEF),$(UTILIZATION_NETLIST),52,56)
+	$(call utilization,final,$(UTILIZATION_FINAL_DEF),,54,75)
+
+check-utilization-selftest:
+	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/utilization_shrunk_core.case $(UTILIZATION_PLACED_DEF) \
+	    $(UTILIZATION_DIR)_selftest/shrunk.def
+	$(call expect_failure,utilization_shrunk_core,$(call case_expect,tests/cases/utilization_shrunk_core.case),\
+	    $(MAKE) --no-print-directory check-utilization UTILIZATION_PLACED_DEF=$(UTILIZATION_DIR)_selftest/shrunk.def \
+	    UTILIZATION_DIR=$(UTILIZATION_DIR)_selftest,$(UTILIZATION_DIR)_selftest/check.log)

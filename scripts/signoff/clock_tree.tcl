@@ -1,0 +1,195 @@
+# Clock tree of cheju_mc at one corner
+
+set platform $::env(PLATFORM_DIR)
+set sram_views $::env(SRAM_DIR)
+set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set corner $::env(CLOCK_CORNER)
+set insertion_limit $::env(CLOCK_INSERTION_NS)
+set window_limit $::env(CLOCK_WINDOW_NS)
+set tap_least $::env(TAP_OFFSET_MIN_NS)
+set tap_most $::env(TAP_OFFSET_MAX_NS)
+set most_sinks 32
+
+set passed 0
+set failed 0
+proc result {ok name detail} {
+    global passed failed corner
+    if {$ok} {
+        puts "PASS $name $corner: $detail"
+        incr passed
+    } else {
+        puts "FAIL $name $corner: $detail"
+        incr failed
+    }
+}
+
+# Libraries of the corner
+switch $corner {
+    slow {
+        set cells sg13g2_stdcell_slow_1p08V_125C
+        set memory ${sram}_slow_1p08V_125C
+    }
+    typ {
+        set cells sg13g2_stdcell_typ_1p20V_25C
+        set memory ${sram}_typ_1p20V_25C
+    }
+    fast {
+        set cells sg13g2_stdcell_fast_1p32V_m40C
+        set memory ${sram}_fast_1p32V_m55C
+    }
+    default {
+        error "clock_tree.tcl: unknown corner $corner"
+    }
+}
+
+# Layout
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_views/lef/$sram.lef
+read_liberty $platform/lib/$cells.lib
+read_liberty $sram_views/lib/$memory.lib
+read_def $::env(CLOCK_DEF)
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(CLOCK_SDC)
+
+# Parasitics
+if {$::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    puts "note: parasitics from $::env(CLOCK_SPEF)"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    puts "note: parasitics estimated from placement"
+}
+set_propagated_clock [all_clocks]
+
+# The tree's figures are nominal, as the plan gives them, so the derates that
+# the timing checks apply are taken off here.
+unset_timing_derate
+sta::find_timing
+
+# Tree
+# Before the tree is built each clock gate drives all its registers directly.
+set sinks_on_net [dict create]
+set clock_pins [all_registers -clock_pins]
+foreach pin $clock_pins {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict incr sinks_on_net $net
+}
+set widest ""
+set widest_sinks 0
+dict for {net sinks} $sinks_on_net {
+    if {$sinks > $widest_sinks} {
+        set widest $net
+        set widest_sinks $sinks
+    }
+}
+result [expr {$widest_sinks > 0 && $widest_sinks <= $most_sinks}] tree \
+    "[llength $clock_pins] clock pins on [dict size $sinks_on_net] nets, at most $widest_sinks on one ($widest), $most_sinks allowed"
+if {$widest_sinks > $most_sinks} {
+    puts "clock-tree $corner: $passed passed, $failed failed"
+    exit 1
+}
+
+# Arrivals
+proc arrival_ns {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [expr {[$path arrival] * 1e9}]
+}
+
+set arrivals [dict create]
+set taps [dict create]
+set srams [dict create]
+set unclocked {}
+foreach pin $clock_pins {
+    set name [get_full_name $pin]
+    set clocks [get_property $pin clocks]
+    set arrival [arrival_ns $pin]
+    if {[llength $clocks] != 1 || $arrival eq ""} {
+        lappend unclocked $name
+        continue
+    }
+    set clock [get_name $clocks]
+    set instance [get_name [get_cells -of_objects $pin]]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram} {
+        dict set srams $name [list $clock $arrival]
+    } elseif {[regexp {^u_window_(prev|next)\.tap_r([01])_w([01])\[} $instance -> window row word]} {
+        dict set taps $name [list $clock $arrival "u_window_$window.u_bank_r${row}_w$word.u_sram/B_CLK"]
+    } else {
+        dict lappend arrivals $clock [list $name $arrival]
+    }
+}
+result [expr {[llength $unclocked] == 0}] "clocked pins" \
+    "[llength $unclocked] clock pins without one clock and an arrival [lrange $unclocked 0 2]"
+
+# Insertion delay and spread, for each clock
+foreach clock [lsort [dict keys $arrivals]] {
+    set pins [dict get $arrivals $clock]
+    dict for {name entry} $srams {
+        if {[lindex $entry 0] eq $clock} {
+            lappend pins [list $name [lindex $entry 1]]
+        }
+    }
+    set registers [dict get $arrivals $clock]
+    set sum 0.0
+    foreach entry $registers {
+        set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $registers]}]
+
+    set earliest [lindex $pins 0]
+    set latest [lindex $pins 0]
+    foreach entry $pins {
+        if {[lindex $entry 1] < [lindex $earliest 1]} {
+            set earliest $entry
+        }
+        if {[lindex $entry 1] > [lindex $latest 1]} {
+            set latest $entry
+        }
+    }
+    set early [expr {[lindex $earliest 1] - $mean}]
+    set late [expr {[lindex $latest 1] - $mean}]
+
+    result [expr {[lindex $latest 1] <= $insertion_limit}] "insertion $clock" \
+        [format "%.3f ns at most (%s), mean %.3f ns over %d registers, %.2f ns allowed" \
+             [lindex $latest 1] [lindex $latest 0] $mean [llength $registers] $insertion_limit]
+    result [expr {-$early <= $window_limit && $late <= $window_limit}] "spread $clock" \
+        [format "%+.3f to %+.3f ns about the mean (%s, %s) for %d registers and SRAM clock pins, %.2f ns allowed" \
+             $early $late [lindex $earliest 0] [lindex $latest 0] [llength $pins] $window_limit]
+}
+
+# Taps after their SRAM
+# The tap registers are clocked late on purpose for the read from the SRAM,
+# which binds at the slow corner, so only that corner holds them to the window.
+set offsets {}
+set missing {}
+dict for {name entry} $taps {
+    lassign $entry clock arrival read_clock
+    if {![dict exists $srams $read_clock]} {
+        lappend missing $read_clock
+        continue
+    }
+    lappend offsets [list [expr {$arrival - [lindex [dict get $srams $read_clock] 1]}] $name]
+}
+result [expr {[llength $missing] == 0 && [llength $offsets] == 256}] "tap registers" \
+    "[llength $offsets] tap registers, 256 expected, [llength [lsort -unique $missing]] SRAM read clocks not found"
+if {[llength $offsets]} {
+    set offsets [lsort -real -index 0 $offsets]
+    set least [lindex $offsets 0]
+    set most [lindex $offsets end]
+    set detail [format "%.3f to %.3f ns after B_CLK (%s, %s)" \
+                    [lindex $least 0] [lindex $most 0] [lindex $least 1] [lindex $most 1]]
+    if {$corner eq "slow"} {
+        result [expr {[lindex $least 0] >= $tap_least && [lindex $most 0] <= $tap_most}] "tap offset" \
+            [format "%s, %.2f to %.2f ns wanted" $detail $tap_least $tap_most]
+    } else {
+        puts "note: tap offset $corner: $detail"
+    }
+}
+
+puts "clock-tree $corner: $passed passed, $failed failed"
+exit [expr {$failed > 0}]

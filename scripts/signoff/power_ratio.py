@@ -1,0 +1,65 @@
+"""Idle against sustained standard-cell power from two report_power files."""
+
+import re
+import sys
+
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+LIMIT = 0.15
+LEAST_ANNOTATED = 0.95
+
+
+def read_report(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"FAIL power: {error}")
+    power = {}
+    for group in GROUPS:
+        found = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s", text, re.M)
+        if not found:
+            sys.exit(f"FAIL power: {path} has no {group} line")
+        try:
+            power[group] = float(found.group(4))
+        except ValueError:
+            sys.exit(f"FAIL power: {path} gives no number for {group}: {found.group(0).strip()}")
+    annotated = re.search(r"^saif\s+(\d+)\s*$", text, re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)\s*$", text, re.M)
+    if not annotated or not unannotated:
+        sys.exit(f"FAIL power: {path} does not say how many pins the activity annotated")
+    pins = int(annotated.group(1)) + int(unannotated.group(1))
+    power["annotated"] = int(annotated.group(1)) / pins if pins else 0.0
+    power["cells"] = power["Total"] - power["Macro"] - power["Pad"]
+    return power
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: power_ratio.py BUSY_REPORT IDLE_REPORT")
+    busy = read_report(sys.argv[1])
+    idle = read_report(sys.argv[2])
+
+    print(f"{'mW':<22}{'sustained':>12}{'idle':>12}")
+    for label, key in (("sequential", "Sequential"), ("combinational", "Combinational"), ("clock", "Clock"),
+                       ("standard cells", "cells"), ("SRAMs, apart", "Macro")):
+        print(f"{label:<22}{busy[key] * 1e3:>12.4f}{idle[key] * 1e3:>12.4f}")
+    print(f"{'pins annotated':<22}{busy['annotated']:>12.1%}{idle['annotated']:>12.1%}")
+
+    failed = False
+    for name, power in (("sustained", busy), ("idle", idle)):
+        if power["annotated"] < LEAST_ANNOTATED:
+            print(f"FAIL power: the {name} activity annotates {power['annotated']:.1%} of the pins, "
+                  f"at least {LEAST_ANNOTATED:.0%} needed")
+            failed = True
+    if busy["cells"] <= 0.0:
+        print("FAIL power: no standard-cell power in the sustained window")
+        return 1
+
+    ratio = idle["cells"] / busy["cells"]
+    verdict = "PASS" if ratio <= LIMIT and not failed else "FAIL"
+    print(f"{verdict} idle power: standard cells at idle take {ratio:.1%} of the sustained power, "
+          f"at most {LIMIT:.0%}")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
