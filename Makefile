@@ -1,4 +1,4 @@
-# Cheju-MC build: synthesis, layout through detailed placement, checks and sign-off
+# Cheju-MC build: synthesis, layout, checks and sign-off
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
@@ -18,18 +18,33 @@ REPORTS := $(BUILD)/reports
 PLACED_NETLIST := $(RESULTS)/3_3_place_gp.v
 GLOBAL_DEF := $(RESULTS)/3_3_place_gp.def
 LEGAL_DEF := $(RESULTS)/3_5_place_dp.def
+ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/eco
+FINAL_DEF := $(ECO_RESULTS)/6_final.def
+FINAL_GDS := $(ECO_RESULTS)/6_final.gds
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
 include tools/tools.mk
+
+# Own checks on the final layout
+SCAN_NETLIST := $(ECO_RESULTS)/6_final.v
+POWER_NETLIST := $(ECO_RESULTS)/6_final.v
+CLOCK_DEF := $(FINAL_DEF)
+UTILIZATION_FINAL_DEF := $(FINAL_DEF)
+include scripts/checks.mk
 
 STAMP := scripts/stamp
 FLOOR_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
                  flow/tracks.tcl flow/pdn.tcl flow/supply_check.tcl flow/flow_reports.tcl $(SDC)
 GLOBAL_SCRIPTS := flow/pins.tcl flow/scan_stitch.tcl flow/placed.tcl
 LEGAL_SCRIPTS := flow/legal.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/clock_skew.tcl flow/repair.tcl
+GLOBAL_ROUTE_SCRIPTS := flow/route.tcl
+DETAIL_ROUTE_SCRIPTS := flow/detail_route.tcl
+ECO_SCRIPTS := flow/eco.tcl
 
-.PHONY: synth floorplan global-place place ci-flow equivalence early check-floorplan \
-        check-floorplan-selftest check-flow-selftest bench signoff-ci ci FORCE
+.PHONY: synth floorplan global-place place cts global-route route finish eco layout ci-flow equivalence \
+        early check-floorplan check-floorplan-selftest check-flow-selftest bench signoff-ci signoff \
+        signoff-slack ci FORCE
 
 # Stamps
 # Each holds a hash of its stage's inputs and changes only with their content.
@@ -44,6 +59,21 @@ $(BUILD)/global.stamp: $(RESULTS)/2_floorplan.odb FORCE
 
 $(BUILD)/legal.stamp: $(RESULTS)/3_3_place_gp.odb FORCE
 	@$(STAMP) $@ $(BUILD)/global.stamp $(LEGAL_SCRIPTS)
+
+$(BUILD)/cts.stamp: $(RESULTS)/3_5_place_dp.odb FORCE
+	@$(STAMP) $@ $(BUILD)/legal.stamp $(CTS_SCRIPTS)
+
+$(BUILD)/global_route.stamp: $(RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts.stamp $(GLOBAL_ROUTE_SCRIPTS)
+
+$(BUILD)/route.stamp: $(RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/global_route.stamp $(DETAIL_ROUTE_SCRIPTS)
+
+$(BUILD)/finish.stamp: $(RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.stamp
+
+$(BUILD)/eco.stamp: $(RESULTS)/6_final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/finish.stamp $(ECO_SCRIPTS)
 
 $(BUILD)/equivalence.stamp: $(PLACED_NETLIST) FORCE
 	@STAMP_SETTINGS="$(RTL_FILES) $(NODE_FIFO_QUADS)" $(STAMP) $@ $(PLACED_NETLIST) $(RTL_FILES) $(TOOL_SCRIPTS)
@@ -72,6 +102,43 @@ place: $(RESULTS)/3_5_place_dp.odb
 
 $(RESULTS)/3_5_place_dp.odb $(LEGAL_DEF) &: $(BUILD)/legal.stamp
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree and timing repair
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(BUILD)/cts.stamp
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global route with antenna repair
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(BUILD)/global_route.stamp
+	$(ORFS) do-5_1_grt
+
+# Detailed route and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(BUILD)/route.stamp
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF and GDS
+finish: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: $(BUILD)/finish.stamp
+	$(ORFS) do-finish do-gds
+
+# Last repairs on the routed database, streamed again
+eco: $(FINAL_GDS)
+
+$(FINAL_DEF) $(FINAL_GDS) &: $(BUILD)/eco.stamp
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+layout: eco
 
 # Flow checks through global placement
 ci-flow: $(RESULTS)/3_3_place_gp.odb
@@ -110,6 +177,14 @@ check-flow-selftest:
 	    test $$status -eq 1 && grep -q "FAIL, 6 faults" <<< "$$output" \
 	    && echo "flow-selftest: 1 passed, 0 failed" \
 	    || { echo "flow-selftest: 0 passed, 1 failed"; exit 1; }
+
+# Whole sign-off of the final layout, and its timing alone between layouts
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(CONFIG)
+	$(MAKE) --no-print-directory check-own
+
+signoff-slack: $(FINAL_DEF)
+	signoff run $(CONFIG) --only slack,electrical,clocks --out build/signoff/slack
 
 # Testbench and design files
 bench signoff-ci:

@@ -50,7 +50,29 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/legal.tcl
 
-# Repair
+# Clock tree
+# IHP's fanout limit of 8 binds the clock too, and the tree's skew is bounded
+# so that the port registers stay within reach of the mean arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 150 \
+    -max_skew 0.25 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/repair.tcl
+# The flow unsets SDC_FILE after synthesis, so the hooks that read the
+# constraints again take them under a name of their own.
+export CONSTRAINTS = $(SDC_FILE)
+
+# Repair, after the tree and at global route
 # Hold into the SRAMs needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+# Detailed route
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
+# Fill
+# Decap cells break rule M1.b, so the rows get plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -13,9 +13,14 @@ set core_top [expr {[$core yMax] / double($micron)}]
 # tap registers. The other three sides keep 20 um free of cells.
 set channel 60.0
 set halo 20.0
+set edge_clearance 2.52
 
 # The macros sit on the manufacturing grid and on the row grid, so that the
-# rows beside them are cut cleanly.
+# rows beside them are cut cleanly. The upper bank of a pair sits six
+# horizontal tracks above a row boundary. Flush with the row, the row's Metal1
+# rails lay on the bank's obstruction, and nearer than 2.4 um the bank's
+# n-well, which reaches 0.225 um below its edge, breaks the 1.8 um well
+# spacing to the cells' n-well. Off the track grid its pins lose their access.
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [expr {[$site getHeight] / double($micron)}]
 set site_width [expr {[$site getWidth] / double($micron)}]
@@ -52,12 +57,13 @@ foreach inst [$block getInsts] {
     # frame's along the south edge. Row parity 0 is the upper bank, in R0 with
     # its pins down, and row parity 1 the lower bank, mirrored with its pins up.
     if {$window eq "prev"} {
-        set upper [snap [expr {$core_top - $height}] $core_bottom $row_height down]
+        set upper [snap [expr {$core_top - $height - $edge_clearance}] $core_bottom $row_height down]
         set lower [snap [expr {$upper - $channel - $height}] $core_bottom $row_height down]
     } else {
         set lower $core_bottom
         set upper [snap [expr {$lower + $height + $channel}] $core_bottom $row_height up]
     }
+    set upper [expr {$upper + $edge_clearance}]
     if {$row == 0} {
         set y $upper
         set orientation R0

@@ -24,7 +24,8 @@ foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
     set box [$sram getBBox]
     if {[$sram getOrient] eq "R0"} {
-        set y [expr {[$box yMin] - $row_height}]
+        set steps [expr {([$box yMin] - [$core yMin]) / $row_height}]
+        set y [expr {[$core yMin] + ($steps - 1) * $row_height}]
     } else {
         set steps [expr {([$box yMax] - [$core yMin] + $row_height - 1) / $row_height}]
         set y [expr {[$core yMin] + $steps * $row_height}]

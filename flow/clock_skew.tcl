@@ -1,0 +1,105 @@
+# Useful skew at the tap registers, and the ungated branches held to the gated tree
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The clock gate above a register, or the clock port if there is none
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set inst [$driver getInst]
+        if {[string match *gcp* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                set net [$pin getNet]
+                break
+            }
+        }
+    }
+    return ""
+}
+
+proc arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+# Tap gates
+# The tap registers take the read data 5.4 ns after their SRAM's clock, and
+# the hop on to the filter has most of a cycle to spare. So a delay cell in
+# front of each tap gate clocks its registers a few hundred ps after the SRAM.
+# The taps that end scan chains are port registers, which bounds the delay.
+# The tree builder takes no latency on pins, so this is done after the tree.
+set tap_gates {}
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    foreach pin [$sram getITerms] {
+        if {![string match B_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+        foreach load [[$pin getNet] getITerms] {
+            if {[[$load getMTerm] getName] ne "D"} continue
+            set gate [clock_source [[$load getInst] findITerm CLK]]
+            if {[$block findInst $gate] ne "NULL" && ![dict exists $tap_gates $gate]} {
+                dict set tap_gates $gate [list [$sram getName] [[$load getInst] getName]]
+            }
+        }
+    }
+}
+if {[dict size $tap_gates] != 8} {
+    utl::error FLW 760 "Found [dict size $tap_gates] tap gates, not 8."
+}
+
+set delays {}
+dict for {gate found} $tap_gates {
+    lassign $found sram tap
+    set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $gate/CLK] \
+        -buffer_name tap_delay -net_name tap_delay_clock]
+    lappend delays $delay
+}
+set_dont_touch $delays
+estimate_parasitics -placement
+dict for {gate found} $tap_gates {
+    lassign $found sram tap
+    puts [format "Clock: taps of %s clocked %.3f ns after its read port" $sram \
+        [expr {[arrival $tap/CLK] - [arrival $sram/B_CLK]}]]
+}
+
+# Ungated branches
+# The wake-up flops are port registers on the ungated root. A branch that the
+# tree left more than 150 ps ahead of the mean arrival gets delay cells.
+set arrivals [lmap pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm D] eq "NULL" || [clock_source $clock] ne "clk_core"} continue
+    set name [$inst getName]
+    set early [expr {$mean - [arrival $name/CLK]}]
+    set added 0
+    while {$early > 0.15 && $added < 4} {
+        set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name/CLK] \
+            -buffer_name branch_delay -net_name branch_delay_clock]
+        set_dont_touch $delay
+        estimate_parasitics -placement
+        set early [expr {$mean - [arrival $name/CLK]}]
+        incr added
+    }
+    if {$added || [string match *valid_seen* $name]} {
+        puts [format "Clock: %s on the ungated root, %.3f ns from the mean arrival, %d delay cells" \
+            $name [expr {-$early}] $added]
+    }
+}

@@ -1,0 +1,107 @@
+# Last repairs on the routed database, timed on extracted wires
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+source [file join [file dirname [info script]] route.tcl]
+set_propagated_clock [all_clocks]
+
+# The extracted wires are timed after a round trip through SPEF, because the
+# timer read the session's own extraction with clock latencies 140 ps short at
+# the fast corner, and found hold misses at the SRAMs that were not there.
+proc extract {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+    read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+}
+
+proc misses {} {
+    dict create \
+        setup [sta::worst_slack -max] \
+        hold [sta::worst_slack -min] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]
+}
+
+proc report_misses {label found} {
+    puts [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance, %d fanout" $label \
+        {*}[dict values $found]]
+}
+
+# The pins and places of every net, to find what the repairs touched
+proc net_places {block} {
+    set places {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set places [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+        }]]
+    }
+    return $places
+}
+
+define_process_corner -ext_model_index 0 X
+extract
+set before [misses]
+report_misses before $before
+
+set block [ord::get_db_block]
+if {[dict get $before setup] >= 0.0 && [dict get $before hold] >= 0.0 &&
+    [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0} {
+    puts "ECO: nothing to repair"
+} else {
+    set old_places [net_places $block]
+    set old_masters {}
+    foreach inst [$block getInsts] {
+        dict set old_masters [$inst getName] [[$inst getMaster] getName]
+    }
+    remove_fillers
+    global_route -start_incremental
+
+    repair_design
+    repair_timing -setup -hold -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+    # Only new and resized cells may move.
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_masters $name] &&
+            [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Nets whose pins changed or moved lose their wires and are routed again.
+    set new_places [net_places $block]
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $old_places $name] && [dict get $old_places $name] eq [dict get $new_places $name]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    puts "ECO: $rerouted nets routed again"
+    global_route -end_incremental
+
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+
+    extract
+    report_misses after [misses]
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,32 @@
+# Timing repair against the built tree at both corners
+
+source [file join [file dirname [info script]] clock_skew.tcl]
+
+# Output port buffers
+# Chains that end on a tap register reach their scan output straight from the
+# flop, which was untouchable when the ports got their buffers.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
+                -buffer_name port_buffer -net_name port_buffer_net
+            puts "Ports: buffer put on [$bterm getName]"
+        }
+    }
+}
+
+# Port budgets now count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
