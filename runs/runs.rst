@@ -1,11 +1,21 @@
 Runs
 ====
 
-=========== ================= ========= ======= ========= ========== ===== ============
-run         stage reached     WNS ns    TNS ns  hold ns   overflow   DRC   cell area um2
-=========== ================= ========= ======= ========= ========== ===== ============
-r01_place   detailed place    +0.666    0       -0.445    (trial)    n/a   523,306
-=========== ================= ========= ======= ========= ========== ===== ============
+=========== ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
+run         label                 stage reached  WNS ns  TNS ns hold ns overflow DRC   cell area notes
+                                                                                         um2
+=========== ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
+r01_place   first placement       detailed place +0.666  0      -0.445  (trial)  n/a   523,306   taps fixed at their pins
+r02_cts     tree and repair       clock tree     +0.638  0      +0.100  n/a      n/a   664,745   main gate held at its pin
+r03_route   rails clear of SRAMs  detailed route +0.846  0      +0.100  0        0     672,912   upper banks lifted
+r04_eco     ECO, timing sign-off  sign-off slack +0.830  0      +0.014  0        0     674,104   5 scan outputs unbuffered
+r05_signoff whole sign-off        sign-off       +0.752  0      +0.030  0        0     672,912   SIGNOFF PASS after well fix
+=========== ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
-tree the clocks are ideal.
+tree the clocks are ideal. Up to ``r03_route`` the figures are the flow's own
+(placement or global-route parasitics) on the last build, from ``r04_eco`` on
+they are the sign-off command's, on extracted wires. Overflow is that of
+global routing. DRC is the router's markers up to ``r04_eco`` and the kit's
+deck in ``r05_signoff``. Cell area excludes the eight SRAMs (770,133 um2) and
+the fill cells.

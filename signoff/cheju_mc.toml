@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/cheju_mc.v"
-def = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/base/6_final.def"
-gds = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/base/6_final.gds"
+def = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -80,3 +80,8 @@ reason = "the transfer register holds still from its request toggle until the ac
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# The kit's extra rules run on one core for over an hour at this size, and a
+# release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false

@@ -8,7 +8,8 @@ set insertion_limit $::env(CLOCK_INSERTION_NS)
 set window_limit $::env(CLOCK_WINDOW_NS)
 set tap_least $::env(TAP_OFFSET_MIN_NS)
 set tap_most $::env(TAP_OFFSET_MAX_NS)
-set most_sinks 32
+# IHP's fanout limit of 8 binds the clock nets too.
+set most_sinks 8
 
 set passed 0
 set failed 0
