@@ -24,6 +24,7 @@ FINAL_GDS := $(ECO_RESULTS)/6_final.gds
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
 include tools/tools.mk
+include tools/handoff.mk
 
 # Own checks on the final layout
 SCAN_NETLIST := $(ECO_RESULTS)/6_final.v
@@ -44,7 +45,7 @@ ECO_SCRIPTS := flow/eco.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route finish eco layout ci-flow equivalence \
         early check-floorplan check-floorplan-selftest check-flow-selftest bench signoff-ci signoff \
-        signoff-slack ci FORCE
+        signoff-slack ci handoff handoff-selftest FORCE
 
 # Stamps
 # Each holds a hash of its stage's inputs and changes only with their content.
@@ -182,6 +183,7 @@ check-flow-selftest:
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG)
 	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory handoff
 
 signoff-slack: $(FINAL_DEF)
 	signoff run $(CONFIG) --only slack,electrical,clocks --out build/signoff/slack
@@ -191,3 +193,114 @@ bench signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest check-flow-selftest
+
+# Hand-off views of the final layout
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := slow typ fast
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
+POWER_REPORTS := $(POWER_DIR)/idle_power.rpt $(POWER_DIR)/full_load_power.rpt
+HANDOFF_FILES := cheju_mc.gds cheju_mc.lef $(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(corner).lib) \
+                 $(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(corner).spef) cheju_mc.v cheju_mc_synth.v \
+                 cheju_mc.sdc idle_power.rpt full_load_power.rpt
+HANDOFF_ENV = env HANDOFF_DB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# Liberty of each corner, cells then SRAM
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+corner_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+                 $(SRAM_DIR)/lib/$(SRAM_NAME)_$(SRAM_CORNER_$(1)).lib
+
+handoff: $(HANDOFF)/MANIFEST
+
+$(HANDOFF)/cheju_mc.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cheju_mc.v: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(FINAL_NETLIST) $@
+
+$(HANDOFF)/cheju_mc_synth.v: $(SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cheju_mc.sdc: $(SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(POWER_REPORTS) &: $(FINAL_DEF)
+	$(MAKE) --no-print-directory check-power-idle
+
+$(HANDOFF)/%_power.rpt: $(POWER_DIR)/%_power.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract
+$(HANDOFF)/cheju_mc.lef: $(FINAL_DEF) flow/handoff_abstract.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) $(LAYOUT_SESSION) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+# Timing models
+# A driving cell on the clock port would be counted into every arc of the
+# model, so the models are timed from a copy of the constraints without it.
+HANDOFF_SDC := $(HANDOFF_WORK)/cheju_mc_model.sdc
+
+$(HANDOFF_SDC): $(SDC)
+	@mkdir -p $(@D)
+	{ echo "# Written by make from $(SDC), without its set_driving_cell lines"; \
+	  grep -v set_driving_cell $<; } > $@
+
+# Each corner gets a session of its own. With several corners loaded, the
+# fast model would get the slow clock-to-output and hide hold misses at the chip.
+$(HANDOFF)/cheju_mc_%.lib $(HANDOFF)/cheju_mc_%.spef &: $(FINAL_DEF) $(HANDOFF_SDC) flow/handoff_corner.tcl
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIBERTY="$(call corner_liberty,$*)" HANDOFF_SDC=$(HANDOFF_SDC) \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SIGNOFF_MODE=func \
+	    $(LAYOUT_SESSION) flow/handoff_corner.tcl > $(HANDOFF_WORK)/$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
+
+# Views read back, then the list of files
+HANDOFF_CHECKS = \
+	HANDOFF_LEF=$(1)/cheju_mc.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/check_handoff_lef.tcl > $(2)/check_lef.log 2>&1; \
+	    lef_status=$$?; grep '^PASS\|^FAIL' $(2)/check_lef.log || tail -5 $(2)/check_lef.log; \
+	HANDOFF_LEF=$(1)/cheju_mc.lef HANDOFF_MODELS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(1)/cheju_mc_$(corner).lib)" \
+	    sta -no_init -no_splash -exit scripts/check_handoff_liberty.tcl > $(2)/check_liberty.log 2>&1; \
+	    liberty_status=$$?; grep '^PASS\|^FAIL' $(2)/check_liberty.log || tail -5 $(2)/check_liberty.log; \
+	test $$lef_status -eq 0 && grep -q '^PASS' $(2)/check_lef.log \
+	    && test $$liberty_status -eq 0 && test $$(grep -c '^PASS' $(2)/check_liberty.log) -eq $(words $(HANDOFF_CORNERS))
+
+$(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/check_handoff_lef.tcl \
+                    scripts/check_handoff_liberty.tcl
+	@$(call HANDOFF_CHECKS,$(HANDOFF),$(HANDOFF_WORK))
+	@{ echo "Cheju-MC hand-off views"; \
+	   echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
+	   echo "layout $(FINAL_ODB)"; \
+	   echo "constraints: set SIGNOFF_MODE to func or shift before reading cheju_mc.sdc"; \
+	   echo; \
+	   cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $@
+	cat $@
+
+# The view checks must fail on a spoiled LEF and a spoiled Liberty.
+HANDOFF_SPOILED := $(HANDOFF_WORK)/selftest
+
+handoff-selftest: $(HANDOFF)/MANIFEST
+	@status=0; for case in tests/cases/handoff_lef_supply_metal5.case tests/cases/handoff_liberty_cut_short.case; do \
+	    rm -rf $(HANDOFF_SPOILED) && mkdir -p $(HANDOFF_SPOILED) && cp $(HANDOFF)/cheju_mc.lef $(HANDOFF)/*.lib $(HANDOFF_SPOILED); \
+	    file=$$(sed -n 's/^file: //p' $$case); expect=$$(sed -n 's/^expect: //p' $$case); \
+	    python3 scripts/signoff/spoil.py $$case $(HANDOFF)/$$file $(HANDOFF_SPOILED)/$$file || { status=1; continue; }; \
+	    output=$$($(call HANDOFF_CHECKS,$(HANDOFF_SPOILED),$(HANDOFF_SPOILED)) 2>&1); check=$$?; \
+	    sed 's/^/    /' <<< "$$output"; \
+	    if [ $$check -ne 0 ] && grep -q "^$$expect" <<< "$$output"; then \
+	        echo "PASS $$(basename $$case .case): the check fails with '$$expect'"; \
+	    else \
+	        echo "FAIL $$(basename $$case .case): the check did not fail with '$$expect'"; status=1; \
+	    fi; \
+	done; exit $$status

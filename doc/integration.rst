@@ -10,25 +10,49 @@ and the floorplan, clocking and budgets in ``plan.rst``.
 Views
 -----
 
-The Makefile builds every view below from the repository and the installed
-tools.
+``make handoff`` writes the views into ``build/handoff/`` from the final
+layout, the one that sign-off reads, and ``make signoff`` ends with it. The
+target reads the LEF back in OpenROAD and each Liberty in OpenSTA, and fails
+if a view does not read or its pins differ from the other's. ``MANIFEST``
+lists the files with their checksums and the commit they were built from.
 
-================== ==========================================================
-view               content
-================== ==========================================================
-GDS                the routed block with its SRAMs merged in
-LEF                outline, signal pins, obstructions on Metal1 to
-                   TopMetal1, supply pins on TopMetal1
-Liberty            timing models at the slow (1.08 V, 125 C) and the fast
-                   (1.32 V) corner
-netlist            routed Verilog netlist, SRAMs as instances
-SPEF               extracted parasitics, for flat timing at the chip
-SDC                one file per mode, ``func`` and ``shift``
-power reports      standard-cell power at idle (enabled, no quad pending)
-                   and on the sustained workload
-ring register map  fields and defaults in ``plan.rst``, access and
-                   hand-over timing in ``interface.rst``
-================== ==========================================================
+======================= ============================================ ==========================
+file                    content                                      built by
+======================= ============================================ ==========================
+``cheju_mc.gds``        the routed block with its SRAMs merged in    ``make eco``
+``cheju_mc.lef``        outline, signal pins on Metal2 and Metal3,   ``make handoff``
+                        supply pins on TopMetal1, obstructions on
+                        Metal1 to TopMetal1
+``cheju_mc_slow.lib``   timing model at 1.08 V and 125 C             ``make handoff``
+``cheju_mc_typ.lib``    timing model at 1.20 V and 25 C              ``make handoff``
+``cheju_mc_fast.lib``   timing model at 1.32 V and -40 C             ``make handoff``
+``cheju_mc_*.spef``     extracted parasitics for flat timing at the  ``make handoff``
+                        chip, one file for each of the three corners
+``cheju_mc.v``          routed netlist, SRAMs as instances           ``make eco``
+``cheju_mc_synth.v``    synthesized netlist, before scan insertion   ``make synth``
+``cheju_mc.sdc``        constraints of both modes                    committed in
+                                                                     ``constraints/``
+``idle_power.rpt``      standard-cell power at idle (enabled, no     ``make check-power-idle``
+                        quad pending)
+``full_load_power.rpt`` standard-cell power on the sustained         ``make check-power-idle``
+                        workload
+======================= ============================================ ==========================
+
+The ring register map stands in the documents, with the fields and their
+defaults in ``plan.rst`` and the access and hand-over timing in
+``interface.rst``.
+
+The timing models describe the mode ``func``. Each corner is written in a
+session of its own, because with several corners loaded the fast model takes
+the slow clock-to-output. They are written from a copy of the constraints
+without the driving cells, so that the chip's own drivers count once. The
+kit's extraction rules hold one model, so the three SPEF files carry the same
+wires.
+
+The constraints take their mode from the environment variable
+``SIGNOFF_MODE``, set to ``func`` or ``shift`` before they are read. They
+source the sign-off command's ``sdc.tcl``, which counts the port budgets from
+the mean clock arrival at the port registers once ``::clock_tree_built`` is 1.
 
 Clocks and resets
 -----------------
