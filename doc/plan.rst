@@ -382,6 +382,12 @@ core at 54%                     2,352,098
 At 3:2 the core is sqrt(1.5 x 2,352,098) = 1,878 um wide and 1,252 um high,
 so about 1,880 by 1,250 um, or 2.35 mm2.
 
+On the synthesized area of 1,293,439 um2 the flow derives a core of 1,895.0
+by 1,258.7 um in a die of 1,935.6 by 1,303.8 um, with 20 um around the core
+for the supply ring. There the channels come to 65.9 um, because the upper
+bank of each pair sits 2.52 um above a row edge so that no rail runs on its
+blockage, the spine to 489 um and the logic band to 581 um.
+
 The previous-frame window lies along the north edge and the next-frame window
 along the south edge. Each window is two pairs of banks, word parity 0 in the
 west and word parity 1 in the east. In a pair, the row parity 0 bank is placed
