@@ -34,9 +34,10 @@ fast corners, and the project's own checks pass.
 | reset | no control output unknown | none unknown | `make check-reset-x` |
 
 Figures come from commit `0c39c3e` and the records under `runs/`. The SRAM
-figures rest on the kit's Liberty models of the SRAM. The kit's extra DRC rules
-and the density rules were not run: sign-off leaves them out above 10,000 cells
-unless asked. Three mutants survive; `tb/README.rst` says why no test at the
+figures rest on the kit's Liberty models of the SRAM. The whole sign-off leaves
+the kit's extra DRC rules out above 10,000 cells. A separate run of them on the
+same GDS found no marker (`runs/r06_extra_drc.rst`). The density rules were not
+run. Three mutants survive; `tb/README.rst` says why no test at the
 ports can see them.
 
 ## Status
