@@ -10,7 +10,7 @@ r02_cts     tree and repair       clock tree     +0.638  0      +0.100  n/a     
 r03_route   rails clear of SRAMs  detailed route +0.846  0      +0.100  0        0     672,912   upper banks lifted
 r04_eco     ECO, timing sign-off  sign-off slack +0.830  0      +0.014  0        0     674,104   5 scan outputs unbuffered
 r05_signoff whole sign-off        sign-off       +0.752  0      +0.030  0        0     672,912   SIGNOFF PASS after well fix
-r06_extra_drcextra DRC rules       DRC, extra     +0.752  0      +0.030  0        0     672,912   same GDS, extra rules clean
+r06_drc     extra DRC rules       DRC, extra     +0.752  0      +0.030  0        0     672,912   same GDS, extra rules clean
 =========== ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock

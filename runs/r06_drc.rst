@@ -1,5 +1,5 @@
-r06_extra_drc: the kit's extra DRC rules
-========================================
+r06_drc: the kit's extra DRC rules
+==================================
 
 The whole sign-off leaves out the kit's extra DRC rules above 10,000 cells
 (``[decks] extra_rules = false``). We ran them once on the signed-off GDS of

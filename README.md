@@ -36,7 +36,7 @@ fast corners, and the project's own checks pass.
 Figures come from commit `0c39c3e` and the records under `runs/`. The SRAM
 figures rest on the kit's Liberty models of the SRAM. The whole sign-off leaves
 the kit's extra DRC rules out above 10,000 cells. A separate run of them on the
-same GDS found no marker (`runs/r06_extra_drc.rst`). The density rules were not
+same GDS found no marker (`runs/r06_drc.rst`). The density rules were not
 run. Three mutants survive; `tb/README.rst` says why no test at the
 ports can see them.
 
