@@ -99,3 +99,12 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_kilocycle"
 min = 1100
+
+# Outline at RTL freeze: the frozen netlist's 1,293,439 um2 of cells and SRAMs
+# at 54% starting utilization give a core of 2,395,257 um2, 1,895.5 x 1,263.7 um
+# at 3:2, and with the 20 um supply margin a die of 1,935.5 x 1,303.7 um,
+# 2,523,200 um2. The bounds allow 0.5% for the row and site grid.
+[[goal]]
+figure = "die_area_um2"
+min = 2511000
+max = 2536000
