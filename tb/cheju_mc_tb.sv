@@ -246,6 +246,7 @@ module cheju_mc_tb;
   bit check_release = 1'b0;
   longint release_node_edge = -1;
   bit expect_quiet = 1'b0;
+  int expect_next_frame_offered = -1;
   bit expect_node_refused = 1'b0;
   int release_edge_min = 3;
   bit release_window = 1'b1;
@@ -626,6 +627,17 @@ module cheju_mc_tb;
         fail($sformatf("%s: node_ready %b, fill_prev_ready %b, fill_next_ready %b, pix_valid %b, all expected low",
                        rst_core_n ? "idle" : "core reset", node_ready_now, fill_prev_ready_now,
                        fill_next_ready_now, pix_valid_now));
+    end
+    if (expect_next_frame_offered >= 0) begin
+      for (int link = 0; link < 2; link++) begin
+        if (!fill_offer[link] || fill_frame[link] != expect_next_frame_offered || fill_quad_row[link] != 0
+            || fill_strip[link] != -1 || fill_row[link] != 0 || fill_beat_index[link] != 0)
+          fail($sformatf("between frames: fill link %0d offers %b at frame %0d, quad row %0d, strip %0d, row %0d, beat %0d, expected the first beat of frame %0d",
+                         link, fill_offer[link], fill_frame[link], fill_quad_row[link], fill_strip[link],
+                         fill_row[link], fill_beat_index[link], expect_next_frame_offered));
+      end
+      if (fill_prev_valid !== 1'b1 || fill_next_valid !== 1'b1 || pending_settings.enable !== 1'b1)
+        fail("between frames: both fill valids and enable must stay at 1");
     end
     if (expect_node_refused && node_ready_now !== 1'b0)
       fail("node_ready high while enable is 0 at a frame start");
@@ -1392,6 +1404,8 @@ module cheju_mc_tb;
     int first;
     int second;
     settings_t settings;
+    real idle_start_ns;
+    real idle_end_ns;
     cycle_limit = 20000;
     settings = make_settings(4, 2, 40, 14, 6);
     first = add_frame(settings);
@@ -1400,8 +1414,14 @@ module cheju_mc_tb;
     drain(8000);
     core_cycles(300);
     expect_quiet = 1'b1;
+    expect_next_frame_offered = first + 1;
+    idle_start_ns = $realtime;
     core_cycles(3000);
+    idle_end_ns = $realtime;
     expect_quiet = 1'b0;
+    expect_next_frame_offered = -1;
+    $display("FIGURE between_frames_start_ns %0d", longint'(idle_start_ns));
+    $display("FIGURE between_frames_end_ns %0d", longint'(idle_end_ns));
     second = add_frame(settings);
     queue_frame(second, FIELD_RANDOM);
     drain(8000);

@@ -37,37 +37,51 @@ verilator --cc --exe --build --timing --trace-saif --trace-underscore -j "${THRE
     || { tail -20 "$work/build.log"; fail "the bench does not build on the netlist"; }
 
 # Windows
-bench="$work/obj/Vpower +test=workload +period_ns=7.142"
-(cd "$root" && $bench) > "$work/workload.log" 2>&1
-grep '^FIGURE \(busy\|idle\)_' "$work/workload.log"
-grep -q '^BENCH PASS$' "$work/workload.log" || fail "the workload does not pass on the netlist ($work/workload.log)"
+# The sustained window and an idle in mid-frame come from the workload. The
+# idle that the block spends most time in, between frames with both fill
+# sources offering the next frame's first beat, comes from test=idle.
+bench="$work/obj/Vpower +period_ns=7.142"
+for test in workload idle; do
+    (cd "$root" && $bench +test=$test) > "$work/$test.log" 2>&1
+    grep '^FIGURE \(busy\|idle\|between_frames\)_' "$work/$test.log"
+    grep -q '^BENCH PASS$' "$work/$test.log" || fail "test=$test does not pass on the netlist ($work/$test.log)"
+done
 figure() {
-    sed -n "s/^FIGURE $1 \([0-9][0-9]*\)$/\1/p" "$work/workload.log"
+    sed -n "s/^FIGURE $2 \([0-9][0-9]*\)$/\1/p" "$work/$1.log"
 }
-busy_start=$(figure busy_start_ns)
-busy_end=$(figure busy_end_ns)
-idle_start=$(figure idle_start_ns)
-idle_end=$(figure idle_end_ns)
-[ -n "$busy_start" ] && [ -n "$busy_end" ] && [ -n "$idle_start" ] && [ -n "$idle_end" ] \
-    || fail "the workload printed no window"
+busy_start=$(figure workload busy_start_ns)
+busy_end=$(figure workload busy_end_ns)
+mid_start=$(figure workload idle_start_ns)
+mid_end=$(figure workload idle_end_ns)
+between_start=$(figure idle between_frames_start_ns)
+between_end=$(figure idle between_frames_end_ns)
+for edge in "$busy_start" "$busy_end" "$mid_start" "$mid_end" "$between_start" "$between_end"; do
+    [ -n "$edge" ] || fail "a run printed no window"
+done
 
 # A SAIF from time 0 to each window edge
 pids=""
-for edge in "$busy_start" "$busy_end" "$idle_start" "$idle_end"; do
-    (cd "$root" && $bench +saif="$work/to_$edge.saif" +saif_ns="$edge") > "$work/to_$edge.log" 2>&1 &
+for run in "workload $busy_start" "workload $busy_end" "workload $mid_start" "workload $mid_end" \
+           "idle $between_start" "idle $between_end"; do
+    set -- $run
+    (cd "$root" && $bench +test=$1 +saif="$work/$1_to_$2.saif" +saif_ns="$2") > "$work/$1_to_$2.log" 2>&1 &
     pids="$pids $!"
 done
 for pid in $pids; do
-    wait "$pid" || fail "a SAIF run ended badly ($work/to_*.log)"
+    wait "$pid" || fail "a SAIF run ended badly ($work/*_to_*.log)"
 done
-python3 "$here/saif_window.py" TOP/cheju_mc_tb/dut "$work/to_$busy_start.saif" "$work/to_$busy_end.saif" \
-    "$work/full_load.saif" || fail "no activity for the sustained window"
-python3 "$here/saif_window.py" TOP/cheju_mc_tb/dut "$work/to_$idle_start.saif" "$work/to_$idle_end.saif" \
-    "$work/idle.saif" || fail "no activity for the idle window"
+window() {
+    python3 "$here/saif_window.py" TOP/cheju_mc_tb/dut "$work/$1_to_$2.saif" "$work/$1_to_$3.saif" \
+        "$work/$4.saif" || fail "no activity for the window $4"
+}
+window workload "$busy_start" "$busy_end" full_load
+window workload "$mid_start" "$mid_end" mid_frame_idle
+window idle "$between_start" "$between_end" idle
 
 # Power of each window
+# idle_power.rpt is the idle between frames.
 pids=""
-for window in full_load idle; do
+for window in full_load mid_frame_idle idle; do
     env POWER_DEF="$def" POWER_SPEF="$spef" POWER_SDC="$root/constraints/cheju_mc.sdc" \
         POWER_SCOPE=TOP/cheju_mc_tb/dut POWER_SAIF="$work/$window.saif" POWER_WINDOW="$window" \
         POWER_REPORT="$folder/${window}_power.rpt" \
@@ -75,7 +89,7 @@ for window in full_load idle; do
     pids="$pids $!"
 done
 for pid in $pids; do
-    wait "$pid" || fail "report_power failed ($work/full_load.log, $work/idle.log)"
+    wait "$pid" || fail "report_power failed ($work/full_load.log, $work/mid_frame_idle.log, $work/idle.log)"
 done
 
-python3 "$here/power_ratio.py" "$folder/full_load_power.rpt" "$folder/idle_power.rpt"
+python3 "$here/power_ratio.py" "$folder/full_load_power.rpt" "$folder/idle_power.rpt" "$folder/mid_frame_idle_power.rpt"

@@ -33,19 +33,21 @@ def read_report(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: power_ratio.py BUSY_REPORT IDLE_REPORT")
+    if len(sys.argv) < 3:
+        sys.exit("usage: power_ratio.py BUSY_REPORT IDLE_REPORT [IDLE_REPORT ...]")
     busy = read_report(sys.argv[1])
-    idle = read_report(sys.argv[2])
+    idles = [(path, read_report(path)) for path in sys.argv[2:]]
+    names = [re.sub(r"_power\.rpt$", "", path.rsplit("/", 1)[-1]) for path, _ in idles]
 
-    print(f"{'mW':<22}{'sustained':>12}{'idle':>12}")
+    print(f"{'mW':<22}{'sustained':>12}" + "".join(f"{name:>16}" for name in names))
     for label, key in (("sequential", "Sequential"), ("combinational", "Combinational"), ("clock", "Clock"),
                        ("standard cells", "cells"), ("SRAMs, apart", "Macro")):
-        print(f"{label:<22}{busy[key] * 1e3:>12.4f}{idle[key] * 1e3:>12.4f}")
-    print(f"{'pins annotated':<22}{busy['annotated']:>12.1%}{idle['annotated']:>12.1%}")
+        print(f"{label:<22}{busy[key] * 1e3:>12.4f}" + "".join(f"{idle[key] * 1e3:>16.4f}" for _, idle in idles))
+    print(f"{'pins annotated':<22}{busy['annotated']:>12.1%}"
+          + "".join(f"{idle['annotated']:>16.1%}" for _, idle in idles))
 
     failed = False
-    for name, power in (("sustained", busy), ("idle", idle)):
+    for name, power in [("sustained", busy)] + list(zip(names, [idle for _, idle in idles])):
         if power["annotated"] < LEAST_ANNOTATED:
             print(f"FAIL power: the {name} activity annotates {power['annotated']:.1%} of the pins, "
                   f"at least {LEAST_ANNOTATED:.0%} needed")
@@ -54,10 +56,13 @@ def main():
         print("FAIL power: no standard-cell power in the sustained window")
         return 1
 
-    ratio = idle["cells"] / busy["cells"]
+    ratios = [(idle["cells"] / busy["cells"], name) for name, (_, idle) in zip(names, idles)]
+    for ratio, name in ratios:
+        print(f"note: {name} takes {ratio:.1%} of the sustained standard-cell power")
+    ratio, name = max(ratios)
     verdict = "PASS" if ratio <= LIMIT and not failed else "FAIL"
-    print(f"{verdict} idle power: standard cells at idle take {ratio:.1%} of the sustained power, "
-          f"at most {LIMIT:.0%}")
+    print(f"{verdict} idle power: standard cells at idle take at most {ratio:.1%} of the sustained power "
+          f"({name}), limit {LIMIT:.0%}")
     return 0 if verdict == "PASS" else 1
 
 
