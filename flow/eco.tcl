@@ -45,8 +45,11 @@ extract
 set before [misses]
 report_misses before $before
 
+# Routing takes some of the hold margin that the repair after the tree left
+# (0.100 ns placed, 0.046 ns extracted into the SRAM address pins), so hold is
+# repaired here again up to the flow's margin, not only up to zero.
 set block [ord::get_db_block]
-if {[dict get $before setup] >= 0.0 && [dict get $before hold] >= 0.0 &&
+if {[dict get $before setup] >= 0.0 && [dict get $before hold] >= $::env(HOLD_SLACK_MARGIN) &&
     [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0} {
     puts "ECO: nothing to repair"
 } else {
