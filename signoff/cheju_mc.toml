@@ -1,6 +1,6 @@
 # Cheju-MC sign-off: the implementation's part
 
-include = "signoff/cheju_mc.limits.toml"
+include = ["signoff/cheju_mc.limits.toml", "signoff/cheju_mc.supply.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,72 @@
+"""Write the sign-off's supply feed points where the chip's TopMetal2 straps
+cross the block's TopMetal1 supply pins."""
+
+import argparse
+import re
+import sys
+
+# Chip straps over the block (doc/integration.rst, Supply straps)
+STRAP_PITCH_UM = 200.0
+FIRST_STRAP_UM = {"VDD": 100.0, "VSS": 200.0}
+STRAPS_PER_NET = 6
+STRAP_WIDTH_UM = 10.0
+
+
+def pin_columns(def_text, net):
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)
+    if not units:
+        sys.exit("FAIL supply sources: the DEF gives no units")
+    scale = float(units.group(1))
+    special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", def_text, re.S | re.M)
+    if not special:
+        sys.exit("FAIL supply sources: the DEF has no special nets")
+    entry = re.search(rf"^\s*- {net} .*?;", special.group(0), re.S | re.M)
+    if not entry:
+        sys.exit(f"FAIL supply sources: no special net {net}")
+    columns = []
+    for shape in re.finditer(r"TopMetal1 (\d+) \+ SHAPE (?:STRIPE|RING) \( (\d+) (\d+) \) \( (\S+) (\S+) \)",
+                             entry.group(0)):
+        x_end = shape.group(2) if shape.group(4) == "*" else shape.group(4)
+        if x_end != shape.group(2) or shape.group(5) == "*":
+            continue
+        x = int(shape.group(2)) / scale
+        bottom, top = sorted((int(shape.group(3)) / scale, int(shape.group(5)) / scale))
+        columns.append((x, bottom, top))
+    if not columns:
+        sys.exit(f"FAIL supply sources: {net} has no vertical TopMetal1 shape")
+    return sorted(columns)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    text = open(args.def_file).read()
+
+    lines = [
+        "# Written by scripts/supply_sources.py from the routed DEF: the supply feed points",
+        "# where the chip's TopMetal2 straps cross the block's TopMetal1 supply pins.",
+        f"# Straps {STRAP_WIDTH_UM:g} um wide, every {STRAP_PITCH_UM:g} um for each net, "
+        f"VDD from y = {FIRST_STRAP_UM['VDD']:g} um and VSS from y = {FIRST_STRAP_UM['VSS']:g} um.",
+        "[power]",
+    ]
+    for net in ("VDD", "VSS"):
+        columns = pin_columns(text, net)
+        rows = [FIRST_STRAP_UM[net] + STRAP_PITCH_UM * index for index in range(STRAPS_PER_NET)]
+        points = []
+        for y in rows:
+            for x, bottom, top in columns:
+                if not bottom <= y <= top:
+                    sys.exit(f"FAIL supply sources: the {net} strap at y = {y:g} um misses the pin at x = {x:g} um")
+                points.append(f'["TopMetal1", {x:.2f}, {y:.1f}]')
+        lines.append(f"sources.{net} = [")
+        lines.extend(f"    {', '.join(points[start:start + 4])}," for start in range(0, len(points), 4))
+        lines.append("]")
+        print(f"{net}: {len(columns)} pins x {len(rows)} straps = {len(points)} feed points")
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
