@@ -199,15 +199,20 @@ HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
 POWER_REPORTS := $(POWER_DIR)/idle_power.rpt $(POWER_DIR)/full_load_power.rpt
-HANDOFF_FILES := cheju_mc.gds cheju_mc.lef $(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(corner).lib) \
-                 $(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(corner).spef) cheju_mc.v cheju_mc_synth.v \
-                 cheju_mc.sdc idle_power.rpt full_load_power.rpt
-HANDOFF_ENV = env HANDOFF_DB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR)
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(mode)_$(corner).lib))
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(corner).spef)
+HANDOFF_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),cheju_mc_$(mode).sdc)
+HANDOFF_FILES := cheju_mc.gds cheju_mc.lef $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
+                 cheju_mc.v cheju_mc_nofill.v cheju_mc_synth.v cheju_mc_scan.txt \
+                 cheju_mc.sdc $(HANDOFF_MODE_SDCS) idle_power.rpt full_load_power.rpt
+HANDOFF_ENV = env HANDOFF_DB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+              PLATFORM_DIR=$(PLATFORM_DIR)
 
 # Liberty of each corner, cells then SRAM
+# The kit has the SRAM's fast view at -55 C only.
 CELL_CORNER_slow := slow_1p08V_125C
 CELL_CORNER_typ := typ_1p20V_25C
 CELL_CORNER_fast := fast_1p32V_m40C
@@ -217,15 +222,19 @@ SRAM_CORNER_fast := fast_1p32V_m55C
 corner_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
                  $(SRAM_DIR)/lib/$(SRAM_NAME)_$(SRAM_CORNER_$(1)).lib
 
+# One layout session: script, settings, log
+define handoff_session
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) $(2) $(LAYOUT_SESSION) $(1) > $(HANDOFF_WORK)/$(3).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$(3).log; exit 1; }
+endef
+
 handoff: $(HANDOFF)/MANIFEST
 
+# Flow results as they are
 $(HANDOFF)/cheju_mc.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
-
-$(HANDOFF)/cheju_mc.v: $(FINAL_DEF)
-	@mkdir -p $(@D)
-	cp $(FINAL_NETLIST) $@
 
 $(HANDOFF)/cheju_mc_synth.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
@@ -242,11 +251,19 @@ $(HANDOFF)/%_power.rpt: $(POWER_DIR)/%_power.rpt
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Abstract
-$(HANDOFF)/cheju_mc.lef: $(FINAL_DEF) flow/handoff_abstract.tcl
-	@mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_ENV) $(LAYOUT_SESSION) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+# Abstract and netlists with and without fill
+$(HANDOFF)/cheju_mc.lef $(HANDOFF)/cheju_mc.v $(HANDOFF)/cheju_mc_nofill.v &: $(FINAL_DEF) flow/handoff_abstract.tcl
+	$(call handoff_session,flow/handoff_abstract.tcl,,abstract)
+
+# Scan chains in shift order
+$(HANDOFF)/cheju_mc_scan.txt: $(FINAL_DEF) flow/handoff_scan.tcl
+	$(call handoff_session,flow/handoff_scan.tcl,,scan)
+
+# Constraints of each mode, resolved on the layout
+$(addprefix $(HANDOFF)/,$(HANDOFF_MODE_SDCS)): $(HANDOFF)/cheju_mc_%.sdc: $(FINAL_DEF) $(SDC) \
+                                               flow/handoff_constraints.tcl
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_LIBERTY="$(call corner_liberty,slow)" \
+	    HANDOFF_SDC=$(SDC) SIGNOFF_MODE=$*,constraints_$*)
 
 # Timing models
 # A driving cell on the clock port would be counted into every arc of the
@@ -258,49 +275,81 @@ $(HANDOFF_SDC): $(SDC)
 	{ echo "# Written by make from $(SDC), without its set_driving_cell lines"; \
 	  grep -v set_driving_cell $<; } > $@
 
-# Each corner gets a session of its own. With several corners loaded, the
-# fast model would get the slow clock-to-output and hide hold misses at the chip.
-$(HANDOFF)/cheju_mc_%.lib $(HANDOFF)/cheju_mc_%.spef &: $(FINAL_DEF) $(HANDOFF_SDC) flow/handoff_corner.tcl
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIBERTY="$(call corner_liberty,$*)" HANDOFF_SDC=$(HANDOFF_SDC) \
-	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SIGNOFF_MODE=func \
-	    $(LAYOUT_SESSION) flow/handoff_corner.tcl > $(HANDOFF_WORK)/$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
+# Each corner and mode gets a session of its own. With several corners
+# loaded, the fast model would get the slow clock-to-output and hide hold
+# misses at the chip.
+corner_settings = HANDOFF_CORNER=$(1) HANDOFF_LIBERTY="$(call corner_liberty,$(1))" HANDOFF_SDC=$(HANDOFF_SDC) \
+                  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SIGNOFF_MODE=$(2)
 
-# Views read back, then the list of files
-HANDOFF_CHECKS = \
-	HANDOFF_LEF=$(1)/cheju_mc.lef PLATFORM_DIR=$(PLATFORM_DIR) \
-	    openroad -no_init -no_splash -exit -threads 1 scripts/check_handoff_lef.tcl > $(2)/check_lef.log 2>&1; \
-	    lef_status=$$?; grep '^PASS\|^FAIL' $(2)/check_lef.log || tail -5 $(2)/check_lef.log; \
-	HANDOFF_LEF=$(1)/cheju_mc.lef HANDOFF_MODELS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(1)/cheju_mc_$(corner).lib)" \
-	    sta -no_init -no_splash -exit scripts/check_handoff_liberty.tcl > $(2)/check_liberty.log 2>&1; \
-	    liberty_status=$$?; grep '^PASS\|^FAIL' $(2)/check_liberty.log || tail -5 $(2)/check_liberty.log; \
-	test $$lef_status -eq 0 && grep -q '^PASS' $(2)/check_lef.log \
-	    && test $$liberty_status -eq 0 && test $$(grep -c '^PASS' $(2)/check_liberty.log) -eq $(words $(HANDOFF_CORNERS))
+$(HANDOFF)/cheju_mc_func_%.lib $(HANDOFF)/cheju_mc_%.spef: $(FINAL_DEF) $(HANDOFF_SDC) flow/handoff_corner.tcl
+	$(call handoff_session,flow/handoff_corner.tcl,$(call corner_settings,$*,func),func_$*)
 
-$(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/check_handoff_lef.tcl \
-                    scripts/check_handoff_liberty.tcl
-	@$(call HANDOFF_CHECKS,$(HANDOFF),$(HANDOFF_WORK))
+$(HANDOFF)/cheju_mc_shift_%.lib: $(HANDOFF)/cheju_mc_%.spef $(HANDOFF_SDC) flow/handoff_corner.tcl
+	$(call handoff_session,flow/handoff_corner.tcl,$(call corner_settings,$*,shift),shift_$*)
+
+# Views read back
+# Views in folder $(1), logs in $(2). Every check runs, and the line fails if
+# any of them fails.
+HANDOFF_STA := env -u SIGNOFF_MODE sta -no_init -no_splash -exit
+HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads 1
+handoff_checks = \
+	failed=0; \
+	for check in lef liberty netlist; do \
+	    case $$check in \
+	    lef) env HANDOFF_LEF=$(1)/cheju_mc.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	             $(HANDOFF_OPENROAD) scripts/check_handoff_lef.tcl;; \
+	    liberty) env HANDOFF_LEF=$(1)/cheju_mc.lef \
+	             HANDOFF_MODELS="$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode) $(corner) $(1)/cheju_mc_$(mode)_$(corner).lib))" \
+	             $(HANDOFF_STA) scripts/check_handoff_liberty.tcl;; \
+	    netlist) env HANDOFF_DIR=$(1) HANDOFF_LIBERTY="$(call corner_liberty,typ)" \
+	             HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
+	             $(HANDOFF_STA) scripts/check_handoff_netlist.tcl;; \
+	    esac > $(2)/check_$$check.log 2>&1; status=$$?; \
+	    grep '^PASS\|^FAIL' $(2)/check_$$check.log || tail -5 $(2)/check_$$check.log; \
+	    test $$status -eq 0 && grep -q '^PASS' $(2)/check_$$check.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+HANDOFF_CHECK_SCRIPTS := scripts/check_handoff_lef.tcl scripts/check_handoff_liberty.tcl scripts/check_handoff_netlist.tcl
+
+$(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_CHECK_SCRIPTS)
+	@rm -f $@
+	@$(call handoff_checks,$(HANDOFF),$(HANDOFF_WORK))
 	@{ echo "Cheju-MC hand-off views"; \
 	   echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
 	   echo "layout $(FINAL_ODB)"; \
-	   echo "constraints: set SIGNOFF_MODE to func or shift before reading cheju_mc.sdc"; \
+	   echo "constraints: cheju_mc_func.sdc and cheju_mc_shift.sdc as resolved on this layout, from cheju_mc.sdc"; \
 	   echo; \
 	   cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $@
 	cat $@
 
-# The view checks must fail on a spoiled LEF and a spoiled Liberty.
+# The view checks must fail on each spoiled view. A case spoils one view in a
+# folder whose other views link to the real ones.
 HANDOFF_SPOILED := $(HANDOFF_WORK)/selftest
+HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_*.case))
 
 handoff-selftest: $(HANDOFF)/MANIFEST
-	@status=0; for case in tests/cases/handoff_lef_supply_metal5.case tests/cases/handoff_liberty_cut_short.case; do \
-	    rm -rf $(HANDOFF_SPOILED) && mkdir -p $(HANDOFF_SPOILED) && cp $(HANDOFF)/cheju_mc.lef $(HANDOFF)/*.lib $(HANDOFF_SPOILED); \
+	@passed=0; failed=0; for case in $(HANDOFF_CASES); do \
+	    rm -rf $(HANDOFF_SPOILED) && mkdir -p $(HANDOFF_SPOILED); \
+	    for view in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_SPOILED)/$$view; done; \
 	    file=$$(sed -n 's/^file: //p' $$case); expect=$$(sed -n 's/^expect: //p' $$case); \
-	    python3 scripts/signoff/spoil.py $$case $(HANDOFF)/$$file $(HANDOFF_SPOILED)/$$file || { status=1; continue; }; \
-	    output=$$($(call HANDOFF_CHECKS,$(HANDOFF_SPOILED),$(HANDOFF_SPOILED)) 2>&1); check=$$?; \
-	    sed 's/^/    /' <<< "$$output"; \
-	    if [ $$check -ne 0 ] && grep -q "^$$expect" <<< "$$output"; then \
-	        echo "PASS $$(basename $$case .case): the check fails with '$$expect'"; \
+	    rm -f $(HANDOFF_SPOILED)/$$file; \
+	    if python3 scripts/signoff/spoil.py $$case $(HANDOFF)/$$file $(HANDOFF_SPOILED)/$$file; then \
+	        output=$$($(call handoff_checks,$(HANDOFF_SPOILED),$(HANDOFF_SPOILED)) 2>&1); check=$$?; \
+	        sed 's/^/    /' <<< "$$output"; \
 	    else \
-	        echo "FAIL $$(basename $$case .case): the check did not fail with '$$expect'"; status=1; \
+	        check=0; output=""; \
 	    fi; \
-	done; exit $$status
+	    if [ $$check -ne 0 ] && grep -q "^$$expect" <<< "$$output"; then \
+	        echo "PASS $$(basename $$case .case): the check fails with '$$expect'"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$(basename $$case .case): the check did not fail with '$$expect'"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "handoff-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Signal pins in their order along each edge, for the integration notes
+.PHONY: handoff-pins
+handoff-pins:
+	@test -s $(FINAL_DEF) || { echo "no final DEF $(FINAL_DEF)"; exit 1; }
+	@tclsh flow/handoff_pin_table.tcl $(FINAL_DEF)

@@ -2,57 +2,156 @@ Cheju-MC integration notes
 ==========================
 
 Cheju-MC is delivered as one flat hard macro, ``cheju_mc``, on IHP SG13G2. It
-runs at 140 MHz on ``clk_core`` and holds eight 256x32 two-port SRAMs. The
-core is planned at about 1,880 by 1,250 um, and the LEF gives the final
-outline. The ports and the settings ring are specified in ``interface.rst``,
-and the floorplan, clocking and budgets in ``plan.rst``.
+runs at 140 MHz on ``clk_core``, holds eight 256x32 two-port SRAMs and takes
+its settings over a serial ring on ``clk_ring``. The outline is 1,935.625 by
+1,303.815 um (2,523,697 um2), and the core inside it 1,895.0 by 1,258.7 um.
+The ports and the settings ring are specified in ``interface.rst``, and the
+floorplan, clocking and budgets in ``plan.rst``. These notes collect what the
+chip needs beyond the views themselves.
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
-layout, the one that sign-off reads, and ``make signoff`` ends with it. The
-target reads the LEF back in OpenROAD and each Liberty in OpenSTA, and fails
-if a view does not read or its pins differ from the other's. ``MANIFEST``
-lists the files with their checksums and the commit they were built from.
+layout, the one that sign-off reads, and ``make signoff`` ends with it. It
+reads every view back and fails if one cannot be made or read.
+``MANIFEST`` lists the files with their checksums and the commit they were
+built from.
 
-======================= ============================================ ==========================
-file                    content                                      built by
-======================= ============================================ ==========================
-``cheju_mc.gds``        the routed block with its SRAMs merged in    ``make eco``
-``cheju_mc.lef``        outline, signal pins on Metal2 and Metal3,   ``make handoff``
-                        supply pins on TopMetal1, obstructions on
-                        Metal1 to TopMetal1
-``cheju_mc_slow.lib``   timing model at 1.08 V and 125 C             ``make handoff``
-``cheju_mc_typ.lib``    timing model at 1.20 V and 25 C              ``make handoff``
-``cheju_mc_fast.lib``   timing model at 1.32 V and -40 C             ``make handoff``
-``cheju_mc_*.spef``     extracted parasitics for flat timing at the  ``make handoff``
-                        chip, one file for each of the three corners
-``cheju_mc.v``          routed netlist, SRAMs as instances           ``make eco``
-``cheju_mc_synth.v``    synthesized netlist, before scan insertion   ``make synth``
-``cheju_mc.sdc``        constraints of both modes                    committed in
-                                                                     ``constraints/``
-``idle_power.rpt``      standard-cell power at idle (enabled, no     ``make check-power-idle``
-                        quad pending)
-``full_load_power.rpt`` standard-cell power on the sustained         ``make check-power-idle``
-                        workload
-======================= ============================================ ==========================
+========================== ============================================ ==========================
+file                       content                                      built by
+========================== ============================================ ==========================
+``cheju_mc.gds``           the routed block with the kit's SRAM         ``make eco``
+                           layouts merged in, without metal fill
+``cheju_mc.lef``           abstract: outline, pins, obstructions        ``make handoff``
+``cheju_mc_func_*.lib``    timing models of mode ``func`` at the        ``make handoff``
+                           slow, typical and fast corners
+``cheju_mc_shift_*.lib``   timing models of mode ``shift``, the same    ``make handoff``
+                           corners
+``cheju_mc_*.spef``        extracted parasitics at the slow, typical    ``make handoff``
+                           and fast corners
+``cheju_mc.v``             routed netlist with the fill cells           ``make handoff``
+``cheju_mc_nofill.v``      routed netlist without them, for simulation  ``make handoff``
+                           and LVS at the chip
+``cheju_mc_synth.v``       synthesized netlist, before scan insertion   ``make synth``
+``cheju_mc_scan.txt``      scan chains in shift order                   ``make handoff``
+``cheju_mc_func.sdc``      constraints of mode ``func`` as the timer    ``make handoff``
+                           reads them on the final layout
+``cheju_mc_shift.sdc``     the same for mode ``shift``                  ``make handoff``
+``cheju_mc.sdc``           constraints of both modes as committed       ``constraints/``
+``idle_power.rpt``         power at idle between frames                 ``make check-power-idle``
+``full_load_power.rpt``    power on the sustained workload              ``make check-power-idle``
+========================== ============================================ ==========================
 
-The ring register map stands in the documents, with the fields and their
-defaults in ``plan.rst`` and the access and hand-over timing in
-``interface.rst``.
+After the layout and its power check, ``make handoff`` takes under a minute
+with four threads, and the power check before it about four minutes. ``make handoff-selftest`` spoils one view at a time
+(the cases ``tests/cases/handoff_*.case``) and shows that the read-back checks
+fail on each. It takes about four minutes.
 
-The timing models describe the mode ``func``. Each corner is written in a
-session of its own, because with several corners loaded the fast model takes
-the slow clock-to-output. They are written from a copy of the constraints
-without the driving cells, so that the chip's own drivers count once. The
-kit's extraction rules hold one model, so the three SPEF files carry the same
-wires.
+The GDS contains the eight SRAM instances with the kit's full layout, about
+2.3 million shapes under each, and no fill shapes. The kit needs no well-tap
+cells, so the two netlists differ only in the fill cells. Both keep the 30
+antenna diodes, which LVS needs.
 
-The constraints take their mode from the environment variable
-``SIGNOFF_MODE``, set to ``func`` or ``shift`` before they are read. They
-source the sign-off command's ``sdc.tcl``, which counts the port budgets from
-the mean clock arrival at the port registers once ``::clock_tree_built`` is 1.
+The timing models are written in one session for each mode and corner,
+because with several corners loaded the fast model takes the slow
+clock-to-output. They are timed from a copy of the constraints without the
+driving cells, so that the chip's own drivers count once. Each has both
+clock pins with their insertion delays, setup, hold and clock-to-output arcs
+against ``clk_core`` and ``clk_ring``, and the outline's area. In both modes
+``scan_en`` and ``test_mode`` are held constant, so no model has arcs for
+them.
+
+The kit has the SRAM's fast view at -55 C only (``fast_1p32V_m55C``), so the
+fast models, like the sign-off's fast corner, pair it with the cells at
+-40 C. No port arc passes through an SRAM, because every port is registered
+next to its pin. Written with the SRAM's typical view instead, the fast model
+kept every setup, hold, clock-to-output and clock-tree arc and changed only
+the minimum period and pulse width of ``clk_core``, which the SRAM sets
+(2.80 ns against 3.45 ns). So the chip's hold analysis at the block's ports
+rests on the cells at -40 C alone. The hold paths into and out of the SRAMs
+lie inside the block and were signed off with the -55 C view. A chip that
+times the block flat at the fast corner has to load that view too.
+
+The kit's extraction rules hold one model, so the three SPEF files carry the
+same wires. The mode constraints ``cheju_mc_func.sdc`` and
+``cheju_mc_shift.sdc`` need neither the environment variable ``SIGNOFF_MODE``
+nor the sign-off helper that ``cheju_mc.sdc`` sources. Their port delays
+count from the clock pin of the port register nearest to the mean clock
+arrival at the slow corner, which the file names. ``cheju_mc.sdc`` gives the
+reason for each exception.
+
+Pins
+----
+
+Signal pins sit on the outline, 0.2 by 0.72 um, on Metal2 at the north and
+south edges and on Metal3 at the west and east edges. Each interface faces
+the unit it connects to: the frame-store client to the north, the motion
+estimator to the west and the formatter to the east. The order along an edge
+is the pin placer's, not the bus order, and ``Pin order`` at the end lists
+it.
+
+====== ================================================ ===== ====== =================
+edge   ports                                            pins  layer  span, um
+====== ================================================ ===== ====== =================
+north  ``fill_prev_*``, ``fill_next_*``                 132   Metal2 743.5 to 1,191.8
+west   ``node_*``                                       66    Metal3 382.6 to 769.0
+east   ``pix_*``                                        57    Metal3 559.0 to 890.0
+south  ``ring_*``, ``clk_*``, ``rst_*``, ``scan_*``,    28    Metal2 743.5 to 1,191.8
+       ``test_mode``
+====== ================================================ ===== ====== =================
+
+North and south spans run from west to east, west and east spans from
+south to north, all from the outline's lower left corner.
+
+The supply pins ``VDD`` and ``VSS`` are described under Supply straps.
+
+Layers and keep-outs
+--------------------
+
+Signals inside the block use Metal1 to Metal5, and its grid Metal5 and
+TopMetal1. The abstract closes Metal1 to TopMetal1 over the whole outline
+and leaves open only a gap of one minimum spacing around each pin of the
+layer. So the chip reaches every signal pin from outside the outline on the
+pin's own layer, and its TopMetal2 straps reach the supply pins from above.
+TopMetal2 is free over the whole block for the chip's grid and routing. The
+block's supply ring runs in the 20 um margin between the core and the
+outline, on Metal5 and TopMetal1.
+
+Supply straps
+-------------
+
+The supply pins, ``VDD`` and ``VSS``, are the block's TopMetal1 straps, 3 um wide and running
+north to south over the whole core: 27 for each net, the two ring sides
+included, with VDD at x = 7.66, 71.56 + 75.6k (k = 0 to 24) and 1,927.70 um
+and VSS at x = 14.66, 33.76 + 75.6k and 1,920.70 um. The chip must cross
+them with TopMetal2 straps running east to west, and put TopVia2 arrays at
+every crossing of a strap with a pin of its own net:
+
+============ =========== ========= ==================================================
+net          width       pitch     strap centres (y, from the block's origin)
+============ =========== ========= ==================================================
+VDD          10 um       200 um    100, 300, 500, 700, 900, 1,100 um
+VSS          10 um       200 um    200, 400, 600, 800, 1,000, 1,200 um
+============ =========== ========= ==================================================
+
+The straps are sized from the block's supply current. The workload draws
+92.7 mW at the typical corner, 77 mA from 1.2 V. Each VDD strap then
+carries 12.9 mA over the block, drawn evenly along its 1,935.6 um. Fed from
+both of the block's edges, a 10 um TopMetal2 strap (0.0145 ohm per square,
+2.8 ohm across the block) drops 4.5 mV (0.38%) at the middle, and carries a
+tenth of its current limit. The sign-off analyses the block's own drop from
+exactly these 162 crossings of each net (``[power] sources`` in
+``signoff/cheju_mc.supply.toml``): 0.87 mV, 0.07% of the supply.
+
+The specification allows 3% of static drop on each rail. The block and the
+straps over it take 0.45%, so 2.55% (30.6 mV) is left to the chip's grid and
+its bumps up to the block's edges. Fewer or narrower straps cost that share
+in proportion: with three straps of each net the drop along them doubles to
+0.75%.
+
+TopMetal2 is otherwise free above the whole block for the chip's grid and
+routing.
 
 Clocks and resets
 -----------------
@@ -67,18 +166,40 @@ port             func                             shift
 ``rst_ring_n``   asynchronous, active low         bypassed by ``test_mode``
 ================ ================================ ============================
 
-Both resets may be asserted at any time, alone or together, and each is
-released inside the block through a two-stage synchronizer. While
-``rst_core_n`` is low every ready output and ``pix_valid`` are low. The links
-carry no frame markers, so the estimator and the frame-store client must
-restart at the first beat of a frame whenever ``rst_core_n`` is asserted.
-After ``rst_ring_n`` rises, the ring ignores ``ring_shift`` and
-``ring_update`` at the first two ``clk_ring`` edges.
-
+The two clocks are asynchronous in both modes and meet only in the settings
+hand-over, which synchronizes a request and an acknowledge on each side.
 ``clk_ring`` must run whenever the core is used. Every settings hand-over
 needs both clocks, and the core's main clock gate stays open while a
 hand-over is in progress, so a stopped ``clk_ring`` can hold the block awake
 or leave new settings waiting.
+
+Both resets may be asserted at any time, alone or together. Each is asserted
+at once and released inside the block through a two-stage synchronizer. A
+reset of one domain alone leaves the other running:
+
+======================= ======================================================
+reset                   effect
+======================= ======================================================
+both                    every register at its reset value, the settings at
+                        their defaults
+``rst_core_n`` alone    node FIFO, leaf walk, pipeline, output FIFO and strip
+                        scoreboards empty, the quad count back at quad 0 of a
+                        frame. The pending settings are kept and the next
+                        frame takes them.
+``rst_ring_n`` alone    shift and hold registers at their defaults and a
+                        waiting update cancelled. The core is unchanged, and
+                        a hand-over in progress completes.
+======================= ======================================================
+
+While ``rst_core_n`` is low, ``node_ready``, ``fill_prev_ready``,
+``fill_next_ready`` and ``pix_valid`` are low, so no link takes a beat. The
+links carry no frame markers, so the estimator and the frame-store client
+must restart at the first beat of a frame whenever ``rst_core_n`` is
+asserted. With ``node_valid`` high and the pending ``enable`` at 1, the first
+node beat is taken between the 3rd and the 8th ``clk_core`` edge after
+``rst_core_n`` rises. After ``rst_ring_n`` rises, the ring ignores
+``ring_shift`` and ``ring_update`` at the first two ``clk_ring`` edges and
+acts from the third.
 
 In operation ``scan_en`` and ``test_mode`` are held at 0.
 
@@ -87,7 +208,9 @@ Port budgets
 
 The block is built for these external delays, ready included, with minimum
 delays of 0. They count from the mean clock arrival at the block's port
-registers.
+registers, each of which is clocked within 500 ps of that mean. A minimum
+delay of 0 means that an input may change at that mean arrival but not
+before it.
 
 ============== ================================= ====== ======== ===========
 interface      ports                             edge   func     shift
@@ -97,32 +220,261 @@ node vectors   ``node_valid``, ``node_ready``,   west   2.9 ns   16 ns
 fill links     ``fill_prev_*``, ``fill_next_*``  north  3.9 ns   16 ns
 pixel output   ``pix_valid``, ``pix_ready``,     east   3.2 ns   16 ns
                ``pix_data``, ``pix_pos``
-settings ring  ``ring_*``                        south  16 ns    16 ns
-test           ``scan_en``, ``test_mode``,       south  none     16 ns
-               ``scan_in``, ``scan_out``
+settings ring  ``ring_*``, against ``clk_ring``  south  16 ns    16 ns
+scan chains    ``scan_in``, ``scan_out``         south  3.571 ns 16 ns
 ============== ================================= ====== ======== ===========
 
-The inputs are timed with a ``sg13g2_buf_2`` driver, and the outputs with a
-20 fF load on the fill links and 10 fF elsewhere.
+``scan_in[8]`` and ``scan_out[8]`` count against ``clk_ring``, the other
+scan ports against ``clk_core``. In ``func`` the scan ports carry no data,
+and the block holds them to half a core period so that their paths stay
+short beside the port registers. Each reset is bounded to one core period
+(7.142 ns) from its pin to every register it reaches, and has no hold check.
+``scan_en`` and ``test_mode`` are constants in both modes and get no budget.
+Inside the block ``scan_en`` was given a buffer tree within one core period.
 
-Layers and power
-----------------
+Every input is timed with a ``sg13g2_buf_2`` driver, the clocks, resets and
+test controls included. The outputs are timed with a 20 fF load on
+``fill_prev_ready`` and ``fill_next_ready`` and 10 fF on the others. The
+timing models take the chip's own drivers and loads instead.
 
-Signals inside the block use Metal1 to Metal5. The supply pins, ``VDD`` and
-``VSS``, are the vertical TopMetal1 straps of the block's grid. TopMetal2 is
-free above the whole block for the chip's grid and routing, and the chip
-connects to the block's supply from it.
+Settings ring
+-------------
 
-The block's static drop, from its TopMetal1 pins to any cell, is at most 3%
-of the supply on each rail at the workload's power. The chip's own drop up to
-those pins adds to it, so the chip's IR budget must keep the block's 3% in
-reserve. For example, with a limit of 5% at the cells, the chip's grid may
-lose at most 2% up to the block's pins.
+The ring is a 39-bit shift register. The host shifts 39 bits into
+``ring_in``, bit 0 first, on ``clk_ring`` edges with ``ring_shift`` high, and
+then pulses ``ring_update``, which copies the shift register into the hold
+register. ``ring_out`` shows bit 0, so the old contents come out as the new
+ones go in. A hand-over then carries the hold register into the core's
+pending copy. It takes at most 3 ``clk_ring`` and 4 ``clk_core`` cycles, and
+an update that comes during a hand-over waits for it to end.
+
+========== ======= ======= ===================================================
+field      bits    default use
+========== ======= ======= ===================================================
+enable     0       0       frames start only while 1
+threshold0 8:1     16      level 0 split threshold, quarter pixels
+threshold1 16:9    8       level 1 split threshold, quarter pixels
+phase      22:17   32      temporal position of the output frame, 64ths
+width      30:23   120     frame width in quads, 1 to 255
+height     38:31   68      frame height in quads, 1 to 255
+========== ======= ======= ===================================================
+
+Every field takes effect at a frame start, never in mid-frame. The pending
+copy becomes the frame's settings at the edge where the first beat of the
+frame's quad 0 is taken, and the fill links use that frame's ``width`` and
+``height`` from then on. The block keeps the settings of two frames, so a
+frame's last quads finish with their own thresholds and phase while the next
+frame starts. A cleared ``enable`` stops acceptance at the next frame start.
+If a hand-over completes at the edge where a frame starts, that frame takes
+either the old or the new settings, whole. Software avoids the race by
+updating between frames.
+
+For example, to enable the block at a phase of 16 for 1080p (120 by 68
+quads) with the default thresholds, the host shifts in 0x223C201021, bit 0
+first, pulses ``ring_update`` and lets the hand-over end before the next
+frame starts.
+
+Idle and power
+--------------
+
+When nothing is pending the block stops its own clock. The main clock gate
+closes when the node FIFO, the leaf walk, the pipeline and the output FIFO
+are empty, ``pix_valid`` is low and no hand-over is in progress, and before
+it closes the ready outputs go low. While the block sleeps ``node_ready``,
+``fill_prev_ready`` and ``fill_next_ready`` are low. A ``node_valid`` that
+could start or continue a quad, a fill valid that its fill unit could take,
+or a settings hand-over wakes it, and the ready outputs may rise two cycles
+later. A frame-store client that holds a fill valid high while every slot is
+full, or between frames, does not keep the block awake.
+
+The power reports, ``full_load_power.rpt`` and ``idle_power.rpt``, are
+taken at the typical corner (1.20 V, 25 C) on the extracted layout, with the
+testbench's activity. The sustained window is quads 16 to 128 of
+``test=workload``. The idle report is the idle between frames of
+``test=idle``: 3,000 cycles after a complete frame, with ``enable`` at 1 and
+both frame-store clients offering the first beat of the next frame. The
+idle in mid-frame, 4,000 cycles after the workload's last quad with every
+strip slot full, is measured too (``mid_frame_idle_power.rpt`` in
+``build/scripts/power``), and ``make check-power-idle`` fails on the worse
+of the two.
+
+======================================== =========== ========= =========
+window                                   standard    SRAMs, mW share of
+                                         cells, mW             workload
+======================================== =========== ========= =========
+sustained workload                       59.74       33.46     100%
+idle between frames, no quad pending     0.98        0.0013    1.6%
+idle in mid-frame, every slot full       0.98        0.0013    1.6%
+======================================== =========== ========= =========
+
+The share compares the standard cells alone, clock tree included, against
+the specification's limit of 15%.
 
 Scan
 ----
 
 There are nine chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains 0
-to 7 are on ``clk_core`` and chain 8 is on ``clk_ring``, so no chain crosses a
-clock. In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run
-at 25 MHz. Every clock gate in the block is opened by ``scan_en``.
+to 7 are on ``clk_core`` and chain 8 is on ``clk_ring``, so no chain crosses
+a clock and none needs a lockup latch. In scan shift ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 25 MHz. Every clock gate in the
+block is opened by ``scan_en``, so the whole tree runs in shift.
+
+===== ========== ====== ========================================== ==========================================
+chain clock      flops  first flop, at ``scan_in``                 last flop, at ``scan_out``
+===== ========== ====== ========================================== ==========================================
+0     clk_core   691    ``u_window_next.tap_r1_w0[0]``             ``u_window_next.tap_r1_w0[15]``
+1     clk_core   691    ``u_window_next.tap_r1_w0[16]``            ``u_window_next.tap_r1_w0[31]``
+2     clk_core   693    ``u_window_next.tap_order[12]``            ``u_node_fifo.beat_data[23]``
+3     clk_core   690    ``u_node_fifo.beat_data[50]``              ``u_node_fifo.beat_data[9]``
+4     clk_core   691    ``u_node_fifo.beat_data[44]``              ``u_node_fifo.beat_data[47]``
+5     clk_core   692    ``u_node_fifo.beat_data[11]``              ``u_window_next.tap_r1_w1[6]``
+6     clk_core   691    ``u_window_next.tap_r1_w1[7]``             ``u_window_next.tap_r1_w1[15]``
+7     clk_core   692    ``u_window_next.tap_r1_w1[16]``            ``u_window_next.tap_r1_w1[31]``
+8     clk_ring   125    ``u_settings_ring.hold[7]``                ``u_settings_ring.transfer_data[9]``
+===== ========== ====== ========================================== ==========================================
+
+The flop names carry the suffix that synthesis gave them (such as
+``$_DFF_P_``), which the table leaves out. The chains are stitched by
+placement after the first global placement. The clk_core flops are sorted
+from west to east and cut into eight columns of equal count. Within a chain
+the order runs up the west half of its column from south to north and back
+down the east half, and a synchronizer's second stage always follows its
+first. So the bit shifted in first reaches the chain's last flop after as
+many shifts as the chain has flops, and a chain flushes after 693 shifts at
+most, 27.7 us at 25 MHz. ``cheju_mc_scan.txt`` lists every flop of every
+chain in shift order, traced from the routed netlist, and marks any flop
+that takes its scan data inverted.
+
+In operation ``scan_out`` carries whatever the chains' last flops hold.
+
+SRAMs
+-----
+
+The eight SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` from the kit, with
+their own layout in the GDS. Their BIST inputs (``A_BIST_*`` and
+``B_BIST_*``, the BIST clocks and enables included) are tied to 0 inside the
+block, ``A_DLY`` and ``B_DLY`` to 1 and the byte masks to all ones, and none
+of them reaches a port. So the chip cannot run the SRAMs' BIST, and the
+memories are reached only through the block's function. The scan chains
+include the tap registers behind each read port and the address and write
+data registers in front of it, but not the memories.
+
+Fill and density
+----------------
+
+The block is delivered without metal fill, and its GDS holds neither fill
+shapes nor fill blockages. The chip's fill may and should cover the block's
+area on every layer, Metal1 to TopMetal2 included, with the kit's spacing to
+the block's shapes, because the block was never filled and its density was
+never checked. The sign-off ran the kit's main DRC deck on the block without the
+density rules and without the extra rules. A separate run of the extra rules
+on the same GDS found no marker (``runs/r06_drc.rst``). The density rules
+were not run on the block, so they have to be checked on the chip with its
+fill.
+
+Pin order
+---------
+
+``flow/handoff_pin_table.tcl`` writes the tables below from the final DEF,
+and ``make handoff-pins`` prints them again. Each position is the pin's
+center along its edge, in um from the outline's lower left corner.
+
+North edge, 132 pins on Metal2, from west to east:
+
+======== ======================== ======== ======================== ======== ======================== ======== ========================
+um       pin                      um       pin                      um       pin                      um       pin
+======== ======================== ======== ======================== ======== ======================== ======== ========================
+743.52   ``fill_next_data[1]``    775.20   ``fill_next_data[23]``   1044.96  ``fill_prev_valid``      1161.12  ``fill_prev_data[46]``
+744.48   ``fill_prev_data[0]``    776.16   ``fill_prev_data[18]``   1051.68  ``fill_prev_ready``      1162.08  ``fill_prev_data[60]``
+745.44   ``fill_prev_data[1]``    777.12   ``fill_next_data[13]``   1103.52  ``fill_prev_data[35]``   1163.04  ``fill_next_data[47]``
+746.40   ``fill_next_data[2]``    778.08   ``fill_prev_data[19]``   1132.32  ``fill_prev_data[32]``   1164.00  ``fill_prev_data[47]``
+747.36   ``fill_prev_data[2]``    779.04   ``fill_next_data[19]``   1133.28  ``fill_prev_data[33]``   1164.96  ``fill_next_data[59]``
+748.32   ``fill_prev_data[3]``    780.00   ``fill_next_data[17]``   1134.24  ``fill_next_data[32]``   1165.92  ``fill_next_data[53]``
+749.28   ``fill_prev_data[5]``    780.96   ``fill_next_data[20]``   1135.20  ``fill_prev_data[34]``   1166.88  ``fill_next_data[54]``
+750.24   ``fill_next_data[4]``    781.92   ``fill_next_data[29]``   1136.16  ``fill_next_data[34]``   1167.84  ``fill_next_data[48]``
+751.20   ``fill_next_data[7]``    782.88   ``fill_prev_data[20]``   1137.12  ``fill_next_data[12]``   1168.80  ``fill_prev_data[51]``
+752.16   ``fill_prev_data[7]``    783.84   ``fill_next_data[21]``   1138.08  ``fill_prev_data[36]``   1169.76  ``fill_next_data[57]``
+753.12   ``fill_next_data[5]``    784.80   ``fill_prev_data[21]``   1139.04  ``fill_next_data[33]``   1170.72  ``fill_next_data[61]``
+754.08   ``fill_next_data[6]``    785.76   ``fill_next_data[22]``   1140.00  ``fill_next_data[37]``   1171.68  ``fill_next_data[60]``
+755.04   ``fill_prev_data[6]``    786.72   ``fill_prev_data[22]``   1140.96  ``fill_next_data[36]``   1172.64  ``fill_prev_data[48]``
+756.00   ``fill_prev_data[8]``    787.68   ``fill_next_data[24]``   1141.92  ``fill_prev_data[38]``   1173.60  ``fill_prev_data[49]``
+756.96   ``fill_next_data[3]``    788.64   ``fill_prev_data[23]``   1142.88  ``fill_next_data[38]``   1174.56  ``fill_next_data[49]``
+757.92   ``fill_prev_data[4]``    789.60   ``fill_next_data[25]``   1143.84  ``fill_prev_data[37]``   1175.52  ``fill_prev_data[57]``
+758.88   ``fill_next_data[9]``    790.56   ``fill_prev_data[24]``   1144.80  ``fill_next_data[39]``   1176.48  ``fill_prev_data[50]``
+759.84   ``fill_prev_data[9]``    791.52   ``fill_prev_data[25]``   1145.76  ``fill_next_data[42]``   1177.44  ``fill_prev_data[53]``
+760.80   ``fill_next_data[10]``   792.48   ``fill_next_data[26]``   1146.72  ``fill_prev_data[40]``   1178.40  ``fill_next_data[51]``
+761.76   ``fill_prev_data[10]``   793.44   ``fill_prev_data[26]``   1147.68  ``fill_next_data[40]``   1179.36  ``fill_prev_data[52]``
+762.72   ``fill_next_data[11]``   794.40   ``fill_prev_data[27]``   1148.64  ``fill_prev_data[39]``   1180.32  ``fill_next_data[52]``
+763.68   ``fill_prev_data[13]``   795.36   ``fill_prev_data[28]``   1149.60  ``fill_prev_data[41]``   1181.28  ``fill_prev_data[58]``
+764.64   ``fill_prev_data[14]``   796.32   ``fill_prev_data[29]``   1150.56  ``fill_prev_data[54]``   1182.24  ``fill_prev_data[62]``
+765.60   ``fill_prev_data[15]``   797.28   ``fill_next_data[27]``   1151.52  ``fill_next_data[41]``   1183.20  ``fill_prev_data[63]``
+766.56   ``fill_next_data[0]``    798.24   ``fill_next_data[28]``   1152.48  ``fill_prev_data[42]``   1184.16  ``fill_prev_data[55]``
+767.52   ``fill_prev_data[11]``   799.20   ``fill_prev_data[31]``   1153.44  ``fill_next_data[50]``   1185.12  ``fill_prev_data[59]``
+768.48   ``fill_prev_data[12]``   800.16   ``fill_next_data[30]``   1154.40  ``fill_next_data[43]``   1186.08  ``fill_next_data[55]``
+769.44   ``fill_next_data[16]``   801.12   ``fill_next_data[31]``   1155.36  ``fill_prev_data[43]``   1187.04  ``fill_next_data[56]``
+770.40   ``fill_prev_data[16]``   802.08   ``fill_prev_data[30]``   1156.32  ``fill_prev_data[45]``   1188.00  ``fill_next_data[62]``
+771.36   ``fill_next_data[8]``    809.76   ``fill_next_data[35]``   1157.28  ``fill_next_data[44]``   1188.96  ``fill_prev_data[56]``
+772.32   ``fill_next_data[15]``   833.76   ``fill_next_data[14]``   1158.24  ``fill_prev_data[44]``   1189.92  ``fill_prev_data[61]``
+773.28   ``fill_prev_data[17]``   1027.68  ``fill_next_valid``      1159.20  ``fill_next_data[45]``   1190.88  ``fill_next_data[63]``
+774.24   ``fill_next_data[18]``   1028.64  ``fill_next_ready``      1160.16  ``fill_next_data[46]``   1191.84  ``fill_next_data[58]``
+======== ======================== ======== ======================== ======== ======================== ======== ========================
+
+West edge, 66 pins on Metal3, from south to north:
+
+======== ======================== ======== ======================== ======== ======================== ======== ========================
+um       pin                      um       pin                      um       pin                      um       pin
+======== ======================== ======== ======================== ======== ======================== ======== ========================
+382.62   ``node_data[50]``        396.90   ``node_data[11]``        411.18   ``node_data[28]``        425.46   ``node_data[23]``
+383.46   ``node_data[6]``         397.74   ``node_data[58]``        412.02   ``node_data[51]``        426.30   ``node_data[34]``
+384.30   ``node_data[9]``         398.58   ``node_data[30]``        412.86   ``node_data[25]``        427.14   ``node_data[53]``
+385.14   ``node_data[45]``        399.42   ``node_data[2]``         413.70   ``node_data[19]``        427.98   ``node_data[20]``
+385.98   ``node_data[8]``         400.26   ``node_data[57]``        414.54   ``node_data[40]``        428.82   ``node_data[37]``
+386.82   ``node_data[61]``        401.10   ``node_data[26]``        415.38   ``node_data[0]``         429.66   ``node_data[54]``
+387.66   ``node_data[43]``        401.94   ``node_data[14]``        416.22   ``node_data[16]``        430.50   ``node_data[22]``
+388.50   ``node_data[47]``        402.78   ``node_data[59]``        417.06   ``node_data[18]``        431.34   ``node_data[42]``
+389.34   ``node_data[56]``        403.62   ``node_data[27]``        417.90   ``node_data[36]``        432.18   ``node_data[15]``
+390.18   ``node_data[7]``         404.46   ``node_data[60]``        418.74   ``node_data[35]``        433.02   ``node_data[32]``
+391.02   ``node_ready``           405.30   ``node_data[1]``         419.58   ``node_data[21]``        433.86   ``node_data[63]``
+391.86   ``node_data[3]``         406.14   ``node_data[49]``        420.42   ``node_data[12]``        434.70   ``node_data[10]``
+392.70   ``node_data[39]``        406.98   ``node_data[46]``        421.26   ``node_data[38]``        435.54   ``node_data[62]``
+393.54   ``node_data[44]``        407.82   ``node_data[48]``        422.10   ``node_data[55]``        436.38   ``node_data[31]``
+394.38   ``node_data[24]``        408.66   ``node_data[52]``        422.94   ``node_data[5]``         769.02   ``node_valid``
+395.22   ``node_data[13]``        409.50   ``node_data[17]``        423.78   ``node_data[33]``
+396.06   ``node_data[4]``         410.34   ``node_data[29]``        424.62   ``node_data[41]``
+======== ======================== ======== ======================== ======== ======================== ======== ========================
+
+East edge, 57 pins on Metal3, from south to north:
+
+======== ======================== ======== ======================== ======== ======================== ======== ========================
+um       pin                      um       pin                      um       pin                      um       pin
+======== ======================== ======== ======================== ======== ======================== ======== ========================
+559.02   ``pix_pos[15]``          743.82   ``pix_pos[12]``          784.14   ``pix_data[9]``          878.22   ``pix_pos[17]``
+567.42   ``pix_pos[14]``          748.02   ``pix_data[28]``         784.98   ``pix_data[2]``          879.06   ``pix_pos[6]``
+709.38   ``pix_data[15]``         749.70   ``pix_data[3]``          789.18   ``pix_data[10]``         879.90   ``pix_pos[0]``
+714.42   ``pix_data[14]``         753.06   ``pix_data[22]``         795.90   ``pix_data[6]``          880.74   ``pix_pos[5]``
+716.94   ``pix_data[19]``         754.74   ``pix_data[25]``         796.74   ``pix_data[7]``          881.58   ``pix_pos[13]``
+717.78   ``pix_data[18]``         760.62   ``pix_data[21]``         800.94   ``pix_valid``            883.26   ``pix_pos[19]``
+720.30   ``pix_data[17]``         762.30   ``pix_data[23]``         803.46   ``pix_data[0]``          884.94   ``pix_pos[20]``
+722.82   ``pix_data[20]``         763.14   ``pix_data[31]``         808.50   ``pix_ready``            885.78   ``pix_pos[16]``
+727.86   ``pix_data[27]``         765.66   ``pix_data[1]``          857.22   ``pix_pos[8]``           886.62   ``pix_pos[1]``
+728.70   ``pix_data[16]``         766.50   ``pix_pos[9]``           864.78   ``pix_pos[3]``           887.46   ``pix_pos[4]``
+729.54   ``pix_data[26]``         767.34   ``pix_data[13]``         866.46   ``pix_pos[2]``           889.14   ``pix_pos[7]``
+735.42   ``pix_data[24]``         772.38   ``pix_data[29]``         872.34   ``pix_pos[21]``          889.98   ``pix_pos[22]``
+737.10   ``pix_data[4]``          774.90   ``pix_data[11]``         874.86   ``pix_pos[11]``
+741.30   ``pix_data[12]``         777.42   ``pix_data[5]``          876.54   ``pix_pos[10]``
+742.98   ``pix_data[30]``         781.62   ``pix_data[8]``          877.38   ``pix_pos[18]``
+======== ======================== ======== ======================== ======== ======================== ======== ========================
+
+South edge, 28 pins on Metal2, from west to east:
+
+======== ======================== ======== ======================== ======== ======================== ======== ========================
+um       pin                      um       pin                      um       pin                      um       pin
+======== ======================== ======== ======================== ======== ======================== ======== ========================
+743.52   ``scan_in[0]``           824.16   ``scan_in[8]``           889.44   ``rst_ring_n``           993.12   ``scan_en``
+744.48   ``scan_in[1]``           833.76   ``ring_out``             895.20   ``scan_out[2]``          1007.52  ``scan_out[3]``
+745.44   ``scan_out[0]``          834.72   ``ring_update``          896.16   ``test_mode``            1054.56  ``scan_in[4]``
+746.40   ``scan_out[1]``          837.60   ``ring_in``              897.12   ``scan_in[3]``           1131.36  ``scan_in[5]``
+749.28   ``scan_in[2]``           865.44   ``clk_ring``             898.08   ``rst_core_n``           1142.88  ``scan_out[4]``
+801.12   ``scan_out[6]``          867.36   ``scan_out[8]``          930.72   ``clk_core``             1190.88  ``scan_in[6]``
+817.44   ``ring_shift``           879.84   ``scan_out[5]``          982.56   ``scan_out[7]``          1191.84  ``scan_in[7]``
+======== ======================== ======== ======================== ======== ======================== ======== ========================

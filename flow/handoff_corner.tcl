@@ -1,7 +1,9 @@
-# Parasitics and timing model of cheju_mc at one corner
+# Parasitics and timing model of cheju_mc at one corner in one mode
 
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(SIGNOFF_MODE)
 set folder $::env(HANDOFF_DIR)
+set spef $folder/cheju_mc_$corner.spef
 
 foreach library $::env(HANDOFF_LIBERTY) {
     read_liberty $library
@@ -14,16 +16,36 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
 # Extraction
-# The kit's rules hold one model, so every corner gets the same wires. They
-# are timed after a round trip through SPEF, as in the ECO step.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $folder/cheju_mc_$corner.spef
-read_spef $folder/cheju_mc_$corner.spef
+# The kit's rules hold one model, so every corner gets the same wires. The
+# functional session extracts them and the shift session reads its file, and
+# both time them after a round trip through SPEF, as in the ECO step.
+if {$mode eq "func"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+}
+read_spef $spef
 
 # Timing model
 # The inputs have no driving cell here, so hold at the port registers reads
-# about 0.1 ns worse than at sign-off.
+# worse than at sign-off.
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name cheju_mc_$corner -cell_name cheju_mc $folder/cheju_mc_$corner.lib
+set library $folder/cheju_mc_${mode}_$corner.lib
+write_timing_model -library_name cheju_mc_${mode}_$corner -cell_name cheju_mc $library
+
+# The model's area is the sum of its cells, fill included. The chip's
+# floorplan needs the outline.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set micron [$block getDbUnitsPerMicron]
+set outline [format %.3f [expr {double([$die dx]) * [$die dy] / $micron / $micron}]]
+set file [open $library]
+set text [read $file]
+close $file
+if {[regsub {(\n    area : )[0-9.]+;} $text "\\1$outline;" text] != 1} {
+    utl::error FLW 752 "No area in the timing model $library."
+}
+set file [open $library w]
+puts -nonewline $file $text
+close $file

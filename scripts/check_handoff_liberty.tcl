@@ -5,13 +5,18 @@ proc fail {message} {
     exit 1
 }
 
-# Pin names of the abstract
+# Pin names and outline of the abstract
 set file [open $::env(HANDOFF_LEF)]
-set lef_pins [lsort [lmap {line name} [regexp -all -inline -line {^  PIN (\S+)$} [read $file]] { set name }]]
+set lef [read $file]
 close $file
+set lef_pins [lsort [lmap {line name} [regexp -all -inline -line {^  PIN (\S+)$} $lef] { set name }]]
 if {![llength $lef_pins]} {
     fail "no pins in $::env(HANDOFF_LEF)"
 }
+if {![regexp {\n  SIZE (\S+) BY (\S+) ;} $lef all width height]} {
+    fail "no outline in $::env(HANDOFF_LEF)"
+}
+set outline [expr {$width * $height}]
 
 proc port_names {cell} {
     set names {}
@@ -44,42 +49,67 @@ proc clock_to_output {path} {
     return $delay
 }
 
-# Models, slowest corner first
+# Models of each mode, slowest corner first
 # The cell is queried by its ports and arcs, because report_lib_cell in
 # OpenSTA 3.1.0 crashes on the clock tree arcs of a timing model.
-set previous ""
-foreach {corner path} $::env(HANDOFF_MODELS) {
+set previous {}
+set count 0
+foreach {mode corner path} $::env(HANDOFF_MODELS) {
+    set model "$mode $corner"
     if {[catch {read_liberty $path} error]} {
         fail "$path does not read: $error"
     }
-    set cell [get_lib_cells -quiet cheju_mc_$corner/cheju_mc]
+    set cell [get_lib_cells -quiet cheju_mc_${mode}_$corner/cheju_mc]
     if {$cell eq ""} {
-        fail "no cell cheju_mc in library cheju_mc_$corner of $path"
+        fail "no cell cheju_mc in library cheju_mc_${mode}_$corner of $path"
     }
     set names [port_names $cell]
     if {$names ne $lef_pins} {
         set missing [lmap name $lef_pins { if {$name in $names} continue; set name }]
         set extra [lmap name $names { if {$name in $lef_pins} continue; set name }]
-        fail "$corner pins differ from the LEF's: missing [lrange $missing 0 4], extra [lrange $extra 0 4]"
+        fail "$model pins differ from the LEF's: missing [lrange $missing 0 4], extra [lrange $extra 0 4]"
     }
 
-    set roles {}
-    foreach arcs [$cell timing_arc_sets] {
-        dict incr roles [$arcs role]
+    # Area of the outline
+    set area [get_property $cell area]
+    if {$area eq "" || abs($area - $outline) > 1e-4 * $outline} {
+        fail [format "%s area %.1f um2, not the outline's %.1f um2" $model [expr {$area eq "" ? 0 : $area}] $outline]
     }
-    foreach role {setup hold {Reg Clk to Q}} {
-        if {![dict exists $roles $role]} {
-            fail "$corner model has no $role arc"
+
+    # Clock pins, and the arcs of each clock
+    foreach clock {clk_core clk_ring} {
+        if {![get_property [get_lib_pins cheju_mc_${mode}_$corner/cheju_mc/$clock] is_clock]} {
+            fail "$model pin $clock is no clock"
+        }
+    }
+    set arcs {}
+    foreach arc_set [$cell timing_arc_sets] {
+        set from [$arc_set from]
+        if {$from eq "NULL"} continue
+        dict incr arcs "[$arc_set role] [$from bus_name]"
+    }
+    foreach clock {clk_core clk_ring} {
+        foreach role {setup hold {Reg Clk to Q}} {
+            if {![dict exists $arcs "$role $clock"]} {
+                fail "$model has no $role arc of $clock"
+            }
         }
     }
 
     # With several corners in one session, every model would get the slow
     # clock-to-output, so each must be faster than the one before.
     set delay [clock_to_output $path]
-    if {$previous ne "" && $delay >= [lindex $previous 1]} {
-        fail "$corner clock to pix_valid $delay ns, not below [lindex $previous 0] [lindex $previous 1] ns"
+    if {[dict exists $previous $mode] && $delay >= [lindex [dict get $previous $mode] 1]} {
+        fail "$model clock to pix_valid $delay ns, not below [dict get $previous $mode] ns"
     }
-    set previous [list $corner $delay]
-    puts [format "PASS handoff Liberty %s: %d pins as in the LEF, %d setup, %d hold and %d clock-to-output arcs, clk_core to pix_valid %.3f ns" \
-        $corner [llength $names] [dict get $roles setup] [dict get $roles hold] [dict get $roles {Reg Clk to Q}] $delay]
+    dict set previous $mode [list $corner $delay]
+    puts [format "model %s: %d pins as in the LEF, area %.0f um2, clk_core %d setup, %d hold, %d clock-to-output arcs, clk_ring %d, %d, %d, clk_core to pix_valid %.3f ns" \
+        $model [llength $names] $area \
+        [dict get $arcs "setup clk_core"] [dict get $arcs "hold clk_core"] [dict get $arcs "Reg Clk to Q clk_core"] \
+        [dict get $arcs "setup clk_ring"] [dict get $arcs "hold clk_ring"] [dict get $arcs "Reg Clk to Q clk_ring"] $delay]
+    incr count
 }
+if {!$count} {
+    fail "no models named"
+}
+puts "PASS handoff Liberty: $count models read, each with its clocks, their arcs and the outline's area"

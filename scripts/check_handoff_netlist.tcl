@@ -1,0 +1,174 @@
+# Hand-off netlists, scan list, parasitics and mode constraints of cheju_mc, read back
+
+set folder $::env(HANDOFF_DIR)
+
+proc fail {message} {
+    puts "FAIL handoff netlist: $message"
+    exit 1
+}
+
+# Instances by master, and the masters of unconnected instances
+proc instances {path} {
+    if {[catch {open $path} file]} {
+        fail "no netlist $path"
+    }
+    set counts {}
+    set unconnected {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^ (\S+) (\S+)\s+\((\);)?} $line all master name empty]} {
+            dict incr counts $master
+            if {$empty ne ""} {
+                dict set unconnected $master 1
+            }
+        }
+    }
+    close $file
+    return [list $counts [dict keys $unconnected]]
+}
+
+# Netlists with and without fill
+lassign [instances $folder/cheju_mc.v] with_fill physical
+lassign [instances $folder/cheju_mc_nofill.v] without_fill
+if {![llength $physical]} {
+    fail "cheju_mc.v holds no fill cells"
+}
+set fill 0
+foreach master $physical {
+    incr fill [dict get $with_fill $master]
+    if {[dict exists $without_fill $master]} {
+        fail "cheju_mc_nofill.v holds fill cells, [dict get $without_fill $master] of $master"
+    }
+    dict unset with_fill $master
+}
+if {[lsort -stride 2 $with_fill] ne [lsort -stride 2 $without_fill]} {
+    fail "cheju_mc.v and cheju_mc_nofill.v differ in more than the fill cells"
+}
+set cells [tcl::mathop::+ {*}[dict values $without_fill]]
+
+foreach library $::env(HANDOFF_LIBERTY) {
+    read_liberty $library
+}
+read_verilog $folder/cheju_mc_nofill.v
+if {[catch {link_design cheju_mc} error]} {
+    fail "cheju_mc_nofill.v does not link: $error"
+}
+
+# Ports against the abstract's pins
+set file [open $folder/cheju_mc.lef]
+set lef_pins {}
+foreach {line name} [regexp -all -inline -line {^  PIN (\S+)$} [read $file]] {
+    if {$name ni {VDD VSS}} {
+        lappend lef_pins $name
+    }
+}
+close $file
+set ports [lsort [lmap port [get_ports *] { get_full_name $port }]]
+if {$ports ne [lsort $lef_pins]} {
+    fail "the ports of cheju_mc_nofill.v differ from the LEF's pins"
+}
+
+# Scan chains, each from its scan_in to its scan_out and every scan flop once
+if {[catch {open $folder/cheju_mc_scan.txt} file]} {
+    fail "no scan chain list $folder/cheju_mc_scan.txt"
+}
+set listed {}
+set chains 0
+set chain ""
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^chain (\d+) (\S+) (\d+)$} $line all chain clock length]} {
+        if {$chain != $chains} {
+            fail "scan chain $chain listed as number $chains"
+        }
+        set count 0
+        incr chains
+    } elseif {[regexp {^    (\S+)( inverted)?$} $line all name]} {
+        if {$chain eq ""} {
+            fail "scan list starts with $name outside a chain"
+        }
+        if {$name eq "scan_out\[$chain\]"} {
+            if {$count != $length} {
+                fail "scan chain $chain lists $count flops, not $length"
+            }
+            set chain done
+            continue
+        }
+        if {$chain eq "done"} {
+            fail "scan list has $name after a scan output"
+        }
+        if {[dict exists $listed $name]} {
+            fail "scan flop $name listed twice"
+        }
+        dict set listed $name 1
+        incr count
+    }
+}
+close $file
+if {$chain ne "done"} {
+    fail "scan chain [expr {$chains - 1}] does not end at its scan output"
+}
+set scan_flops [lmap pin [get_pins -quiet */SCD] { get_full_name [get_cells -of_objects $pin] }]
+foreach flop $scan_flops {
+    if {![dict exists $listed $flop]} {
+        fail "scan flop $flop not in the scan list"
+    }
+}
+if {[dict size $listed] != [llength $scan_flops]} {
+    fail "scan list names [dict size $listed] flops, the netlist has [llength $scan_flops]"
+}
+if {$chains != [llength [get_ports -quiet scan_in*]]} {
+    fail "scan list has $chains chains for [llength [get_ports -quiet scan_in*]] scan inputs"
+}
+
+# Parasitics
+# Unused SRAM outputs drive no load and so have no parasitics.
+foreach corner $::env(HANDOFF_CORNERS) {
+    set spef $folder/cheju_mc_$corner.spef
+    if {[catch {read_spef -name $corner $spef} error]} {
+        fail "$spef does not read: $error"
+    }
+    with_output_to_variable report [list report_parasitic_annotation -name $corner -report_unannotated]
+    if {![regexp {Found (\d+) unannotated drivers} $report all unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $report all partial]} {
+        fail "no annotation report for $spef"
+    }
+    if {$partial > 0} {
+        fail "$spef leaves $partial drivers partly unannotated"
+    }
+    set loose 0
+    foreach line [split $report "\n"] {
+        set pin [string trim $line]
+        if {[llength $pin] != 1 || [set found [get_pins -quiet $pin]] eq ""} continue
+        set net [get_nets -quiet -of_objects $found]
+        if {$net ne "" && ([llength [get_pins -quiet -of_objects $net]] > 1
+                           || [llength [get_ports -quiet -of_objects $net]] > 0)} {
+            fail "$spef leaves the net of $pin unannotated"
+        }
+        incr loose
+    }
+    if {$loose != $unannotated} {
+        fail "$spef leaves $unannotated drivers unannotated, $loose of them without a load"
+    }
+    puts "note: $spef annotates every driver with a load"
+}
+
+# Constraints of each mode, read without the mode variable
+set periods {func {clk_core 7.142 clk_ring 40.0} shift {clk_core 40.0 clk_ring 40.0}}
+foreach mode $::env(HANDOFF_MODES) {
+    set sdc $folder/cheju_mc_$mode.sdc
+    if {[catch {read_sdc $sdc} error]} {
+        fail "$sdc does not read: $error"
+    }
+    dict for {clock period} [dict get $periods $mode] {
+        set found [get_clocks -quiet $clock]
+        if {$found eq ""} {
+            fail "$sdc has no clock $clock"
+        }
+        set read [get_property $found period]
+        if {abs($read - $period) > 0.0005} {
+            fail [format "%s gives %s a period of %.3f ns, not %.3f ns" $sdc $clock $read $period]
+        }
+    }
+    puts "note: $sdc reads with clk_core at [dict get $periods $mode clk_core] ns"
+}
+
+puts "PASS handoff netlist: $cells cells and $fill fill cells, ports as in the LEF, $chains scan chains through [dict size $listed] flops, [llength $::env(HANDOFF_CORNERS)] SPEF files and [llength $::env(HANDOFF_MODES)] mode constraints read"
