@@ -45,7 +45,7 @@ ECO_SCRIPTS := flow/eco.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route finish eco layout ci-flow equivalence \
         early check-floorplan check-floorplan-selftest check-flow-selftest bench signoff-ci signoff \
-        signoff-slack ci handoff handoff-selftest FORCE
+        signoff-slack ci handoff handoff-selftest mutant-proofs mutant-proofs-selftest FORCE
 
 # Stamps
 # Each holds a hash of its stage's inputs and changes only with their content.
@@ -193,6 +193,13 @@ bench signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest check-flow-selftest
+
+# Proofs for the mutants that no port shows, and their run on spoiled inputs
+mutant-proofs:
+	sh tb/formal/mutant_proofs.sh
+
+mutant-proofs-selftest:
+	sh tb/formal/mutant_proofs.sh selftest
 
 # Hand-off views of the final layout
 HANDOFF := build/handoff

@@ -85,3 +85,54 @@ to_ns = "busy_end_ns"
 # release of over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
+
+# Design-review hazards put back into the RTL, each caught by the testbench
+# R1: settings taken at the first gap in mid-frame
+[[fault]]
+patch = "tests/faults/r1_settings_at_gap.patch"
+fails = "bench"
+
+# R2: one settings bank for both frames in the pipeline
+[[fault]]
+patch = "tests/faults/r2_one_settings_bank.patch"
+fails = "bench"
+
+# R3: any fill valid wakes the block
+[[fault]]
+patch = "tests/faults/r3_fill_valid_wakes.patch"
+fails = "bench"
+
+# R4: the gate closes with a pair waiting on the pixel link
+[[fault]]
+patch = "tests/faults/r4_gate_closes_pair_waiting.patch"
+fails = "bench"
+
+# R5: a core reset that keeps the quad count
+[[fault]]
+patch = "tests/faults/r5_quad_count_kept.patch"
+fails = "bench"
+
+# R6: a ring reset that toggles the hand-over request
+[[fault]]
+patch = "tests/faults/r6_ring_reset_handover.patch"
+fails = "bench"
+
+# R11: a fill valid wakes a fill unit that waits for its frame's settings
+[[fault]]
+patch = "tests/faults/r11_wake_before_settings.patch"
+fails = "bench"
+
+# R12: a ring reset during a hand-over clears the transfer register
+[[fault]]
+patch = "tests/faults/r12_ring_reset_clears_transfer.patch"
+fails = "bench"
+
+# R13: a read of the slot being filled, clamp bound one word too far
+[[fault]]
+patch = "tests/faults/r13_clamp_word_too_far.patch"
+fails = "bench"
+
+# R14: chroma rounded up instead of floored
+[[fault]]
+patch = "tests/faults/r14_chroma_rounded_up.patch"
+fails = "bench"

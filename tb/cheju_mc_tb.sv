@@ -88,13 +88,14 @@ module cheju_mc_tb;
   longint cycle_limit = 60000;
   cheju_mc_model model = new();
 
+  // After eight errors the run goes on without printing, so that an assertion in the
+  // design can still fire
   function automatic void fail(string message);
     errors++;
-    $display("BENCH FAIL at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= 8) begin
-      $display("BENCH FAIL stopping after %0d errors", errors);
-      $finish;
-    end
+    if (errors <= 8)
+      $display("BENCH FAIL at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    else if (errors == 9)
+      $display("BENCH FAIL more errors follow, not printed");
   endfunction
 
   // Bench random numbers and motion fields
@@ -178,6 +179,7 @@ module cheju_mc_tb;
   int fill_gap_percent = 0;
   int pix_ready_percent = 100;
   bit pix_hold = 1'b0;
+  int last_pair_hold = 0;
   bit frame_start_free = 1'b0;
 
   // Settings ring, as the bench expects it to be
@@ -277,6 +279,11 @@ module cheju_mc_tb;
   longint wake_raise = -1;
   bit wake_ready_low = 1'b0;
   int wakes_checked = 0;
+
+  // Edge at which each wake-up of test=wake takes its beat in the frozen RTL. The
+  // specification gives only the bounds above, so we hold the sleep sequence to these
+  // edges, because a change in what keeps the block awake moves some of them.
+  localparam int WAKE_EDGES[22] = '{1, 1, 1, 1, 1, 1, 1, 4, 4, 4, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5};
   bit latency_frame = 1'b0;
   longint latency_raise = -1;
   longint last_transfer = 0;
@@ -394,6 +401,9 @@ module cheju_mc_tb;
     if (edge_number > WAKE_TAKE_BOUND)
       fail($sformatf("%s taken at edge %0d after it was offered to a quiet block, bound %0d",
                      name, edge_number, WAKE_TAKE_BOUND));
+    if (wakes_checked < 22 && edge_number != WAKE_EDGES[wakes_checked])
+      fail($sformatf("wake-up %0d by %s at offset %0d taken at edge %0d, the frozen RTL takes it at edge %0d",
+                     wakes_checked, name, wake_offset, edge_number, WAKE_EDGES[wakes_checked]));
     wakes_checked++;
     wake_source = WAKE_NONE;
     wake_raise = -1;
@@ -568,10 +578,14 @@ module cheju_mc_tb;
                        pix_data_held, pix_pos_held, data, position));
     end
 
-    if (pix_hold)
+    if (pix_hold) begin
       pix_ready = 1'b0;
-    else
+    end else if (last_pair_hold > 0 && valid && expected.size() == 1 && node_queue.size() == 0) begin
+      pix_ready = 1'b0;
+      last_pair_hold--;
+    end else begin
       pix_ready = random_percent(pix_ready_percent);
+    end
 
     pix_taken = valid && pix_ready;
     if (valid && pix_ready) begin
@@ -929,7 +943,12 @@ module cheju_mc_tb;
     pix_hold = 1'b1;
     core_cycles(4000);
     pix_hold = 1'b0;
+
+    // The last pair then waits alone on the link, with nothing else in the block
+    last_pair_hold = 200;
     drain(8000);
+    if (last_pair_hold != 0)
+      fail("the last pair was never held on the link");
     finish_run();
   endtask
 
@@ -1155,6 +1174,23 @@ module cheju_mc_tb;
       ring_edge(1'b1, 1'b0, 1'b0);
       ring_cycles(offset);
       $display("ring reset %0d ring cycles after an update", offset);
+      ring_reset_pulse();
+      pending_settings = loaded;
+      ring_busy = 1'b0;
+      handovers++;
+      run_frame(loaded);
+    end
+
+    // Ring reset 2 ns and one core cycle after the update edge, before the core has copied
+    // the transfer register
+    for (int delay = 0; delay < 2; delay++) begin
+      loaded = random_settings(1, 1);
+      ring_load(loaded);
+      ring_update = 1'b1;
+      @(posedge clk_ring);
+      #(2.0 + delay * period_ns);
+      ring_update = 1'b0;
+      $display("ring reset %0.1f ns after an update", 2.0 + delay * period_ns);
       ring_reset_pulse();
       pending_settings = loaded;
       ring_busy = 1'b0;
