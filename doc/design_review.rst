@@ -26,7 +26,8 @@ rule.
      - serious
      - The pending copy becomes a frame's settings only when the first beat of
        that frame's quad 0 is taken.
-     - ``test=settings``, with quads 450 cycles apart
+     - ``test=settings``, with quads 450 cycles apart; planted fault
+       ``r1_settings_at_gap``
    * - R2
      - Back-to-back frames with different phase. Leaf setup runs a leaf ahead
        of issue and the blend about ten cycles behind it, so a single switch
@@ -38,7 +39,7 @@ rule.
      - Two settings banks, and a one-bit bank tag carried by every quad, leaf
        and pair. The fill units start a frame's strips only once its settings
        are latched.
-     - ``test=settings``
+     - ``test=settings``; planted fault ``r2_one_settings_bank``
    * - R3
      - After the last quad the fourth slot is full and both fill readies are
        low, but the frame-store client keeps valid high on its next beat. If
@@ -49,7 +50,7 @@ rule.
      - A fill valid wakes the block only while its fill unit could take the
        beat (see R11).
      - ``test=workload`` idle window with the fill sources valid, idle-power
-       measurement
+       measurement; planted fault ``r3_fill_valid_wakes``
    * - R4
      - ``pix_ready`` is low at the end of a frame and no input is valid. The
        gate closed with ``pix_valid`` high, and the formatter took the same
@@ -59,7 +60,8 @@ rule.
        and the output FIFO are empty, ``pix_valid`` is low, no hand-over is in
        progress and the ready outputs are low.
      - ``test=gaps``, with ``pix_ready`` held low for several thousand cycles
-       after the last quad and then released
+       after the last quad and then released, and the last pair held alone on
+       the link; planted fault ``r4_gate_closes_pair_waiting``
    * - R5
      - A core reset alone in the middle of a quad's grid and of a strip. The
        links carry no markers, so the block took the estimator's fourth beat
@@ -70,7 +72,7 @@ rule.
        the first beat of a frame. A core reset empties the scoreboards and
        restarts the quad count at quad 0.
      - ``test=core_reset``, with node and fill beats offered in the first
-       cycle after the reset
+       cycle after the reset; planted fault ``r5_quad_count_kept``
    * - R6
      - A ring reset alone. A hand-over toggle that reset to 1 looked like an
        update, so the core took the defaults and ``enable`` fell with nothing
@@ -81,7 +83,7 @@ rule.
        neither start nor lose. ``ring_shift`` and ``ring_update`` are ignored
        at the first two ``clk_ring`` edges after reset and act from the third.
      - ``test=ring_reset``, with ring accesses at the first and the first
-       accepted edge
+       accepted edge; planted fault ``r6_ring_reset_handover``
    * - R7
      - Wake-up flops at the clock root. They sample ``node_valid`` and the
        fill valids, so they are port registers and must be clocked within
@@ -123,7 +125,8 @@ rule.
      - A fill valid wakes the block only while its fill unit can take a beat:
        the frame's settings are latched, strips are left and the next strip's
        slot is released.
-     - ``test=idle`` and ``test=wake``, idle-power measurement
+     - ``test=idle`` and ``test=wake``, idle-power measurement; planted fault
+       ``r11_wake_before_settings``
    * - R12
      - A ring reset during a settings hand-over could load defaults or a mix
        of old and new bits into the core, or lose the update.
@@ -132,7 +135,8 @@ rule.
        its request, the core's pending copy and the acknowledge are reset
        only while both domains are in reset. The transfer register is loaded
        only when no hand-over is in progress, and the latest update waits.
-     - ``test=handover``
+     - ``test=handover``, with ring resets from 2 ns to 5 ring cycles after
+       an update; planted fault ``r12_ring_reset_clears_transfer``
    * - R13
      - A conflicting pair near the edge of the window. Its second block
        reached one word past the live strips into the slot being filled, so a
@@ -141,7 +145,9 @@ rule.
      - Clamp bounds that keep every fetched 2x2 block inside the live strips
        (columns ``16qc - 16`` to ``16qc + 29.75``), and an assertion in the
        bank wrapper.
-     - ``test=extremes``, which clamps at every window edge
+     - ``test=extremes``, which clamps at every window edge; planted fault
+       ``r13_clamp_word_too_far``, which also trips the bank wrapper's
+       assertion in ``test=workload``
    * - R14
      - The rounding of the halved chroma displacement was undefined, so the
        model and the RTL could differ by a quarter chroma sample.
@@ -149,4 +155,69 @@ rule.
      - The rounded luma position of pixel 0 is halved and floored onto the
        chroma grid (``Pc = Px0 >> 1``), with worked examples in the
        specification.
-     - chroma check against the model in every run
+     - chroma check against the model in every run; planted fault
+       ``r14_chroma_rounded_up``
+
+Findings on the signed-off layout
+---------------------------------
+
+The first signed-off layout was read again as the chip team receives it.
+These rows use the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - row
+     - case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The idle power window of ``test=workload`` lies in mid-frame, after
+       quad 128 of a 120-wide frame, where every strip slot is full. The
+       idle that the specification names comes after a complete frame, with
+       both frame-store clients offering the next frame's strip -1 and
+       ``enable`` set, and its power was not measured.
+     - serious
+     - ``test=idle`` prints its window between frames and fails unless both
+       fill links offer the first beat of the next frame through it. The
+       idle power check measures both windows and fails on the worse. The
+       handed-off idle report is the one between frames (1.6%).
+     - ``make check-power-idle``, ``test=idle``
+   * - H2
+     - Three mutants survived the sign-off's draw without an account.
+     - minor
+     - Mutant 17 (the interpolator's term of the idle ``busy``) is killed
+       by ``test=wake``, which now holds each wake-up to the edge that the
+       frozen RTL gives. Mutants 21 and 24 (a synchronizer stage and
+       ``pair_fits`` without reset) change no port in operation, which
+       ``tb/README.rst`` argues in full and two proofs show. The design is
+       unchanged.
+     - ``mutants`` check (28 of 30), ``make mutant-proofs``
+   * - H3
+     - The serious rows of this table had no planted fault, so nothing showed
+       that the bench catches each hazard if it comes back.
+     - minor
+     - A patch in ``tests/faults/`` for each of R1 to R6 and R11 to R14,
+       listed as a ``[[fault]]`` that must fail the bench.
+     - ``faults`` check of the whole sign-off
+   * - H4
+     - The IR analysis fed the grid over every TopMetal1 pin along its whole
+       length, which says nothing of the chip's connection.
+     - minor
+     - The chip's TopMetal2 straps are specified in ``integration.rst``
+       (six of each net, 10 um wide at a 200 um pitch), and the sign-off
+       feeds the grid only where they cross the block's pins. The block's
+       drop is 0.07% and the straps' about 0.38%, which leaves 2.55% to the
+       chip.
+     - ``ir`` check of the whole sign-off with ``[power] sources``
+   * - H5
+     - The worst hold path, the read address into
+       ``u_window_next.u_bank_r1_w1`` ``B_ADDR[5]`` at the fast corner, kept
+       30 ps of the flow's 100 ps margin. Routing had taken the rest, and the
+       ECO stage repaired only negative slack.
+     - serious
+     - The ECO stage repairs hold up to the flow's margin on extracted
+       wires. Sign-off hold is now +0.137 ns at the fast corner.
+     - ``slack`` check of the whole sign-off, ``runs/r07_hold_eco.rst``
