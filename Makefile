@@ -190,9 +190,9 @@ signoff-slack: $(FINAL_DEF)
 
 # Testbench and design files
 bench signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,faults --out build/signoff/bench
 
-ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest check-flow-selftest
+ci: signoff-ci mutant-proofs ci-flow equivalence early check-floorplan check-floorplan-selftest check-flow-selftest
 
 # Proofs for the mutants that no port shows, and their run on spoiled inputs
 mutant-proofs:

@@ -1,17 +1,19 @@
 Runs
 ====
 
-=========== ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
-run         label                 stage reached  WNS ns  TNS ns hold ns overflow DRC   cell area notes
-                                                                                         um2
-=========== ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
-r01_place   first placement       detailed place +0.666  0      -0.445  (trial)  n/a   523,306   taps fixed at their pins
-r02_cts     tree and repair       clock tree     +0.638  0      +0.100  n/a      n/a   664,745   main gate held at its pin
-r03_route   rails clear of SRAMs  detailed route +0.846  0      +0.100  0        0     672,912   upper banks lifted
-r04_eco     ECO, timing sign-off  sign-off slack +0.830  0      +0.014  0        0     674,104   5 scan outputs unbuffered
-r05_signoff whole sign-off        sign-off       +0.752  0      +0.030  0        0     672,912   SIGNOFF PASS after well fix
-r06_drc     extra DRC rules       DRC, extra     +0.752  0      +0.030  0        0     672,912   same GDS, extra rules clean
-=========== ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
+============ ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
+run          label                 stage reached  WNS ns  TNS ns hold ns overflow DRC   cell area notes
+                                                                                          um2
+============ ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
+r01_place    first placement       detailed place +0.666  0      -0.445  (trial)  n/a   523,306   taps fixed at their pins
+r02_cts      tree and repair       clock tree     +0.638  0      +0.100  n/a      n/a   664,745   main gate held at its pin
+r03_route    rails clear of SRAMs  detailed route +0.846  0      +0.100  0        0     672,912   upper banks lifted
+r04_eco      ECO, timing sign-off  sign-off slack +0.830  0      +0.014  0        0     674,104   5 scan outputs unbuffered
+r05_signoff  whole sign-off        sign-off       +0.752  0      +0.030  0        0     672,912   SIGNOFF PASS after well fix
+r06_drc      extra DRC rules       DRC, extra     +0.752  0      +0.030  0        0     672,912   same GDS, extra rules clean
+r07_hold_eco hold ECO to margin    sign-off slack +0.700  0      +0.137  0        0     679,660   911 hold buffers
+r08_signoff  whole sign-off        sign-off       +0.700  0      +0.137  0        0     679,660   SIGNOFF PASS, straps feed
+============ ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
 tree the clocks are ideal. Up to ``r03_route`` the figures are the flow's own

@@ -1,4 +1,6 @@
 name,figure,value
+cheju_mc,bench_between_frames_end_ns,39038
+cheju_mc,bench_between_frames_start_ns,17612
 cheju_mc,bench_busy_end_ns,104245
 cheju_mc,bench_busy_start_ns,14198
 cheju_mc,bench_clamped_bottom,1143
@@ -16,16 +18,16 @@ cheju_mc,bench_leaves8,65
 cheju_mc,bench_pixels_per_kilocycle,1865
 cheju_mc,bench_saturated_vectors,0
 cheju_mc,bench_split_quads,33
-cheju_mc,cell_area_um2,672912
+cheju_mc,cell_area_um2,679658
 cheju_mc,core_area_um2,2.38536e+06
 cheju_mc,die_area_um2,2.5237e+06
 cheju_mc,excepted_endpoints,7254
 cheju_mc,exceptions,10
-cheju_mc,hold_slack_ns,0.029784
+cheju_mc,hold_slack_ns,0.137061
 cheju_mc,max_delays_ns,47.142
 cheju_mc,period_ns,7.142
-cheju_mc,power_mw,92.436
-cheju_mc,setup_slack_ns,0.752335
+cheju_mc,power_mw,92.6682
+cheju_mc,setup_slack_ns,0.7005
 cheju_mc,synth_cells,32401
 cheju_mc,timed_endpoints,30658
-cheju_mc,wire_length_um,2.26351e+06
+cheju_mc,wire_length_um,2.2701e+06
