@@ -462,8 +462,13 @@ runs the full height of the bank, while ``VDD!`` covers only the 47 um next to
 the pin edge and ``VDDARRAY!`` the rest, so the straps over a bank are placed
 to cross both. ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins
 ``VSS``. The Metal1 rails reach the TopMetal1 straps through via stacks where
-they cross. Metal2 to Metal4 carry no grid and stay free for signals. The static drop from the TopMetal1 pins is
-at most 3% on each rail at the workload's power, which is 36 mV at 1.2 V.
+they cross. Metal2 to Metal4 carry no grid and stay free for signals.
+
+The chip feeds the block from TopMetal2 straps across the TopMetal1 pins, six
+of each net 10 um wide at a 200 um pitch (``integration.rst``). The 3% limit
+on each rail, 36 mV at 1.2 V, covers the block and the chip together. At the
+workload's 77 mA the block's own drop from the strap crossings is under 0.1%
+and the drop along the straps about 0.4%, so the chip keeps about 2.5%.
 
 SRAM read budget
 ----------------

@@ -60,5 +60,5 @@ of the sustained standard-cell power both between frames and in mid-frame,
 the clock tree and utilization.
 
 Not run here: the kit's extra DRC rules (``r09_drc``) and its density rules,
-which the block leaves to the chip's fill. ``layout.png`` shows the routed
-design with the grid hidden.
+which the block leaves to the chip's fill. ``r10_release/layout.png`` shows
+this layout, which the release run rebuilt unchanged.

@@ -13,6 +13,8 @@ r05_signoff  whole sign-off        sign-off       +0.752  0      +0.030  0      
 r06_drc      extra DRC rules       DRC, extra     +0.752  0      +0.030  0        0     672,912   same GDS, extra rules clean
 r07_hold_eco hold ECO to margin    sign-off slack +0.700  0      +0.137  0        0     679,660   911 hold buffers
 r08_signoff  whole sign-off        sign-off       +0.700  0      +0.137  0        0     679,660   SIGNOFF PASS, straps feed
+r09_drc      extra DRC rules       DRC, extra     +0.700  0      +0.137  0        0     679,660   release GDS, extra rules clean
+r10_release  release 1.0           release        +0.700  0      +0.137  0        0     679,660   SIGNOFF PASS, clean checkout
 ============ ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
