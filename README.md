@@ -75,6 +75,9 @@ Left out or weak, with the reason:
   judges the other 193 over 20,000 random cycles.
 - The bench holds each wake-up of `test=wake` to the edge that the frozen RTL
   gives, which is tighter than the specification's bound.
+- The LEF abstract closes Metal1 to TopMetal1 over the whole outline but for
+  the pins. It is read back by the project's check, but no chip-level router
+  has routed against it yet.
 
 ## Build and test
 
