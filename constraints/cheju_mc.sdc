@@ -1,14 +1,16 @@
-# Cheju-MC constraints for the modes func and shift, and for the layout flow
+# Cheju-MC constraints for the modes func and shift, and for synthesis and the
+# layout flow
 
 # Mode
 # The flow runs with no mode set and uses the functional clocks with scan_en
-# free.
+# free. Synthesis runs in mode synthesis, which is the flow's but for the
+# resets (see Resets).
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } else {
     set mode flow
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift flow synthesis}} {
     error "cheju_mc.sdc: unknown mode $mode"
 }
 
@@ -112,7 +114,7 @@ set_port_budget $ring_outside $scan_budget [get_ports {scan_in[8]}] [get_ports {
 # The flow leaves scan_en free, so that the shift paths get hold repair, and
 # gives it a whole core period, so that it gets a buffer tree without
 # competing with the functional paths.
-if {$mode eq "flow"} {
+if {$mode in {flow synthesis}} {
     set_port_budget $core_outside 0.0 [get_ports scan_en] {}
 }
 
@@ -121,7 +123,17 @@ set resets [get_ports {rst_core_n rst_ring_n}]
 # Both resets are asynchronous and released through two-stage synchronizers,
 # or taken straight from the pins under test_mode. We bound their wires to one
 # core period so that a release reaches every register within a cycle.
-set_max_delay $core_period -ignore_clock_latency -from $resets
+if {$mode eq "synthesis"} {
+    # Synthesis turns a register's enable into a clock gate only where it can
+    # time the register's asynchronous clear. The clears pass the scan bypass
+    # multiplexer, so synthesis times the resets and test_mode as inputs at the
+    # start of their clock's cycle: the same one-period bound, with no
+    # exception on the clear paths.
+    set_input_delay 0.0 -clock clk_core [get_ports {rst_core_n test_mode}]
+    set_input_delay 0.0 -clock clk_ring [get_ports rst_ring_n]
+} else {
+    set_max_delay $core_period -ignore_clock_latency -from $resets
+}
 # A reset is asserted without regard to any clock edge, so it has no hold check.
 set_false_path -hold -from $resets
 

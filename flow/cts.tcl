@@ -23,7 +23,8 @@ proc driver_of {net} {
     return ""
 }
 
-# The input port behind a net, through the buffers that the flow put on ports
+# The input port behind a net, through the buffers and inverter pairs that the
+# flow and its repairs put on ports
 proc input_port {net} {
     for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -32,7 +33,7 @@ proc input_port {net} {
             }
         }
         set driver [driver_of $net]
-        if {$driver eq "" || ![regexp {_buf_} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
             return ""
         }
         set net [[[$driver getInst] findITerm A] getNet]
