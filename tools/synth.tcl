@@ -28,7 +28,11 @@ set_design_rules -same_polarity
 
 # Clock gates
 # The gates that the RTL instantiates stay, also one that is always enabled.
-set_clock_gating -cells sg13g2_slgcp_1
+# Every other register that holds under an enable gets a gate in place of its
+# hold multiplexer: at least 3 bits share a gate, since a closed gate draws
+# about half of one flop's clock power, and at most 8, the cells' fan-out
+# limit, so that a gate drives its registers with no tree behind it.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 3 -max_bits 8
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # Constraints

@@ -19,7 +19,7 @@ define synthesize
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	env DESIGN_NAME=cheju_mc SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	    SYNTH_THREADS=$(THREADS) NODE_FIFO_QUADS=$(NODE_FIFO_QUADS) RTL_FILES="$(RTL_FILES)" \
-	    SDC_FILE=$(SDC) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    SIGNOFF_MODE=synthesis SDC_FILE=$(SDC) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "\[FLOW-040\]\|^Cells:" $(SYNTH_DIR)/synth.log
 endef
