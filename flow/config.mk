@@ -23,11 +23,12 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export CORNERS = slow fast
 
 # Floorplan
-# The core holds the synthesized cells and the eight SRAMs at 54%, 3 wide by
-# 2 high. The margin carries the supply ring on Metal5 and TopMetal1.
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 20
+# Release 1.0's die and core, which the chip has placed: there the core held
+# the synthesized cells and the eight SRAMs at 54%, 3 wide by 2 high, and the
+# margin of 20 um carries the supply ring on Metal5 and TopMetal1. The gated
+# netlist of release 1.1 fills it to about 51%.
+export DIE_AREA = 0 0 1935.625 1303.815
+export CORE_AREA = 20.16 22.68 1915.2 1281.42
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 # The macro script draws its own halos, so the macro placer adds none.

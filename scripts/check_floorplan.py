@@ -9,7 +9,10 @@ import re
 import sys
 
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-TARGET_UTILIZATION = 54.0
+# Release 1.0 sized the core for its netlist at 54%, 3 wide by 2 high. Later
+# releases keep that die and core, which the chip has placed, and the gated
+# netlist of release 1.1 fills about 51% of it.
+UTILIZATION_RANGE = (49.0, 56.0)
 TARGET_ASPECT = 1.5
 CHANNEL_UM = (55.0, 70.0)
 HALO_UM = 19.5
@@ -185,18 +188,26 @@ def check_outline(design, settings, cells, netlist, checks):
                   f"core {width:.1f} x {height:.1f} um, {aspect:.3f} wide to high, target {TARGET_ASPECT}")
 
     margin = min(core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
-    wanted = float(settings.get("CORE_MARGIN", "0"))
-    checks.result("margin", margin >= wanted - 0.01 and margin >= 17.0,
-                  f"{margin:.2f} um between core and die for the supply ring, {wanted} set")
+    checks.result("margin", margin >= 17.0,
+                  f"{margin:.2f} um between core and die for the supply ring, at least 17 needed")
 
-    setting = float(settings.get("CORE_UTILIZATION", "0"))
-    checks.result("utilization setting", setting == TARGET_UTILIZATION,
-                  f"CORE_UTILIZATION {setting}, target {TARGET_UTILIZATION}")
+    try:
+        die_setting = [float(word) for word in settings.get("DIE_AREA", "").split()]
+        core_setting = [float(word) for word in settings.get("CORE_AREA", "").split()]
+    except ValueError:
+        die_setting, core_setting = [], []
+    checks.result("outline settings", len(die_setting) == 4 and len(core_setting) == 4,
+                  f"DIE_AREA {settings.get('DIE_AREA', 'unset')}, CORE_AREA {settings.get('CORE_AREA', 'unset')}")
+    if len(die_setting) == 4:
+        checks.result("die as set", all(abs(a - b) < 0.01 for a, b in zip(die, die_setting)),
+                      f"die {' '.join(f'{v:g}' for v in die)}, DIE_AREA {' '.join(f'{v:g}' for v in die_setting)}")
     if netlist:
         area, count = netlist_area(netlist, cells)
         utilization = 100.0 * area / (width * height)
-        checks.result("utilization at the floorplan", abs(utilization - TARGET_UTILIZATION) <= 2.0,
-                      f"{utilization:.1f}% of the core for {count} synthesized cells and macros")
+        low, high = UTILIZATION_RANGE
+        checks.result("utilization at the floorplan", low <= utilization <= high,
+                      f"{utilization:.1f}% of the core for {count} synthesized cells and macros, "
+                      f"{low:g} to {high:g}% wanted")
     placed = sum(cells[c.master].width * cells[c.master].height for c in design["components"].values()
                  if c.master in cells)
     print(f"note: the placed design fills {100.0 * placed / (width * height):.1f}% of the core")

@@ -112,8 +112,10 @@ POWER_SPEF ?= $(wildcard $(basename $(POWER_NETLIST)).spef)
 POWER_DIR := $(OWN_BUILD)/power
 POWER_CASE := tests/cases/power_idle_clock_running.case
 
+SIGNOFF_REPORT ?= build/signoff/cheju_mc/report.json
+
 check-power-idle: $(CELL_MODELS)
-	@$(OWN_ENV) $(OWN_SCRIPTS)/idle_power.sh $(POWER_NETLIST) $(POWER_DEF) "$(POWER_SPEF)" $(CELL_MODELS) $(POWER_DIR)
+	@$(OWN_ENV) SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(OWN_SCRIPTS)/idle_power.sh $(POWER_NETLIST) $(POWER_DEF) "$(POWER_SPEF)" $(CELL_MODELS) $(POWER_DIR)
 
 check-power-idle-selftest:
 	@test -s $(POWER_DIR)/work/idle.saif -a -s $(POWER_DIR)/full_load_power.rpt || $(MAKE) --no-print-directory check-power-idle || true
@@ -165,8 +167,9 @@ check-clock-tree-selftest:
 	    CLOCK_SPEF= CLOCK_DIR=$(CLOCK_DIR)_selftest/run,$(CLOCK_DIR)_selftest/check.log)
 
 # Utilization
-# At the floorplan the synthesized cells and SRAMs fill 54% of the core, and
-# the final design must still leave room for routing.
+# Release 1.0 sized the core for its synthesized cells and SRAMs at 54%; later
+# releases keep its outline, and the gated netlist of release 1.1 fills about
+# 51% of it. The final design must still leave room for routing.
 UTILIZATION_NETLIST ?= $(SYNTH_NETLIST)
 UTILIZATION_PLACED_DEF ?= $(RESULTS)/3_3_place_gp.def
 UTILIZATION_FINAL_DEF ?= $(RESULTS)/6_final.def
@@ -184,7 +187,7 @@ endef
 
 check-utilization:
 	@test -s $(UTILIZATION_NETLIST) || { echo "FAIL utilization floorplan: no netlist $(UTILIZATION_NETLIST)"; exit 1; }
-	$(call utilization,floorplan,$(UTILIZATION_PLACED_DEF),$(UTILIZATION_NETLIST),52,56)
+	$(call utilization,floorplan,$(UTILIZATION_PLACED_DEF),$(UTILIZATION_NETLIST),49,56)
 	$(call utilization,final,$(UTILIZATION_FINAL_DEF),,54,75)
 
 check-utilization-selftest:

@@ -81,6 +81,18 @@ workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
+# Release 1.1: workload power with the SRAMs unchanged and the clocks of idle
+# registers gated (release 1.0: 92.67 mW)
+[[goal]]
+figure = "power_mw"
+max = 78.0
+
+# Release 1.1 replaces release 1.0 in the chip, which has placed 1.0's LEF.
+[frozen]
+start = "build/release-1.0/build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "a drop-in replacement for release 1.0: the same pins, pin order and outline; make release-1.0 rebuilds 1.0's layout from its commit"
+
 # The kit's extra rules run on one core for over an hour at this size, and a
 # release of over 10,000 cells leaves them out too.
 [decks]
