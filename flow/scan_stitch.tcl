@@ -1,9 +1,14 @@
 # Scan chains stitched by place after the first global placement: eight on
-# clk_core and one on clk_ring, each starting and ending at the south edge
+# clk_core and one on clk_ring, each starting and ending at the south edge,
+# with the registers of each clock gate next to each other
 
 set block [ord::get_db_block]
 set core_chains 8
 set ring_chain 8
+
+# Registers regrouped under the clock gates of their enable by place
+source [file join [file dirname [info script]] gate_groups.tcl]
+regroup_gate_registers $block
 
 proc clock_root {iterm} {
     set net [$iterm getNet]
@@ -43,22 +48,52 @@ proc output_net {block inst} {
     return $net
 }
 
+# The unit of a flop in a chain: the net of the inferred clock gate that
+# clocks it, or the flop alone. A chain takes a gate's flops one after the
+# other, so that its shift paths stay inside one branch of the clock tree.
+proc chain_unit {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match {clockgate$*} [[$iterm getInst] getName]]} {
+            return [$net getName]
+        }
+    }
+    return [$flop getName]
+}
+
+# Up the west half of a column and down its east half, a unit at a time
 proc serpentine {flops} {
     set xs [lmap flop $flops { lindex [$flop getLocation] 0 }]
     set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set units [dict create]
+    foreach flop $flops {
+        dict lappend units [chain_unit $flop] $flop
+    }
     set up {}
     set down {}
-    foreach flop $flops {
-        lassign [$flop getLocation] x y
+    dict for {unit members} $units {
+        set places {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach flop $members {
+            lassign [$flop getLocation] x y
+            lappend places [list $y $x $flop]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
         if {$x <= $middle} {
-            lappend up [list $y $x $flop]
+            set ordered [lmap entry [lsort -integer -index 0 $places] { lindex $entry 2 }]
+            lappend up [list $y $x $ordered]
         } else {
-            lappend down [list $y $x $flop]
+            set ordered [lmap entry [lsort -integer -decreasing -index 0 $places] { lindex $entry 2 }]
+            lappend down [list $y $x $ordered]
         }
     }
-    set order [lsort -integer -index 0 $up]
-    lappend order {*}[lsort -integer -decreasing -index 0 $down]
-    return [lmap entry $order { lindex $entry 2 }]
+    set order [lsort -real -index 0 $up]
+    lappend order {*}[lsort -real -decreasing -index 0 $down]
+    return [concat {*}[lmap entry $order { lindex $entry 2 }]]
 }
 
 # Flops by clock
