@@ -92,4 +92,5 @@ for pid in $pids; do
     wait "$pid" || fail "report_power failed ($work/full_load.log, $work/mid_frame_idle.log, $work/idle.log)"
 done
 
-python3 "$here/power_ratio.py" "$folder/full_load_power.rpt" "$folder/idle_power.rpt" "$folder/mid_frame_idle_power.rpt"
+python3 "$here/power_ratio.py" ${SIGNOFF_REPORT:+--signoff "$SIGNOFF_REPORT"} \
+    "$folder/full_load_power.rpt" "$folder/idle_power.rpt" "$folder/mid_frame_idle_power.rpt"

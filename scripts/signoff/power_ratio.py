@@ -1,5 +1,7 @@
 """Idle against sustained standard-cell power from two report_power files."""
 
+import json
+import os
 import re
 import sys
 
@@ -32,11 +34,32 @@ def read_report(path):
     return power
 
 
+def signoff_power(path):
+    """The sign-off's workload power, and its standard-cell part, from its report."""
+    if not os.path.exists(path):
+        print(f"note: no sign-off report {path}, so its workload power is not shown")
+        return
+    try:
+        figures = json.load(open(path))["figures"]
+        total = float(figures["power_mw"])
+        macros = float(figures["macro_power_mw"]) + float(figures.get("pad_power_mw", 0.0))
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"FAIL power: {path} gives no workload power ({error})")
+    print(f"sign-off workload power {total:.2f} mW: standard cells {total - macros:.2f} mW, "
+          f"SRAMs {macros:.2f} mW ({path})")
+
+
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: power_ratio.py BUSY_REPORT IDLE_REPORT [IDLE_REPORT ...]")
-    busy = read_report(sys.argv[1])
-    idles = [(path, read_report(path)) for path in sys.argv[2:]]
+    arguments = sys.argv[1:]
+    if arguments[:1] == ["--signoff"]:
+        if len(arguments) < 2:
+            sys.exit("usage: power_ratio.py [--signoff REPORT_JSON] BUSY_REPORT IDLE_REPORT [IDLE_REPORT ...]")
+        signoff_power(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) < 2:
+        sys.exit("usage: power_ratio.py [--signoff REPORT_JSON] BUSY_REPORT IDLE_REPORT [IDLE_REPORT ...]")
+    busy = read_report(arguments[0])
+    idles = [(path, read_report(path)) for path in arguments[1:]]
     names = [re.sub(r"_power\.rpt$", "", path.rsplit("/", 1)[-1]) for path, _ in idles]
 
     print(f"{'mW':<22}{'sustained':>12}" + "".join(f"{name:>16}" for name in names))
