@@ -192,5 +192,59 @@ if {[llength $offsets]} {
     }
 }
 
+# Make-up of the tree, for the run records: clock gates, the tree's cells
+# before and behind the gates, and the hold buffers of the layout
+proc gate_above {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match *gcp* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+set inferred 0
+set instantiated 0
+set before 0
+set behind 0
+set holds 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match *gcp* $master]} {
+        if {[string match {clockgate$*} $name]} {
+            incr inferred
+        } else {
+            incr instantiated
+        }
+    } elseif {[regexp {^(clkbuf|clkload|tap_delay|branch_delay)} $name]} {
+        set gate [gate_above $inst]
+        if {$gate eq "" || [string match *main_gate* $gate]} {
+            incr before
+        } else {
+            incr behind
+        }
+    } elseif {[string match hold* $name]} {
+        incr holds
+    }
+}
+puts "note: make-up $corner: [expr {$inferred + $instantiated}] clock gates ($instantiated in the RTL,\
+    $inferred from synthesis), [expr {$before + $behind}] tree cells ($before before the gates, $behind behind),\
+    $holds hold buffers"
+
 puts "clock-tree $corner: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
