@@ -30,8 +30,8 @@ set_design_rules -same_polarity
 # The gates that the RTL instantiates stay, also one that is always enabled.
 # Every other register that holds under an enable gets a gate in place of its
 # hold multiplexer: at least 3 bits share a gate, since a closed gate draws
-# about half of one flop's clock power, and at most 8, the cells' fan-out
-# limit, so that a gate drives its registers with no tree behind it.
+# about 70% of an idle flop's clock power, and at most 8, the cells' fan-out
+# limit, which binds clock nets too (doc/plan.rst, Register clock gates).
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 3 -max_bits 8
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
