@@ -327,6 +327,56 @@ wake-up the ready outputs may rise two cycles later. While the block sleeps
 Idle standard-cell power (enabled, no quad pending, fill valids still high)
 must be at most 15% of the workload's.
 
+Register clock gates
+--------------------
+
+From release 1.1 the registers that hold most of the time have their clocks
+gated, below the main gate. On the sustained workload (test=workload) most of
+the core's registers load in under 5% of the cycles: the node FIFO's grids,
+the leaf setup, the subdivider, most of the interpolator and the pixel
+output, the settings copies and the frame control. In release 1.0 each of
+them was clocked every cycle and held its value through a multiplexer, and
+the registers took 36.6 mW of the workload's 92.7 mW.
+
+Synthesis turns the enable of every register that holds under one into a
+clock gate in place of the hold multiplexer. The gate is ``sg13g2_slgcp_1``,
+the kit's only gate with a test enable, and every gate takes ``scan_en`` as
+its test enable, so that scan shift clocks every register. No RTL change is
+needed: synthesis finds the enables in the RTL as written.
+
+* At least 3 registers share a gate. A closed gate draws about 70% of the
+  clock power of one idle register (the clock pin's internal energy in the
+  typical Liberty: 0.015 pJ a cycle for ``sg13g2_slgcp_1``, 0.021 pJ for a
+  scan flop ``sg13g2_sdfrbpq_1`` that holds its value), so two idle registers
+  already pay for a gate; the third leaves room for the gate's area, its
+  wire and the cycles in which it is open.
+* At most 8 registers share a gate, the cells' fan-out limit, which binds the
+  clock nets too. The gate drives its group through one leaf of the tree:
+  the gate has a single drive strength, and its output slew at eight loads
+  (about 0.2 ns at the slow corner) is above what the tree aims at.
+
+That gives 654 gates on 5,073 register bits; 48 bits in sets of fewer than 3
+keep their multiplexers, as do the registers without an enable (the
+synchronizers, the filter pipelines' always-loading stages).
+
+Synthesis gates a register only where it can time the register's
+asynchronous clear. The clears pass the scan bypass multiplexer that
+``test_mode`` selects, so synthesis reads the constraints in mode
+``synthesis``, which times the resets and ``test_mode`` as inputs at the
+start of their clock's cycle (the same one-period bound as the layout's
+max-delay exception) and is otherwise the layout's mode.
+
+Synthesis fills an enable's gates in bit order, and the bits of one word lie
+apart in the placed datapath. After the first global placement the layout
+therefore splits each enable's registers into compact groups by place, one
+for each of its gates, and places each gate at the middle of its group; the
+second global placement keeps the groups together. Each scan chain takes a
+gate's registers one after another, so that shift paths stay inside one
+branch of the tree.
+
+The tree balances the gated branches against the free ones. Release 1.1's
+tree and power, before and after, are in the run record of release 1.1.
+
 Pipeline and output FIFO
 ------------------------
 
@@ -362,6 +412,11 @@ and moves the size most. At 1 each quad waits about 7 cycles for its grid.
 
 Floorplan
 ---------
+
+Release 1.0 sized the core as below, and later releases keep its die, core
+and pins, which the chip has placed: the gated netlist of release 1.1 fills
+51.3% of the same core at the floorplan, and the flow places each signal pin
+where release 1.0's final layout has it.
 
 The core is sized from the cell and SRAM areas at a starting utilization of
 54% and an aspect ratio of 3:2, long edge north. The cell area will come from
