@@ -53,9 +53,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/legal.tcl
 
 # Clock tree
 # IHP's fanout limit of 8 binds the clock too, and the tree's skew is bounded
-# so that the port registers stay within reach of the mean arrival.
+# so that the port registers stay within reach of the mean arrival. The
+# registers of one clock gate span about 100 um (x + y) once grouped by place,
+# so a leaf cluster may span 100 um and one leaf serves most gates; at 60 um
+# the tree built three leaves behind a gate on average.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 150 \
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 150 \
     -max_skew 0.25 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/repair.tcl
