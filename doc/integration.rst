@@ -9,6 +9,32 @@ The ports and the settings ring are specified in ``interface.rst``, and the
 floorplan, clocking and budgets in ``plan.rst``. These notes collect what the
 chip needs beyond the views themselves.
 
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.1 is a drop-in replacement for release 1.0 at lower power.
+
+* Unchanged: the outline and core, every signal pin (layer, shape, place and
+  order along each edge), the supply pins and straps, the keep-outs, the
+  ports' function and budgets, both clocks and both resets. The sign-off's
+  frozen check holds pins, pin order and outline to release 1.0's final
+  layout, which ``make release-1.0`` rebuilds from its commit. A chip that
+  has placed release 1.0's LEF can take release 1.1's in its place.
+* Changed: the timing models, SPEF, netlists and GDS, since the inside of the
+  block was laid out again; the power, which fell from 92.67 to 70.58 mW on
+  the workload (standard cells from 59.18 to 37.09 mW, SRAMs unchanged at
+  33.49 mW); and the scan chains' order inside, with the same ports and
+  lengths within one flop.
+* Why: synthesis now gates the clock of every register that holds under an
+  enable, 654 gates on 5,073 registers (``plan.rst``, Register clock gates).
+  Every gate takes ``scan_en`` as its test enable, so scan shift still clocks
+  every register.
+* Timing at the ports: the clock insertion delay at the slow corner is 2.457
+  ns on average (2.394 ns in release 1.0), which the models carry, and the
+  port registers lie within 0.294 ns of the mean arrival (0.348 ns). The
+  chip's clock tree balanced to release 1.0's models should be checked
+  against the new ones.
+
 Views
 -----
 
@@ -135,20 +161,22 @@ VDD          10 um       200 um    100, 300, 500, 700, 900, 1,100 um
 VSS          10 um       200 um    200, 400, 600, 800, 1,000, 1,200 um
 ============ =========== ========= ==================================================
 
-The straps are sized from the block's supply current. The workload draws
-92.7 mW at the typical corner, 77 mA from 1.2 V. Each VDD strap then
-carries 12.9 mA over the block, drawn evenly along its 1,935.6 um. Fed from
-both of the block's edges, a 10 um TopMetal2 strap (0.0145 ohm per square,
-2.8 ohm across the block) drops 4.5 mV (0.38%) at the middle, and carries a
-tenth of its current limit. The sign-off analyses the block's own drop from
-exactly these 162 crossings of each net (``[power] sources`` in
-``signoff/cheju_mc.supply.toml``): 0.87 mV, 0.07% of the supply.
+The straps were sized in release 1.0 from the block's supply current then:
+92.7 mW at the typical corner, 77 mA from 1.2 V, 12.9 mA on each VDD strap,
+drawn evenly along its 1,935.6 um. Fed from both of the block's edges, a 10
+um TopMetal2 strap (0.0145 ohm per square, 2.8 ohm across the block) then
+drops 4.5 mV (0.38%) at the middle, and carries a tenth of its current
+limit. Release 1.1 draws 70.6 mW, 59 mA, so the same straps drop 3.4 mV
+(0.29%). The sign-off analyses the block's own drop from exactly these 162
+crossings of each net (``[power] sources`` in
+``signoff/cheju_mc.supply.toml``): 0.85 mV, 0.07% of the supply.
 
 The specification allows 3% of static drop on each rail. The block and the
-straps over it take 0.45%, so 2.55% (30.6 mV) is left to the chip's grid and
-its bumps up to the block's edges. Fewer or narrower straps cost that share
-in proportion: with three straps of each net the drop along them doubles to
-0.75%.
+straps over it take 0.36%, so 2.64% (31.7 mV) is left to the chip's grid and
+its bumps up to the block's edges. A chip that keeps release 1.0's share of
+2.55% keeps a margin. Fewer or narrower straps cost that share in
+proportion: with three straps of each net the drop along them doubles to
+0.57%.
 
 TopMetal2 is otherwise free above the whole block for the chip's grid and
 routing.
@@ -302,13 +330,17 @@ of the two.
 window                                   standard    SRAMs, mW share of
                                          cells, mW             workload
 ======================================== =========== ========= =========
-sustained workload                       59.74       33.46     100%
-idle between frames, no quad pending     0.98        0.0013    1.6%
-idle in mid-frame, every slot full       0.98        0.0013    1.6%
+sustained workload                       37.25       33.46     100%
+idle between frames, no quad pending     0.89        0.0013    2.4%
+idle in mid-frame, every slot full       0.88        0.0013    2.4%
 ======================================== =========== ========= =========
 
 The share compares the standard cells alone, clock tree included, against
-the specification's limit of 15%.
+the specification's limit of 15%. It rose from 1.6% in release 1.0 because
+the workload's standard-cell power fell; the idle power itself fell from
+0.98 to 0.89 mW. These figures come from the power check's own windows on
+the same activity; the sign-off's power check gives 70.58 mW for the whole
+workload run, 37.09 mW of it in standard cells.
 
 Scan
 ----
@@ -319,29 +351,31 @@ a clock and none needs a lockup latch. In scan shift ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 25 MHz. Every clock gate in the
 block is opened by ``scan_en``, so the whole tree runs in shift.
 
-===== ========== ====== ========================================== ==========================================
-chain clock      flops  first flop, at ``scan_in``                 last flop, at ``scan_out``
-===== ========== ====== ========================================== ==========================================
-0     clk_core   691    ``u_window_next.tap_r1_w0[0]``             ``u_window_next.tap_r1_w0[15]``
-1     clk_core   691    ``u_window_next.tap_r1_w0[16]``            ``u_window_next.tap_r1_w0[31]``
-2     clk_core   693    ``u_window_next.tap_order[12]``            ``u_node_fifo.beat_data[23]``
-3     clk_core   690    ``u_node_fifo.beat_data[50]``              ``u_node_fifo.beat_data[9]``
-4     clk_core   691    ``u_node_fifo.beat_data[44]``              ``u_node_fifo.beat_data[47]``
-5     clk_core   692    ``u_node_fifo.beat_data[11]``              ``u_window_next.tap_r1_w1[6]``
-6     clk_core   691    ``u_window_next.tap_r1_w1[7]``             ``u_window_next.tap_r1_w1[15]``
-7     clk_core   692    ``u_window_next.tap_r1_w1[16]``            ``u_window_next.tap_r1_w1[31]``
-8     clk_ring   125    ``u_settings_ring.hold[7]``                ``u_settings_ring.transfer_data[9]``
-===== ========== ====== ========================================== ==========================================
+===== ======== ===== ================================ ===============================
+chain clock    flops first flop, at ``scan_in``       last flop, at ``scan_out``
+===== ======== ===== ================================ ===============================
+0     clk_core 691   ``u_window_next.tap_r1_w0[0]``   ``u_window_next.tap_r1_w0[19]``
+1     clk_core 691   ``u_window_next.tap_r1_w0[20]``  ``u_window_next.tap_r1_w0[28]``
+2     clk_core 692   ``u_node_fifo.beat_data[26]``    ``u_node_fifo.beat_data[45]``
+3     clk_core 691   ``u_node_fifo.beat_data[62]``    ``u_node_fifo.beat_data[1]``
+4     clk_core 691   ``u_node_fifo.beat_data[19]``    ``u_node_fifo.grid[0][36]``
+5     clk_core 692   ``u_window_next.parity_data[0]`` ``u_window_next.tap_r1_w1[4]``
+6     clk_core 691   ``u_window_next.tap_r1_w1[5]``   ``u_window_next.tap_r1_w1[14]``
+7     clk_core 692   ``u_window_next.tap_r1_w1[15]``  ``u_window_next.tap_r1_w1[31]``
+8     clk_ring 125   ``u_settings_ring.shift[9]``     ``u_reset_ring.stage2``
+===== ======== ===== ================================ ===============================
 
 The flop names carry the suffix that synthesis gave them (such as
 ``$_DFF_P_``), which the table leaves out. The chains are stitched by
 placement after the first global placement. The clk_core flops are sorted
 from west to east and cut into eight columns of equal count. Within a chain
 the order runs up the west half of its column from south to north and back
-down the east half, and a synchronizer's second stage always follows its
-first. So the bit shifted in first reaches the chain's last flop after as
-many shifts as the chain has flops, and a chain flushes after 693 shifts at
-most, 27.7 us at 25 MHz. ``cheju_mc_scan.txt`` lists every flop of every
+down the east half, taking the registers of one clock gate one after
+another, and a synchronizer's second stage always follows its first. So the
+bit shifted in first reaches the chain's last flop after as many shifts as
+the chain has flops, and a chain flushes after 692 shifts at most, 27.7 us
+at 25 MHz. In release 1.1 the chains keep their ports and lengths within one
+flop of release 1.0's, but their order inside differs. ``cheju_mc_scan.txt`` lists every flop of every
 chain in shift order, traced from the routed netlist, and marks any flop
 that takes its scan data inverted.
 
@@ -368,7 +402,8 @@ area on every layer, Metal1 to TopMetal2 included, with the kit's spacing to
 the block's shapes, because the block was never filled and its density was
 never checked. The sign-off ran the kit's main DRC deck on the block without the
 density rules and without the extra rules. A separate run of the extra rules
-on the same GDS found no marker (``runs/r06_drc.rst``). The density rules
+on the same GDS found no marker (``runs/r13_drc.rst`` for release 1.1,
+``runs/r09_drc.rst`` for release 1.0). The density rules
 were not run on the block, so they have to be checked on the chip with its
 fill.
 

@@ -374,8 +374,10 @@ second global placement keeps the groups together. Each scan chain takes a
 gate's registers one after another, so that shift paths stay inside one
 branch of the tree.
 
-The tree balances the gated branches against the free ones. Release 1.1's
-tree and power, before and after, are in the run record of release 1.1.
+The tree balances the gated branches against the free ones, with leaf
+clusters of up to 100 um, about the span of a gate's registers once grouped.
+Almost every gate drives its group through one leaf. The tree and the power
+before and after, by group and by unit, are in ``runs/r11_gating.rst``.
 
 Pipeline and output FIFO
 ------------------------
