@@ -17,6 +17,8 @@ r09_drc      extra DRC rules       DRC, extra     +0.700  0      +0.137  0      
 r10_release  release 1.0           release        +0.700  0      +0.137  0        0     679,660   SIGNOFF PASS, clean checkout
 r11_gating   register clock gates  sign-off slack +0.718  0      +0.120  0        n/a   619,451   70.58 mW, five layouts
 r12_signoff  whole sign-off        sign-off       +0.718  0      +0.120  0        0     619,451   SIGNOFF PASS, power goal
+r13_drc      extra DRC rules       DRC, extra     +0.718  0      +0.120  0        0     619,451   release GDS, extra rules clean
+r14_release  release 1.1           release        +0.718  0      +0.120  0        0     619,451   SIGNOFF PASS, clean checkout
 ============ ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
