@@ -32,7 +32,11 @@ set_design_rules -same_polarity
 # hold multiplexer: at least 3 bits share a gate, since a closed gate draws
 # about 70% of an idle flop's clock power, and at most 8, the cells' fan-out
 # limit, which binds clock nets too (doc/plan.rst, Register clock gates).
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 3 -max_bits 8
+# Gates that were open in about 98% of the workload's cycles and drew more
+# than they saved in release 1.1 are left out; their registers keep the hold
+# multiplexer (scripts/gate_activity.py).
+source [file join [file dirname [info script]] ungated_registers.tcl]
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 3 -max_bits 8 -except $ungated_registers
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # Constraints

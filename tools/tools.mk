@@ -9,7 +9,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAME := RM_IHPSG13_2P_256x32_c2_bm_bist
 SLOW_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
-TOOL_SCRIPTS := tools/tools.mk tools/synth.tcl tools/drop_ports.py
+TOOL_SCRIPTS := tools/tools.mk tools/synth.tcl tools/ungated_registers.tcl tools/drop_ports.py
 empty :=
 space := $(empty) $(empty)
 comma := ,
