@@ -36,12 +36,12 @@ include scripts/checks.mk
 STAMP := scripts/stamp
 FLOOR_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
                  flow/tracks.tcl flow/pdn.tcl flow/supply_check.tcl flow/flow_reports.tcl $(SDC)
-GLOBAL_SCRIPTS := flow/pins.tcl flow/pins_release_1_0.tcl flow/scan_stitch.tcl flow/placed.tcl flow/gate_groups.tcl flow/port_buffers.tcl
+GLOBAL_SCRIPTS := flow/spares.tcl flow/spare_sites.tcl flow/pins.tcl flow/pins_release_1_0.tcl flow/scan_stitch.tcl flow/placed.tcl flow/gate_groups.tcl flow/port_buffers.tcl
 LEGAL_SCRIPTS := flow/legal.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/clock_skew.tcl flow/repair.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/route.tcl
-DETAIL_ROUTE_SCRIPTS := flow/detail_route.tcl
-ECO_SCRIPTS := flow/eco.tcl
+DETAIL_ROUTE_SCRIPTS := flow/detail_route.tcl flow/decaps.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/decaps.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route finish eco layout ci-flow equivalence \
         early check-floorplan check-floorplan-selftest check-flow-selftest bench signoff-ci signoff \
@@ -179,27 +179,38 @@ check-flow-selftest:
 	    && echo "flow-selftest: 1 passed, 0 failed" \
 	    || { echo "flow-selftest: 0 passed, 1 failed"; exit 1; }
 
-# Release 1.0's final layout, rebuilt from its commit at the thread count it
-# was built with. The sign-off's frozen check holds the pins, their order and
-# the outline to it.
+# Earlier releases' final layouts, each rebuilt from its commit at the thread
+# count it was built with. The sign-off's frozen check holds the pins, their
+# order and the outline to release 1.1's; release 1.0's stays rebuildable, as
+# the chip placed its LEF first.
 RELEASE_1_0 := 6a5004088874e5967e50785ca55c82c3af1a3b83
-RELEASE_1_0_DIR := build/release-1.0
-RELEASE_1_0_DEF := $(RELEASE_1_0_DIR)/$(FINAL_DEF)
+RELEASE_1_1 := 55df77b90738ecc4a2bb0fd3b6598fd9568fb7a3
+RELEASE_1_0_DEF := build/release-1.0/$(FINAL_DEF)
+RELEASE_1_1_DEF := build/release-1.1/$(FINAL_DEF)
 
-.PHONY: release-1.0
+# $(1): release, $(2): commit
+define release_layout
+	@git cat-file -e $(2)^{commit} 2>/dev/null || { \
+	    echo "release $(1) ($(2)) is not in this clone: fetch its history (git fetch --unshallow)"; exit 1; }
+	rm -rf build/release-$(1) && mkdir -p build/release-$(1)
+	git archive $(2) | tar -x -C build/release-$(1)
+	$(MAKE) --no-print-directory -C build/release-$(1) layout THREADS=8 > build/release-$(1).log 2>&1 \
+	    || { tail -20 build/release-$(1).log; exit 1; }
+	@test -s $@ && echo "release $(1) layout: $@"
+endef
+
+.PHONY: release-1.0 release-1.1
 release-1.0: $(RELEASE_1_0_DEF)
+release-1.1: $(RELEASE_1_1_DEF)
 
 $(RELEASE_1_0_DEF):
-	@git cat-file -e $(RELEASE_1_0)^{commit} 2>/dev/null || { \
-	    echo "release 1.0 ($(RELEASE_1_0)) is not in this clone: fetch its history (git fetch --unshallow)"; exit 1; }
-	rm -rf $(RELEASE_1_0_DIR) && mkdir -p $(RELEASE_1_0_DIR)
-	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
-	$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR) layout THREADS=8 > $(RELEASE_1_0_DIR).log 2>&1 \
-	    || { tail -20 $(RELEASE_1_0_DIR).log; exit 1; }
-	@test -s $@ && echo "release 1.0 layout: $@"
+	$(call release_layout,1.0,$(RELEASE_1_0))
+
+$(RELEASE_1_1_DEF):
+	$(call release_layout,1.1,$(RELEASE_1_1))
 
 # Whole sign-off of the final layout, and its timing alone between layouts
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_0_DEF)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_1_DEF)
 	signoff run $(CONFIG)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory handoff

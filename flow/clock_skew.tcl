@@ -86,7 +86,8 @@ set arrivals [lmap pin [all_registers -clock clk_core -edge_triggered -clock_pin
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$inst findITerm D] eq "NULL" || [clock_source $clock] ne "clk_core"} continue
+    if {$clock eq "NULL" || [$inst findITerm D] eq "NULL" || [string match spare_* [$inst getName]]} continue
+    if {[clock_source $clock] ne "clk_core"} continue
     set name [$inst getName]
     set early [expr {$mean - [arrival $name/CLK]}]
     set added 0

@@ -40,6 +40,9 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Spares, fixed before global placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
+
 # Pins and scan
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -78,5 +81,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
 # Fill
-# Decap cells break rule M1.b, so the rows get plain fill cells.
+# Decap cells go into the row gaps before detailed routing (decaps.tcl).
+# Placed among the fill after routing they break rule M1.b, so the fill is
+# plain.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

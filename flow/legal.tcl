@@ -6,9 +6,10 @@ global_connect
 
 # The clock tree builder stops at untouchable flops, so the tap registers are
 # released now that the rows are legal. Their read-data nets stay untouched.
+# Spares stay fixed and untouchable.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+    if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
         $inst setDoNotTouch 0
         $inst setPlacementStatus PLACED
     }

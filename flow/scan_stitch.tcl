@@ -100,7 +100,7 @@ proc serpentine {flops} {
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
     set root [clock_root [$inst findITerm CLK]]
     if {$root eq "clk_core"} {
         lappend core_flops $inst
