@@ -11,3 +11,7 @@ if {$setup_slack < -0.1} {
     utl::error FLW 771 [format "Setup slack at global route is %.3f ns, short of -0.1 ns." $setup_slack]
 }
 puts [format "Route: setup slack %.3f ns at global route" $setup_slack]
+
+# Decaps in the row gaps, where the router still sees them
+source [file join [file dirname [info script]] decaps.tcl]
+place_decaps [ord::get_db_block]

@@ -58,11 +58,42 @@ if {[dict get $before setup] >= 0.0 && [dict get $before hold] >= $::env(HOLD_SL
     foreach inst [$block getInsts] {
         dict set old_masters [$inst getName] [[$inst getMaster] getName]
     }
-    remove_fillers
+    # Plain fill goes; decaps stay but for room for the repairs.
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
     global_route -start_incremental
 
     repair_design
     repair_timing -setup -hold -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+    # Decaps near new and resized cells make room for them.
+    set micron [$block getDbUnitsPerMicron]
+    set reach [expr {10 * $micron}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $old_masters $name] || [dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+            lappend moved [$inst getBBox]
+        }
+    }
+    set freed 0
+    foreach inst [$block getInsts] {
+        if {![string match decap_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        foreach other $moved {
+            if {[$box xMax] > [$other xMin] - $reach && [$box xMin] < [$other xMax] + $reach &&
+                [$box yMax] > [$other yMin] - $row_height && [$box yMin] < [$other yMax] + $row_height} {
+                odb::dbInst_destroy $inst
+                incr freed
+                break
+            }
+        }
+    }
+    puts "ECO: [llength $moved] new or resized cells, $freed decaps removed for them"
 
     # Only new and resized cells may move.
     set held {}
