@@ -1,6 +1,7 @@
 """Small PNG of a placed or routed DEF, without the supply straps."""
 import argparse
 import os
+import re
 
 import klayout.db as db
 import klayout.lay as lay
@@ -11,6 +12,8 @@ parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=900)
 parser.add_argument("--height", type=int, default=620)
+parser.add_argument("--mark", action="append", default=[],
+                    help="PREFIX:COLOR, e.g. spare_:#ff0000; cells named PREFIX* drawn over the layout")
 args = parser.parse_args()
 
 options = db.LoadLayoutOptions()
@@ -31,6 +34,27 @@ while not layer.at_end():
         properties.visible = False
         view.set_layer_properties(layer, properties)
     layer.next()
+
+# Marked cells, as squares large enough to show at this scale
+layout = view.cellview(0).layout()
+top = view.cellview(0).cell
+text = open(args.def_file).read()
+units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+for number, mark in enumerate(args.mark):
+    prefix, color = mark.split(":")
+    marker = layout.layer(1000 + number, 0)
+    half = int(6.0 / layout.dbu)
+    pattern = re.compile(r"^\s*-\s+" + re.escape(prefix) + r"\S*\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)", re.M)
+    for x, y in pattern.findall(text):
+        x = int(int(x) / units / layout.dbu)
+        y = int(int(y) / units / layout.dbu)
+        top.shapes(marker).insert(db.Box(x - half, y - half, x + half, y + half))
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{1000 + number}/0@1"
+    properties.fill_color = int(color.lstrip("#"), 16)
+    properties.frame_color = int(color.lstrip("#"), 16)
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
 
 view.zoom_fit()
 view.save_image(args.out, args.width, args.height)

@@ -87,11 +87,14 @@ to_ns = "busy_end_ns"
 figure = "power_mw"
 max = 78.0
 
-# Release 1.1 replaces release 1.0 in the chip, which has placed 1.0's LEF.
+# Release 1.2 replaces release 1.1 in the chip, which keeps 1.0's LEF. The
+# logic is not held: against 1.1 it showed 5,231 changes, because the scan
+# chains are stitched again by place, the registers are regrouped among the
+# gates of their enable, and 35 gates of 1.1 are left out in synthesis.
 [frozen]
-start = "build/release-1.0/build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
+start = "build/release-1.1/build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "a drop-in replacement for release 1.0: the same pins, pin order and outline; make release-1.0 rebuilds 1.0's layout from its commit"
+reason = "a drop-in replacement for release 1.1: the same pins, pin order and outline; make release-1.1 rebuilds 1.1's layout from its commit"
 
 # The kit's extra rules run on one core for over an hour at this size, and a
 # release of over 10,000 cells leaves them out too.
