@@ -31,6 +31,7 @@ SCAN_NETLIST := $(ECO_RESULTS)/6_final.v
 POWER_NETLIST := $(ECO_RESULTS)/6_final.v
 CLOCK_DEF := $(FINAL_DEF)
 UTILIZATION_FINAL_DEF := $(FINAL_DEF)
+SPARES_DEF := $(FINAL_DEF)
 include scripts/checks.mk
 
 STAMP := scripts/stamp
@@ -209,6 +210,32 @@ $(RELEASE_1_0_DEF):
 $(RELEASE_1_1_DEF):
 	$(call release_layout,1.1,$(RELEASE_1_1))
 
+# Rule M1.b: release 1.1's routed layout with decap cells placed among the
+# fill after routing, through the kit's DRC as the sign-off runs it, and the
+# kit's Metal1 rules on it and on the final layout, whose decaps were placed
+# before detailed routing
+M1B := build/m1b
+M1B_RESULTS := $(M1B)/orfs/results/ihp-sg13g2/cheju_mc/base
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+PYTHON_EXE ?= python3
+
+.PHONY: decap-after-route
+decap-after-route: $(RELEASE_1_1_DEF)
+	rm -rf $(M1B) && mkdir -p $(M1B_RESULTS)
+	cp build/release-1.1/$(RESULTS)/5_2_route.odb build/release-1.1/$(RESULTS)/5_1_grt.sdc $(M1B_RESULTS)/
+	$(ORFS) WORK_HOME=$(abspath $(M1B)/orfs) FLOW_REPORTS=$(abspath $(M1B)/reports) \
+	    FILL_CELLS="sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1" \
+	    do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	sed -e 's|^def = .*|def = "$(M1B_RESULTS)/6_final.def"|' -e 's|^gds = .*|gds = "$(M1B_RESULTS)/6_final.gds"|' \
+	    $(CONFIG) > $(M1B)/cheju_mc.toml
+	signoff run $(M1B)/cheju_mc.toml --only drc --out build/signoff/m1b
+	@for layout in after:$(M1B_RESULTS)/6_final.gds before:$(FINAL_GDS); do \
+	    $(PYTHON_EXE) $(KIT_DRC)/run_drc.py --path=$(abspath $${layout#*:}) --topcell=cheju_mc --table=metal1 \
+	        --mp=4 --no_density --run_dir=$(abspath $(M1B))/metal1_$${layout%%:*} > $(M1B)/metal1_$${layout%%:*}.log 2>&1 \
+	        || { tail -5 $(M1B)/metal1_$${layout%%:*}.log; exit 1; }; \
+	    echo "Metal1 table, decaps $${layout%%:*} routing: $$(grep -c '<item>' $(M1B)/metal1_$${layout%%:*}/*.lyrdb) markers"; \
+	done
+
 # Whole sign-off of the final layout, and its timing alone between layouts
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_1_DEF)
 	signoff run $(CONFIG)
@@ -243,7 +270,7 @@ HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(corner).spef)
 HANDOFF_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),cheju_mc_$(mode).sdc)
 HANDOFF_FILES := cheju_mc.gds cheju_mc.lef $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
-                 cheju_mc.v cheju_mc_nofill.v cheju_mc_synth.v cheju_mc_scan.txt \
+                 cheju_mc.v cheju_mc_nofill.v cheju_mc_synth.v cheju_mc_scan.txt cheju_mc_spares.txt \
                  cheju_mc.sdc $(HANDOFF_MODE_SDCS) idle_power.rpt full_load_power.rpt
 HANDOFF_ENV = env HANDOFF_DB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
               PLATFORM_DIR=$(PLATFORM_DIR)
@@ -295,6 +322,10 @@ $(HANDOFF)/cheju_mc.lef $(HANDOFF)/cheju_mc.v $(HANDOFF)/cheju_mc_nofill.v &: $(
 # Scan chains in shift order
 $(HANDOFF)/cheju_mc_scan.txt: $(FINAL_DEF) flow/handoff_scan.tcl
 	$(call handoff_session,flow/handoff_scan.tcl,,scan)
+
+# Spare cells with their places and tie nets
+$(HANDOFF)/cheju_mc_spares.txt: $(FINAL_DEF) flow/handoff_spares.tcl
+	$(call handoff_session,flow/handoff_spares.tcl,,spares)
 
 # Constraints of each mode, resolved on the layout
 $(addprefix $(HANDOFF)/,$(HANDOFF_MODE_SDCS)): $(HANDOFF)/cheju_mc_%.sdc: $(FINAL_DEF) $(SDC) \

@@ -67,6 +67,66 @@ if {$ports ne [lsort $lef_pins]} {
     fail "the ports of cheju_mc_nofill.v differ from the LEF's pins"
 }
 
+# Spare cells, each input on a tie and each output open
+# The reader gives an unconnected pin a net of its own, so a net with one
+# pin and no port counts as open.
+proc is_open {net} {
+    expr {$net eq "" || ([llength [get_pins -quiet -of_objects $net]] <= 1
+                         && [llength [get_ports -quiet -of_objects $net]] == 0)}
+}
+
+if {[catch {open $folder/cheju_mc_spares.txt} file]} {
+    fail "no spare table $folder/cheju_mc_spares.txt"
+}
+set spares {}
+foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] < 6} {
+        fail "spare table line '$line' is not name, cell, place, orientation and inputs"
+    }
+    dict set spares [lindex $line 0] [list [lindex $line 1] [lrange $line 5 end]]
+}
+close $file
+if {![dict size $spares]} {
+    fail "the spare table lists no spare"
+}
+foreach instance [get_cells -quiet spare_*] {
+    if {![dict exists $spares [get_full_name $instance]]} {
+        fail "spare [get_full_name $instance] is not in the spare table"
+    }
+}
+dict for {name entry} $spares {
+    lassign $entry cell inputs
+    set instance [get_cells -quiet $name]
+    if {$instance eq ""} {
+        fail "spare $name of the table is not in cheju_mc_nofill.v"
+    }
+    if {[get_property $instance ref_name] ne $cell} {
+        fail "spare $name is a [get_property $instance ref_name], the table gives $cell"
+    }
+    foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+        set pin_name [get_property $pin lib_pin_name]
+        set net [get_nets -quiet -of_objects $pin]
+        if {[is_open $net]} {
+            fail "spare $name input $pin_name floats"
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1
+            || ![string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+            fail "spare $name input $pin_name is on [get_full_name $net], which no tie cell drives"
+        }
+        if {"$pin_name=[get_full_name $net]" ni $inputs} {
+            fail "spare $name input $pin_name is on [get_full_name $net], not as the spare table gives"
+        }
+    }
+    if {[string match sg13g2_tie* $cell]} continue
+    foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
+        if {![is_open [get_nets -quiet -of_objects $pin]]} {
+            fail "spare $name output [get_property $pin lib_pin_name] is connected"
+        }
+    }
+}
+
 # Scan chains, each from its scan_in to its scan_out and every scan flop once
 if {[catch {open $folder/cheju_mc_scan.txt} file]} {
     fail "no scan chain list $folder/cheju_mc_scan.txt"
@@ -107,6 +167,15 @@ if {$chain ne "done"} {
     fail "scan chain [expr {$chains - 1}] does not end at its scan output"
 }
 set scan_flops [lmap pin [get_pins -quiet */SCD] { get_full_name [get_cells -of_objects $pin] }]
+foreach name [dict keys $spares] {
+    if {[dict exists $listed $name]} {
+        fail "spare flop $name is in the scan list"
+    }
+}
+set scan_flops [lmap flop $scan_flops {
+    if {[dict exists $spares $flop]} continue
+    set flop
+}]
 foreach flop $scan_flops {
     if {![dict exists $listed $flop]} {
         fail "scan flop $flop not in the scan list"
@@ -171,4 +240,4 @@ foreach mode $::env(HANDOFF_MODES) {
     puts "note: $sdc reads with clk_core at [dict get $periods $mode clk_core] ns"
 }
 
-puts "PASS handoff netlist: $cells cells and $fill fill cells, ports as in the LEF, $chains scan chains through [dict size $listed] flops, [llength $::env(HANDOFF_CORNERS)] SPEF files and [llength $::env(HANDOFF_MODES)] mode constraints read"
+puts "PASS handoff netlist: $cells cells and $fill fill and decap cells, ports as in the LEF, [dict size $spares] spare cells tied, $chains scan chains through [dict size $listed] flops, [llength $::env(HANDOFF_CORNERS)] SPEF files and [llength $::env(HANDOFF_MODES)] mode constraints read"
