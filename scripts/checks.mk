@@ -16,7 +16,7 @@ CELL_MODELS := $(OWN_BUILD)/cells/sg13g2_cells.v
 
 include tools/own_checks.mk
 
-OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization
+OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares
 
 .PHONY: check-own check-own-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -196,3 +196,21 @@ check-utilization-selftest:
 	$(call expect_failure,utilization_shrunk_core,$(call case_expect,tests/cases/utilization_shrunk_core.case),\
 	    $(MAKE) --no-print-directory check-utilization UTILIZATION_PLACED_DEF=$(UTILIZATION_DIR)_selftest/shrunk.def \
 	    UTILIZATION_DIR=$(UTILIZATION_DIR)_selftest,$(UTILIZATION_DIR)_selftest/check.log)
+
+# Spare cells
+# Every standard cell must have a spare cluster within 280 um (x + y), the
+# reach of a metal-only fix (doc/plan.rst).
+SPARES_DEF ?= $(RESULTS)/6_final.def
+SPARES_PLACED_DEF ?= $(RESULTS)/3_3_place_gp.def
+SPARES_DIR := $(OWN_BUILD)/spares
+SPARES_REACH := 280
+
+check-spares:
+	@python3 $(OWN_SCRIPTS)/spares.py --def $(SPARES_DEF) --placed $(SPARES_PLACED_DEF) --scan $(SCAN_REPORT) \
+	    --reach $(SPARES_REACH)
+
+check-spares-selftest:
+	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/spares_floating_input.case $(SPARES_DEF) $(SPARES_DIR)_selftest/final.def
+	$(call expect_failure,spares_floating_input,$(call case_expect,tests/cases/spares_floating_input.case),\
+	    $(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_DIR)_selftest/final.def,\
+	    $(SPARES_DIR)_selftest/check.log)

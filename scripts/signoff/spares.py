@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Spare cells of a routed layout: mix, ties, places and reach.
 
-    check_spares.py --def FINAL.def --placed PLACED.def --scan SCAN.rpt --reach UM
+    spares.py --def FINAL.def --placed PLACED.def --scan SCAN.rpt --reach UM
 
 Every cluster holds the planned mix and four tie cells, every spare input is
 on a spare tie net of at most eight loads, no spare output is connected, no
@@ -47,7 +47,7 @@ class Layout:
         for name, master, status, x, y, orient in COMPONENT.findall(section):
             self.cells[name.replace("\\", "")] = (master, status, int(x) / self.units, int(y) / self.units, orient)
         if not self.cells:
-            sys.exit(f"check_spares: no component read from {path}")
+            sys.exit(f"spares: no component read from {path}")
         self.nets = {}
         for name, pins in NET.findall(self.section(text, "NETS", path)):
             self.nets[name.replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in PIN.findall(pins)]
@@ -56,7 +56,7 @@ class Layout:
     def section(text, name, path):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
         if not match:
-            sys.exit(f"check_spares: {path} has no {name} section")
+            sys.exit(f"spares: {path} has no {name} section")
         return match.group(1)
 
 
@@ -149,8 +149,9 @@ def main():
                       f"beyond the reach of {args.reach:.0f} um")
 
     count = len(spares)
-    logic = sum(1 for master, *_ in final.cells.values() if not NOT_LOGIC.match(master))
-    print(f"spares: {len(clusters)} clusters, {count} cells ({100.0 * count / max(1, logic):.2f}% of {logic}), "
+    logic = sum(1 for name, (master, *_rest) in final.cells.items()
+                if not NOT_LOGIC.match(master) and not name.startswith("spare_"))
+    print(f"spares: {len(clusters)} clusters, {count} cells ({100.0 * count / max(1, logic):.2f}% of the {logic} other cells), "
           f"farthest cell {farthest[0]:.0f} um from a cluster ({farthest[1]}, c{farthest[2]})")
     for fault in faults[:20]:
         print(f"  {fault}")
