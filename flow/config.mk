@@ -81,7 +81,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
 # Fill
-# Decap cells go into the row gaps before detailed routing (decaps.tcl).
-# Placed among the fill after routing they break rule M1.b, so the fill is
-# plain.
+# Decap cells go into the row gaps before detailed routing (decaps.tcl), so
+# the fill after routing is plain.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

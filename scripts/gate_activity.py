@@ -504,8 +504,10 @@ class Design:
         return row
 
     def gates(self):
+        # Spare gates are tied off and clock nothing.
         found = [instance for instance in self.instances.values()
-                 if (cell := self.cell(instance)) is not None and cell.is_gate]
+                 if (cell := self.cell(instance)) is not None and cell.is_gate
+                 and not instance.name.startswith("spare_")]
         if not found:
             raise InputError("the netlist holds no clock gate cell of the Liberty")
         return sorted(found, key=lambda instance: natural_key(instance.name))

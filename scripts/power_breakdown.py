@@ -4,7 +4,7 @@
 Reads the sign-off power check's per-instance table (power/instances.tsv) and
 the final netlist it was taken on, and prints two tables in reStructuredText:
 power by group (SRAMs, registers, clock gates, clock tree before and behind
-the gates, hold buffers, other logic) and by unit (the top-level instance
+the gates, hold buffers, other logic, spare cells, decaps) and by unit (the top-level instance
 u_NAME). Cells that synthesis or layout left without a unit in their name are
 given the unit of the first named register or gate that their output reaches;
 clock tree cells, the unit of the registers they clock. With two runs it puts
@@ -126,6 +126,13 @@ def breakdown(netlist, instances):
     units = collections.defaultdict(lambda: [0, 0.0])
     missing = 0
     for name, (master, watts) in power.items():
+        if master.startswith("sg13g2_decap") or name.startswith("spare_"):
+            group, unit = ("decaps", "(decaps)") if master.startswith("sg13g2_decap") else ("spare cells", "(spares)")
+            groups[group][0] += 1
+            groups[group][1] += watts
+            units[unit][0] += 1
+            units[unit][1] += watts
+            continue
         if name not in design.cells:
             if master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")) or watts == 0.0:
                 continue
@@ -156,7 +163,7 @@ def breakdown(netlist, instances):
 
 
 GROUP_ORDER = ["SRAMs", "registers", "clock gates", "clock tree before gates",
-               "clock tree behind gates", "hold buffers", "other logic"]
+               "clock tree behind gates", "hold buffers", "other logic", "spare cells", "decaps"]
 
 
 def table(title, key_name, runs, names, order):

@@ -51,6 +51,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers after the floorplan and are stitched after the first global placement; the RTL ties scan_out low"
 
+# The spare cells (spare_*) need no [[allow]]: their outputs carry no net and
+# their inputs sit on driven tie nets, so structure finds nothing in them, and
+# an entry that matches no finding fails the check.
+
 # Resets
 [[crossing]]
 scheme = "reset"
