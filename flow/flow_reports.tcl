@@ -49,8 +49,33 @@ proc write_constraint_report {stage} {
             set count $found
         }
     }
-    lappend lines "unconstrained_endpoints $count"
-    write_lines ${stage}_constraints.rpt $lines
+
+    # The spare flops' clocks are tied off, so their pins are listed apart.
+    set kept {}
+    set unclocked {}
+    set spares 0
+    set listing 0
+    foreach line $lines {
+        if {[regexp {There (?:is|are) \d+ unclocked register} $line]} {
+            set listing 1
+            continue
+        }
+        if {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+            if {[string match spare_* $pin]} {
+                incr spares
+            } else {
+                lappend unclocked $line
+            }
+            continue
+        }
+        set listing 0
+        lappend kept $line
+    }
+    if {[llength $unclocked]} {
+        set kept [list "Warning: There are [llength $unclocked] unclocked register/latch pins." {*}$unclocked {*}$kept]
+    }
+    lappend kept "unconstrained_endpoints $count" "spare_clock_pins_tied $spares"
+    write_lines ${stage}_constraints.rpt $kept
 }
 
 proc write_macro_report {stage} {

@@ -159,12 +159,17 @@ endef
 check-clock-tree:
 	$(call clock_tree,$(CLOCK_DEF),$(CLOCK_DIR),$(CLOCK_SPEF))
 
-# The placed design has no tree yet.
+# The placed design has no tree yet, and a spare flop must not be clocked.
 check-clock-tree-selftest:
 	@mkdir -p $(CLOCK_DIR)_selftest
 	$(call expect_failure,placed design,FAIL tree,\
 	    $(MAKE) --no-print-directory check-clock-tree CLOCK_DEF=$(RESULTS)/3_5_place_dp.def \
 	    CLOCK_SPEF= CLOCK_DIR=$(CLOCK_DIR)_selftest/run,$(CLOCK_DIR)_selftest/check.log)
+	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/clock_spare_flop_clocked.case $(CLOCK_DEF) \
+	    $(CLOCK_DIR)_selftest/spare.def
+	$(call expect_failure,clock_spare_flop_clocked,$(call case_expect,tests/cases/clock_spare_flop_clocked.case),\
+	    $(MAKE) --no-print-directory check-clock-tree CLOCK_DEF=$(CLOCK_DIR)_selftest/spare.def \
+	    CLOCK_SPEF= CLOCK_CORNERS=slow CLOCK_DIR=$(CLOCK_DIR)_selftest/spare,$(CLOCK_DIR)_selftest/spare.log)
 
 # Utilization
 # Release 1.0 sized the core for its synthesized cells and SRAMs at 54%; later

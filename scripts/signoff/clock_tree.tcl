@@ -106,10 +106,21 @@ set arrivals [dict create]
 set taps [dict create]
 set srams [dict create]
 set unclocked {}
+set spares {}
+set clocked_spares {}
 foreach pin $clock_pins {
     set name [get_full_name $pin]
     set clocks [get_property $pin clocks]
     set arrival [arrival_ns $pin]
+
+    # Spare flops must keep their clocks tied off.
+    if {[string match spare_* $name]} {
+        lappend spares $name
+        if {[llength $clocks]} {
+            lappend clocked_spares $name
+        }
+        continue
+    }
     if {[llength $clocks] != 1 || $arrival eq ""} {
         lappend unclocked $name
         continue
@@ -126,6 +137,8 @@ foreach pin $clock_pins {
 }
 result [expr {[llength $unclocked] == 0}] "clocked pins" \
     "[llength $unclocked] clock pins without one clock and an arrival [lrange $unclocked 0 2]"
+result [expr {[llength $clocked_spares] == 0}] "spare clocks" \
+    "[llength $spares] spare clock pins, [llength $clocked_spares] of them on a clock [lrange $clocked_spares 0 2]"
 
 # Insertion delay and spread, for each clock
 foreach clock [lsort [dict keys $arrivals]] {
