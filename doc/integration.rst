@@ -9,6 +9,39 @@ The ports and the settings ring are specified in ``interface.rst``, and the
 floorplan, clocking and budgets in ``plan.rst``. These notes collect what the
 chip needs beyond the views themselves.
 
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 is a drop-in replacement for release 1.1 that brings spare cells
+for metal-only fixes and decoupling capacitance of its own.
+
+* Unchanged: the outline and core, every signal pin (layer, shape, place and
+  order along each edge), the supply pins and straps, the keep-outs, the
+  ports' function and budgets, both clocks and both resets. The sign-off's
+  frozen check holds pins, pin order and outline to release 1.1's final
+  layout, which ``make release-1.1`` rebuilds from its commit. The LEF is
+  release 1.1's line for line but for the pins' antenna figures, which
+  follow the new wiring inside.
+* New: 540 spare cells in 30 clusters, every cell of the block within 280 um
+  (x + y) of one, listed in ``cheju_mc_spares.txt`` with their cells, places
+  and tie nets. A metal-only fix lifts a spare's inputs from their tie and
+  wires its output. The spares are in the netlists and the GDS, tied off,
+  and on no scan chain (``plan.rst``, Spare cells).
+* New: 60,057 decap cells, about 2.1 nF between ``VDD`` and ``VSS``, in the
+  row gaps beside the clock tree, in front of the SRAM pins and across the
+  rows. They are physical cells like the fill and are left out of
+  ``cheju_mc_nofill.v`` (``plan.rst``, Decoupling capacitance).
+* Changed: the timing models, SPEF, netlists and GDS, since the block was laid
+  out again; the scan chains' order inside (same ports, lengths within one
+  flop); and 35 of release 1.1's clock gates, open in 98% of the workload's
+  cycles, are gone. The workload power is 70.27 mW (release 1.1: 70.58 mW),
+  the decaps' leakage (0.05 mW) and the spares' included.
+* Timing at the ports: the clock insertion delay at the slow corner is 2.682
+  ns on average (2.457 ns in release 1.1), which the models carry, and the
+  port registers lie within 0.310 ns of the mean arrival (0.294 ns). The
+  chip's clock tree balanced to release 1.1's models should be checked
+  against the new ones.
+
 Release 1.1 against release 1.0
 -------------------------------
 
@@ -56,11 +89,12 @@ file                       content                                      built by
                            corners
 ``cheju_mc_*.spef``        extracted parasitics at the slow, typical    ``make handoff``
                            and fast corners
-``cheju_mc.v``             routed netlist with the fill cells           ``make handoff``
+``cheju_mc.v``             routed netlist with the fill and decap cells ``make handoff``
 ``cheju_mc_nofill.v``      routed netlist without them, for simulation  ``make handoff``
                            and LVS at the chip
 ``cheju_mc_synth.v``       synthesized netlist, before scan insertion   ``make synth``
 ``cheju_mc_scan.txt``      scan chains in shift order                   ``make handoff``
+``cheju_mc_spares.txt``    spare cells: cell, place, tie of each input  ``make handoff``
 ``cheju_mc_func.sdc``      constraints of mode ``func`` as the timer    ``make handoff``
                            reads them on the final layout
 ``cheju_mc_shift.sdc``     the same for mode ``shift``                  ``make handoff``
@@ -351,19 +385,19 @@ a clock and none needs a lockup latch. In scan shift ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 25 MHz. Every clock gate in the
 block is opened by ``scan_en``, so the whole tree runs in shift.
 
-===== ======== ===== ================================ ===============================
-chain clock    flops first flop, at ``scan_in``       last flop, at ``scan_out``
-===== ======== ===== ================================ ===============================
-0     clk_core 691   ``u_window_next.tap_r1_w0[0]``   ``u_window_next.tap_r1_w0[19]``
-1     clk_core 691   ``u_window_next.tap_r1_w0[20]``  ``u_window_next.tap_r1_w0[28]``
-2     clk_core 692   ``u_node_fifo.beat_data[26]``    ``u_node_fifo.beat_data[45]``
-3     clk_core 691   ``u_node_fifo.beat_data[62]``    ``u_node_fifo.beat_data[1]``
-4     clk_core 691   ``u_node_fifo.beat_data[19]``    ``u_node_fifo.grid[0][36]``
-5     clk_core 692   ``u_window_next.parity_data[0]`` ``u_window_next.tap_r1_w1[4]``
-6     clk_core 691   ``u_window_next.tap_r1_w1[5]``   ``u_window_next.tap_r1_w1[14]``
-7     clk_core 692   ``u_window_next.tap_r1_w1[15]``  ``u_window_next.tap_r1_w1[31]``
-8     clk_ring 125   ``u_settings_ring.shift[9]``     ``u_reset_ring.stage2``
-===== ======== ===== ================================ ===============================
+===== ======== ===== ===================================== ===================================================
+chain clock    flops first flop, at ``scan_in``            last flop, at ``scan_out``
+===== ======== ===== ===================================== ===================================================
+0     clk_core 691   ``u_window_next.tap_r1_w0[0]``        ``u_window_next.tap_r1_w0[15]``
+1     clk_core 691   ``u_window_next.tap_r1_w0[16]``       ``u_window_next.tap_r1_w0[30]``
+2     clk_core 692   ``u_window_next.tap_order[2]``        ``u_window_next.read_address[23]``
+3     clk_core 691   ``u_window_next.read_address[28]``    ``u_leaf_setup.setup_row_step0[69]``
+4     clk_core 691   ``u_leaf_setup.setup_row_step0[24]``  ``u_interpolator.g_stepper[1].u_stepper.value0[4]``
+5     clk_core 692   ``u_window_next.tap_r1_w1[0]``        ``u_window_next.tap_r1_w1[7]``
+6     clk_core 691   ``u_window_next.tap_r1_w1[8]``        ``u_window_next.tap_r1_w1[15]``
+7     clk_core 692   ``u_window_next.tap_r1_w1[16]``       ``u_window_next.tap_r1_w1[31]``
+8     clk_ring 125   ``u_settings_ring.transfer_data[11]`` ``u_settings_ring.transfer_data[23]``
+===== ======== ===== ===================================== ===================================================
 
 The flop names carry the suffix that synthesis gave them (such as
 ``$_DFF_P_``), which the table leaves out. The chains are stitched by
@@ -374,10 +408,13 @@ down the east half, taking the registers of one clock gate one after
 another, and a synchronizer's second stage always follows its first. So the
 bit shifted in first reaches the chain's last flop after as many shifts as
 the chain has flops, and a chain flushes after 692 shifts at most, 27.7 us
-at 25 MHz. In release 1.1 the chains keep their ports and lengths within one
-flop of release 1.0's, but their order inside differs. ``cheju_mc_scan.txt`` lists every flop of every
-chain in shift order, traced from the routed netlist, and marks any flop
-that takes its scan data inverted.
+at 25 MHz. Each release keeps the chains' ports and lengths within one flop
+of the one before, but their order inside differs. ``cheju_mc_scan.txt``
+lists every flop of every chain in shift order, traced from the routed
+netlist, and marks any flop that takes its scan data inverted. The 30 spare
+flops (``spare_c*_flop``) are on no chain: they hold no function, their
+scan inputs are tied like their other inputs, and ``cheju_mc_spares.txt``
+lists them.
 
 In operation ``scan_out`` carries whatever the chains' last flops hold.
 

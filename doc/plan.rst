@@ -355,9 +355,23 @@ needed: synthesis finds the enables in the RTL as written.
   the gate has a single drive strength, and its output slew at eight loads
   (about 0.2 ns at the slow corner) is above what the tree aims at.
 
-That gives 654 gates on 5,073 register bits; 48 bits in sets of fewer than 3
-keep their multiplexers, as do the registers without an enable (the
-synchronizers, the filter pipelines' always-loading stages).
+That gave 654 gates on 5,073 register bits in release 1.1; 48 bits in sets
+of fewer than 3 keep their multiplexers, as do the registers without an
+enable (the synchronizers, the filter pipelines' always-loading stages).
+
+A gate that is open in nearly every cycle saves little clock power and still
+draws its own. ``scripts/gate_activity.py`` takes each gate's open fraction
+from the activity of the sign-off power run and weighs what it saves (the
+clock of its registers and of the tree behind it in the cycles it is closed)
+plus the hold multiplexers it replaces against its own power. On release
+1.1's workload 197 gates were open in at least 90% of the cycles, and 35 of
+them, all open 97.5 to 98.2%, cost more than they saved. They sit in the
+interpolator's issue and stepper registers, the filters' field and select
+registers and one pixel-output register. From release 1.2 synthesis leaves
+those 267 register bits ungated (``tools/ungated_registers.tcl``, generated
+from release 1.1's run), which gives 619 gates on 4,806 bits. The gates on
+the blend and filter data stay: their data move in most cycles, so the
+multiplexers would cost more than the gates.
 
 Synthesis gates a register only where it can time the register's
 asynchronous clear. The clears pass the scan bypass multiplexer that
@@ -526,6 +540,86 @@ of each net 10 um wide at a 200 um pitch (``integration.rst``). The 3% limit
 on each rail, 36 mV at 1.2 V, covers the block and the chip together. At the
 workload's 77 mA the block's own drop from the strap crossings is under 0.1%
 and the drop along the straps about 0.4%, so the chip keeps about 2.5%.
+
+Spare cells
+-----------
+
+The chip team makes later fixes in metal only, so the block carries spare
+cells that a fix can wire in without new base layers. They stand in 30
+clusters over the standard-cell area, and every cell of the design has a
+cluster within 280 um (x + y).
+
+The reach follows from the wire. A fix runs from the net it changes to the
+spare and back, so each leg adds the reach in Metal2 to Metal5, about
+48 fF and 0.58 kOhm at 280 um with the platform's wire figures (0.173 fF/um,
+2.07 Ohm/um). At the slow corner the slowest spare, ``sg13g2_o21ai_1``,
+takes 0.56 ns longer to drive such a leg than a local load, and a
+``sg13g2_buf_2`` driving the leg to the spare adds 0.13 ns. Together that is
+0.69 ns, a tenth of the 7.142 ns period and within the design's worst setup
+slack (0.73 ns at the slow corner), so a fix through any spare in reach
+closes even on the worst path. A longer leg can be driven from the
+cluster's ``sg13g2_buf_4``, which loses only 0.08 ns to 280 um.
+
+``scripts/spare_sites.py`` chooses the cluster sites from release 1.1's
+placement. It covers the free rows (everything outside the SRAMs and their
+halos) within 260 um, 20 um inside the reach for the cluster's own rows, and
+takes each time the site that serves the most placed cells not yet served,
+so the clusters follow the data flow where the logic is dense. The sites go
+into ``flow/spare_sites.tcl``. Each cluster holds the cells below in two
+rows beside its site, placed and fixed before global placement:
+
+==================== ===== =================================================================
+cell                 count reason
+==================== ===== =================================================================
+``sg13g2_nand2_1``   2     the commonest repair: add a term, gate an enable, invert by tying
+``sg13g2_nor2_1``    2     the dual of the NAND, for active-low terms and clears
+``sg13g2_inv_1``     1     polarity fixes on light loads
+``sg13g2_inv_4``     1     polarity fixes on a long net or a large fan-out
+``sg13g2_buf_1``     1     hold delay, and isolating a tapped net
+``sg13g2_buf_4``     1     driving a long leg or a large fan-out
+``sg13g2_a21oi_1``   1     and-or term, such as an added enable on a load condition
+``sg13g2_o21ai_1``   1     or-and term; the kit has no non-inverting or-and cell
+``sg13g2_mux2_1``    1     selecting between two sources, as the datapath's hold paths do
+``sg13g2_xor2_1``    1     parity, compare and conditional inversion
+``sg13g2_sdfrbpq_1`` 1     the design's scan flop with reset, for a state or pipeline bit
+``sg13g2_slgcp_1``   1     the design's clock gate, for a new or split enable
+``sg13g2_tielo``     4     holding the inputs, at most eight each
+==================== ===== =================================================================
+
+That is 14 spares and 4 ties a cluster, 540 cells in all, 1.6% of the
+design's 33,000 cells. Every spare input sits on a tie net of its cluster
+(the flop's clock, reset, data, scan data and scan enable and the gate's
+clock, enable and test enable included), so nothing floats, the flop is held
+in reset with its clock low, and a fix only lifts the inputs it needs from
+their tie. Every output is open. The spares and their tie nets are marked
+untouchable, and the spares are fixed, so no repair, resize or ECO stage of
+the flow moves or changes them. The spare flops are on no scan chain; they
+hold no function. All spares share the prefix ``spare_``, as
+``spare_c07_nand2_0`` (cluster 7, first NAND) and ``spare_c07_tie_2_lo``
+(the net of its third tie). The hand-off table ``cheju_mc_spares.txt`` gives
+each spare's cell, place and tie nets.
+
+Decoupling capacitance
+----------------------
+
+The rows carry the kit's decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``), placed in the row gaps after global routing and before
+detailed routing, so the router sees them. Gaps beside the clock tree's cells
+and the clock gates, which switch every cycle, are filled first, then the
+rows within 20 um of an SRAM's pin edge, then every other gap in a
+global-route cell whose Metal2 demand leaves room below the router's
+reserve. The fill cells take what is left after routing. The kit's Liberty
+gives the cells' area and leakage but no capacitance, so we took it from a
+simulation of their transistor netlists at the typical corner
+(``scripts/decap_capacitance.py``): 17.9 fF for ``sg13g2_decap_4`` and
+35.5 fF for ``sg13g2_decap_8``, about 2.5 to 2.8 fF/um2.
+
+At 140 MHz the standard cells' workload power (about 37 mW) is a charge of
+about 220 pC a cycle, or 180 pF switched at 1.2 V. The block's decaps hold
+about 2.1 nF, eleven times that, so a whole cycle's charge drawn from them
+alone would lower the supply by about 0.1 V, and the grid refills them within
+the cycle. Their leakage, about 46 uW at the typical corner, is under 0.1% of
+the workload power. The figures by region are in ``runs/r15_spares.rst``.
 
 SRAM read budget
 ----------------

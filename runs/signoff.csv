@@ -18,16 +18,16 @@ cheju_mc,bench_leaves8,65
 cheju_mc,bench_pixels_per_kilocycle,1865
 cheju_mc,bench_saturated_vectors,0
 cheju_mc,bench_split_quads,33
-cheju_mc,cell_area_um2,619451
+cheju_mc,cell_area_um2,626953
 cheju_mc,core_area_um2,2.38536e+06
 cheju_mc,die_area_um2,2.5237e+06
 cheju_mc,excepted_endpoints,7254
 cheju_mc,exceptions,10
-cheju_mc,hold_slack_ns,0.119736
+cheju_mc,hold_slack_ns,0.08491
 cheju_mc,max_delays_ns,47.142
 cheju_mc,period_ns,7.142
-cheju_mc,power_mw,70.5771
-cheju_mc,setup_slack_ns,0.718103
-cheju_mc,synth_cells,22682
-cheju_mc,timed_endpoints,31770
-cheju_mc,wire_length_um,1.9126e+06
+cheju_mc,power_mw,70.2715
+cheju_mc,setup_slack_ns,0.730306
+cheju_mc,synth_cells,23133
+cheju_mc,timed_endpoints,31700
+cheju_mc,wire_length_um,1.8754e+06
