@@ -364,17 +364,18 @@ of the two.
 window                                   standard    SRAMs, mW share of
                                          cells, mW             workload
 ======================================== =========== ========= =========
-sustained workload                       37.25       33.46     100%
-idle between frames, no quad pending     0.89        0.0013    2.4%
+sustained workload                       36.99       33.46     100%
+idle between frames, no quad pending     0.88        0.0013    2.4%
 idle in mid-frame, every slot full       0.88        0.0013    2.4%
 ======================================== =========== ========= =========
 
 The share compares the standard cells alone, clock tree included, against
 the specification's limit of 15%. It rose from 1.6% in release 1.0 because
 the workload's standard-cell power fell; the idle power itself fell from
-0.98 to 0.89 mW. These figures come from the power check's own windows on
-the same activity; the sign-off's power check gives 70.58 mW for the whole
-workload run, 37.09 mW of it in standard cells.
+0.98 mW in release 1.0 to 0.89 mW in 1.1 and 0.88 mW in 1.2. These figures
+come from the power check's own windows on the same activity; the
+sign-off's power check gives 70.27 mW for the whole workload run, 36.78 mW
+of it in standard cells, the decaps' 0.05 mW of leakage included.
 
 Scan
 ----
