@@ -16,6 +16,7 @@ UTILIZATION_RANGE = (49.0, 56.0)
 TARGET_ASPECT = 1.5
 CHANNEL_UM = (55.0, 70.0)
 HALO_UM = 19.5
+SPARE_PREFIX = "spare_"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 CORE_CHAINS = 8
@@ -472,6 +473,15 @@ def check_scan(design, cells, checks):
                   f"{len(flops)} scan flops, {len(plain)} plain flops {plain[:3] if plain else ''}".strip())
     gates = [c.name for c in design["components"].values()
              if c.master in cells and {"GCLK", "SCE"} <= set(cells[c.master].pins)]
+
+    # Spare flops and gates hold no function: their test enables stay on ties.
+    spares = [name for name in flops + gates if name.startswith(SPARE_PREFIX)]
+    flops = [name for name in flops if not name.startswith(SPARE_PREFIX)]
+    gates = [name for name in gates if not name.startswith(SPARE_PREFIX)]
+    driven = [name for name in spares if netlist.source_port(name, "SCE") is not None]
+    checks.result("spares off scan", not driven,
+                  f"{len(spares)} spare flops and gates, their test enables on ties" if not driven
+                  else f"{len(driven)} spares with a test enable from a port, such as {', '.join(driven[:3])}")
     off = [name for name in flops + gates if netlist.source_port(name, "SCE") != "scan_en"]
     checks.result("test enables", not off,
                   f"{len(flops)} flops and {len(gates)} clock gates on scan_en" if not off
@@ -524,8 +534,10 @@ def check_scan(design, cells, checks):
 
     missing = [flop for flop in flops if used[flop] == 0]
     twice = [flop for flop, count in used.items() if count > 1]
-    checks.result("chain coverage", not missing and not twice,
-                  f"{len(flops)} scan flops, {len(missing)} in no chain, {len(twice)} in two")
+    chained_spares = [flop for flop in used if flop.startswith(SPARE_PREFIX)]
+    checks.result("chain coverage", not missing and not twice and not chained_spares,
+                  f"{len(flops)} scan flops, {len(missing)} in no chain, {len(twice)} in two, "
+                  f"{len(chained_spares)} spares in a chain")
 
 
 def main():
