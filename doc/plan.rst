@@ -587,7 +587,11 @@ cell                 count reason
 ==================== ===== =================================================================
 
 That is 14 spares and 4 ties a cluster, 540 cells in all, 1.6% of the
-design's 33,000 cells. Every spare input sits on a tie net of its cluster
+design's 33,000 cells. The count follows from the reach and the mix: 30 is
+the fewest clusters that the site search needed to bring every place in the
+rows within reach, and one cluster holds what a typical fix of this design
+takes at most, a few gates, a buffer, a flop and a clock gate. A reach of
+250 um would have taken 37 clusters, 2.2% of the cells. Every spare input sits on a tie net of its cluster
 (the flop's clock, reset, data, scan data and scan enable and the gate's
 clock, enable and test enable included), so nothing floats, the flop is held
 in reset with its clock low, and a fix only lifts the inputs it needs from
