@@ -19,6 +19,11 @@ r11_gating   register clock gates  sign-off slack +0.718  0      +0.120  0      
 r12_signoff  whole sign-off        sign-off       +0.718  0      +0.120  0        0     619,451   SIGNOFF PASS, power goal
 r13_drc      extra DRC rules       DRC, extra     +0.718  0      +0.120  0        0     619,451   release GDS, extra rules clean
 r14_release  release 1.1           release        +0.718  0      +0.120  0        0     619,451   SIGNOFF PASS, clean checkout
+r15_spares   spares and decaps     sign-off       +0.730  0      +0.085  0        0     626,953   30 clusters, 60,057 decaps
+r16_m1b      decaps and rule M1.b  DRC            +0.730  0      +0.085  0        0     626,953   both placements clean
+r17_signoff  whole sign-off        sign-off       +0.730  0      +0.085  0        0     626,953   SIGNOFF PASS, frozen to 1.1
+r18_drc      extra DRC rules       DRC, extra     +0.730  0      +0.085  0        0     626,953   release GDS, extra rules clean
+r19_release  release 1.2           release        +0.730  0      +0.085  0        0     626,953   SIGNOFF PASS, clean checkout
 ============ ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock

@@ -9,43 +9,43 @@ window. It is one flat macro, `cheju_mc`, on IHP SG13G2 at 140 MHz, with eight
 
 This is release 1.2, a drop-in replacement for release 1.1 with spare cells
 for metal-only fixes and decoupling capacitance designed in: the same pins,
-pin order, outline and function. The whole sign-off (`r17_signoff`)
-gave SIGNOFF PASS on the layout of commit `2b22625`, in both modes at the
-slow, typical and fast corners, with nothing open, and the project's own
-checks passed.
+pin order, outline and function. The release sign-off (`signoff run --release`)
+gave SIGNOFF PASS on commit `ed04c20`, in both modes at the slow, typical
+and fast corners, with nothing open, and the project's own checks passed.
 
-![Routed layout, spare clusters in red](runs/r15_spares/layout.png)
+![Routed layout, spare clusters in red](runs/r19_release/layout.png)
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| workload power | at most 78 mW, spares and decaps included | 70.27 mW: standard cells 36.78 mW (decaps 0.05 mW), SRAMs 33.49 mW | r17_signoff, goal |
-| core clock, slow corner (1.08 V, 125 C) with 5% OCV | 7.142 ns, setup uncertainty 0.21 ns | setup WNS +0.730 ns | r17_signoff |
-| hold, fast corner (1.32 V, -40 C) | uncertainty 0.05 ns, slack 0 or better | +0.085 ns | r17_signoff |
-| ring clock | 40 ns, uncertainty 1.0 ns | met in `func` and `shift` | r17_signoff |
-| modes | functional and scan shift at 25 MHz | both signed off at three corners | r17_signoff |
-| port budgets | fill 3.9 ns, node 2.9 ns, pixel 3.2 ns, ring 16 ns | met, port skew 0.310 ns (0.5 ns allowed) | r17_signoff |
-| throughput, 128-quad workload | 1,100 pixels per kilocycle, bench cycle counts unchanged | 1,865 (17,563 cycles), as in release 1.1 | r17_signoff, goal |
-| size | about 31,000 cells | 23,133 synthesized; 33,029 placed cells besides 540 spares | r17_signoff |
-| outline, pins and pin order | release 1.1's (which are 1.0's) | unchanged (frozen check against release 1.1's layout) | r17_signoff |
+| workload power | at most 78 mW, spares and decaps included | 70.27 mW: standard cells 36.78 mW (decaps 0.05 mW), SRAMs 33.49 mW | r19_release, goal |
+| core clock, slow corner (1.08 V, 125 C) with 5% OCV | 7.142 ns, setup uncertainty 0.21 ns | setup WNS +0.730 ns | r19_release |
+| hold, fast corner (1.32 V, -40 C) | uncertainty 0.05 ns, slack 0 or better | +0.085 ns | r19_release |
+| ring clock | 40 ns, uncertainty 1.0 ns | met in `func` and `shift` | r19_release |
+| modes | functional and scan shift at 25 MHz | both signed off at three corners | r19_release |
+| port budgets | fill 3.9 ns, node 2.9 ns, pixel 3.2 ns, ring 16 ns | met, port skew 0.310 ns (0.5 ns allowed) | r19_release |
+| throughput, 128-quad workload | 1,100 pixels per kilocycle, bench cycle counts unchanged | 1,865 (17,563 cycles), as in release 1.1 | r19_release, goal |
+| size | about 31,000 cells | 23,133 synthesized; 33,029 placed cells besides 540 spares | r19_release |
+| outline, pins and pin order | release 1.1's (which are 1.0's) | unchanged (frozen check against release 1.1's layout) | r19_release |
 | spare cells | 1 to 2% of the cells, every cell in reach | 540 (1.6%) in 30 clusters, farthest cell 261 um from a cluster (reach 280 um) | r15_spares, `make check-spares` |
 | decap cells | placed before detailed routing | 60,057 cells, 2.07 nF, 46 uW leakage at the typical corner | r15_spares |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 left to the chip | r17_signoff |
-| static IR drop | 3% per rail | 0.096% (1.16 mV) on the worse rail, fed at the chip's TopMetal2 strap crossings | r17_signoff |
-| idle power | at most 15% of the workload's standard-cell power | 2.4% between frames, 2.4% in mid-frame | r17_signoff, `make check-power-idle` |
-| DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | r17_signoff |
-| extra DRC rules | clean | run apart on the same GDS | r18_drc |
-| bench on RTL and netlists | every run passes | 12 of 12, gate level from four starts | r17_signoff |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | r17_signoff |
-| planted review faults | each caught | 10 of 10 | r17_signoff |
-| coverage | 90% lines and branches | 100% and 100% | r17_signoff |
-| scan shift | every chain flushes | 9 of 9 chains, exact lengths | r17_signoff, `make check-scan` |
-| reset | no control output unknown | none unknown | r17_signoff, `make check-reset-x` |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 left to the chip | r19_release |
+| static IR drop | 3% per rail | 0.096% (1.16 mV) on the worse rail, fed at the chip's TopMetal2 strap crossings | r19_release |
+| idle power | at most 15% of the workload's standard-cell power | 2.4% between frames, 2.4% in mid-frame | r19_release, `make check-power-idle` |
+| DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | r19_release |
+| extra DRC rules | clean | 0 markers | r18_drc, on the release GDS |
+| bench on RTL and netlists | every run passes | 12 of 12, gate level from four starts | r19_release |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | r19_release |
+| planted review faults | each caught | 10 of 10 | r19_release |
+| coverage | 90% lines and branches | 100% and 100% | r19_release |
+| scan shift | every chain flushes | 9 of 9 chains, exact lengths | r19_release, `make check-scan` |
+| reset | no control output unknown | none unknown | r19_release, `make check-reset-x` |
 
-The figures come from the whole sign-off `r17_signoff` of the layout built
-from commit `2b22625` (`runs/r17_signoff.rst`) and from `r15_spares` on the
-same layout. `runs/signoff.csv` holds the same
+The figures come from the release run `r19_release` on commit `ed04c20`
+(`runs/r19_release.rst`), which rebuilt everything from a clean checkout,
+and from `r15_spares` and `r17_signoff` on the same layout where the release
+run does not give them. `runs/signoff.csv` holds the same
 figures, recorded by `r17_signoff`. The SRAM figures rest on the kit's
 Liberty models of the SRAM, whose fast view is characterised at -55 C against
 the cells' -40 C.
@@ -157,13 +157,13 @@ which runs the sign-off command's lock, design, bench, mutant, coverage and
 fault checks, the two mutant proofs, synthesis and the layout flow through
 global placement with its checks, the equivalence proof of the placed netlist,
 early sign-off on the placed DEF, and the floorplan and scan check with its
-self-test. `.ci/run` calls it from a clean checkout, in about 3 minutes.
+self-test. `.ci/run` calls it from a clean checkout, in about 4 minutes (225 s on commit `ed04c20`).
 
 `make layout` builds through the ECO stage and the final GDS. `make signoff`
 runs everything from a clean checkout: the layout, release 1.1's layout for
 the frozen check, the whole sign-off, the project's own checks (`make
-check-own`) and the hand-off views (`make handoff`). It took about 17
-minutes on 8 cores for release 1.1 (`r14_release`). `make decap-after-route` repeats the rule
+check-own`) and the hand-off views (`make handoff`). It took 17.1
+minutes on 8 cores (`r19_release`). `make decap-after-route` repeats the rule
 M1.b trial of `r16_m1b`. `make check-own-selftest` and
 `make handoff-selftest` show each own check failing on a bad input. The
 release run is `signoff run signoff/cheju_mc.toml --release` after `make
