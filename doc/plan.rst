@@ -621,8 +621,8 @@ simulation of their transistor netlists at the typical corner
 At 140 MHz the standard cells' workload power (about 37 mW) is a charge of
 about 220 pC a cycle, or 180 pF switched at 1.2 V. The block's decaps hold
 about 2.1 nF, eleven times that, so a whole cycle's charge drawn from them
-alone would lower the supply by about 0.1 V, and the grid refills them within
-the cycle. Their leakage, about 46 uW at the typical corner, is under 0.1% of
+alone would lower the supply by about 0.1 V. This is an estimate from the
+charge per cycle; the supply's dynamic drop was not simulated. Their leakage, about 46 uW at the typical corner, is under 0.1% of
 the workload power. The figures by region are in ``runs/r15_spares.rst``.
 
 SRAM read budget
