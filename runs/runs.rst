@@ -1,30 +1,31 @@
 Runs
 ====
 
-============ ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
-run          label                 stage reached  WNS ns  TNS ns hold ns overflow DRC   cell area notes
-                                                                                          um2
-============ ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
-r01_place    first placement       detailed place +0.666  0      -0.445  (trial)  n/a   523,306   taps fixed at their pins
-r02_cts      tree and repair       clock tree     +0.638  0      +0.100  n/a      n/a   664,745   main gate held at its pin
-r03_route    rails clear of SRAMs  detailed route +0.846  0      +0.100  0        0     672,912   upper banks lifted
-r04_eco      ECO, timing sign-off  sign-off slack +0.830  0      +0.014  0        0     674,104   5 scan outputs unbuffered
-r05_signoff  whole sign-off        sign-off       +0.752  0      +0.030  0        0     672,912   SIGNOFF PASS after well fix
-r06_drc      extra DRC rules       DRC, extra     +0.752  0      +0.030  0        0     672,912   same GDS, extra rules clean
-r07_hold_eco hold ECO to margin    sign-off slack +0.700  0      +0.137  0        0     679,660   911 hold buffers
-r08_signoff  whole sign-off        sign-off       +0.700  0      +0.137  0        0     679,660   SIGNOFF PASS, straps feed
-r09_drc      extra DRC rules       DRC, extra     +0.700  0      +0.137  0        0     679,660   release GDS, extra rules clean
-r10_release  release 1.0           release        +0.700  0      +0.137  0        0     679,660   SIGNOFF PASS, clean checkout
-r11_gating   register clock gates  sign-off slack +0.718  0      +0.120  0        n/a   619,451   70.58 mW, five layouts
-r12_signoff  whole sign-off        sign-off       +0.718  0      +0.120  0        0     619,451   SIGNOFF PASS, power goal
-r13_drc      extra DRC rules       DRC, extra     +0.718  0      +0.120  0        0     619,451   release GDS, extra rules clean
-r14_release  release 1.1           release        +0.718  0      +0.120  0        0     619,451   SIGNOFF PASS, clean checkout
-r15_spares   spares and decaps     sign-off       +0.730  0      +0.085  0        0     626,953   30 clusters, 60,057 decaps
-r16_m1b      decaps and rule M1.b  DRC            +0.730  0      +0.085  0        0     626,953   both placements clean
-r17_signoff  whole sign-off        sign-off       +0.730  0      +0.085  0        0     626,953   SIGNOFF PASS, frozen to 1.1
-r18_drc      extra DRC rules       DRC, extra     +0.730  0      +0.085  0        0     626,953   release GDS, extra rules clean
-r19_release  release 1.2           release        +0.730  0      +0.085  0        0     626,953   SIGNOFF PASS, clean checkout
-============ ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
+============= ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
+run           label                 stage reached  WNS ns  TNS ns hold ns overflow DRC   cell area notes
+                                                                                           um2
+============= ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
+r01_place     first placement       detailed place +0.666  0      -0.445  (trial)  n/a   523,306   taps fixed at their pins
+r02_cts       tree and repair       clock tree     +0.638  0      +0.100  n/a      n/a   664,745   main gate held at its pin
+r03_route     rails clear of SRAMs  detailed route +0.846  0      +0.100  0        0     672,912   upper banks lifted
+r04_eco       ECO, timing sign-off  sign-off slack +0.830  0      +0.014  0        0     674,104   5 scan outputs unbuffered
+r05_signoff   whole sign-off        sign-off       +0.752  0      +0.030  0        0     672,912   SIGNOFF PASS after well fix
+r06_drc       extra DRC rules       DRC, extra     +0.752  0      +0.030  0        0     672,912   same GDS, extra rules clean
+r07_hold_eco  hold ECO to margin    sign-off slack +0.700  0      +0.137  0        0     679,660   911 hold buffers
+r08_signoff   whole sign-off        sign-off       +0.700  0      +0.137  0        0     679,660   SIGNOFF PASS, straps feed
+r09_drc       extra DRC rules       DRC, extra     +0.700  0      +0.137  0        0     679,660   release GDS, extra rules clean
+r10_release   release 1.0           release        +0.700  0      +0.137  0        0     679,660   SIGNOFF PASS, clean checkout
+r11_gating    register clock gates  sign-off slack +0.718  0      +0.120  0        n/a   619,451   70.58 mW, five layouts
+r12_signoff   whole sign-off        sign-off       +0.718  0      +0.120  0        0     619,451   SIGNOFF PASS, power goal
+r13_drc       extra DRC rules       DRC, extra     +0.718  0      +0.120  0        0     619,451   release GDS, extra rules clean
+r14_release   release 1.1           release        +0.718  0      +0.120  0        0     619,451   SIGNOFF PASS, clean checkout
+r15_spares    spares and decaps     sign-off       +0.730  0      +0.085  0        0     626,953   30 clusters, 60,057 decaps
+r16_m1b       decaps and rule M1.b  DRC            +0.730  0      +0.085  0        0     626,953   both placements clean
+r17_signoff   whole sign-off        sign-off       +0.730  0      +0.085  0        0     626,953   SIGNOFF PASS, frozen to 1.1
+r18_drc       extra DRC rules       DRC, extra     +0.730  0      +0.085  0        0     626,953   release GDS, extra rules clean
+r19_release   release 1.2           release        +0.730  0      +0.085  0        0     626,953   SIGNOFF PASS, clean checkout
+r20_zero_size zero-size settings    RTL bench      n/a     n/a    n/a     n/a      n/a   n/a       test=settings fails on 1.2
+============= ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
 tree the clocks are ideal. Up to ``r03_route`` the figures are the flow's own

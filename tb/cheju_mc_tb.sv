@@ -188,6 +188,7 @@ module cheju_mc_tb;
   settings_t pending_settings = SETTINGS_DEFAULT;
   int ring_edges_after_reset = 0;
   real last_update_ns = -1.0e9;
+  int ring_updates = 0;
   bit ring_busy = 1'b0;
 
   always @(posedge clk_ring or negedge rst_ring_n) begin
@@ -202,6 +203,7 @@ module cheju_mc_tb;
           ring_hold_model <= ring_shift_model;
           pending_settings <= ring_shift_model;
           last_update_ns <= $realtime;
+          ring_updates <= ring_updates + 1;
         end
         if (ring_shift)
           ring_shift_model <= {ring_in, ring_shift_model[38:1]};
@@ -214,6 +216,17 @@ module cheju_mc_tb;
   always @(negedge clk_ring) begin
     if (ring_started && ring_out !== ring_shift_model[0])
       fail($sformatf("ring_out %b, expected bit 0 of the shift register %b", ring_out, ring_shift_model[0]));
+  end
+
+  // First core edge after the last update, counted as edge 1 of the hand-over
+  int ring_updates_seen = 0;
+  longint update_edge = -1;
+
+  always @(posedge clk_core) begin
+    if (ring_updates != ring_updates_seen) begin
+      ring_updates_seen = ring_updates;
+      update_edge = cycle;
+    end
   end
 
   // A hand-over takes at most 3 ring cycles and 4 core cycles
@@ -250,6 +263,7 @@ module cheju_mc_tb;
   bit expect_quiet = 1'b0;
   int expect_next_frame_offered = -1;
   bit expect_node_refused = 1'b0;
+  bit expect_node_offered = 1'b0;
   int release_edge_min = 3;
   bit release_window = 1'b1;
 
@@ -654,7 +668,9 @@ module cheju_mc_tb;
         fail("between frames: both fill valids and enable must stay at 1");
     end
     if (expect_node_refused && node_ready_now !== 1'b0)
-      fail("node_ready high while enable is 0 at a frame start");
+      fail("node_ready high at a frame start with enable 0 or a zero width or height");
+    if (expect_node_offered && node_valid !== 1'b1)
+      fail("node_valid fell while the frame start waited");
 
     if (core_in_reset && rst_core_n)
       release_edge = cycle;
@@ -689,9 +705,11 @@ module cheju_mc_tb;
       awake_wait = 0;
     end
 
+    // The watchdog line is printed even past the eighth error, since it says where the run stopped
     if (cycle > cycle_limit) begin
-      fail($sformatf("watchdog after %0d cycles, %0d of %0d pairs received, %0d quads left to send",
-                     cycle, pairs_received, pairs_expected + 128 * node_queue.size(), node_queue.size()));
+      errors++;
+      $display("BENCH FAIL at %0.1f ns, cycle %0d: watchdog, %0d of %0d pairs received, %0d quads left to send",
+               $realtime, cycle, pairs_received, pairs_expected + 128 * node_queue.size(), node_queue.size());
       $finish;
     end
   end
@@ -1073,7 +1091,11 @@ module cheju_mc_tb;
     finish_run();
   endtask
 
-  // Settings updates against frame starts, and enable
+  // Edge of its hand-over at which the frozen RTL takes a frame start that waited with
+  // enable 0. A sleeping block needs one edge more than an awake one, for the gate to open.
+  localparam int SLEEP_START_EDGE = 6;
+
+  // Settings updates against frame starts, enable and zero sizes
   task automatic run_settings();
     settings_t first_settings;
     settings_t second_settings;
@@ -1084,7 +1106,7 @@ module cheju_mc_tb;
     int second;
     int third;
     int last;
-    cycle_limit = 30000;
+    cycle_limit = 50000;
     first_settings = make_settings(5, 2, 20, 12, 6);
     second_settings = make_settings(3, 2, 45, 30, 3);
     third_settings = make_settings(6, 2, 7, 4, 20);
@@ -1124,9 +1146,112 @@ module cheju_mc_tb;
     if (frame_start_edge.exists(last))
       fail("a frame started while enable was 0");
     ring_write(last_settings);
+    wait_for_frame_start(last);
+    sleep_start_check(last, "set enable");
     drain(8000);
+
+    // Zero width handed over in mid-frame, zero height to a sleeping block between
+    // frames, and both in mid-frame while the block sleeps between quads
+    zero_size_frames(make_settings(3, 2, 26, 10, 5), make_settings(0, 2, 26, 10, 5),
+                     make_settings(2, 2, 61, 20, 12), 0, 1'b1);
+    zero_size_frames(make_settings(2, 1, 3, 6, 4), make_settings(4, 0, 3, 6, 4),
+                     make_settings(1, 2, 14, 0, 9), 0, 1'b0);
+    zero_size_frames(make_settings(2, 2, 40, 25, 7), make_settings(0, 0, 40, 25, 7),
+                     make_settings(3, 1, 52, 18, 2), 1500, 1'b1);
     finish_run();
   endtask
+
+  // A frame on the current settings, zero-size settings handed over in mid-frame or after
+  // it, then a wait with the next frame's first beat and both fill links offered, and last
+  // the next frame's own settings. The wait must look exactly like one with enable at 0.
+  task automatic zero_size_frames(settings_t current, settings_t zero, settings_t next_settings,
+                                  int quad_gap, bit mid_frame);
+    int frame;
+    int frame_quads;
+    int next;
+    int waited;
+    frame_start_free = 1'b0;
+    if (pending_settings !== current) begin
+      ring_write(current);
+      while (!settings_settled())
+        @(negedge clk_core);
+    end
+    frame = add_frame(current);
+    queue_frame(frame, FIELD_RANDOM, 0, quad_gap);
+    frame_quads = quads_sent + node_queue.size();
+    wait_for_frame_start(frame);
+    if (mid_frame && quad_gap > 0) begin
+      wait_for_quads(quads_sent + 1);
+      while (expected.size() > 0)
+        @(negedge clk_core);
+      core_cycles(300);
+      expect_quiet = 1'b1;
+      core_cycles(100);
+      expect_quiet = 1'b0;
+      ring_write(zero);
+    end else if (mid_frame) begin
+      wait_for_quads(quads_sent + 1);
+      ring_write(zero);
+    end else begin
+      drain(8000);
+      core_cycles(100);
+      ring_write(zero);
+    end
+    if (mid_frame)
+      $display("settings with width %0d and height %0d handed over in mid-frame", zero.width, zero.height);
+    else
+      $display("settings with width %0d and height %0d handed over between frames", zero.width, zero.height);
+
+    // The frame under way ends on its own settings, checked pair by pair
+    next = add_frame(next_settings);
+    queue_frame(next, FIELD_RANDOM);
+    wait_for_quads(frame_quads);
+    drain_pairs_only();
+    waited = 0;
+    while (!node_valid && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (frame_start_edge.exists(next))
+      fail($sformatf("frame %0d started on settings with width %0d and height %0d", next, zero.width,
+                     zero.height));
+    expect_node_refused = 1'b1;
+    expect_node_offered = 1'b1;
+    core_cycles(300);
+    expect_quiet = 1'b1;
+    expect_next_frame_offered = next;
+    core_cycles(600);
+    expect_quiet = 1'b0;
+    expect_next_frame_offered = -1;
+    expect_node_refused = 1'b0;
+    expect_node_offered = 1'b0;
+    if (frame_start_edge.exists(next))
+      fail($sformatf("frame %0d started on settings with width %0d and height %0d", next, zero.width,
+                     zero.height));
+
+    // The hand-over wakes the block and starts the waiting frame at the edge that it does
+    // after a wait with enable at 0, which shows that the block slept as then
+    ring_write(next_settings);
+    waited = 0;
+    while (!frame_start_edge.exists(next) && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!frame_start_edge.exists(next))
+      fail($sformatf("frame %0d not started 1000 cycles after its settings were handed over", next));
+    else
+      sleep_start_check(next, "ended the zero-size wait");
+    drain(8000);
+  endtask
+
+  function automatic void sleep_start_check(int frame, string handover);
+    longint edge_number;
+    edge_number = frame_start_edge[frame] - update_edge + 1;
+    $display("frame %0d started at edge %0d of the hand-over that %s", frame, edge_number, handover);
+    if (edge_number != SLEEP_START_EDGE)
+      fail($sformatf("frame %0d started at edge %0d of the hand-over that %s, a sleeping block starts it at edge %0d",
+                     frame, edge_number, handover, SLEEP_START_EDGE));
+  endfunction
 
   // A small frame on the settings handed over last, run to its last pair
   task automatic run_frame(settings_t settings, int field = FIELD_RANDOM);
