@@ -313,13 +313,21 @@ an update that comes during a hand-over waits for it to end.
 ========== ======= ======= ===================================================
 field      bits    default use
 ========== ======= ======= ===================================================
-enable     0       0       frames start only while 1
+enable     0       0       frames start only while 1, and only with a
+                           nonzero width and height
 threshold0 8:1     16      level 0 split threshold, quarter pixels
 threshold1 16:9    8       level 1 split threshold, quarter pixels
 phase      22:17   32      temporal position of the output frame, 64ths
-width      30:23   120     frame width in quads, 1 to 255
-height     38:31   68      frame height in quads, 1 to 255
+width      30:23   120     frame width in quads, 1 to 255; 0 stops frames
+height     38:31   68      frame height in quads, 1 to 255; 0 stops frames
 ========== ======= ======= ===================================================
+
+Settings with a zero ``width`` or ``height`` act as ``enable`` 0 (release
+1.3): the hand-over stores ``enable`` as 0 in the pending copy, no frame
+starts on them, and the block sleeps as with ``enable`` 0. A frame under way
+ends with its own settings; the next hand-over of a nonzero size starts frames
+again. In release 1.2 and earlier a zero width stopped the block until a core
+reset, and a zero height started a frame of 256 quad rows.
 
 Every field takes effect at a frame start, never in mid-frame. The pending
 copy becomes the frame's settings at the edge where the first beat of the

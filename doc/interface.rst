@@ -53,7 +53,8 @@ the block holds it and ``pix_data`` and ``pix_pos`` until the pair is taken.
 
 ``node_ready`` is high when the block is awake, not in reset, the node FIFO
 has room for the beat, and either a quad is under way or, at a frame start,
-the pending ``enable`` is 1. At a frame start it also waits while a quad of
+the pending ``enable`` is 1. The pending ``enable`` is 1 only if the
+hand-over that brought it carried a nonzero ``width`` and ``height``. At a frame start it also waits while a quad of
 the frame before last is still in the block, because the new frame's settings
 go into that frame's bank. Only frames of one or two quads can meet this.
 ``fill_*_ready`` is high when the block is awake,
@@ -83,7 +84,10 @@ of the frame's quad 0 is taken. If a hand-over completes at that same edge,
 the order is free: the frame takes either the old or the new copy, whole.
 Software avoids the race by updating between frames, or accepts either
 outcome. A cleared ``enable`` stops acceptance at the next frame start and
-never in mid-frame.
+never in mid-frame. Settings with a zero ``width`` or ``height`` act as a
+cleared ``enable``: no frame starts on them, the block goes to sleep as with
+``enable`` 0, a frame under way ends with its own settings, and a later
+hand-over with a nonzero size starts the next frame.
 
 Resets
 ------

@@ -223,18 +223,31 @@ defaults are:
 ========== ======= ======= ===================================================
 field      bits    default use
 ========== ======= ======= ===================================================
-enable     0       0       frames start only while 1
+enable     0       0       frames start only while 1, and only with a
+                           nonzero width and height
 threshold0 8:1     16      level 0 split threshold, quarter pixels
 threshold1 16:9    8       level 1 split threshold, quarter pixels
 phase      22:17   32      temporal position of the output frame, 64ths
-width      30:23   120     frame width in quads, 1 to 255
-height     38:31   68      frame height in quads, 1 to 255
+width      30:23   120     frame width in quads, 1 to 255; 0 stops frames
+height     38:31   68      frame height in quads, 1 to 255; 0 stops frames
 ========== ======= ======= ===================================================
 
 The host shifts 39 bits into ``ring_in``, bit 0 first, and pulses
 ``ring_update``. The update copies the shift register into the hold register.
 A request and acknowledge hand-over then copies the hold register, through a
 transfer register, into the core's pending copy.
+
+A frame starts only while ``enable`` is 1 and ``width`` and ``height`` are
+both nonzero. Settings with a zero width or height act as ``enable`` 0: the
+pending copy's ``enable`` is taken as 0 when the hand-over carries a zero
+width or height, so at the frame start ``node_ready`` stays low, no
+``node_valid`` wakes the block for that frame, the fill links take nothing for
+it, and the block goes to sleep as with ``enable`` 0. A frame under way ends
+with its own settings, and a later hand-over of settings with a nonzero size
+starts the next frame as before. Release 1.2 and earlier started such a
+frame: with a zero width the fill units stopped after the first strip and
+the block waited until a core reset, and with a zero height it ran a frame
+of 256 quad rows.
 
 Settings change only at frame starts. The pending copy becomes a frame's
 settings when the first beat of that frame's quad 0 is taken, never in
