@@ -79,3 +79,13 @@ ended on its own settings, and so did case A's. Release 1.2 takes a zero
 width as 256 quads in the quad count but as no strip beyond strip 0 in the
 fill units, which is the stop that the specification now describes. The
 failing run stands in ``tb/pending``.
+
+The model package then gained the rule (``frames_start``), and the bench checks
+it at every frame start of every run. On release 1.2 the first line of each
+case then names the size, at the same cycle as before:
+
+::
+
+    BENCH FAIL at 96267.0 ns, cycle 13479: frame 5 started on settings with width 0 and height 2
+    BENCH FAIL at 97752.6 ns, cycle 13687: frame 5 started on settings with width 4 and height 0
+    BENCH FAIL at 122256.8 ns, cycle 17118: frame 5 started on settings with width 0 and height 0

@@ -15,6 +15,11 @@ package cheju_mc_model_pkg;
   localparam settings_t SETTINGS_DEFAULT = '{height: 8'd68, width: 8'd120, phase: 6'd32,
                                              threshold1: 8'd8, threshold0: 8'd16, enable: 1'b0};
 
+  // Settings with a zero width or height act as enable 0
+  function automatic bit frames_start(settings_t settings);
+    return settings.enable && settings.width != 8'd0 && settings.height != 8'd0;
+  endfunction
+
   // Node vectors in raster order, {y, x} each
   typedef logic [15:0] grid_t [25];
 

@@ -462,6 +462,9 @@ module cheju_mc_tb;
           end
           if (!pending_settings.enable)
             fail($sformatf("frame %0d started while enable is 0", quad.frame));
+          else if (!frames_start(pending_settings))
+            fail($sformatf("frame %0d started on settings with width %0d and height %0d", quad.frame,
+                           pending_settings.width, pending_settings.height));
           else if (pending_settings !== frame_settings[quad.frame])
             fail($sformatf("bench started frame %0d with settings %h, planned %h",
                            quad.frame, pending_settings, frame_settings[quad.frame]));
