@@ -13,6 +13,7 @@ module settings_core (
   localparam logic [38:0] DEFAULTS = {8'd68, 8'd120, 6'd32, 8'd8, 8'd16, 1'b0};
 
   logic request_synchronized;
+  logic transfer_enable;
 
   synchronizer #(.WIDTH(1)) u_request_sync (
     .clock        (clock),
@@ -23,6 +24,10 @@ module settings_core (
 
   assign handover_pending = request_synchronized ^ transfer_acknowledge;
 
+  // A frame starts only with a nonzero width and height, so settings with either at
+  // zero are taken with enable 0
+  assign transfer_enable = transfer_data[0] && (transfer_data[30:23] != 8'd0) && (transfer_data[38:31] != 8'd0);
+
   // The transfer register has been stable since the request toggled, so we copy it
   // without synchronizing its bits
   always_ff @(posedge clock or negedge both_reset_n) begin
@@ -30,7 +35,7 @@ module settings_core (
       pending_settings <= DEFAULTS;
       transfer_acknowledge <= 1'b0;
     end else if (handover_pending) begin
-      pending_settings <= transfer_data;
+      pending_settings <= {transfer_data[38:1], transfer_enable};
       transfer_acknowledge <= request_synchronized;
     end
   end
