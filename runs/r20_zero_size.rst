@@ -89,3 +89,85 @@ case then names the size, at the same cycle as before:
     BENCH FAIL at 96267.0 ns, cycle 13479: frame 5 started on settings with width 0 and height 2
     BENCH FAIL at 97752.6 ns, cycle 13687: frame 5 started on settings with width 4 and height 0
     BENCH FAIL at 122256.8 ns, cycle 17118: frame 5 started on settings with width 0 and height 0
+
+Release 1.3
+-----------
+
+The fix is one register input in ``settings_core``: the hand-over stores
+``enable`` as 0 in the pending copy when the transfer register carries a zero
+width or height. Frame control, the fill units and the sleep sequence are
+unchanged, so a zero size now takes exactly the path of ``enable`` 0. With it
+applied, every run of ``tb/run.sh`` passes, and the row in ``tb/pending`` was
+removed.
+
+::
+
+    settings with width 0 and height 2 handed over in mid-frame
+    frame 5 started at edge 6 of the hand-over that ended the zero-size wait
+    settings with width 4 and height 0 handed over between frames
+    frame 7 started at edge 6 of the hand-over that ended the zero-size wait
+    settings with width 0 and height 0 handed over in mid-frame
+    frame 9 started at edge 6 of the hand-over that ended the zero-size wait
+    quads 55, pairs 7040 expected, 7040 received, fill beats 11904 and 11904
+    BENCH PASS
+
+========================== ============================== ==============================
+case                       release 1.2                    release 1.3
+========================== ============================== ==============================
+A, width 0 in mid-frame    frame starts at cycle 13479,   frame refused, block asleep
+                           fill stops at strip 1,         900 cycles, frame starts at
+                           watchdog at cycle 50001        edge 6 of its hand-over
+B, height 0 between frames frame starts at cycle 13687,   as A
+                           256 wrong pairs, readies high
+                           in the wait
+C, both 0 in mid-frame     frame starts at cycle 17118,   as A
+                           fill stops at strip 1,
+                           watchdog at cycle 50001
+frame under way            ends on its own settings       ends on its own settings
+``test=settings``          FAIL                           PASS, 196 us simulated
+other eleven runs          PASS                           PASS, same output
+========================== ============================== ==============================
+
+The other runs give the same output on both RTLs. We compared every log line
+of the bench, ``FIGURE`` lines, cycle counts and wake-up edges included, for
+the bench of release 1.2 on both RTLs (all twelve runs) and for the new bench
+on both RTLs (all runs but ``test=settings``), and found no difference. The
+workload still gives 1,865 pixels per kilocycle over 17,563 cycles.
+``test=settings`` now simulates 196 us instead of 88 us, and all twelve runs
+take 2.2 s after the 30 s build (34 s for the sign-off's ``bench`` check).
+
+Sign-off subset with the new RTL, ``signoff run signoff/cheju_mc.toml --only
+bench,coverage,mutants,faults -j 4`` (4 min 27 s):
+
+::
+
+    PASS  coverage     3 of 3 items passed, 35 s
+            pass lines: 100 % (at least 90), 923 of 923 covered
+            pass branches: 100 % (at least 90), 364 of 364 covered
+    PASS  mutants      2 of 2 items passed, 159 s
+            pass all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+            pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+    PASS  faults       10 of 10 items passed, 108 s
+
+The draw did not move: the survivors are still 21 and 24, and
+``tb/formal/mutant_proofs.sh`` proves both again (6 s and 28 s), while its
+selftest sees both proofs fail. No mutant was drawn in the new line, so we
+put three into it by hand and ran ``test=settings`` on each. Each fails:
+
+======================================== ====================================================
+mutant of ``transfer_enable``            first failure in ``test=settings``
+======================================== ====================================================
+width check stuck at 1                   frame 5 started on settings with width 0 and height 2
+height check stuck at 1                  node_ready high at a frame start with enable 0 or a
+                                         zero width or height (cycle 18201, case B)
+both checks dropped                      frame 5 started on settings with width 0 and height 2
+======================================== ====================================================
+
+The planted fault R11 is now first caught in ``test=settings``, where it keeps
+the block awake through the wait with ``enable`` at 0 and the frame start is
+taken at edge 5. The new checks were also seen to fail on R3.
+
+Not checked: a zero size handed over at the edge of a frame start, whose
+outcome is free, and a zero size with ``test_mode`` at 1. The sleep is seen at
+the ports and by the edge of the next frame start, not at the clock gate. The
+gate-level runs and the rest of the sign-off were not run.

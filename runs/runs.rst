@@ -24,7 +24,7 @@ r16_m1b       decaps and rule M1.b  DRC            +0.730  0      +0.085  0     
 r17_signoff   whole sign-off        sign-off       +0.730  0      +0.085  0        0     626,953   SIGNOFF PASS, frozen to 1.1
 r18_drc       extra DRC rules       DRC, extra     +0.730  0      +0.085  0        0     626,953   release GDS, extra rules clean
 r19_release   release 1.2           release        +0.730  0      +0.085  0        0     626,953   SIGNOFF PASS, clean checkout
-r20_zero_size zero-size settings    RTL bench      n/a     n/a    n/a     n/a      n/a   n/a       test=settings fails on 1.2
+r20_zero_size zero-size settings    RTL bench      n/a     n/a    n/a     n/a      n/a   n/a       fails on 1.2, passes on 1.3
 ============= ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
