@@ -63,3 +63,6 @@ define prove_equivalence
 	cd "$$(realpath $(EQUIVALENCE_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -5 run.log; exit $$status
 endef
+
+# Metal-only patch sessions
+PATCH_SESSION = laypnr -no_init -no_splash -exit -threads $(THREADS)
