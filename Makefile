@@ -19,19 +19,45 @@ PLACED_NETLIST := $(RESULTS)/3_3_place_gp.v
 GLOBAL_DEF := $(RESULTS)/3_3_place_gp.def
 LEGAL_DEF := $(RESULTS)/3_5_place_dp.def
 ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/eco
-FINAL_DEF := $(ECO_RESULTS)/6_final.def
-FINAL_GDS := $(ECO_RESULTS)/6_final.gds
+ECO_DEF := $(ECO_RESULTS)/6_final.def
+ECO_GDS := $(ECO_RESULTS)/6_final.gds
+PATCH_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/patch
+FINAL_DEF := $(PATCH_RESULTS)/6_final.def
+FINAL_GDS := $(PATCH_RESULTS)/6_final.gds
+FINAL_NETLIST := $(PATCH_RESULTS)/6_final.v
+
+# Earlier releases, each rebuilt from its commit. Release 1.3 patches release
+# 1.2's routed layout in metal only, and the sign-off's frozen check compares
+# the patched layout with it. Releases 1.0 and 1.1 stay rebuildable, as the
+# chip placed 1.0's LEF first.
+RELEASE_1_0 := 6a5004088874e5967e50785ca55c82c3af1a3b83
+RELEASE_1_1 := 55df77b90738ecc4a2bb0fd3b6598fd9568fb7a3
+RELEASE_1_2 := ed04c2088dd954209be4c581e32fecac9570851e
+RELEASE_1_0_DEF := build/release-1.0/$(ECO_DEF)
+RELEASE_1_1_DEF := build/release-1.1/$(ECO_DEF)
+RELEASE_1_2_DEF := build/release-1.2/$(ECO_DEF)
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
 include tools/tools.mk
 include tools/handoff.mk
 
 # Own checks on the final layout
-SCAN_NETLIST := $(ECO_RESULTS)/6_final.v
-POWER_NETLIST := $(ECO_RESULTS)/6_final.v
+# Release 1.3 is release 1.2's layout with a metal-only patch, so the checks
+# that look back at placement, scan stitching or synthesis read release 1.2's.
+RELEASE_1_2_BUILD := build/release-1.2/$(BUILD)
+SCAN_NETLIST := $(FINAL_NETLIST)
+SCAN_REPORT := $(RELEASE_1_2_BUILD)/reports/scan_chains.rpt
+POWER_NETLIST := $(FINAL_NETLIST)
 CLOCK_DEF := $(FINAL_DEF)
+CLOCK_PLACED_DEF := build/release-1.2/$(LEGAL_DEF)
+UTILIZATION_NETLIST := build/release-1.2/$(SYNTH_NETLIST)
+UTILIZATION_PLACED_DEF := build/release-1.2/$(GLOBAL_DEF)
 UTILIZATION_FINAL_DEF := $(FINAL_DEF)
 SPARES_DEF := $(FINAL_DEF)
+SPARES_PLACED_DEF := build/release-1.2/$(GLOBAL_DEF)
+SPARES_PATCH := flow/patch_gates.txt
+MASKS_BEFORE := build/release-1.2/$(ECO_GDS)
+MASKS_AFTER := $(FINAL_GDS)
 include scripts/checks.mk
 
 STAMP := scripts/stamp
@@ -43,10 +69,11 @@ CTS_SCRIPTS := flow/cts.tcl flow/clock_skew.tcl flow/repair.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/route.tcl
 DETAIL_ROUTE_SCRIPTS := flow/detail_route.tcl flow/decaps.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/decaps.tcl
+PATCH_SCRIPTS := flow/patch_gates.txt flow/patch_route.tcl flow/patch_final.tcl scripts/splice_patch.py
 
 .PHONY: synth floorplan global-place place cts global-route route finish eco layout ci-flow equivalence \
         early check-floorplan check-floorplan-selftest check-flow-selftest bench signoff-ci signoff \
-        signoff-slack ci handoff handoff-selftest mutant-proofs mutant-proofs-selftest FORCE
+        signoff-slack ci handoff handoff-selftest mutant-proofs mutant-proofs-selftest patch FORCE
 
 # Stamps
 # Each holds a hash of its stage's inputs and changes only with their content.
@@ -76,6 +103,9 @@ $(BUILD)/finish.stamp: $(RESULTS)/5_route.odb FORCE
 
 $(BUILD)/eco.stamp: $(RESULTS)/6_final.odb FORCE
 	@$(STAMP) $@ $(BUILD)/finish.stamp $(ECO_SCRIPTS)
+
+$(BUILD)/patch.stamp: $(RELEASE_1_2_DEF) FORCE
+	@$(STAMP) $@ $(RELEASE_1_2_DEF) $(PATCH_SCRIPTS) $(TOOL_SCRIPTS)
 
 $(BUILD)/equivalence.stamp: $(PLACED_NETLIST) FORCE
 	@STAMP_SETTINGS="$(RTL_FILES) $(NODE_FIFO_QUADS)" $(STAMP) $@ $(PLACED_NETLIST) $(RTL_FILES) $(TOOL_SCRIPTS)
@@ -130,9 +160,9 @@ $(RESULTS)/6_final.odb: $(BUILD)/finish.stamp
 	$(ORFS) do-finish do-gds
 
 # Last repairs on the routed database, streamed again
-eco: $(FINAL_GDS)
+eco: $(ECO_GDS)
 
-$(FINAL_DEF) $(FINAL_GDS) &: $(BUILD)/eco.stamp
+$(ECO_DEF) $(ECO_GDS) &: $(BUILD)/eco.stamp
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
@@ -140,7 +170,29 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(BUILD)/eco.stamp
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-layout: eco
+# Release 1.3: the metal-only patch on release 1.2's routed layout. The patch
+# session routes the patched nets with every other net held; only those nets
+# are spliced into release 1.2's DEF, which the flow's last steps then stream.
+PATCH_WORK := $(BUILD)/patch
+PATCH_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM_NAME).lef PATCH_DIR=$(PATCH_WORK)
+
+patch: $(FINAL_GDS)
+
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(BUILD)/patch.stamp
+	rm -rf $(PATCH_RESULTS) $(PATCH_WORK) && mkdir -p $(PATCH_RESULTS) $(PATCH_WORK)
+	$(PATCH_ENV) PATCH_BASE_DEF=$(RELEASE_1_2_DEF) $(PATCH_SESSION) flow/patch_route.tcl \
+	    > $(PATCH_WORK)/patch_route.log 2>&1 || { tail -20 $(PATCH_WORK)/patch_route.log; exit 1; }
+	grep -h "^Patch:\|Total wire length" $(PATCH_WORK)/patch_route.log
+	python3 scripts/splice_patch.py --base $(RELEASE_1_2_DEF) --patch $(PATCH_WORK)/patch_route.def \
+	    --nets $(PATCH_WORK)/patch_nets.txt --out $(PATCH_WORK)/patched.def
+	$(PATCH_ENV) PATCH_DEF=$(PATCH_WORK)/patched.def PATCH_RESULTS=$(abspath $(PATCH_RESULTS)) \
+	    $(PATCH_SESSION) flow/patch_final.tcl > $(PATCH_WORK)/patch_final.log 2>&1 \
+	    || { tail -20 $(PATCH_WORK)/patch_final.log; exit 1; }
+	cp build/release-1.2/$(ECO_RESULTS)/6_final.sdc $(PATCH_RESULTS)/6_1_fill.sdc
+	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=patch do-6_report do-gds
+
+layout: patch
 
 # Flow checks through global placement
 ci-flow: $(RESULTS)/3_3_place_gp.odb
@@ -181,14 +233,7 @@ check-flow-selftest:
 	    || { echo "flow-selftest: 0 passed, 1 failed"; exit 1; }
 
 # Earlier releases' final layouts, each rebuilt from its commit at the thread
-# count it was built with. The sign-off's frozen check holds the pins, their
-# order and the outline to release 1.1's; release 1.0's stays rebuildable, as
-# the chip placed its LEF first.
-RELEASE_1_0 := 6a5004088874e5967e50785ca55c82c3af1a3b83
-RELEASE_1_1 := 55df77b90738ecc4a2bb0fd3b6598fd9568fb7a3
-RELEASE_1_0_DEF := build/release-1.0/$(FINAL_DEF)
-RELEASE_1_1_DEF := build/release-1.1/$(FINAL_DEF)
-
+# count it was built with
 # $(1): release, $(2): commit
 define release_layout
 	@git cat-file -e $(2)^{commit} 2>/dev/null || { \
@@ -200,15 +245,19 @@ define release_layout
 	@test -s $@ && echo "release $(1) layout: $@"
 endef
 
-.PHONY: release-1.0 release-1.1
+.PHONY: release-1.0 release-1.1 release-1.2
 release-1.0: $(RELEASE_1_0_DEF)
 release-1.1: $(RELEASE_1_1_DEF)
+release-1.2: $(RELEASE_1_2_DEF)
 
 $(RELEASE_1_0_DEF):
 	$(call release_layout,1.0,$(RELEASE_1_0))
 
 $(RELEASE_1_1_DEF):
 	$(call release_layout,1.1,$(RELEASE_1_1))
+
+$(RELEASE_1_2_DEF):
+	$(call release_layout,1.2,$(RELEASE_1_2))
 
 # Rule M1.b: release 1.1's routed layout with decap cells placed among the
 # fill after routing, through the kit's DRC as the sign-off runs it, and the
@@ -237,10 +286,11 @@ decap-after-route: $(RELEASE_1_1_DEF)
 	done
 
 # Whole sign-off of the final layout, and its timing alone between layouts
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_1_DEF)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_2_DEF)
 	signoff run $(CONFIG)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory patch-timing
 
 signoff-slack: $(FINAL_DEF)
 	signoff run $(CONFIG) --only slack,electrical,clocks --out build/signoff/slack
@@ -264,7 +314,7 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_ODB := $(PATCH_RESULTS)/6_final.odb
 POWER_REPORTS := $(POWER_DIR)/idle_power.rpt $(POWER_DIR)/full_load_power.rpt
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(mode)_$(corner).lib))
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(corner).spef)
@@ -324,8 +374,8 @@ $(HANDOFF)/cheju_mc_scan.txt: $(FINAL_DEF) flow/handoff_scan.tcl
 	$(call handoff_session,flow/handoff_scan.tcl,,scan)
 
 # Spare cells with their places and tie nets
-$(HANDOFF)/cheju_mc_spares.txt: $(FINAL_DEF) flow/handoff_spares.tcl
-	$(call handoff_session,flow/handoff_spares.tcl,,spares)
+$(HANDOFF)/cheju_mc_spares.txt: $(FINAL_DEF) flow/handoff_spares.tcl $(SPARES_PATCH)
+	$(call handoff_session,flow/handoff_spares.tcl,HANDOFF_PATCH=$(SPARES_PATCH),spares)
 
 # Constraints of each mode, resolved on the layout
 $(addprefix $(HANDOFF)/,$(HANDOFF_MODE_SDCS)): $(HANDOFF)/cheju_mc_%.sdc: $(FINAL_DEF) $(SDC) \
@@ -354,6 +404,41 @@ $(HANDOFF)/cheju_mc_func_%.lib $(HANDOFF)/cheju_mc_%.spef: $(FINAL_DEF) $(HANDOF
 
 $(HANDOFF)/cheju_mc_shift_%.lib: $(HANDOFF)/cheju_mc_%.spef $(HANDOFF_SDC) flow/handoff_corner.tcl
 	$(call handoff_session,flow/handoff_corner.tcl,$(call corner_settings,$*,shift),shift_$*)
+
+# Slack through the patch's nets at each corner, on the hand-off's extraction
+PATCH_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(PATCH_WORK)/timing_$(corner).rpt)
+
+.PHONY: patch-timing
+patch-timing: $(PATCH_TIMING)
+
+$(PATCH_WORK)/timing_%.rpt: $(HANDOFF)/cheju_mc_%.spef $(SDC) flow/patch_timing.tcl
+	$(call handoff_session,flow/patch_timing.tcl,HANDOFF_CORNER=$* HANDOFF_LIBERTY="$(call corner_liberty,$*)" \
+	    HANDOFF_SDC=$(SDC) SIGNOFF_MODE=func PATCH_SPEF=$< PATCH_NETS=$(@D)/patch_nets.txt \
+	    PATCH_REPORT=$@,patch_timing_$*)
+	@grep "^worst" $@
+
+# The patch's own scripts must fail on a moved cell, a net rewired outside the
+# patch and a net list that names a missing net.
+PATCH_SPOILED := $(PATCH_WORK)/selftest
+
+.PHONY: patch-selftest
+patch-selftest: $(FINAL_DEF) $(PATCH_TIMING)
+	@rm -rf $(PATCH_SPOILED) && mkdir -p $(PATCH_SPOILED)
+	@for case in patch_cell_moved patch_held_net_rewired; do \
+	    python3 scripts/signoff/spoil.py tests/cases/$$case.case $(PATCH_WORK)/patch_route.def \
+	        $(PATCH_SPOILED)/$$case.def || exit 1; \
+	done
+	$(call expect_failure,patch_cell_moved,$(call case_expect,tests/cases/patch_cell_moved.case),\
+	    python3 scripts/splice_patch.py --base $(RELEASE_1_2_DEF) --patch $(PATCH_SPOILED)/patch_cell_moved.def \
+	    --nets $(PATCH_WORK)/patch_nets.txt --out $(PATCH_SPOILED)/patched.def,$(PATCH_SPOILED)/cell_moved.log)
+	$(call expect_failure,patch_held_net_rewired,$(call case_expect,tests/cases/patch_held_net_rewired.case),\
+	    python3 scripts/splice_patch.py --base $(RELEASE_1_2_DEF) --patch $(PATCH_SPOILED)/patch_held_net_rewired.def \
+	    --nets $(PATCH_WORK)/patch_nets.txt --out $(PATCH_SPOILED)/patched.def,$(PATCH_SPOILED)/held_net.log)
+	@python3 scripts/signoff/spoil.py tests/cases/patch_timing_unknown_net.case $(PATCH_WORK)/patch_nets.txt \
+	    $(PATCH_SPOILED)/patch_nets.txt
+	$(call expect_failure,patch_timing_unknown_net,$(call case_expect,tests/cases/patch_timing_unknown_net.case),\
+	    $(MAKE) --no-print-directory $(PATCH_SPOILED)/timing_slow.rpt PATCH_WORK=$(PATCH_SPOILED),\
+	    $(PATCH_SPOILED)/timing.log)
 
 # Views read back
 # Views in folder $(1), logs in $(2). Every check runs, and the line fails if

@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/cheju_mc.v"
-def = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
-gds = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.gds"
+def = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/patch/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/patch/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -91,14 +91,15 @@ to_ns = "busy_end_ns"
 figure = "power_mw"
 max = 78.0
 
-# Release 1.2 replaces release 1.1 in the chip, which keeps 1.0's LEF. The
-# logic is not held: against 1.1 it showed 5,231 changes, because the scan
-# chains are stitched again by place, the registers are regrouped among the
-# gates of their enable, and 35 gates of 1.1 are left out in synthesis.
+# Release 1.3 is release 1.2 with a metal-only patch: the same cells in the same
+# places, fill and decaps included, and the same pins and outline. The patch
+# routes on Metal2 to Metal4, so Metal5, Via4 and every layer above keep
+# release 1.2's shapes. The logic is not held, because the function changes.
 [frozen]
-start = "build/release-1.1/build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "a drop-in replacement for release 1.1: the same pins, pin order and outline; make release-1.1 rebuilds 1.1's layout from its commit"
+start = "build/release-1.2/build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on release 1.2's base layers, which make release-1.2 rebuilds from its commit; logic is not kept, since the pending enable's next state changes"
 
 # The kit's extra rules run on one core for over an hour at this size, and a
 # release of over 10,000 cells leaves them out too.
