@@ -67,7 +67,8 @@ if {$ports ne [lsort $lef_pins]} {
     fail "the ports of cheju_mc_nofill.v differ from the LEF's pins"
 }
 
-# Spare cells, each input on a tie and each output open
+# Spare cells: an unused one with each input on a tie and each output open, a
+# used one with every pin on the net that the table gives
 # The reader gives an unconnected pin a net of its own, so a net with one
 # pin and no port counts as open.
 proc is_open {net} {
@@ -81,10 +82,12 @@ if {[catch {open $folder/cheju_mc_spares.txt} file]} {
 set spares {}
 foreach line [split [read $file] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[llength $line] < 6} {
-        fail "spare table line '$line' is not name, cell, place, orientation and inputs"
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] < 7} {
+        fail "spare table line '$line' is not name, cell, place, orientation, function and pins"
     }
-    dict set spares [lindex $line 0] [list [lindex $line 1] [lrange $line 5 end]]
+    dict set spares [lindex $words 0] [list [lindex $words 1] [lindex $words 5] \
+        [lmap pin [lrange $words 6 end] { string map {\\ ""} $pin }]]
 }
 close $file
 if {![dict size $spares]} {
@@ -95,14 +98,30 @@ foreach instance [get_cells -quiet spare_*] {
         fail "spare [get_full_name $instance] is not in the spare table"
     }
 }
+set used 0
 dict for {name entry} $spares {
-    lassign $entry cell inputs
+    lassign $entry cell function pins
     set instance [get_cells -quiet $name]
     if {$instance eq ""} {
         fail "spare $name of the table is not in cheju_mc_nofill.v"
     }
     if {[get_property $instance ref_name] ne $cell} {
         fail "spare $name is a [get_property $instance ref_name], the table gives $cell"
+    }
+    if {$function ne "-"} {
+        incr used
+        foreach pin [get_pins -of_objects $instance] {
+            set pin_name [get_property $pin lib_pin_name]
+            set net [get_nets -quiet -of_objects $pin]
+            if {[get_property $pin direction] eq "input" && [is_open $net]} {
+                fail "used spare $name input $pin_name floats"
+            }
+            set net_name [expr {[is_open $net] ? "open" : [get_full_name $net]}]
+            if {"$pin_name=$net_name" ni $pins} {
+                fail "used spare $name pin $pin_name is on $net_name, not as the spare table gives"
+            }
+        }
+        continue
     }
     foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
         set pin_name [get_property $pin lib_pin_name]
@@ -115,7 +134,7 @@ dict for {name entry} $spares {
             || ![string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
             fail "spare $name input $pin_name is on [get_full_name $net], which no tie cell drives"
         }
-        if {"$pin_name=[get_full_name $net]" ni $inputs} {
+        if {"$pin_name=[get_full_name $net]" ni $pins} {
             fail "spare $name input $pin_name is on [get_full_name $net], not as the spare table gives"
         }
     }
@@ -126,6 +145,7 @@ dict for {name entry} $spares {
         }
     }
 }
+puts "spare table: [dict size $spares] spares, $used used by the patch"
 
 # Scan chains, each from its scan_in to its scan_out and every scan flop once
 if {[catch {open $folder/cheju_mc_scan.txt} file]} {

@@ -14,6 +14,9 @@ parser.add_argument("--width", type=int, default=900)
 parser.add_argument("--height", type=int, default=620)
 parser.add_argument("--mark", action="append", default=[],
                     help="PREFIX:COLOR, e.g. spare_:#ff0000; cells named PREFIX* drawn over the layout")
+parser.add_argument("--mark-listed", action="append", default=[],
+                    help="FILE:COLOR; cells named first on the lines of FILE drawn over the layout")
+parser.add_argument("--window", help="x1,y1,x2,y2 in um to zoom to")
 args = parser.parse_args()
 
 options = db.LoadLayoutOptions()
@@ -40,11 +43,15 @@ layout = view.cellview(0).layout()
 top = view.cellview(0).cell
 text = open(args.def_file).read()
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
-for number, mark in enumerate(args.mark):
-    prefix, color = mark.split(":")
+marks = [(re.escape(mark.split(":")[0]) + r"\S*", mark.split(":")[1]) for mark in args.mark]
+for listed in args.mark_listed:
+    path, color = listed.rsplit(":", 1)
+    names = [line.split()[0] for line in open(path) if line.strip() and not line.startswith("#")]
+    marks.append(("(?:" + "|".join(re.escape(name) for name in names) + ")", color))
+for number, (name_pattern, color) in enumerate(marks):
     marker = layout.layer(1000 + number, 0)
-    half = int(6.0 / layout.dbu)
-    pattern = re.compile(r"^\s*-\s+" + re.escape(prefix) + r"\S*\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)", re.M)
+    half = int((1.5 if args.window else 6.0) / layout.dbu)
+    pattern = re.compile(r"^\s*-\s+" + name_pattern + r"\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)", re.M)
     for x, y in pattern.findall(text):
         x = int(int(x) / units / layout.dbu)
         y = int(int(y) / units / layout.dbu)
@@ -56,7 +63,11 @@ for number, mark in enumerate(args.mark):
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 
-view.zoom_fit()
+if args.window:
+    x1, y1, x2, y2 = (float(value) for value in args.window.split(","))
+    view.zoom_box(db.DBox(x1, y1, x2, y2))
+else:
+    view.zoom_fit()
 view.save_image(args.out, args.width, args.height)
 if not os.path.exists(args.out):
     raise SystemExit(f"layout_picture: no image written to {args.out}")

@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Spare cells of a routed layout: mix, ties, places and reach.
 
-    spares.py --def FINAL.def --placed PLACED.def --scan SCAN.rpt --reach UM
+    spares.py --def FINAL.def --placed PLACED.def --scan SCAN.rpt --reach UM [--patch PATCH.txt]
 
 Every cluster holds the planned mix and four tie cells, every spare input is
 on a spare tie net of at most eight loads, no spare output is connected, no
 spare is on a scan chain or in an SRAM halo, every spare is where it was
 placed before global placement, and every standard cell lies within REACH um
-(x + y) of a cluster's centre. Prints PASS or FAIL lines; exits 1 on a fault.
+(x + y) of a cluster's centre. A spare that a metal-only patch uses has
+exactly the patch's pins on the patch's nets and its other inputs tied, and
+every other pin that the patch names is on its net. Prints PASS or FAIL lines;
+exits 1 on a fault.
 """
 
 import argparse
@@ -38,6 +41,27 @@ NET = re.compile(r"^\s*-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))*)", re.M)
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
+def read_patch(path):
+    """Instance -> {pin: net} from a patch table: instance, function, pin=net ..."""
+    patch = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        pins = {}
+        for pair in words[2:]:
+            pin, _, net = pair.partition("=")
+            if not pin or not net:
+                sys.exit(f"spares: {path}:{number}: {pair} is not pin=net")
+            pins[pin] = net.replace("\\", "")
+        if len(words) < 3 or words[0] in patch:
+            sys.exit(f"spares: {path}:{number}: an instance needs a function and pins, once")
+        patch[words[0]] = pins
+    if not patch:
+        sys.exit(f"spares: {path} holds no patch")
+    return patch
+
+
 class Layout:
     def __init__(self, path):
         text = open(path).read()
@@ -66,7 +90,9 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after global placement")
     parser.add_argument("--scan", required=True, help="scan chain report")
     parser.add_argument("--reach", type=float, required=True)
+    parser.add_argument("--patch", help="metal-only patch table")
     args = parser.parse_args()
+    patch = read_patch(args.patch) if args.patch else {}
 
     final = Layout(args.def_file)
     placed = Layout(args.placed)
@@ -96,7 +122,10 @@ def main():
             if inst in spares:
                 pins_of[inst][pin] = net
     for name, (master, *_rest) in sorted(spares.items()):
+        used = patch.get(name, {})
         for pin, net in pins_of[name].items():
+            if pin in used:
+                continue
             if master == "sg13g2_tielo" and pin == TIE_OUTPUT:
                 loads = [p for p in final.nets[net] if p != (name, pin)]
                 if len(loads) > TIE_FANOUT or any(not inst.startswith("spare_") for inst, _ in loads):
@@ -111,6 +140,17 @@ def main():
         if master != "sg13g2_tielo":
             for pin in sorted(INPUTS[master] - set(pins_of[name])):
                 faults.append(f"{name} input {pin} floats")
+
+    # Pins of the patch
+    for name, used in sorted(patch.items()):
+        if name not in final.cells:
+            faults.append(f"patch cell {name} is not in the layout")
+            continue
+        if not name.startswith("spare_"):
+            pins_of[name] = {pin: net for net, pins in final.nets.items() for inst, pin in pins if inst == name}
+        for pin, net in sorted(used.items()):
+            if pins_of[name].get(pin) != net:
+                faults.append(f"patch pin {name}/{pin} is on {pins_of[name].get(pin, 'no net')}, not {net}")
 
     # Places, status, scan
     for name, (master, status, x, y, orient) in sorted(spares.items()):
@@ -158,8 +198,11 @@ def main():
     if faults:
         print(f"FAIL spares: {len(faults)} faults")
         return 1
-    print(f"PASS spares: {len(clusters)} clusters, every input tied, every output open, none on a chain, "
-          f"none moved, every cell within {args.reach:.0f} um")
+    spares_used = sorted(name for name in patch if name.startswith("spare_"))
+    if spares_used:
+        print(f"spares: {len(spares_used)} used by the patch: {' '.join(spares_used)}")
+    print(f"PASS spares: {len(clusters)} clusters, every unused input tied, every unused output open, "
+          f"the patch as listed, none on a chain, none moved, every cell within {args.reach:.0f} um")
     return 0
 
 
