@@ -145,7 +145,6 @@ dict for {name entry} $spares {
         }
     }
 }
-puts "spare table: [dict size $spares] spares, $used used by the patch"
 
 # Scan chains, each from its scan_in to its scan_out and every scan flop once
 if {[catch {open $folder/cheju_mc_scan.txt} file]} {
@@ -260,4 +259,4 @@ foreach mode $::env(HANDOFF_MODES) {
     puts "note: $sdc reads with clk_core at [dict get $periods $mode clk_core] ns"
 }
 
-puts "PASS handoff netlist: $cells cells and $fill fill and decap cells, ports as in the LEF, [dict size $spares] spare cells tied, $chains scan chains through [dict size $listed] flops, [llength $::env(HANDOFF_CORNERS)] SPEF files and [llength $::env(HANDOFF_MODES)] mode constraints read"
+puts "PASS handoff netlist: $cells cells and $fill fill and decap cells, ports as in the LEF, [expr {[dict size $spares] - $used}] spare cells tied and $used used as the spare table gives, $chains scan chains through [dict size $listed] flops, [llength $::env(HANDOFF_CORNERS)] SPEF files and [llength $::env(HANDOFF_MODES)] mode constraints read"
