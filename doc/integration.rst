@@ -9,6 +9,36 @@ The ports and the settings ring are specified in ``interface.rst``, and the
 floorplan, clocking and budgets in ``plan.rst``. These notes collect what the
 chip needs beyond the views themselves.
 
+Release 1.3 against release 1.2
+-------------------------------
+
+Release 1.3 is release 1.2 with one change of function made in metal only,
+so a chip whose base masks carry release 1.2 takes it with new metal masks.
+
+* The rule: settings with a zero ``width`` or ``height`` act as ``enable``
+  0 (Settings ring, below). Release 1.2 could stop on a zero width until a
+  core reset.
+* Masks: release 1.2's base layers are unchanged, and so are Metal1,
+  Metal5, Via4, TopVia1, TopMetal1 and TopVia2 and TopMetal2. Via1, Metal2,
+  Via2, Metal3, Via3 and Metal4 differ, so six masks are new. The per-layer
+  comparison of the two GDS files is in ``runs/r21_patch.rst``
+  (``make check-masks``).
+* Cells: no cell is added, removed, moved or resized. 18 spares of clusters
+  24 and 29 are used; ``cheju_mc_spares.txt`` marks them with their
+  function and lists their pins, and the other 522 spares stay tied.
+* Unchanged: the LEF, the pins, the outline and core, the supply pins and
+  straps, the keep-outs, the ports' budgets, both clocks and both resets, the
+  scan chains and their order.
+* Changed: the netlists, the SPEF and the timing models, through the 40 nets
+  that the patch routes. The patched paths are clock crossings from
+  ``clk_ring`` into the pending copy, timed to one core period, with at
+  least 4.1 ns of setup slack at the slow corner. ``cheju_mc_synth.v`` is
+  now the new RTL's synthesized netlist, which the sign-off proves equal to
+  the patched layout register by register; the layout's cells are release
+  1.2's.
+* The LEF has release 1.2's pins, shapes and obstructions; only the order
+  of the two supply pins in the file differs.
+
 Release 1.2 against release 1.1
 -------------------------------
 
@@ -80,7 +110,7 @@ built from.
 ========================== ============================================ ==========================
 file                       content                                      built by
 ========================== ============================================ ==========================
-``cheju_mc.gds``           the routed block with the kit's SRAM         ``make eco``
+``cheju_mc.gds``           the routed block with the kit's SRAM         ``make patch``
                            layouts merged in, without metal fill
 ``cheju_mc.lef``           abstract: outline, pins, obstructions        ``make handoff``
 ``cheju_mc_func_*.lib``    timing models of mode ``func`` at the        ``make handoff``
@@ -92,9 +122,11 @@ file                       content                                      built by
 ``cheju_mc.v``             routed netlist with the fill and decap cells ``make handoff``
 ``cheju_mc_nofill.v``      routed netlist without them, for simulation  ``make handoff``
                            and LVS at the chip
-``cheju_mc_synth.v``       synthesized netlist, before scan insertion   ``make synth``
+``cheju_mc_synth.v``       synthesized netlist of the RTL, before scan  ``make synth``
+                           insertion
 ``cheju_mc_scan.txt``      scan chains in shift order                   ``make handoff``
-``cheju_mc_spares.txt``    spare cells: cell, place, tie of each input  ``make handoff``
+``cheju_mc_spares.txt``    spare cells: cell, place, tie of each input, ``make handoff``
+                           and for a used spare its function and pins
 ``cheju_mc_func.sdc``      constraints of mode ``func`` as the timer    ``make handoff``
                            reads them on the final layout
 ``cheju_mc_shift.sdc``     the same for mode ``shift``                  ``make handoff``

@@ -638,6 +638,47 @@ alone would lower the supply by about 0.1 V. This is an estimate from the
 charge per cycle; the supply's dynamic drop was not simulated. Their leakage, about 46 uW at the typical corner, is under 0.1% of
 the workload power. The figures by region are in ``runs/r15_spares.rst``.
 
+Metal-only patch
+----------------
+
+Release 1.3 brings the rule on zero sizes (Settings) into release 1.2's
+layout in metal only, as the chip team would after its base masks are made.
+In the RTL the rule is one register's next state: the pending copy's
+``enable`` takes ``transfer_data[0] & |width & |height`` at a hand-over
+(``settings_core``). In release 1.2's netlist that register's data comes from
+an ``sg13g2_o21ai_1`` (``_19638_``) whose input A1 takes ``~transfer_data[0]``.
+The patch feeds A1 with ``~(transfer_data[0] & |width & |height)`` instead,
+built from 18 spares of clusters 24 and 29, the two nearest the transfer
+register (about 100 and 250 um away):
+
+* four ``nor2`` and two ``nand2`` give ``|width`` as two halves,
+* two ``mux2`` used as OR gates (select and A1 on one bit), four inverters
+  and two ``nand2`` give the height's bits as four pair ORs,
+* an ``a21oi`` and an ``o21ai`` turn those into the height's two zero terms,
+  the second gated with ``transfer_data[0]``, and
+* an ``a21oi`` and an ``o21ai`` combine them with ``~transfer_data[0]``
+  (the old A1 net) and the width.
+
+Each cluster gives all its logic spares but the buffers and the XOR, so a
+third cluster was not needed. The transfer register's bits that reset to 1
+are held inverted in their flops; the patch takes them from the inverters
+behind. ``flow/patch_gates.txt`` lists every cell with its function and pins.
+
+The patch is routed on Metal2 to Metal4 in a session of its own
+(``make patch``). The router rips up and reroutes the neighbours of what it
+routes, whatever their wire type, so every other net is made a special net
+with its wires as fixed shapes first. Only the 40 nets whose pins change are
+routed: the 18 new ones, the 16 transfer-register nets and the enable's old
+A1 net that gain a load, and four tie nets that lose one. Two tie nets keep
+their tie cell alone. Those nets, and nothing else, are then spliced into
+release 1.2's DEF, so every cell, fill and decap included, stays where it
+was, every other net keeps its wiring, and Metal5, Via4 and the layers
+above stay as they were. The paths are clock crossings from ``clk_ring``,
+timed to one core period, so the long legs between the clusters cost
+nothing that matters. The sign-off's frozen check holds the base layers and
+the held layers against release 1.2's layout, and ``make check-masks``
+compares the two GDS files layer by layer.
+
 SRAM read budget
 ----------------
 
