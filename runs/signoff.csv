@@ -26,8 +26,8 @@ cheju_mc,exceptions,10
 cheju_mc,hold_slack_ns,0.08491
 cheju_mc,max_delays_ns,47.142
 cheju_mc,period_ns,7.142
-cheju_mc,power_mw,70.2715
+cheju_mc,power_mw,70.2771
 cheju_mc,setup_slack_ns,0.730306
-cheju_mc,synth_cells,23133
+cheju_mc,synth_cells,23145
 cheju_mc,timed_endpoints,31700
-cheju_mc,wire_length_um,1.8754e+06
+cheju_mc,wire_length_um,1.8808e+06
