@@ -221,3 +221,14 @@ These rows use the same columns.
      - The ECO stage repairs hold up to the flow's margin on extracted
        wires. Sign-off hold is now +0.137 ns at the fast corner.
      - ``slack`` check of the whole sign-off, ``runs/r07_hold_eco.rst``
+   * - H6
+     - The settings ring accepted a zero width or height, which the
+       specification left undefined. Release 1.2 started a frame on them: a
+       zero width stopped its fill units after the first strip and the block
+       waited until a core reset; a zero height ran a frame of 256 quad rows.
+     - serious
+     - Settings with a zero width or height act as ``enable`` 0. The change
+       is one register's next state, made in metal on release 1.2's layout
+       (release 1.3, ``plan.rst``, Metal-only patch).
+     - ``test=settings``, zero width, zero height and both;
+       ``runs/r20_zero_size.rst``; planted fault ``h6_zero_size_starts_frame``

@@ -156,3 +156,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/r14_chroma_rounded_up.patch"
 fails = "bench"
+
+# H6: settings with a zero width or height start a frame
+[[fault]]
+patch = "tests/faults/h6_zero_size_starts_frame.patch"
+fails = "bench"

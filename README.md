@@ -43,7 +43,7 @@ the project's own checks passed (`runs/r22_signoff.rst`).
 | extra DRC rules | clean | 0 markers | r23_drc, on the release GDS |
 | bench on RTL and netlists | every run passes | 12 of 12, gate level from four starts | r22_signoff |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | r22_signoff |
-| planted review faults | each caught | 10 of 10 | r22_signoff |
+| planted review faults | each caught | 11 of 11, the zero-size fault H6 included | `signoff run --only faults` after r22_signoff |
 | coverage | 90% lines and branches | 100% and 100% | r22_signoff |
 | scan shift | every chain flushes | 9 of 9 chains, exact lengths | `make check-scan` in r22_signoff |
 | reset | no control output unknown | none unknown | `make check-reset-x` in r22_signoff |
