@@ -286,7 +286,7 @@ decap-after-route: $(RELEASE_1_1_DEF)
 	done
 
 # Whole sign-off of the final layout, and its timing alone between layouts
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_2_DEF)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_2_DEF) $(SYNTH_NETLIST)
 	signoff run $(CONFIG)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory handoff
