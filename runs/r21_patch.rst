@@ -144,6 +144,18 @@ paths on the rerouted transfer-register nets.
 The sign-off's own slack is unchanged: setup +0.730 ns at the slow corner and
 hold +0.085 ns at the fast one, both on paths the patch does not touch.
 
+Power, idle and throughput
+--------------------------
+
+The patch's gates switch only when the settings change, so the workload
+power hardly moves: 70.28 mW in ``r22_signoff`` (standard cells 36.79 mW,
+SRAMs 33.49 mW) against 70.27 mW for release 1.2, within the goal of 78 mW.
+Idle power stays at 2.4% of the workload's standard-cell power between
+frames and in mid-frame (``make check-power-idle``, limit 15%). The
+workload runs 17,563 cycles at 1,865 pixels per kilocycle, as in release
+1.2, and every bench run but ``test=settings`` gives release 1.2's output to
+the cycle (``r20_zero_size``).
+
 Checks
 ------
 

@@ -28,6 +28,7 @@ r20_zero_size zero-size settings    RTL bench      n/a     n/a    n/a     n/a   
 r21_patch     metal-only patch      sign-off       +0.730  0      +0.085  n/a      0     626,953   18 spares, 42 nets, 6 masks
 r22_signoff   whole sign-off        sign-off       +0.730  0      +0.085  n/a      0     626,953   SIGNOFF PASS, frozen to 1.2
 r23_drc       extra DRC rules       DRC, extra     +0.730  0      +0.085  n/a      0     626,953   patched GDS, extra rules clean
+r24_release   release 1.3           release        +0.730  0      +0.085  n/a      0     626,953   SIGNOFF PASS, clean checkout
 ============= ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock

@@ -12,9 +12,10 @@ in metal only: settings with a zero width or height now act as `enable` 0,
 where release 1.2 could stop until a core reset. The change uses 18 spare
 cells of two clusters and new wiring on Via1 to Metal4; every cell, the base
 layers, Metal1, Metal5 and the layers above, the pins and the outline are
-release 1.2's. The whole sign-off gave SIGNOFF PASS on the patched layout,
-in both modes at the slow, typical and fast corners, with nothing open, and
-the project's own checks passed (`runs/r22_signoff.rst`).
+release 1.2's. The release sign-off (`signoff run --release`) gave SIGNOFF
+PASS on commit `7b7852d`, in both modes at the slow, typical and fast
+corners, with nothing open, and the project's own checks passed
+(`runs/r24_release.rst`).
 
 ![Routed layout, spare clusters in orange, the patch's spares in red](runs/r21_patch/layout.png)
 
@@ -43,14 +44,15 @@ the project's own checks passed (`runs/r22_signoff.rst`).
 | extra DRC rules | clean | 0 markers | r23_drc, on the release GDS |
 | bench on RTL and netlists | every run passes | 12 of 12, gate level from four starts | r22_signoff |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | r22_signoff |
-| planted review faults | each caught | 11 of 11, the zero-size fault H6 included | `signoff run --only faults` after r22_signoff |
+| planted review faults | each caught | 11 of 11, the zero-size fault H6 included | r24_release |
 | coverage | 90% lines and branches | 100% and 100% | r22_signoff |
 | scan shift | every chain flushes | 9 of 9 chains, exact lengths | `make check-scan` in r22_signoff |
 | reset | no control output unknown | none unknown | `make check-reset-x` in r22_signoff |
 
-The figures come from the whole sign-off `r22_signoff` and the patch record
-`r21_patch`, both on the patched layout of commit `914ae7c` with this
-release's documents. `runs/signoff.csv` holds the same
+The figures come from the release run `r24_release` on commit `7b7852d`,
+which rebuilt everything from a clean checkout, and from `r21_patch` and
+`r22_signoff` on the same layout (the patched DEF is byte for byte the same)
+where the release run does not give them. `runs/signoff.csv` holds the same
 figures, recorded by `r22_signoff`. The SRAM figures rest on the kit's
 Liberty models of the SRAM, whose fast view is characterised at -55 C against
 the cells' -40 C.
@@ -129,8 +131,8 @@ Left out or weak, with the reason:
   `tb/README.rst` argues and `make mutant-proofs` proves. In test mode the
   first can delay one hand-over by a ring cycle, within the specified bound,
   and the bench does not check that case.
-- The sign-off's `rtl` check proves all but 183 of 19,509 compare points
-  (none in the settings), the share varying from run to run, and judges the
+- The sign-off's `rtl` check proves all but 75 to 183 of 19,509 compare
+  points (none in the settings), the share varying from run to run, and judges the
   rest over 20,000 random cycles.
 - The bench holds each wake-up of `test=wake` and of the zero-size waits to
   the edge that the RTL gives, which is tighter than the specification's
@@ -168,15 +170,15 @@ flow through global placement with its checks, the equivalence proof of the
 placed netlist, early sign-off on the placed DEF, and the floorplan and scan
 check with its self-test. It does not build release 1.3's layout, which needs
 release 1.2's rebuilt from the clone's history. `.ci/run` calls it from a
-clean checkout, in about 4 minutes (206 s on release 1.2's last commit).
+clean checkout, in about 4 minutes (256 s on commit `b1d1620`).
 
 `make layout` (or `make patch`) builds release 1.3: release 1.2's layout
 from its commit (`make release-1.2`), then the metal-only patch on it, its
 final DEF, netlist and GDS. `make signoff` runs everything from a clean
 checkout: that layout, the whole sign-off, the project's own checks (`make
 check-own`, with the mask comparison), the hand-off views (`make handoff`)
-and the patch's timing report (`make patch-timing`). It took 18.7
-minutes on 8 cores (`r22_signoff`). `make eco` runs the full flow from the
+and the patch's timing report (`make patch-timing`). It took 16.0
+minutes on 8 cores (`r24_release`). `make eco` runs the full flow from the
 RTL through the ECO stage. `make check-own-selftest`, `make
 handoff-selftest` and `make patch-selftest` show each own check failing on a
 bad input. The release run is `signoff run signoff/cheju_mc.toml --release`
