@@ -64,5 +64,5 @@ define prove_equivalence
 	    status=$$?; tail -5 run.log; exit $$status
 endef
 
-# Metal-only patch sessions
-PATCH_SESSION = laypnr -no_init -no_splash -exit -threads $(THREADS)
+# Script sessions on a layout database
+SCRIPT_SESSION = laypnr -no_init -no_splash -exit -threads $(THREADS)
