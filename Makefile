@@ -21,43 +21,33 @@ LEGAL_DEF := $(RESULTS)/3_5_place_dp.def
 ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/eco
 ECO_DEF := $(ECO_RESULTS)/6_final.def
 ECO_GDS := $(ECO_RESULTS)/6_final.gds
-PATCH_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/patch
-FINAL_DEF := $(PATCH_RESULTS)/6_final.def
-FINAL_GDS := $(PATCH_RESULTS)/6_final.gds
-FINAL_NETLIST := $(PATCH_RESULTS)/6_final.v
+FINAL_DEF := $(ECO_DEF)
+FINAL_GDS := $(ECO_GDS)
+FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
 
-# Earlier releases, each rebuilt from its commit. Release 1.3 patches release
-# 1.2's routed layout in metal only, and the sign-off's frozen check compares
-# the patched layout with it. Releases 1.0 and 1.1 stay rebuildable, as the
-# chip placed 1.0's LEF first.
+# Earlier releases, each rebuilt from its commit. Release 1.3, the 140 MHz
+# grade, is release 1.2's layout with a metal-only patch, and the sign-off's
+# frozen check holds this layout's pins and outline to it. Releases 1.0 to 1.2
+# stay rebuildable, as the chip placed 1.0's LEF first.
 RELEASE_1_0 := 6a5004088874e5967e50785ca55c82c3af1a3b83
 RELEASE_1_1 := 55df77b90738ecc4a2bb0fd3b6598fd9568fb7a3
 RELEASE_1_2 := ed04c2088dd954209be4c581e32fecac9570851e
+RELEASE_1_3 := 7b7852d939dafbeeed5e000cc20ddb5234bbf28a
 RELEASE_1_0_DEF := build/release-1.0/$(ECO_DEF)
 RELEASE_1_1_DEF := build/release-1.1/$(ECO_DEF)
 RELEASE_1_2_DEF := build/release-1.2/$(ECO_DEF)
+RELEASE_1_3_DEF := build/release-1.3/$(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/patch/6_final.def
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
 include tools/tools.mk
 include tools/handoff.mk
 
 # Own checks on the final layout
-# Release 1.3 is release 1.2's layout with a metal-only patch, so the checks
-# that look back at placement, scan stitching or synthesis read release 1.2's.
-RELEASE_1_2_BUILD := build/release-1.2/$(BUILD)
 SCAN_NETLIST := $(FINAL_NETLIST)
-SCAN_REPORT := $(RELEASE_1_2_BUILD)/reports/scan_chains.rpt
 POWER_NETLIST := $(FINAL_NETLIST)
 CLOCK_DEF := $(FINAL_DEF)
-CLOCK_PLACED_DEF := build/release-1.2/$(LEGAL_DEF)
-UTILIZATION_NETLIST := build/release-1.2/$(SYNTH_NETLIST)
-UTILIZATION_PLACED_DEF := build/release-1.2/$(GLOBAL_DEF)
 UTILIZATION_FINAL_DEF := $(FINAL_DEF)
 SPARES_DEF := $(FINAL_DEF)
-SPARES_PLACED_DEF := build/release-1.2/$(GLOBAL_DEF)
-SPARES_PATCH := flow/patch_gates.txt
-MASKS_BEFORE := build/release-1.2/$(ECO_GDS)
-MASKS_AFTER := $(FINAL_GDS)
 include scripts/checks.mk
 
 STAMP := scripts/stamp
@@ -69,11 +59,10 @@ CTS_SCRIPTS := flow/cts.tcl flow/clock_skew.tcl flow/repair.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/route.tcl
 DETAIL_ROUTE_SCRIPTS := flow/detail_route.tcl flow/decaps.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/decaps.tcl
-PATCH_SCRIPTS := flow/patch_gates.txt flow/patch_route.tcl flow/patch_final.tcl scripts/splice_patch.py
 
 .PHONY: synth floorplan global-place place cts global-route route finish eco layout ci-flow equivalence \
         early check-floorplan check-floorplan-selftest check-flow-selftest bench signoff-ci signoff \
-        signoff-slack ci handoff handoff-selftest mutant-proofs mutant-proofs-selftest patch FORCE
+        signoff-slack ci handoff handoff-selftest mutant-proofs mutant-proofs-selftest FORCE
 
 # Stamps
 # Each holds a hash of its stage's inputs and changes only with their content.
@@ -103,9 +92,6 @@ $(BUILD)/finish.stamp: $(RESULTS)/5_route.odb FORCE
 
 $(BUILD)/eco.stamp: $(RESULTS)/6_final.odb FORCE
 	@$(STAMP) $@ $(BUILD)/finish.stamp $(ECO_SCRIPTS)
-
-$(BUILD)/patch.stamp: $(RELEASE_1_2_DEF) FORCE
-	@$(STAMP) $@ $(RELEASE_1_2_DEF) $(PATCH_SCRIPTS) $(TOOL_SCRIPTS)
 
 $(BUILD)/equivalence.stamp: $(PLACED_NETLIST) FORCE
 	@STAMP_SETTINGS="$(RTL_FILES) $(NODE_FIFO_QUADS)" $(STAMP) $@ $(PLACED_NETLIST) $(RTL_FILES) $(TOOL_SCRIPTS)
@@ -170,29 +156,40 @@ $(ECO_DEF) $(ECO_GDS) &: $(BUILD)/eco.stamp
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# Release 1.3: the metal-only patch on release 1.2's routed layout. The patch
-# session routes the patched nets with every other net held; only those nets
-# are spliced into release 1.2's DEF, which the flow's last steps then stream.
-PATCH_WORK := $(BUILD)/patch
-PATCH_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM_NAME).lef PATCH_DIR=$(PATCH_WORK)
+layout: eco
 
-patch: $(FINAL_GDS)
+# Worst setup and hold paths by class at a stage: place, cts or final (after
+# a whole sign-off)
+PATHS_DIR := $(BUILD)/paths
+PATHS_DB_place := $(RESULTS)/3_5_place_dp.odb
+PATHS_DB_cts := $(RESULTS)/4_cts.odb
+PATHS_DB_final := $(ECO_RESULTS)/6_final.odb
+# The final layout is timed on the sign-off's extraction of each corner.
+PATHS_SPEF_final_slow := build/signoff/cheju_mc/parasitics/slow_1p08V_125C.spef
+PATHS_SPEF_final_fast := build/signoff/cheju_mc/parasitics/fast_1p32V_m40C.spef
+paths_settings = PLATFORM_DIR=$(PLATFORM_DIR) PATHS_DB=$(PATHS_DB_$(1)) PATHS_SPEF=$(PATHS_SPEF_$(1)_$(3)) \
+                 PATHS_STAGE=$(1) PATHS_CHECK=$(2) PATHS_CORNER=$(3) PATHS_LIBERTY="$(call corner_liberty,$(3))" \
+                 PATHS_SDC=$(SDC) SIGNOFF_MODE=func PATHS_REPORT=$(PATHS_DIR)/$(1)_$(2).rpt
 
-$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(BUILD)/patch.stamp
-	rm -rf $(PATCH_RESULTS) $(PATCH_WORK) && mkdir -p $(PATCH_RESULTS) $(PATCH_WORK)
-	$(PATCH_ENV) PATCH_BASE_DEF=$(RELEASE_1_2_DEF) $(PATCH_SESSION) flow/patch_route.tcl \
-	    > $(PATCH_WORK)/patch_route.log 2>&1 || { tail -20 $(PATCH_WORK)/patch_route.log; exit 1; }
-	grep -h "^Patch:\|Total wire length" $(PATCH_WORK)/patch_route.log
-	python3 scripts/splice_patch.py --base $(RELEASE_1_2_DEF) --patch $(PATCH_WORK)/patch_route.def \
-	    --nets $(PATCH_WORK)/patch_nets.txt --out $(PATCH_WORK)/patched.def
-	$(PATCH_ENV) PATCH_DEF=$(PATCH_WORK)/patched.def PATCH_RESULTS=$(abspath $(PATCH_RESULTS)) \
-	    $(PATCH_SESSION) flow/patch_final.tcl > $(PATCH_WORK)/patch_final.log 2>&1 \
-	    || { tail -20 $(PATCH_WORK)/patch_final.log; exit 1; }
-	cp build/release-1.2/$(ECO_RESULTS)/6_final.sdc $(PATCH_RESULTS)/6_1_fill.sdc
-	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=patch do-6_report do-gds
+define paths_run
+	@env $(call paths_settings,$(1),$(2),$(3)) $(SCRIPT_SESSION) flow/path_classes.tcl > $(PATHS_DIR)/$(1)_$(2).log 2>&1 \
+	    || { tail -5 $(PATHS_DIR)/$(1)_$(2).log; exit 1; }
+	@cat $(PATHS_DIR)/$(1)_$(2).rpt
+endef
 
-layout: patch
+.PHONY: paths-place paths-cts paths-final
+paths-place paths-cts paths-final: paths-%: flow/path_classes.tcl
+	@mkdir -p $(PATHS_DIR)
+	$(call paths_run,$*,setup,slow)
+	$(call paths_run,$*,hold,fast)
+
+# Constraints without a clock leave every class untimed, which must fail.
+.PHONY: paths-selftest
+paths-selftest:
+	@mkdir -p $(PATHS_DIR)/selftest && echo "# no clock" > $(PATHS_DIR)/selftest/no_clock.sdc
+	$(call expect_failure,paths_no_clock,FAIL path classes: no timed path,\
+	    $(MAKE) --no-print-directory paths-cts SDC=$(PATHS_DIR)/selftest/no_clock.sdc PATHS_DIR=$(PATHS_DIR)/selftest,\
+	    $(PATHS_DIR)/selftest/check.log)
 
 # Flow checks through global placement
 ci-flow: $(RESULTS)/3_3_place_gp.odb
@@ -234,21 +231,23 @@ check-flow-selftest:
 
 # Earlier releases' final layouts, each rebuilt from its commit at the thread
 # count it was built with
-# $(1): release, $(2): commit
+# $(1): release, $(2): commit, $(3): a command run in the new checkout first
 define release_layout
 	@git cat-file -e $(2)^{commit} 2>/dev/null || { \
 	    echo "release $(1) ($(2)) is not in this clone: fetch its history (git fetch --unshallow)"; exit 1; }
 	rm -rf build/release-$(1) && mkdir -p build/release-$(1)
 	git archive $(2) | tar -x -C build/release-$(1)
+	$(if $(3),$(3),@true)
 	$(MAKE) --no-print-directory -C build/release-$(1) layout THREADS=8 > build/release-$(1).log 2>&1 \
 	    || { tail -20 build/release-$(1).log; exit 1; }
 	@test -s $@ && echo "release $(1) layout: $@"
 endef
 
-.PHONY: release-1.0 release-1.1 release-1.2
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
 release-1.0: $(RELEASE_1_0_DEF)
 release-1.1: $(RELEASE_1_1_DEF)
 release-1.2: $(RELEASE_1_2_DEF)
+release-1.3: $(RELEASE_1_3_DEF)
 
 $(RELEASE_1_0_DEF):
 	$(call release_layout,1.0,$(RELEASE_1_0))
@@ -258,6 +257,11 @@ $(RELEASE_1_1_DEF):
 
 $(RELEASE_1_2_DEF):
 	$(call release_layout,1.2,$(RELEASE_1_2))
+
+# Release 1.3 patches release 1.2's layout, which its checkout takes from ours.
+$(RELEASE_1_3_DEF): $(RELEASE_1_2_DEF)
+	$(call release_layout,1.3,$(RELEASE_1_3),mkdir -p build/release-1.3/build && \
+	    ln -s $(abspath build/release-1.2) build/release-1.3/build/release-1.2)
 
 # Rule M1.b: release 1.1's routed layout with decap cells placed among the
 # fill after routing, through the kit's DRC as the sign-off runs it, and the
@@ -286,11 +290,10 @@ decap-after-route: $(RELEASE_1_1_DEF)
 	done
 
 # Whole sign-off of the final layout, and its timing alone between layouts
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_2_DEF) $(SYNTH_NETLIST)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_3_DEF) $(SYNTH_NETLIST)
 	signoff run $(CONFIG)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory patch-timing
 
 signoff-slack: $(FINAL_DEF)
 	signoff run $(CONFIG) --only slack,electrical,clocks --out build/signoff/slack
@@ -314,7 +317,7 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-FINAL_ODB := $(PATCH_RESULTS)/6_final.odb
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 POWER_REPORTS := $(POWER_DIR)/idle_power.rpt $(POWER_DIR)/full_load_power.rpt
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(mode)_$(corner).lib))
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(corner).spef)
@@ -374,8 +377,8 @@ $(HANDOFF)/cheju_mc_scan.txt: $(FINAL_DEF) flow/handoff_scan.tcl
 	$(call handoff_session,flow/handoff_scan.tcl,,scan)
 
 # Spare cells with their places and tie nets
-$(HANDOFF)/cheju_mc_spares.txt: $(FINAL_DEF) flow/handoff_spares.tcl $(SPARES_PATCH)
-	$(call handoff_session,flow/handoff_spares.tcl,HANDOFF_PATCH=$(SPARES_PATCH),spares)
+$(HANDOFF)/cheju_mc_spares.txt: $(FINAL_DEF) flow/handoff_spares.tcl
+	$(call handoff_session,flow/handoff_spares.tcl,,spares)
 
 # Constraints of each mode, resolved on the layout
 $(addprefix $(HANDOFF)/,$(HANDOFF_MODE_SDCS)): $(HANDOFF)/cheju_mc_%.sdc: $(FINAL_DEF) $(SDC) \
@@ -404,41 +407,6 @@ $(HANDOFF)/cheju_mc_func_%.lib $(HANDOFF)/cheju_mc_%.spef: $(FINAL_DEF) $(HANDOF
 
 $(HANDOFF)/cheju_mc_shift_%.lib: $(HANDOFF)/cheju_mc_%.spef $(HANDOFF_SDC) flow/handoff_corner.tcl
 	$(call handoff_session,flow/handoff_corner.tcl,$(call corner_settings,$*,shift),shift_$*)
-
-# Slack through the patch's nets at each corner, on the hand-off's extraction
-PATCH_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(PATCH_WORK)/timing_$(corner).rpt)
-
-.PHONY: patch-timing
-patch-timing: $(PATCH_TIMING)
-
-$(PATCH_WORK)/timing_%.rpt: $(HANDOFF)/cheju_mc_%.spef $(SDC) flow/patch_timing.tcl
-	$(call handoff_session,flow/patch_timing.tcl,HANDOFF_CORNER=$* HANDOFF_LIBERTY="$(call corner_liberty,$*)" \
-	    HANDOFF_SDC=$(SDC) SIGNOFF_MODE=func PATCH_SPEF=$< PATCH_NETS=$(@D)/patch_nets.txt \
-	    PATCH_REPORT=$@,patch_timing_$*)
-	@grep "^worst" $@
-
-# The patch's own scripts must fail on a moved cell, a net rewired outside the
-# patch and a net list that names a missing net.
-PATCH_SPOILED := $(PATCH_WORK)/selftest
-
-.PHONY: patch-selftest
-patch-selftest: $(FINAL_DEF) $(PATCH_TIMING)
-	@rm -rf $(PATCH_SPOILED) && mkdir -p $(PATCH_SPOILED)
-	@for case in patch_cell_moved patch_held_net_rewired; do \
-	    python3 scripts/signoff/spoil.py tests/cases/$$case.case $(PATCH_WORK)/patch_route.def \
-	        $(PATCH_SPOILED)/$$case.def || exit 1; \
-	done
-	$(call expect_failure,patch_cell_moved,$(call case_expect,tests/cases/patch_cell_moved.case),\
-	    python3 scripts/splice_patch.py --base $(RELEASE_1_2_DEF) --patch $(PATCH_SPOILED)/patch_cell_moved.def \
-	    --nets $(PATCH_WORK)/patch_nets.txt --out $(PATCH_SPOILED)/patched.def,$(PATCH_SPOILED)/cell_moved.log)
-	$(call expect_failure,patch_held_net_rewired,$(call case_expect,tests/cases/patch_held_net_rewired.case),\
-	    python3 scripts/splice_patch.py --base $(RELEASE_1_2_DEF) --patch $(PATCH_SPOILED)/patch_held_net_rewired.def \
-	    --nets $(PATCH_WORK)/patch_nets.txt --out $(PATCH_SPOILED)/patched.def,$(PATCH_SPOILED)/held_net.log)
-	@python3 scripts/signoff/spoil.py tests/cases/patch_timing_unknown_net.case $(PATCH_WORK)/patch_nets.txt \
-	    $(PATCH_SPOILED)/patch_nets.txt
-	$(call expect_failure,patch_timing_unknown_net,$(call case_expect,tests/cases/patch_timing_unknown_net.case),\
-	    $(MAKE) --no-print-directory $(PATCH_SPOILED)/timing_slow.rpt PATCH_WORK=$(PATCH_SPOILED),\
-	    $(PATCH_SPOILED)/timing.log)
 
 # Views read back
 # Views in folder $(1), logs in $(2). Every check runs, and the line fails if

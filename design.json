@@ -26,7 +26,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142},
+    {"port": "clk_core", "period_ns": 6.0, "target_ns": 6.0},
     {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},

@@ -18,7 +18,7 @@ if {$mode ni {func shift flow synthesis}} {
 if {$mode eq "shift"} {
     set core_period 40.0
 } else {
-    set core_period 7.142
+    set core_period 6.0
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.21 [get_clocks clk_core]

@@ -45,9 +45,8 @@ set file [open $::env(HANDOFF_DIR)/cheju_mc_spares.txt w]
 puts $file "# Spare cells of cheju_mc, written by flow/handoff_spares.tcl from the final layout."
 puts $file "# Place is the lower-left corner in um. An unused spare (function -) lists its"
 puts $file "# inputs with their tie nets, and its outputs are open; a metal-only fix lifts an"
-puts $file "# input from its tie. A spare used by the release 1.3 patch lists its function"
-puts $file "# there (w and h are the width and height bits of the transfer register, e its"
-puts $file "# enable) and every pin with its net. No spare is on a scan chain."
+puts $file "# input from its tie. A spare used by a metal-only patch lists its function"
+puts $file "# there and every pin with its net. No spare is on a scan chain."
 puts $file "# name                 cell                       x         y orient function           pins"
 puts $file [join $lines "\n"]
 close $file

@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/cheju_mc.v"
-def = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/patch/6_final.def"
-gds = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/patch/6_final.gds"
+def = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,8 +22,8 @@ sdc = ["constraints/cheju_mc.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 3.571]
-output_ns = [0.0, 3.571]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -85,21 +85,24 @@ workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
-# Release 1.1: workload power with the SRAMs unchanged and the clocks of idle
-# registers gated (release 1.0: 92.67 mW)
+# Release 2.0, the 166.7 MHz grade
+[[goal]]
+figure = "period_ns"
+max = 6.0
+
+# Release 1.3's 70.28 mW at 7.142 ns is 83.7 mW at 6.0 ns for the same energy
+# per workload, and 5% over that allows for the sizing and clock buffers of
+# the faster clock.
 [[goal]]
 figure = "power_mw"
-max = 78.0
+max = 88.0
 
-# Release 1.3 is release 1.2 with a metal-only patch: the same cells in the same
-# places, fill and decaps included, and the same pins and outline. The patch
-# routes on Metal2 to Metal4, so Metal5, Via4 and every layer above keep
-# release 1.2's shapes. The logic is not held, because the function changes.
+# Release 2.0 keeps release 1.3's pins, their order and its outline, which the
+# chip has placed.
 [frozen]
-start = "build/release-1.2/build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change on release 1.2's base layers, which make release-1.2 rebuilds from its commit; logic is not kept, since the pending enable's next state changes"
+start = "build/release-1.3/build/flow/orfs/results/ihp-sg13g2/cheju_mc/patch/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the 166.7 MHz grade is laid out anew from release 1.3's RTL, so its logic and base layers are not kept; release 1.3's layout is rebuilt by make release-1.3 from its commit"
 
 # The kit's extra rules run on one core for over an hour at this size, and a
 # release of over 10,000 cells leaves them out too.
