@@ -39,11 +39,14 @@ proc arrival {pin} {
 }
 
 # Tap gates
-# The tap registers take the read data 5.4 ns after their SRAM's clock, and
-# the hop on to the filter has most of a cycle to spare. So a delay cell in
-# front of each tap gate clocks its registers a few hundred ps after the SRAM.
-# The taps that end scan chains are port registers, which bounds the delay.
-# The tree builder takes no latency on pins, so this is done after the tree.
+# The tap registers take the read data 5.7 ns after their SRAM's clock at the
+# slow corner with the late derate, more than a 6.0 ns cycle leaves after
+# uncertainty and setup. So a delay cell in front of each tap gate clocks its
+# registers a planned 0.45 ns after the SRAM, and the hop on to the filter,
+# which has most of a cycle to spare, gives that back. No scan chain starts or
+# ends on a tap (scan_stitch.tcl), so the taps are not port registers. The tree
+# builder takes no latency on pins, so this is done after the tree.
+set planned_offset 0.45
 set tap_gates {}
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
@@ -62,19 +65,29 @@ if {[dict size $tap_gates] != 8} {
     utl::error FLW 760 "Found [dict size $tap_gates] tap gates, not 8."
 }
 
-set delays {}
-dict for {gate found} $tap_gates {
-    lassign $found sram tap
-    set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $gate/CLK] \
-        -buffer_name tap_delay -net_name tap_delay_clock]
-    lappend delays $delay
+proc tap_offset {sram tap} {
+    estimate_parasitics -placement
+    expr {[arrival $tap/CLK] - [arrival $sram/B_CLK]}
 }
-set_dont_touch $delays
-estimate_parasitics -placement
+
+# Each gate gets the delay cell whose offset comes nearest the plan.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 dict for {gate found} $tap_gates {
     lassign $found sram tap
-    puts [format "Clock: taps of %s clocked %.3f ns after its read port" $sram \
-        [expr {[arrival $tap/CLK] - [arrival $sram/B_CLK]}]]
+    set delay [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $gate/CLK] \
+        -buffer_name tap_delay -net_name tap_delay_clock]
+    set best ""
+    foreach cell $delay_cells {
+        replace_cell $delay $cell
+        set error [expr {abs([tap_offset $sram $tap] - $planned_offset)}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list $cell $error]
+        }
+    }
+    replace_cell $delay [lindex $best 0]
+    set_dont_touch $delay
+    puts [format "Clock: taps of %s clocked %.3f ns after its read port through %s, %.2f ns planned" \
+        $sram [tap_offset $sram $tap] [lindex $best 0] $planned_offset]
 }
 
 # Ungated branches

@@ -3,8 +3,8 @@
 source [file join [file dirname [info script]] clock_skew.tcl]
 
 # Output port buffers
-# Chains that end on a tap register reach their scan output straight from the
-# flop, which was untouchable when the ports got their buffers.
+# The last register of each chain reaches its scan output straight from the
+# flop, because the chains were stitched after the ports got their buffers.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]

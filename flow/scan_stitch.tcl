@@ -151,6 +151,66 @@ foreach chain $chains {
     lappend ordered $order
 }
 
+# Chain ends
+# A register at either end of a chain sits on a scan port's path, which makes
+# it a port register, held near the mean clock arrival. The tap registers are
+# clocked late on purpose (clock_skew.tcl), so no chain starts or ends on one.
+# The nearest register that is neither a tap nor a synchronizer stage takes
+# that end instead.
+proc reads_sram {flop} {
+    set net [[$flop findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc may_end_chain {flop} {
+    expr {![reads_sram $flop] && ![string match *stage* [$flop getName]]}
+}
+
+proc nearest_end {chain target} {
+    lassign [$target getLocation] x y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach flop $chain {
+        if {[may_end_chain $flop]} {
+            lassign [$flop getLocation] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    if {$best < 0} {
+        utl::error FLW 732 "A chain has no register that may end it."
+    }
+    return $best
+}
+
+set chains $ordered
+set ordered {}
+foreach chain $chains {
+    if {![may_end_chain [lindex $chain 0]]} {
+        set index [nearest_end $chain [lindex $chain 0]]
+        set chain [linsert [lreplace $chain $index $index] 0 [lindex $chain $index]]
+    }
+    if {![may_end_chain [lindex $chain end]]} {
+        set index [nearest_end [lrange $chain 1 end] [lindex $chain end]]
+        incr index
+        set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+    }
+    lappend ordered $chain
+}
+
 # Stitch
 set report {}
 set index 0

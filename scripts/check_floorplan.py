@@ -463,6 +463,11 @@ class Netlist:
         return None
 
 
+def reads_sram(netlist, flop):
+    driver = netlist.driver.get(netlist.net_of.get((flop, "D")))
+    return bool(driver and driver[1].startswith("B_DOUT"))
+
+
 def check_scan(design, cells, checks):
     netlist = Netlist(design, cells)
     flops = [name for name in design["components"] if netlist.is_scan_flop(name)]
@@ -529,6 +534,11 @@ def check_scan(design, cells, checks):
             faults.append(f"clocks {dict(roots)}")
         if chain and re.search(r"stage1", chain[-1]):
             faults.append(f"ends on a synchronizer's first stage {chain[-1]}")
+        # The taps are clocked late on purpose, so no chain may make one a
+        # port register.
+        ends = [flop for flop in chain[:1] + chain[-1:] if reads_sram(netlist, flop)]
+        if ends:
+            faults.append(f"starts or ends on a tap register {ends[0]}")
         checks.result(f"chain {index}", not faults,
                       f"{len(chain)} flops on {clock}" if not faults else "; ".join(faults))
 

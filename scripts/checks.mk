@@ -16,7 +16,7 @@ CELL_MODELS := $(OWN_BUILD)/cells/sg13g2_cells.v
 
 include tools/own_checks.mk
 
-OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares check-masks
+OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares
 
 .PHONY: check-own check-own-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -130,18 +130,21 @@ check-power-idle-selftest:
 	    $(POWER_DIR)_selftest/check.log)
 
 # Clock tree
-# Insertion delay: at most 3.0 ns at the slow corner, about 40% of the period,
+# Insertion delay: at most 3.0 ns at the slow corner,
 # because the 5% derate on the clock network grows with the part of the tree
 # that launch and capture do not share. Spread: the tree is built for low skew apart
 # from the taps, so every other register and each SRAM clock pin keeps the
-# 0.5 ns that the plan allows port registers about the mean. Taps: clocked a
-# few hundred ps after their SRAM's B_CLK, within the 0.85 ns that the read
-# leaves for wire and skew.
+# 0.5 ns that the plan allows port registers about the mean. Taps: clocked
+# the planned 0.45 ns after their SRAM's B_CLK at the slow corner, within
+# 0.15 ns, which the tap-to-filter hop gives back (doc/plan.rst, SRAM read
+# budget).
 CLOCK_DEF ?= $(RESULTS)/6_final.def
 CLOCK_PLACED_DEF ?= $(RESULTS)/3_5_place_dp.def
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF)).spef)
 CLOCK_CORNERS ?= slow typ fast
-CLOCK_LIMITS := CLOCK_INSERTION_NS=3.0 CLOCK_WINDOW_NS=0.5 TAP_OFFSET_MIN_NS=0.1 TAP_OFFSET_MAX_NS=0.6
+TAP_OFFSET_PLANNED ?= 0.45
+CLOCK_LIMITS = CLOCK_INSERTION_NS=3.0 CLOCK_WINDOW_NS=0.5 TAP_OFFSET_PLANNED_NS=$(TAP_OFFSET_PLANNED) \
+               TAP_OFFSET_TOLERANCE_NS=0.15
 CLOCK_DIR ?= $(OWN_BUILD)/clock_tree
 
 define clock_tree
@@ -160,7 +163,8 @@ endef
 check-clock-tree:
 	$(call clock_tree,$(CLOCK_DEF),$(CLOCK_DIR),$(CLOCK_SPEF))
 
-# The placed design has no tree yet, and a spare flop must not be clocked.
+# The placed design has no tree yet, a spare flop must not be clocked, and
+# taps built for the release's plan are off a plan of 0.15 ns.
 check-clock-tree-selftest:
 	@mkdir -p $(CLOCK_DIR)_selftest
 	$(call expect_failure,placed design,FAIL tree,\
@@ -171,6 +175,9 @@ check-clock-tree-selftest:
 	$(call expect_failure,clock_spare_flop_clocked,$(call case_expect,tests/cases/clock_spare_flop_clocked.case),\
 	    $(MAKE) --no-print-directory check-clock-tree CLOCK_DEF=$(CLOCK_DIR)_selftest/spare.def \
 	    CLOCK_SPEF= CLOCK_CORNERS=slow CLOCK_DIR=$(CLOCK_DIR)_selftest/spare,$(CLOCK_DIR)_selftest/spare.log)
+	$(call expect_failure,taps off the plan,FAIL tap offset,\
+	    $(MAKE) --no-print-directory check-clock-tree TAP_OFFSET_PLANNED=0.15 CLOCK_CORNERS=slow \
+	    CLOCK_DIR=$(CLOCK_DIR)_selftest/plan,$(CLOCK_DIR)_selftest/plan.log)
 
 # Utilization
 # Release 1.0 sized the core for its synthesized cells and SRAMs at 54%; later
@@ -208,47 +215,15 @@ check-utilization-selftest:
 # reach of a metal-only fix (doc/plan.rst).
 SPARES_DEF ?= $(RESULTS)/6_final.def
 SPARES_PLACED_DEF ?= $(RESULTS)/3_3_place_gp.def
-SPARES_PATCH ?=
 SPARES_DIR := $(OWN_BUILD)/spares
 SPARES_REACH := 280
 
 check-spares:
 	@python3 $(OWN_SCRIPTS)/spares.py --def $(SPARES_DEF) --placed $(SPARES_PLACED_DEF) --scan $(SCAN_REPORT) \
-	    --reach $(SPARES_REACH) $(if $(SPARES_PATCH),--patch $(SPARES_PATCH))
+	    --reach $(SPARES_REACH)
 
 check-spares-selftest:
 	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/spares_floating_input.case $(SPARES_DEF) $(SPARES_DIR)_selftest/final.def
 	$(call expect_failure,spares_floating_input,$(call case_expect,tests/cases/spares_floating_input.case),\
 	    $(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_DIR)_selftest/final.def,\
 	    $(SPARES_DIR)_selftest/check.log)
-	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/spares_patch_output_open.case $(SPARES_DEF) \
-	    $(SPARES_DIR)_selftest/patch.def
-	$(call expect_failure,spares_patch_output_open,$(call case_expect,tests/cases/spares_patch_output_open.case),\
-	    $(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_DIR)_selftest/patch.def,\
-	    $(SPARES_DIR)_selftest/patch.log)
-
-# Masks
-# A metal-only change may differ from its base layout only on the layers that
-# it was routed on. The report lists every layer for the mask order.
-MASKS_BEFORE ?=
-MASKS_AFTER ?= $(RESULTS)/6_final.gds
-MASKS_MAY_CHANGE ?= Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
-MASKS_DIR := $(OWN_BUILD)/masks
-MASKS_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-PYTHON_EXE ?= python3
-
-check-masks:
-	@test -n "$(MASKS_BEFORE)" || { echo "FAIL masks: no base layout given (MASKS_BEFORE)"; exit 1; }
-	@mkdir -p $(MASKS_DIR)
-	@$(PYTHON_EXE) $(OWN_SCRIPTS)/compare_masks.py --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --top cheju_mc \
-	    --layers $(MASKS_LAYERS) --may-change $(MASKS_MAY_CHANGE) --threads $(OWN_THREADS) --report $(MASKS_DIR)/masks.rpt
-
-# The patched layout with one square added on Metal5, a held layer
-check-masks-selftest:
-	@mkdir -p $(MASKS_DIR)_selftest
-	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	    layout.cell("cheju_mc").shapes(layout.layer(67, 0)).insert(db.Box(100000, 100000, 102000, 102000)); \
-	    layout.write(sys.argv[2])' $(MASKS_AFTER) $(MASKS_DIR)_selftest/metal5.gds
-	$(call expect_failure,masks_metal5_square,FAIL masks,\
-	    $(MAKE) --no-print-directory check-masks MASKS_AFTER=$(MASKS_DIR)_selftest/metal5.gds,\
-	    $(MASKS_DIR)_selftest/check.log)

@@ -6,8 +6,8 @@ set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set corner $::env(CLOCK_CORNER)
 set insertion_limit $::env(CLOCK_INSERTION_NS)
 set window_limit $::env(CLOCK_WINDOW_NS)
-set tap_least $::env(TAP_OFFSET_MIN_NS)
-set tap_most $::env(TAP_OFFSET_MAX_NS)
+set tap_planned $::env(TAP_OFFSET_PLANNED_NS)
+set tap_tolerance $::env(TAP_OFFSET_TOLERANCE_NS)
 # IHP's fanout limit of 8 binds the clock nets too.
 set most_sinks 8
 
@@ -198,8 +198,10 @@ if {[llength $offsets]} {
     set detail [format "%.3f to %.3f ns after B_CLK (%s, %s)" \
                     [lindex $least 0] [lindex $most 0] [lindex $least 1] [lindex $most 1]]
     if {$corner eq "slow"} {
-        result [expr {[lindex $least 0] >= $tap_least && [lindex $most 0] <= $tap_most}] "tap offset" \
-            [format "%s, %.2f to %.2f ns wanted" $detail $tap_least $tap_most]
+        set deviation [expr {max($tap_planned - [lindex $least 0], [lindex $most 0] - $tap_planned)}]
+        result [expr {$deviation <= $tap_tolerance}] "tap offset" \
+            [format "%s, %.3f ns at most from the planned %.2f ns, %.2f ns allowed" \
+                 $detail $deviation $tap_planned $tap_tolerance]
     } else {
         puts "note: tap offset $corner: $detail"
     }
