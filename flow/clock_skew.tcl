@@ -41,11 +41,11 @@ proc arrival {pin} {
 # Tap gates
 # The tap registers take the read data 5.7 ns after their SRAM's clock at the
 # slow corner with the late derate, more than a 6.0 ns cycle leaves after
-# uncertainty and setup. So a delay cell in front of each tap gate clocks its
-# registers a planned 0.45 ns after the SRAM, and the hop on to the filter,
+# uncertainty and setup. So each tap gate is clocked through a buffer or delay
+# cell, and its registers a planned 0.45 ns after the SRAM; the hop on to the filter,
 # which has most of a cycle to spare, gives that back. No scan chain starts or
-# ends on a tap (scan_stitch.tcl), so the taps are not port registers. The tree
-# builder takes no latency on pins, so this is done after the tree.
+# ends on a tap (scan_stitch.tcl), so the taps are not port registers.
+# The tree builder takes no latency on pins, so this is done after the tree.
 set planned_offset 0.45
 set tap_gates {}
 foreach sram [$block getInsts] {
@@ -70,24 +70,53 @@ proc tap_offset {sram tap} {
     expr {[arrival $tap/CLK] - [arrival $sram/B_CLK]}
 }
 
-# Each gate gets the delay cell whose offset comes nearest the plan.
-set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# A buffer chain of the tree that no longer drives anything goes.
+proc remove_dangling {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[$inst getMaster] eq "NULL" || ![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+            return
+        }
+        set next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# The tree builder fed the tap gates and the SRAM read gates from different
+# branches, so the 5% derates on those branches ate about 0.2 ns of the
+# offset at sign-off. Each delay cell therefore hangs from the leaf net of its
+# SRAM's read gate, and the two share the tree down to that leaf. Each gate
+# gets the buffer or delay cell whose offset comes nearest the plan.
+set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 dict for {gate found} $tap_gates {
     lassign $found sram tap
-    set delay [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $gate/CLK] \
-        -buffer_name tap_delay -net_name tap_delay_clock]
+    set read_gate [$block findInst [clock_source [[$block findInst $sram] findITerm B_CLK]]]
+    set leaf [[$read_gate findITerm CLK] getNet]
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $gate/CLK] \
+        -buffer_name tap_delay -net_name tap_delay_clock
+    set delay [[driver_of [[[$block findInst $gate] findITerm CLK] getNet]] getInst]
+    set input [$delay findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $leaf
+    remove_dangling $old
+    if {[llength [$leaf getITerms]] > 9} {
+        utl::error FLW 761 "Leaf net [$leaf getName] drives more than 8 clock pins with the tap delay of $gate."
+    }
     set best ""
     foreach cell $delay_cells {
-        replace_cell $delay $cell
+        replace_cell [$delay getName] $cell
         set error [expr {abs([tap_offset $sram $tap] - $planned_offset)}]
         if {$best eq "" || $error < [lindex $best 1]} {
             set best [list $cell $error]
         }
     }
-    replace_cell $delay [lindex $best 0]
-    set_dont_touch $delay
-    puts [format "Clock: taps of %s clocked %.3f ns after its read port through %s, %.2f ns planned" \
-        $sram [tap_offset $sram $tap] [lindex $best 0] $planned_offset]
+    replace_cell [$delay getName] [lindex $best 0]
+    set_dont_touch [$delay getName]
+    puts [format "Clock: taps of %s clocked %.3f ns after its read port through %s on %s, %.2f ns planned" \
+        $sram [tap_offset $sram $tap] [lindex $best 0] [$leaf getName] $planned_offset]
 }
 
 # Ungated branches
