@@ -21,7 +21,15 @@ if {$mode eq "shift"} {
     set core_period 6.0
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
+if {$mode eq "synthesis"} {
+    # Synthesis sees ideal clocks. The built tree's late derate on the
+    # branches that launch and capture do not share, and its skew, take
+    # about 0.3 ns more of the cycle at the slow corner, so synthesis builds
+    # the sums and their carry networks for that much less.
+    set_clock_uncertainty -setup 0.51 [get_clocks clk_core]
+} else {
+    set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
+}
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # Ring clock
