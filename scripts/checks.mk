@@ -155,7 +155,7 @@ define clock_tree
 	    $(OWN_ENV) $(CLOCK_LIMITS) CLOCK_CORNER=$$corner CLOCK_DEF=$(1) CLOCK_SPEF="$(3)" \
 	        CLOCK_SDC=constraints/cheju_mc.sdc $(OPENROAD_BATCH) $(OWN_SCRIPTS)/clock_tree.tcl \
 	        > $(2)/$$corner.log 2>&1 || status=1; \
-	    grep '^PASS\|^FAIL\|^note: tap\|^note: make-up\|^clock-tree' $(2)/$$corner.log; \
+	    grep '^PASS\|^FAIL\|^note: tap\|^note: latency\|^note: make-up\|^clock-tree' $(2)/$$corner.log; \
 	    tail -1 $(2)/$$corner.log | grep -q "^clock-tree $$corner: .* 0 failed" || status=1; \
 	done; exit $$status
 endef

@@ -189,6 +189,19 @@ dict for {name entry} $taps {
     }
     lappend offsets [list [expr {$arrival - [lindex [dict get $srams $read_clock] 1]}] $name]
 }
+# Latency of each bank's read clock and of its taps, for the run records
+set bank_taps [dict create]
+dict for {name entry} $taps {
+    dict lappend bank_taps [lindex $entry 2] [lindex $entry 1]
+}
+foreach read_clock [lsort [dict keys $bank_taps]] {
+    if {![dict exists $srams $read_clock]} continue
+    set latencies [dict get $bank_taps $read_clock]
+    puts [format "note: latency %s %s: B_CLK %.3f ns, taps %.3f to %.3f ns" $corner \
+        [string map {.u_sram/B_CLK ""} $read_clock] [lindex [dict get $srams $read_clock] 1] \
+        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
+
 result [expr {[llength $missing] == 0 && [llength $offsets] == 256}] "tap registers" \
     "[llength $offsets] tap registers, 256 expected, [llength [lsort -unique $missing]] SRAM read clocks not found"
 if {[llength $offsets]} {
