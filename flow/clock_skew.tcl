@@ -84,10 +84,11 @@ proc remove_dangling {net} {
     }
 }
 
-# The tree builder fed the tap gates and the SRAM read gates from different
-# branches, so the 5% derates on those branches ate about 0.2 ns of the
-# offset at sign-off. Each delay cell therefore hangs from the leaf net of its
-# SRAM's read gate, and the two share the tree down to that leaf. Each gate
+# The tree builder fed the tap gates and the SRAM read gates from leaves up
+# to 0.5 ns apart, so the offsets spread and the 5% derates on the unshared
+# branches took about 0.1 ns more at sign-off. Each delay cell therefore
+# hangs from the leaf net of its SRAM's read gate, and the two share the
+# tree down to that leaf. Each gate
 # gets the buffer or delay cell whose offset comes nearest the plan.
 set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 dict for {gate found} $tap_gates {
