@@ -7,7 +7,8 @@ specification (``plan.rst`` and ``interface.rst``). Each row gives the failing
 case, its severity, the fix and the run that covers it. A run named
 ``test=NAME`` is a run of the testbench. Serious means wrong pixels, lost or
 repeated beats, or a missed target. Minor means a wrong figure or an undefined
-rule.
+rule. Rows S1 to S5 came from the same kind of review of the plan for the
+166.7 MHz grade (``plan.rst``, SRAM read budget and Port budgets).
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +233,54 @@ These rows use the same columns.
        (release 1.3, ``plan.rst``, Metal-only patch).
      - ``test=settings``, zero width, zero height and both;
        ``runs/r20_zero_size.rst``; planted fault ``h6_zero_size_starts_frame``
+   * - S1
+     - At 6.0 ns the SRAM read needs its taps clocked about 0.3 to 0.45 ns
+       after ``B_CLK``. Five scan chains started and ended on tap
+       registers, which made them port registers, held within 0.5 ns of the
+       mean arrival at every corner, so an offset planned against the SRAM
+       alone could fail the sign-off's clocks check.
+     - serious
+     - No chain starts or ends on a tap (``scan_stitch.tcl``, held by the
+       floorplan check), and each bank's taps are clocked a planned 0.45 ns
+       after ``B_CLK`` through a buffer on the read gate's leaf net
+       (``plan.rst``, SRAM read budget).
+     - ``clocks`` and ``slack`` checks in both modes; own clock-tree check
+       against the plan; ``runs/r26_taps.rst``
+   * - S2
+     - The fill valids reach the enables of the clock gates that ``take``
+       drives, and a gate's clock pin arrives before the mean that the
+       3.9 ns input delay counts from. The worst such path had +0.892 ns at
+       7.142 ns, so about -0.25 ns was expected at 6.0 ns.
+     - serious
+     - The budget is derived in ``plan.rst`` (Port budgets) and the gate
+       enables are a class of their own in the path tables. The layout's
+       sizing closes them (-0.288 ns placed, +0.175 ns after the tree in the
+       trial); the write data could load every cycle if it did not.
+     - path tables ``make paths-cts`` and ``make paths-final``;
+       ``runs/r25_trial.rst``, ``runs/r26_taps.rst``
+   * - S3
+     - With the period goal listed in ``signoff/pending``, the sign-off
+       gives SIGNOFF OPEN and ``--release`` fails, so a fallback of signing
+       off the best period could not hold.
+     - minor
+     - Had 6.0 ns been missed after three attempts, the goal would stay
+       pending with its best figure and cause, and the README would state
+       that release 2.0 is not signed off at 6.0 ns. It was met.
+     - the release run's verdict, quoted in the README
+   * - S4
+     - A power cap of 78 mW scaled to 6.0 ns (92.8 mW) would have passed a
+       layout 10% worse than release 1.3, whose 70.28 mW is 83.7 mW at
+       6.0 ns for the same energy per workload.
+     - minor
+     - Goal ``power_mw`` at most 88 mW, 5% over release 1.3's energy per
+       workload.
+     - ``goals`` check of the whole sign-off
+   * - S5
+     - ``clk_ring`` stays at 40 ns, so a hand-over takes more core cycles
+       at 6.0 ns, and frame starts and wake-ups after it fall on other
+       cycles. Asking for release 1.3's cycle counts in every run would
+       flag a fault that is not there.
+     - minor
+     - Every run must give the same outputs, the workload 17,563 cycles,
+       and the locked testbench must pass unchanged.
+     - ``bench`` check at 6.0 ns; ``runs/r25_trial.rst``

@@ -12,7 +12,7 @@ Ports
 =================== ===== ===== ========= =====================================
 port                dir   width clock     function
 =================== ===== ===== ========= =====================================
-clk_core            in    1               core clock, 140 MHz
+clk_core            in    1               core clock, 166.7 MHz (release 1.3: 140)
 rst_core_n          in    1               core reset, asynchronous, active low
 clk_ring            in    1               ring clock, 25 MHz, asynchronous
 rst_ring_n          in    1               ring reset, asynchronous, active low

@@ -6,8 +6,10 @@ Cheju-MC is the motion compensator of a 1080p60 frame-rate converter. For every
 splits the quad into leaves of 16, 8 or 4 pixels where the motion is uneven,
 forms a bilinear vector for each output pixel, and blends quarter-pel samples
 fetched from two reference windows, one of the previous frame and one of the
-next. It is one flat macro, ``cheju_mc``, on IHP SG13G2 at 140 MHz, with eight
-256x32 two-port SRAMs and about 31,000 standard cells.
+next. It is one flat macro, ``cheju_mc``, on IHP SG13G2 with eight 256x32
+two-port SRAMs and about 31,000 standard cells, in two speed grades of the
+same function, pins and outline: 166.7 MHz (release 2.0) and 140 MHz
+(release 1.3).
 
 Every number that the RTL, the reference model, the testbench and the layout
 need is given here. What is seen at the ports and through the settings ring is
@@ -263,12 +265,13 @@ Clocking
 clock     port       functional   uncertainty,       scan shift
                                   setup and hold
 ========= ========== ============ ================== ============
-core      clk_core   7.142 ns     0.21 ns, 0.05 ns   40 ns
+core      clk_core   6.0 ns       0.21 ns, 0.05 ns   40 ns
 ring      clk_ring   40 ns, async 1.0 ns, 0.05 ns    40 ns
 ========= ========== ============ ================== ============
 
-The two clocks are asynchronous in both modes and meet only in the settings
-hand-over. Setup is met at the slow corner (1.08 V, 125 C) and hold at the
+The 140 MHz grade (release 1.3) runs ``clk_core`` at 7.142 ns, the longest
+period allowed. The two clocks are asynchronous in both modes and meet only
+in the settings hand-over. Setup is met at the slow corner (1.08 V, 125 C) and hold at the
 slow and fast corners, with 5% OCV derates.
 
 The main clock gate sits next to the ``clk_core`` pin on the south edge. Only
@@ -285,15 +288,23 @@ root would be clocked 1.5 to 2.5 ns early.
 
 Each SRAM port clock has its own gate at the macro, enabled only in cycles
 that read or write that bank. That is sixteen gates below the main one. The
-tap registers are clocked a few hundred ps after their SRAM's ``B_CLK``, and
-the tap-to-filter hop gives that time back (see SRAM read budget). Apart from
+tap registers are clocked a planned 0.45 ns after their SRAM's ``B_CLK``, and
+the tap-to-filter hop gives that back (see SRAM read budget). Apart from
 the taps, the tree is built for low skew.
+
+Synthesis sees ideal clocks, so it times ``clk_core`` with 0.51 ns of setup
+uncertainty in place of 0.21 ns. The extra 0.3 ns stands for the 5% late
+derate on the tree's unshared branches (about 2 ns deep behind the main gate)
+and the skew, and it makes synthesis build the steppers' 23-bit sums with
+carry networks wide enough for the cycle.
 
 ``clk_ring`` clocks only the ring's shift and hold registers and the ring side
 of the hand-over, next to the south pins. Every clock gate, inferred or
 instantiated, takes ``scan_en`` as its test enable, so the whole tree runs in
 scan shift. Chains 0 to 7 are on ``clk_core`` and chain 8 on ``clk_ring``, so
-no chain crosses a clock.
+no chain crosses a clock. A chain's first and last registers sit on scan port
+paths, which makes them port registers, so no chain starts or ends on a tap
+register or a synchronizer stage.
 
 Resets
 ------
@@ -568,10 +579,12 @@ spare and back, so each leg adds the reach in Metal2 to Metal5, about
 2.07 Ohm/um). At the slow corner the slowest spare, ``sg13g2_o21ai_1``,
 takes 0.56 ns longer to drive such a leg than a local load, and a
 ``sg13g2_buf_2`` driving the leg to the spare adds 0.13 ns. Together that is
-0.69 ns, a tenth of the 7.142 ns period and within the design's worst setup
-slack (0.73 ns at the slow corner), so a fix through any spare in reach
-closes even on the worst path. A longer leg can be driven from the
-cluster's ``sg13g2_buf_4``, which loses only 0.08 ns to 280 um.
+0.69 ns, about a ninth of the 6.0 ns period. That is more than the worst
+setup slack of the 166.7 MHz grade (about 0.3 ns at the slow corner), so a
+fix on one of its tightest paths (the SRAM read, the steppers' sums, the fill
+inputs) needs a spare nearer than the reach, or the buffer. A longer leg can
+be driven from the cluster's ``sg13g2_buf_4``, which loses only 0.08 ns to
+280 um.
 
 ``scripts/spare_sites.py`` chooses the cluster sites from release 1.1's
 placement. It covers the free rows (everything outside the SRAMs and their
@@ -632,7 +645,8 @@ simulation of their transistor netlists at the typical corner
 35.5 fF for ``sg13g2_decap_8``, about 2.5 to 2.8 fF/um2.
 
 At 140 MHz the standard cells' workload power (about 37 mW) is a charge of
-about 220 pC a cycle, or 180 pF switched at 1.2 V. The block's decaps hold
+about 220 pC a cycle, or 180 pF switched at 1.2 V. At 166.7 MHz the charge a
+cycle is about the same, since the energy per workload is. The block's decaps hold
 about 2.1 nF, eleven times that, so a whole cycle's charge drawn from them
 alone would lower the supply by about 0.1 V. This is an estimate from the
 charge per cycle; the supply's dynamic drop was not simulated. Their leakage, about 46 uW at the typical corner, is under 0.1% of
@@ -641,64 +655,68 @@ the workload power. The figures by region are in ``runs/r15_spares.rst``.
 Metal-only patch
 ----------------
 
-Release 1.3 brings the rule on zero sizes (Settings) into release 1.2's
-layout in metal only, as the chip team would after its base masks are made.
-In the RTL the rule is one register's next state: the pending copy's
-``enable`` takes ``transfer_data[0] & |width & |height`` at a hand-over
-(``settings_core``). In release 1.2's netlist that register's data comes from
-an ``sg13g2_o21ai_1`` (``_19638_``) whose input A1 takes ``~transfer_data[0]``.
-The patch feeds A1 with ``~(transfer_data[0] & |width & |height)`` instead,
-built from 18 spares of clusters 24 and 29, the two nearest the transfer
-register (about 100 and 250 um away):
-
-* four ``nor2`` and two ``nand2`` give ``|width`` as two halves,
-* two ``mux2`` used as OR gates (select and A1 on one bit), four inverters
-  and two ``nand2`` give the height's bits as four pair ORs,
-* an ``a21oi`` and an ``o21ai`` turn those into the height's two zero terms,
-  the second gated with ``transfer_data[0]``, and
-* an ``a21oi`` and an ``o21ai`` combine them with ``~transfer_data[0]``
-  (the old A1 net) and the width.
-
-Each cluster gives all its logic spares but the buffers and the XOR, so a
-third cluster was not needed. The transfer register's bits that reset to 1
-are held inverted in their flops; the patch takes them from the inverters
-behind. ``flow/patch_gates.txt`` lists every cell with its function and pins.
-
-The patch is routed on Metal2 to Metal4 in a session of its own
-(``make patch``). The router rips up and reroutes the neighbours of what it
-routes, whatever their wire type, so every other net is made a special net
-with its wires as fixed shapes first. Only the 40 nets whose pins change are
-routed: the 18 new ones, the 16 transfer-register nets and the enable's old
-A1 net that gain a load, and four tie nets that lose one. Two tie nets keep
-their tie cell alone. Those nets, and nothing else, are then spliced into
-release 1.2's DEF, so every cell, fill and decap included, stays where it
-was, every other net keeps its wiring, and Metal5, Via4 and the layers
-above stay as they were. The paths are clock crossings from ``clk_ring``,
-timed to one core period, so the long legs between the clusters cost
-nothing that matters. The sign-off's frozen check holds the base layers and
-the held layers against release 1.2's layout, and ``make check-masks``
-compares the two GDS files layer by layer.
+Release 1.3 brought the rule on zero sizes (Settings) into release 1.2's
+layout in metal only, with 18 spares of clusters 24 and 29, and kept every
+base layer; ``make release-1.3`` rebuilds it from its commit. Release 2.0
+lays out release 1.3's RTL anew, so the rule is in the netlist and every
+spare is free again.
 
 SRAM read budget
 ----------------
 
 The read from a bank to its tap register is the tightest path of the block.
+At 6.0 ns it does not close with the taps clocked with their SRAM.
 
-=================================== ========
-slow corner                         ns
-=================================== ========
-``clk_core`` period                 7.142
-``B_CLK`` to ``B_DOUT``             5.4
-the same with the 5% late derate    5.7
-setup uncertainty                   0.21
-tap register setup, scan flop       0.38
-left for wire and clock skew        0.85
-=================================== ========
+===================================== ========
+slow corner                           ns
+===================================== ========
+``clk_core`` period                   6.0
+``B_CLK`` to ``B_DOUT``               5.4
+the same with the 5% late derate      5.7
+setup uncertainty                     0.21
+tap register setup, scan flop         0.38
+left for wire and clock skew          -0.29
+planned tap offset after ``B_CLK``    0.45
+left after the offset                 0.16
+===================================== ========
 
 So each tap register is placed within about 50 um of its ``B_DOUT`` pin, has
-nothing in front of its D input, and is clocked a few hundred ps after its
-SRAM. The tap-to-filter hop runs along the channel to the spine and has a
-whole cycle, so it gives that time back.
+nothing in front of its D input, and is clocked 0.45 ns after its SRAM, with
+0.15 ns either way allowed. The offset is built after the tree. Each bank's
+tap gate is clocked through one buffer or delay cell that hangs from the
+same leaf net as the bank's read gate, and the cell is the one of
+``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd1_1`` to ``sd3_1``
+whose offset comes nearest the plan. Sharing the leaf matters. Fed from
+leaves up to 0.5 ns apart, the offsets spread with the tree, and the late and
+early derates on about 1.7 ns of unshared clock path took 0.09 ns of them.
+Behind the shared leaf only the read gate, the buffer, the tap gate and its
+two levels of inverters differ, about 0.7 ns, whose derates cost about
+0.035 ns.
+
+Every bank has the same plan at the slow corner:
+
+=================================== ==================================
+clock pin                           planned latency
+=================================== ==================================
+``B_CLK``, behind the read gate     the tree's insertion (about 2.4 ns),
+                                    within 0.5 ns of the mean
+tap registers                       ``B_CLK`` + 0.45 ns, +/- 0.15 ns
+filter registers                    the tree's insertion
+=================================== ==================================
+
+The tap-to-filter hop launches 0.45 ns late and is captured at about the
+mean. Of its 6.0 ns cycle it keeps 6.0 - 0.45 - 0.21 - 0.38 (setup) - 0.45
+(clock to output) = 4.5 ns for the filter's select logic and the wire along
+the channel to the spine. Hold is checked at the fast corner on the same
+paths. There the offset shrinks to about 0.2 ns, and ``B_CLK`` to ``B_DOUT``
+takes over 1.5 ns, so the read keeps more than 1 ns of hold. The hop gains
+the offset on hold, since it launches late.
+
+No scan chain starts or ends on a tap register. A chain's end register is a
+port register, which must stay within 0.5 ns of the mean arrival, so a tap
+there would bound the offset to what the sign-off's port-skew bound leaves.
+The SRAMs are not clocked early instead, because ``B_MEN`` needs 0.3 to
+1.0 ns of setup.
 
 SRAM inputs need about 1 ns of hold at the slow corner and 0.4 ns at the fast
 one. Hold buffers therefore go on the bank side of the address register, where
@@ -713,18 +731,34 @@ register is clocked within 500 ps of that mean.
 
 ============== =============== ====== =========== ========= =============
 interface      ports           edge   delay in    left of   after 0.21 ns
-                                      and out     7.142 ns  uncertainty
+                                      and out     6.0 ns    uncertainty
 ============== =============== ====== =========== ========= =============
-node vectors   ``node_*``      west   2.9 ns      4.24 ns   4.03 ns
-previous fill  ``fill_prev_*`` north  3.9 ns      3.24 ns   3.03 ns
-next fill      ``fill_next_*`` north  3.9 ns      3.24 ns   3.03 ns
-pixel output   ``pix_*``       east   3.2 ns      3.94 ns   3.73 ns
+node vectors   ``node_*``      west   2.9 ns      3.1 ns    2.89 ns
+previous fill  ``fill_prev_*`` north  3.9 ns      2.1 ns    1.89 ns
+next fill      ``fill_next_*`` north  3.9 ns      2.1 ns    1.89 ns
+pixel output   ``pix_*``       east   3.2 ns      2.8 ns    2.59 ns
 ============== =============== ====== =========== ========= =============
 
 What is left covers the input buffer, wire and setup of an input register, or
 the clock-to-output, wire and output buffer of an output register, together
-with that register's clock offset from the mean. The fill links, the
-tightest, keep about 2.5 ns after a 0.5 ns offset. The ring ports have 16 ns
+with that register's clock offset from the mean. The budgets are in ns and
+stay as they were at 7.142 ns, so the faster grade takes all of the 1.142 ns
+from what is left inside. The fill links, the tightest, keep about 1.4 ns
+after a 0.5 ns offset. In operation the scan ports are held to half a core
+period, 3.0 ns.
+
+A fill valid also reaches the enables of the clock gates of the registers
+that its fill unit loads on a taken beat (write data, write address and the
+beat, row, strip and quad-row counters), through ``take``, the valid and the
+ready. A gate's clock pin is above its registers' small tree, so it arrives
+about 0.5 ns before the mean that the input delay counts from, and the
+gate's enable latch must settle by then. Of the fill link's 1.89 ns that
+leaves about 1.2 ns for the input buffer, the wire from the north pins and
+the ``take`` logic. The layout closes it by sizing that path, and the class
+is reported on its own (``make paths-cts``, ``make paths-final``). Should it
+fall short, the write data and address can load on every cycle, since the
+SRAM write enable qualifies the write, and the counters can keep their hold
+multiplexers, with no change of cycle. The ring ports have 16 ns
 in and out of the 40 ns ``clk_ring`` period, which leaves 23 ns after the
 1.0 ns uncertainty. In scan shift every port has 16 ns of 40 ns.
 
