@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 NODE_FIFO_QUADS ?= 2
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CORE_PERIOD := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("design.json"))["clocks"] if clock["port"] == "clk_core"))')
 SDC := constraints/cheju_mc.sdc
 CONFIG := signoff/cheju_mc.toml
 
@@ -422,7 +423,7 @@ handoff_checks = \
 	    liberty) env HANDOFF_LEF=$(1)/cheju_mc.lef \
 	             HANDOFF_MODELS="$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode) $(corner) $(1)/cheju_mc_$(mode)_$(corner).lib))" \
 	             $(HANDOFF_STA) scripts/check_handoff_liberty.tcl;; \
-	    netlist) env HANDOFF_DIR=$(1) HANDOFF_LIBERTY="$(call corner_liberty,typ)" \
+	    netlist) env HANDOFF_DIR=$(1) HANDOFF_LIBERTY="$(call corner_liberty,typ)" HANDOFF_CORE_PERIOD=$(CORE_PERIOD) \
 	             HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
 	             $(HANDOFF_STA) scripts/check_handoff_netlist.tcl;; \
 	    esac > $(2)/check_$$check.log 2>&1; status=$$?; \

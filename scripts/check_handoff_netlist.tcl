@@ -240,7 +240,7 @@ foreach corner $::env(HANDOFF_CORNERS) {
 }
 
 # Constraints of each mode, read without the mode variable
-set periods {func {clk_core 7.142 clk_ring 40.0} shift {clk_core 40.0 clk_ring 40.0}}
+set periods [list func [list clk_core $::env(HANDOFF_CORE_PERIOD) clk_ring 40.0] shift {clk_core 40.0 clk_ring 40.0}]
 foreach mode $::env(HANDOFF_MODES) {
     set sdc $folder/cheju_mc_$mode.sdc
     if {[catch {read_sdc $sdc} error]} {

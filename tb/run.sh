@@ -19,13 +19,15 @@ verilator --binary --timing -j 3 --top-module cheju_mc_tb -Mdir "$build/obj" \
   $root/tb/cheju_mc_model.sv $root/tb/cheju_mc_stimulus.sv $root/tb/cheju_mc_tb.sv \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
+period=$(python3 -c 'import json, sys; print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"))' "$root/design.json")
+
 status=0
 while read -r run; do
   [ -z "$run" ] && continue
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/$name.log"
   start=$(date +%s.%N)
-  (cd "$root" && "$build/obj/Vcheju_mc_tb" $run +period_ns=7.142) > "$log" 2>&1 || true
+  (cd "$root" && "$build/obj/Vcheju_mc_tb" $run +period_ns=$period) > "$log" 2>&1 || true
   end=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then

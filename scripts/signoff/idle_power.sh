@@ -40,7 +40,9 @@ verilator --cc --exe --build --timing --trace-saif --trace-underscore -j "${THRE
 # The sustained window and an idle in mid-frame come from the workload. The
 # idle that the block spends most time in, between frames with both fill
 # sources offering the next frame's first beat, comes from test=idle.
-bench="$work/obj/Vpower +period_ns=7.142"
+period=$(python3 -c 'import json, sys; print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"))' "$root/design.json") \
+    || fail "no clk_core period in design.json"
+bench="$work/obj/Vpower +period_ns=$period"
 for test in workload idle; do
     (cd "$root" && $bench +test=$test) > "$work/$test.log" 2>&1
     grep '^FIGURE \(busy\|idle\|between_frames\)_' "$work/$test.log"

@@ -2,7 +2,8 @@
 `timescale 1ns / 1ps
 
 module reset_x_tb;
-  localparam real CORE_PERIOD_NS = 7.142;
+  // clk_core as in design.json
+  localparam real CORE_PERIOD_NS = 6.0;
   localparam real RING_PERIOD_NS = 40.0;
   localparam int  RESET_CYCLES = 8;
   localparam int  CHECK_CYCLES = 400;
