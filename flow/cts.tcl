@@ -24,9 +24,10 @@ proc driver_of {net} {
 }
 
 # The input port behind a net, through the buffers and inverter pairs that the
-# flow and its repairs put on ports
+# flow and its repairs put on ports. Placement's repair put four of them
+# between fill_next_valid and its wake-up flop, so up to eight are followed.
 proc input_port {net} {
-    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
                 return $bterm
