@@ -70,6 +70,28 @@ proc tap_offset {sram tap} {
     expr {[arrival $tap/CLK] - [arrival $sram/B_CLK]}
 }
 
+# The nearest net at or above a leaf that has room for one more clock pin
+# and the leaf's polarity, or "" if the tree above holds other cells
+proc tap_source {leaf} {
+    set net $leaf
+    set inverted 0
+    while {$inverted || [llength [$net getITerms]] > 8} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [[[$driver getInst] getMaster] getName]
+        if {![regexp {_(buf|inv)_} $cell]} {
+            return ""
+        }
+        if {[string match *_inv_* $cell]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
 # A buffer chain of the tree that no longer drives anything goes.
 proc remove_dangling {net} {
     while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
@@ -88,13 +110,18 @@ proc remove_dangling {net} {
 # to 0.5 ns apart, so the offsets spread and the 5% derates on the unshared
 # branches took about 0.1 ns more at sign-off. Each delay cell therefore
 # hangs from the leaf net of its SRAM's read gate, and the two share the
-# tree down to that leaf. Each gate
-# gets the buffer or delay cell whose offset comes nearest the plan.
+# tree down to that leaf. Where the leaf already drives eight pins, the
+# fan-out limit, the cell hangs from the nearest net above it with room and
+# the same polarity. Each gate gets the buffer or delay cell whose offset
+# comes nearest the plan.
 set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 dict for {gate found} $tap_gates {
     lassign $found sram tap
     set read_gate [$block findInst [clock_source [[$block findInst $sram] findITerm B_CLK]]]
-    set leaf [[$read_gate findITerm CLK] getNet]
+    set leaf [tap_source [[$read_gate findITerm CLK] getNet]]
+    if {$leaf eq ""} {
+        utl::error FLW 761 "No net of the tree above [$read_gate getName] has room for the tap delay of $gate."
+    }
     insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $gate/CLK] \
         -buffer_name tap_delay -net_name tap_delay_clock
     set delay [[driver_of [[[$block findInst $gate] findITerm CLK] getNet]] getInst]
@@ -103,9 +130,6 @@ dict for {gate found} $tap_gates {
     $input disconnect
     $input connect $leaf
     remove_dangling $old
-    if {[llength [$leaf getITerms]] > 9} {
-        utl::error FLW 761 "Leaf net [$leaf getName] drives more than 8 clock pins with the tap delay of $gate."
-    }
     set best ""
     foreach cell $delay_cells {
         replace_cell [$delay getName] $cell
