@@ -18,3 +18,37 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
     utl::error FLW 720 "Pins without a place from release 1.0: [join $unplaced {, }]"
 }
+
+# Fill write registers under their pins
+# Every port is registered next to its pin. The fill units' write data and
+# write address registers take the fill data straight from the north pins,
+# and placement had drawn those of the next-frame unit toward its SRAMs on
+# the south side, 900 um from their pins, so the input wire missed the fill
+# link's budget. A region in the band under the fill pins holds them there;
+# the hop on to the SRAMs has most of a cycle.
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set xs {}
+foreach bterm [$block getBTerms] {
+    if {![string match fill_*_data* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set margin [expr {40 * $micron}]
+set depth [expr {150 * $micron}]
+set region [odb::dbRegion_create $block fill_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[$core yMax] - $depth}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [$core yMax]
+set group [odb::dbGroup_create $region fill_registers]
+set members 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_fill_(prev|next)\.write_data\\\[} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {$members != 128} {
+    utl::error FLW 721 "Found $members fill write data registers, not 128."
+}
+puts "Pins: $members fill write data registers held under the fill pins"
