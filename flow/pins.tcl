@@ -20,12 +20,12 @@ if {[llength $unplaced]} {
 }
 
 # Fill write registers under their pins
-# Every port is registered next to its pin. The fill units' write data and
-# write address registers take the fill data straight from the north pins,
-# and placement had drawn those of the next-frame unit toward its SRAMs on
-# the south side, 900 um from their pins, so the input wire missed the fill
-# link's budget. A region in the band under the fill pins holds them there;
-# the hop on to the SRAMs has most of a cycle.
+# Every port is registered next to its pin. The fill units' write data
+# registers take the fill data straight from the north pins, and placement
+# had drawn those of the next-frame unit toward its SRAMs on the south side,
+# 900 um from their pins, so the input wire missed the fill link's budget. A
+# region in the band under the fill pins holds them there, and the hop on to
+# the SRAMs, which has most of a cycle, takes the distance.
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set xs {}
