@@ -23,9 +23,9 @@ if {[llength $unplaced]} {
 # Every port is registered next to its pin. The fill units' write data
 # registers take the fill data straight from the north pins, and placement
 # had drawn those of the next-frame unit toward its SRAMs on the south side,
-# 900 um from their pins, so the input wire missed the fill link's budget. A
-# region in the band under the fill pins holds them there, and the hop on to
-# the SRAMs, which has most of a cycle, takes the distance.
+# about 1,100 um from their pins, so the input wire missed the fill link's
+# budget. A region in the band under the fill pins holds them there, and the
+# hop on to the SRAMs, which has most of a cycle, takes the distance.
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set xs {}

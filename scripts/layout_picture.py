@@ -51,7 +51,8 @@ for listed in args.mark_listed:
 for number, (name_pattern, color) in enumerate(marks):
     marker = layout.layer(1000 + number, 0)
     half = int((1.5 if args.window else 6.0) / layout.dbu)
-    pattern = re.compile(r"^\s*-\s+" + name_pattern + r"\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)", re.M)
+    pattern = re.compile(r"^\s*-\s+" + name_pattern + r"\s+\S+(?:\s+\+\s+SOURCE\s+\S+)?\s+\+\s+(?:PLACED|FIXED)"
+                         r"\s+\(\s*(-?\d+)\s+(-?\d+)", re.M)
     for x, y in pattern.findall(text):
         x = int(int(x) / units / layout.dbu)
         y = int(int(y) / units / layout.dbu)
