@@ -7,8 +7,7 @@ specification (``plan.rst`` and ``interface.rst``). Each row gives the failing
 case, its severity, the fix and the run that covers it. A run named
 ``test=NAME`` is a run of the testbench. Serious means wrong pixels, lost or
 repeated beats, or a missed target. Minor means a wrong figure or an undefined
-rule. Rows S1 to S5 came from the same kind of review of the plan for the
-166.7 MHz grade (``plan.rst``, SRAM read budget and Port budgets).
+rule.
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +232,23 @@ These rows use the same columns.
        (release 1.3, ``plan.rst``, Metal-only patch).
      - ``test=settings``, zero width, zero height and both;
        ``runs/r20_zero_size.rst``; planted fault ``h6_zero_size_starts_frame``
+
+Review of the 166.7 MHz plan
+----------------------------
+
+The plan for the faster grade (``plan.rst``, SRAM read budget, Port budgets
+and the sign-off goals) was reviewed in the same way before its layout work.
+These rows use the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - row
+     - case
+     - severity
+     - fix
+     - covered by
    * - S1
      - At 6.0 ns the SRAM read needs its taps clocked about 0.3 to 0.45 ns
        after ``B_CLK``. Five scan chains started and ended on tap
@@ -242,8 +258,8 @@ These rows use the same columns.
      - serious
      - No chain starts or ends on a tap (``scan_stitch.tcl``, held by the
        floorplan check), and each bank's taps are clocked a planned 0.45 ns
-       after ``B_CLK`` through a buffer on the read gate's leaf net
-       (``plan.rst``, SRAM read budget).
+       after ``B_CLK`` through a buffer on the read gate's leaf net, or the
+       nearest net above it with room (``plan.rst``, SRAM read budget).
      - ``clocks`` and ``slack`` checks in both modes; own clock-tree check
        against the plan; ``runs/r26_taps.rst``
    * - S2
@@ -255,7 +271,8 @@ These rows use the same columns.
      - The budget is derived in ``plan.rst`` (Port budgets) and the gate
        enables are a class of their own in the path tables. The layout's
        sizing closes them (-0.288 ns placed, +0.175 ns after the tree in the
-       trial); the write data could load every cycle if it did not.
+       trial, +0.193 ns in release 2.0). Should it not, the write data can
+       load every cycle.
      - path tables ``make paths-cts`` and ``make paths-final``;
        ``runs/r25_trial.rst``, ``runs/r26_taps.rst``
    * - S3
@@ -269,7 +286,7 @@ These rows use the same columns.
      - the release run's verdict, quoted in the README
    * - S4
      - A power cap of 78 mW scaled to 6.0 ns (92.8 mW) would have passed a
-       layout 10% worse than release 1.3, whose 70.28 mW is 83.7 mW at
+       layout 11% worse than release 1.3, whose 70.28 mW is 83.7 mW at
        6.0 ns for the same energy per workload.
      - minor
      - Goal ``power_mw`` at most 88 mW, 5% over release 1.3's energy per

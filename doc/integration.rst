@@ -2,12 +2,40 @@ Cheju-MC integration notes
 ==========================
 
 Cheju-MC is delivered as one flat hard macro, ``cheju_mc``, on IHP SG13G2. It
-runs at 140 MHz on ``clk_core``, holds eight 256x32 two-port SRAMs and takes
-its settings over a serial ring on ``clk_ring``. The outline is 1,935.625 by
+runs at 166.7 MHz on ``clk_core`` in release 2.0 (140 MHz in release 1.3, the
+slower grade), holds eight 256x32 two-port SRAMs and takes its settings over
+a serial ring on ``clk_ring``. The outline is 1,935.625 by
 1,303.815 um (2,523,697 um2), and the core inside it 1,895.0 by 1,258.7 um.
 The ports and the settings ring are specified in ``interface.rst``, and the
 floorplan, clocking and budgets in ``plan.rst``. These notes collect what the
 chip needs beyond the views themselves.
+
+Release 2.0 against release 1.3
+-------------------------------
+
+Release 2.0 is the 166.7 MHz grade of the same block. Its RTL is release
+1.3's, so it behaves as release 1.3 at every port, but the layout is new, so
+a chip takes it as a new macro in release 1.3's place.
+
+* Clock: ``clk_core`` at 6.0 ns in ``func``, from 7.142 ns. Scan shift at
+  25 MHz and ``clk_ring`` at 40 ns are unchanged, and so are the port
+  budgets in ns (Port budgets, below), so the chip's side of every link
+  keeps the same external delays. Each reset is bounded to one core period,
+  now 6.0 ns.
+* Power: 85.38 mW on the sustained workload at 6.0 ns (standard cells
+  45.52 mW, SRAMs 39.86 mW), against 70.28 mW at 7.142 ns, so 2% more
+  energy a workload. Idle takes 1.16 mW, 2.5% of the workload's
+  standard-cell power (Idle and power, below).
+* Masks: every mask is new. The cells, their places, the wiring and the
+  spare clusters (31 of them, 558 cells, none used) follow the new layout.
+* Unchanged: the pins, their layers, shapes and order, the outline and
+  core, the supply pins and straps, the keep-outs, both resets, the ring
+  register map and the function. The sign-off's frozen check holds pins,
+  pin order and outline to release 1.3's layout.
+* Changed views: the timing models at all corners (new insertion delays,
+  mean about 2.6 ns at the slow corner against 2.7 ns), the SPEF, the
+  netlists, the scan chains (same count and lengths, new order and ends, no
+  end on a tap register) and the spare table.
 
 Release 1.3 against release 1.2
 -------------------------------
@@ -22,7 +50,7 @@ so a chip whose base masks carry release 1.2 takes it with new metal masks.
   Metal5, Via4, TopVia1, TopMetal1 and TopVia2 and TopMetal2. Via1, Metal2,
   Via2, Metal3, Via3 and Metal4 differ, so six masks are new. The per-layer
   comparison of the two GDS files is in ``runs/r21_patch.rst``
-  (``make check-masks``).
+  (``make check-masks`` in release 1.3's checkout).
 * Cells: no cell is added, removed, moved or resized. 18 spares of clusters
   24 and 29 are used; ``cheju_mc_spares.txt`` marks them with their
   function and lists their pins, and the other 522 spares stay tied.
@@ -110,7 +138,7 @@ built from.
 ========================== ============================================ ==========================
 file                       content                                      built by
 ========================== ============================================ ==========================
-``cheju_mc.gds``           the routed block with the kit's SRAM         ``make patch``
+``cheju_mc.gds``           the routed block with the kit's SRAM         ``make eco``
                            layouts merged in, without metal fill
 ``cheju_mc.lef``           abstract: outline, pins, obstructions        ``make handoff``
 ``cheju_mc_func_*.lib``    timing models of mode ``func`` at the        ``make handoff``
@@ -142,7 +170,7 @@ fail on each. It takes about four minutes.
 
 The GDS contains the eight SRAM instances with the kit's full layout, about
 2.3 million shapes under each, and no fill shapes. The kit needs no well-tap
-cells, so the two netlists differ only in the fill cells. Both keep the 30
+cells, so the two netlists differ only in the fill cells. Both keep the 20
 antenna diodes, which LVS needs.
 
 The timing models are written in one session for each mode and corner,
@@ -232,14 +260,14 @@ The straps were sized in release 1.0 from the block's supply current then:
 drawn evenly along its 1,935.6 um. Fed from both of the block's edges, a 10
 um TopMetal2 strap (0.0145 ohm per square, 2.8 ohm across the block) then
 drops 4.5 mV (0.38%) at the middle, and carries a tenth of its current
-limit. Release 1.1 draws 70.6 mW, 59 mA, so the same straps drop 3.4 mV
-(0.29%). The sign-off analyses the block's own drop from exactly these 162
-crossings of each net (``[power] sources`` in
-``signoff/cheju_mc.supply.toml``): 0.85 mV, 0.07% of the supply.
+limit. Release 2.0 draws 85.4 mW at 6.0 ns, 71 mA, so the same straps drop
+about 4.2 mV (0.35%). The sign-off analyses the block's own drop from exactly
+these 162 crossings of each net (``[power] sources`` in
+``signoff/cheju_mc.supply.toml``): 1.51 mV, 0.125% of the supply.
 
 The specification allows 3% of static drop on each rail. The block and the
-straps over it take 0.36%, so 2.64% (31.7 mV) is left to the chip's grid and
-its bumps up to the block's edges. A chip that keeps release 1.0's share of
+straps over it take about 0.47%, so about 2.53% (30.3 mV) is left to the
+chip's grid and its bumps up to the block's edges. A chip that keeps release 1.0's share of
 2.55% keeps a margin. Fewer or narrower straps cost that share in
 proportion: with three straps of each net the drop along them doubles to
 0.57%.
@@ -253,7 +281,7 @@ Clocks and resets
 ================ ================================ ============================
 port             func                             shift
 ================ ================================ ============================
-``clk_core``     140 MHz (7.142 ns)               25 MHz
+``clk_core``     166.7 MHz (6.0 ns)               25 MHz
 ``clk_ring``     25 MHz, asynchronous to          25 MHz
                  ``clk_core``
 ``rst_core_n``   asynchronous, active low         bypassed by ``test_mode``
@@ -315,14 +343,14 @@ fill links     ``fill_prev_*``, ``fill_next_*``  north  3.9 ns   16 ns
 pixel output   ``pix_valid``, ``pix_ready``,     east   3.2 ns   16 ns
                ``pix_data``, ``pix_pos``
 settings ring  ``ring_*``, against ``clk_ring``  south  16 ns    16 ns
-scan chains    ``scan_in``, ``scan_out``         south  3.571 ns 16 ns
+scan chains    ``scan_in``, ``scan_out``         south  3.0 ns   16 ns
 ============== ================================= ====== ======== ===========
 
 ``scan_in[8]`` and ``scan_out[8]`` count against ``clk_ring``, the other
 scan ports against ``clk_core``. In ``func`` the scan ports carry no data,
 and the block holds them to half a core period so that their paths stay
 short beside the port registers. Each reset is bounded to one core period
-(7.142 ns) from its pin to every register it reaches, and has no hold check.
+(6.0 ns) from its pin to every register it reaches, and has no hold check.
 ``scan_en`` and ``test_mode`` are constants in both modes and get no budget.
 Inside the block ``scan_en`` was given a buffer tree within one core period.
 
@@ -401,21 +429,22 @@ strip slot full, is measured too (``mid_frame_idle_power.rpt`` in
 of the two.
 
 ======================================== =========== ========= =========
-window                                   standard    SRAMs, mW share of
+window, at 6.0 ns                        standard    SRAMs, mW share of
                                          cells, mW             workload
 ======================================== =========== ========= =========
-sustained workload                       36.99       33.46     100%
-idle between frames, no quad pending     0.88        0.0013    2.4%
-idle in mid-frame, every slot full       0.88        0.0013    2.4%
+sustained workload                       45.75       39.83     100%
+idle between frames, no quad pending     1.16        0.0013    2.5%
+idle in mid-frame, every slot full       1.16        0.0013    2.5%
 ======================================== =========== ========= =========
 
 The share compares the standard cells alone, clock tree included, against
 the specification's limit of 15%. It rose from 1.6% in release 1.0 because
 the workload's standard-cell power fell; the idle power itself fell from
-0.98 mW in release 1.0 to 0.89 mW in 1.1 and 0.88 mW in 1.2. These figures
-come from the power check's own windows on the same activity; the
-sign-off's power check gives 70.27 mW for the whole workload run, 36.78 mW
-of it in standard cells, the decaps' 0.05 mW of leakage included.
+0.98 mW in release 1.0 to 0.89 mW in 1.1 and 0.88 mW in 1.2, and rose to
+1.16 mW at release 2.0's faster clock. These figures come from the power
+check's own windows on the same activity; the sign-off's power check gives
+85.38 mW for the whole workload run, 45.52 mW of it in standard cells, the
+decaps' 0.05 mW of leakage included.
 
 Scan
 ----
@@ -426,19 +455,19 @@ a clock and none needs a lockup latch. In scan shift ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 25 MHz. Every clock gate in the
 block is opened by ``scan_en``, so the whole tree runs in shift.
 
-===== ======== ===== ===================================== ===================================================
-chain clock    flops first flop, at ``scan_in``            last flop, at ``scan_out``
-===== ======== ===== ===================================== ===================================================
-0     clk_core 691   ``u_window_next.tap_r1_w0[0]``        ``u_window_next.tap_r1_w0[15]``
-1     clk_core 691   ``u_window_next.tap_r1_w0[16]``       ``u_window_next.tap_r1_w0[30]``
-2     clk_core 692   ``u_window_next.tap_order[2]``        ``u_window_next.read_address[23]``
-3     clk_core 691   ``u_window_next.read_address[28]``    ``u_leaf_setup.setup_row_step0[69]``
-4     clk_core 691   ``u_leaf_setup.setup_row_step0[24]``  ``u_interpolator.g_stepper[1].u_stepper.value0[4]``
-5     clk_core 692   ``u_window_next.tap_r1_w1[0]``        ``u_window_next.tap_r1_w1[7]``
-6     clk_core 691   ``u_window_next.tap_r1_w1[8]``        ``u_window_next.tap_r1_w1[15]``
-7     clk_core 692   ``u_window_next.tap_r1_w1[16]``       ``u_window_next.tap_r1_w1[31]``
-8     clk_ring 125   ``u_settings_ring.transfer_data[11]`` ``u_settings_ring.transfer_data[23]``
-===== ======== ===== ===================================== ===================================================
+===== ======== ===== ======================================= ========================================
+chain clock    flops first flop, at ``scan_in``              last flop, at ``scan_out``
+===== ======== ===== ======================================= ========================================
+0     clk_core 691   ``u_fill_next.write_data[0]``           ``u_fill_next.write_data[21]``
+1     clk_core 691   ``u_fill_next.write_data[23]``          ``u_pixel_output.pix_pos[5]``
+2     clk_core 692   ``u_pixel_output.pix_pos[13]``          ``u_window_next.parity_data[0]``
+3     clk_core 691   ``u_filter_next.bottom_right[23]``      ``u_filter_next.bottom_right[18]``
+4     clk_core 691   ``u_window_next.read_address[23]``      ``u_window_next.read_address[22]``
+5     clk_core 692   ``u_window_next.read_address[30]``      ``u_fill_next.write_data[36]``
+6     clk_core 691   ``u_fill_next.write_data[37]``          ``u_fill_next.write_data[47]``
+7     clk_core 692   ``u_fill_next.write_data[49]``          ``u_fill_next.write_data[63]``
+8     clk_ring 125   ``u_settings_ring.hold[29]``            ``u_settings_ring.transfer_data[24]``
+===== ======== ===== ======================================= ========================================
 
 The flop names carry the suffix that synthesis gave them (such as
 ``$_DFF_P_``), which the table leaves out. The chains are stitched by
@@ -446,13 +475,15 @@ placement after the first global placement. The clk_core flops are sorted
 from west to east and cut into eight columns of equal count. Within a chain
 the order runs up the west half of its column from south to north and back
 down the east half, taking the registers of one clock gate one after
-another, and a synchronizer's second stage always follows its first. So the
+another, and a synchronizer's second stage always follows its first. No
+chain starts or ends on a tap register or a synchronizer stage, because the
+taps are clocked late on purpose and a chain's end is a port register. So the
 bit shifted in first reaches the chain's last flop after as many shifts as
 the chain has flops, and a chain flushes after 692 shifts at most, 27.7 us
 at 25 MHz. Each release keeps the chains' ports and lengths within one flop
 of the one before, but their order inside differs. ``cheju_mc_scan.txt``
 lists every flop of every chain in shift order, traced from the routed
-netlist, and marks any flop that takes its scan data inverted. The 30 spare
+netlist, and marks any flop that takes its scan data inverted. The 31 spare
 flops (``spare_c*_flop``) are on no chain: they hold no function, their
 scan inputs are tied like their other inputs, and ``cheju_mc_spares.txt``
 lists them.
@@ -480,8 +511,8 @@ area on every layer, Metal1 to TopMetal2 included, with the kit's spacing to
 the block's shapes, because the block was never filled and its density was
 never checked. The sign-off ran the kit's main DRC deck on the block without the
 density rules and without the extra rules. A separate run of the extra rules
-on the same GDS found no marker (``runs/r13_drc.rst`` for release 1.1,
-``runs/r09_drc.rst`` for release 1.0). The density rules
+on the same GDS found no marker (``runs/r28_signoff.rst`` for release 2.0,
+``runs/r23_drc.rst`` for release 1.3). The density rules
 were not run on the block, so they have to be checked on the chip with its
 fill.
 

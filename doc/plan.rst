@@ -562,14 +562,15 @@ they cross. Metal2 to Metal4 carry no grid and stay free for signals.
 The chip feeds the block from TopMetal2 straps across the TopMetal1 pins, six
 of each net 10 um wide at a 200 um pitch (``integration.rst``). The 3% limit
 on each rail, 36 mV at 1.2 V, covers the block and the chip together. At the
-workload's 77 mA the block's own drop from the strap crossings is under 0.1%
-and the drop along the straps about 0.4%, so the chip keeps about 2.5%.
+166.7 MHz workload's 71 mA the block's own drop from the strap crossings is
+0.125% and the drop along the straps about 0.35%, so the chip keeps about
+2.5%.
 
 Spare cells
 -----------
 
 The chip team makes later fixes in metal only, so the block carries spare
-cells that a fix can wire in without new base layers. They stand in 30
+cells that a fix can wire in without new base layers. They stand in 31
 clusters over the standard-cell area, and every cell of the design has a
 cluster within 280 um (x + y).
 
@@ -580,14 +581,15 @@ spare and back, so each leg adds the reach in Metal2 to Metal5, about
 takes 0.56 ns longer to drive such a leg than a local load, and a
 ``sg13g2_buf_2`` driving the leg to the spare adds 0.13 ns. Together that is
 0.69 ns, about a ninth of the 6.0 ns period. That is more than the worst
-setup slack of the 166.7 MHz grade (about 0.3 ns at the slow corner), so a
+setup slack of the 166.7 MHz grade (0.21 ns at the slow corner), so a
 fix on one of its tightest paths (the SRAM read, the steppers' sums, the fill
 inputs) needs a spare nearer than the reach, or the buffer. A longer leg can
 be driven from the cluster's ``sg13g2_buf_4``, which loses only 0.08 ns to
 280 um.
 
-``scripts/spare_sites.py`` chooses the cluster sites from release 1.1's
-placement. It covers the free rows (everything outside the SRAMs and their
+``scripts/spare_sites.py`` chooses the cluster sites from a routed layout
+of the same release, here the 166.7 MHz layout before its spares were sited
+again (commit ``d80fb18``). It covers the free rows (everything outside the SRAMs and their
 halos) within 260 um, 20 um inside the reach for the cluster's own rows, and
 takes each time the site that serves the most placed cells not yet served,
 so the clusters follow the data flow where the logic is dense. The sites go
@@ -612,12 +614,12 @@ cell                 count reason
 ``sg13g2_tielo``     4     holding the inputs, at most eight each
 ==================== ===== =================================================================
 
-That is 14 spares and 4 ties a cluster, 540 cells in all, 1.6% of the
-design's 33,000 cells. The count follows from the reach and the mix: 30 is
-the fewest clusters that the site search needed to bring every place in the
-rows within reach, and one cluster holds what a typical fix of this design
+That is 14 spares and 4 ties a cluster, 558 cells in 31 clusters, 1.7% of
+the design's 33,000 cells (release 1.2 had 540 in 30). The count follows
+from the reach and the mix: 31 is the fewest clusters that the site search
+needed for this placement to bring every place in the rows within reach, and one cluster holds what a typical fix of this design
 takes at most, a few gates, a buffer, a flop and a clock gate. A reach of
-250 um would have taken 37 clusters, 2.2% of the cells. Every spare input sits on a tie net of its cluster
+250 um would have taken 37 clusters, 2.0% of the cells, on release 1.1's placement. Every spare input sits on a tie net of its cluster
 (the flop's clock, reset, data, scan data and scan enable and the gate's
 clock, enable and test enable included), so nothing floats, the flop is held
 in reset with its clock low, and a fix only lifts the inputs it needs from
@@ -682,11 +684,16 @@ left after the offset                 0.16
 
 So each tap register is placed within about 50 um of its ``B_DOUT`` pin, has
 nothing in front of its D input, and is clocked 0.45 ns after its SRAM, with
-0.15 ns either way allowed. The offset is built after the tree. Each bank's
+0.15 ns either way allowed. At the low end of that window only 0.01 ns would
+be left for wire and skew, so the plan is the least that a bank should get,
+and the built offsets came out 0.50 to 0.56 ns. The offset is built after the tree. Each bank's
 tap gate is clocked through one buffer or delay cell that hangs from the
 same leaf net as the bank's read gate, and the cell is the one of
 ``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd1_1`` to ``sd3_1``
-whose offset comes nearest the plan. Sharing the leaf matters. Fed from
+whose offset comes nearest the plan. Where that leaf already drives eight
+pins, the fan-out limit, the cell hangs from the nearest net above it with
+room and the same polarity (one bank in release 2.0). Sharing the leaf
+matters. Fed from
 leaves up to 0.5 ns apart, the offsets spread with the tree, and the late and
 early derates on about 1.7 ns of unshared clock path took 0.09 ns of them.
 Behind the shared leaf only the read gate, the buffer, the tap gate and its
@@ -752,9 +759,9 @@ that its fill unit loads on a taken beat (write data, write address and the
 beat, row, strip and quad-row counters), through ``take``, the valid and the
 ready. A gate's clock pin is above its registers' small tree, so it arrives
 about 0.5 ns before the mean that the input delay counts from, and the
-gate's enable latch must settle by then. Of the fill link's 1.89 ns that
-leaves about 1.2 ns for the input buffer, the wire from the north pins and
-the ``take`` logic. The layout closes it by sizing that path, and the class
+gate's enable latch must settle about 0.2 ns before that. Of the fill link's
+1.89 ns that leaves about 1.2 ns for the input buffer, the wire from the
+north pins and the ``take`` logic. The layout closes it by sizing that path, and the class
 is reported on its own (``make paths-cts``, ``make paths-final``). Should it
 fall short, the write data and address can load on every cycle, since the
 SRAM write enable qualifies the write, and the counters can keep their hold
@@ -764,4 +771,9 @@ in and out of the 40 ns ``clk_ring`` period, which leaves 23 ns after the
 
 The next-frame fill unit sits on the south spine, about 1,050 um from the
 north pins. ``fill_next`` crosses the die from its north pins in two pipeline
-stages, so no stage carries the whole distance in one cycle.
+stages, so no stage carries the whole distance in one cycle. The write data
+registers of both fill units, the first stage, are held in a placement
+region 150 um deep under the span of the fill pins, and the hop from them to
+the SRAMs, which has most of a cycle, carries the distance. Left to itself,
+placement drew the next-frame registers toward their SRAMs, about 1,100 um
+from their pins, where the input wire missed the budget.

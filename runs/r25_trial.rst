@@ -78,7 +78,7 @@ so the release figures are the sign-off's.
 
 ``layout.png`` shows the routed trial with the taps in red, the steppers in
 blue and the fill units in yellow. The north and south SRAM rows and the
-central spine are release 1.2's floorplan.
+central spine are release 1.0's floorplan, kept since.
 
 Not run here: the own checks and the hand-off, since the layout was not a
 release candidate.

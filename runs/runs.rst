@@ -29,12 +29,18 @@ r21_patch     metal-only patch      sign-off       +0.730  0      +0.085  n/a   
 r22_signoff   whole sign-off        sign-off       +0.730  0      +0.085  n/a      0     626,953   SIGNOFF PASS, frozen to 1.2
 r23_drc       extra DRC rules       DRC, extra     +0.730  0      +0.085  n/a      0     626,953   patched GDS, extra rules clean
 r24_release   release 1.3           release        +0.730  0      +0.085  n/a      0     626,953   SIGNOFF PASS, clean checkout
+r25_trial     trial at 6.0 ns       sign-off       +0.105  0      +0.087  0        0     628,417   passes but for the record
+r26_taps      taps, chains, sums    sign-off slack +0.288  0      +0.079  0        n/a   627,220   tap offset on the read leaf
+r27_fill      spares, fill region   sign-off slack +0.208  0      +0.123  0        n/a   631,602   write data under its pins
+r28_signoff   whole sign-off        sign-off       +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS at 6.0 ns, 85.38 mW
 ============= ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
 tree the clocks are ideal. Up to ``r03_route`` the figures are the flow's own
 (placement or global-route parasitics) on the last build, from ``r04_eco`` on
 they are the sign-off command's, on extracted wires. Overflow is that of
-global routing. DRC is the router's markers up to ``r04_eco`` and the kit's
+global routing, counted as edges short of free tracks. From ``r25_trial``
+on, global routing ends some tracks over its adjusted capacity on edges that
+still have free tracks (44 on 42 edges in ``r28_signoff``). DRC is the router's markers up to ``r04_eco`` and the kit's
 deck in ``r05_signoff``. Cell area excludes the eight SRAMs (770,133 um2) and
 the fill cells.
