@@ -129,3 +129,20 @@ used, 9 chains through 5,656 flops) and the LEF with release 1.3's pins.
 Global routing ended 44 tracks over its adjusted capacity on 42 edges, all
 of which have free tracks, and detailed routing ended with no violation.
 ``layout.png`` shows the layout with the spare clusters in orange.
+
+Extra DRC rules
+---------------
+
+The whole sign-off leaves out the kit's extra DRC rules above 10,000 cells
+(``[decks] extra_rules = false``). They ran apart on the GDS of the same
+layout (rebuilt after a change of comments only, final DEF again
+``a6f9af40...``), with a copy of ``signoff/cheju_mc.toml`` that differs only
+in ``extra_rules = true``, as ``signoff run <copy> --only drc -j 4``:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1563 s
+
+The main and the extra rules find no marker. Not checked: the density rules,
+since the block carries no metal fill, and the inside of the SRAMs, which
+the deck takes as the kit's black boxes.

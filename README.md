@@ -4,139 +4,148 @@ Cheju-MC is the motion compensator of a 1080p60 frame-rate converter. It takes a
 5x5 grid of node vectors for every 16x16 quad, splits the quad into leaves of 16,
 8 or 4 pixels where the motion is uneven, interpolates a vector for each pixel,
 and blends quarter-pel samples from a previous-frame and a next-frame reference
-window. It is one flat macro, `cheju_mc`, on IHP SG13G2 at 140 MHz, with eight
-256x32 two-port SRAMs and about 31,000 standard cells.
+window. It is one flat macro, `cheju_mc`, on IHP SG13G2 with eight 256x32
+two-port SRAMs and about 31,000 standard cells, in two speed grades of the
+same function, pins and outline: 166.7 MHz (release 2.0) and 140 MHz
+(release 1.3).
 
-This is release 1.3, release 1.2's layout with one change of function made
-in metal only: settings with a zero width or height now act as `enable` 0,
-where release 1.2 could stop until a core reset. The change uses 18 spare
-cells of two clusters and new wiring on Via1 to Metal4; every cell, the base
-layers, Metal1, Metal5 and the layers above, the pins and the outline are
-release 1.2's. The release sign-off (`signoff run --release`) gave SIGNOFF
-PASS on commit `7b7852d`, in both modes at the slow, typical and fast
-corners, with nothing open, and the project's own checks passed
-(`runs/r24_release.rst`).
+This is release 2.0, the 166.7 MHz grade: release 1.3's RTL laid out anew
+for a 6.0 ns core clock inside release 1.3's pins, pin order and outline.
+The whole sign-off gave SIGNOFF PASS on the layout of commit `1d73117`, with
+the period goal of 6.0 ns and the power goal of 88 mW, in both modes at the
+slow, typical and fast corners, with nothing open, and the project's own
+checks and the hand-off views passed (`runs/r28_signoff.rst`).
 
-![Routed layout, spare clusters in orange, the patch's spares in red](runs/r21_patch/layout.png)
+![Routed layout of release 2.0, spare clusters in orange](runs/r28_signoff/layout.png)
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| metal-only change | release 1.2's base layers, every cell unchanged | 0 cells added, removed, resized or moved; 42 nets rerouted; base layers, Metal5, Via4 and above unchanged (frozen check) | r22_signoff, r21_patch |
-| masks | Metal5, Via4, TopVia1 and TopMetal1 held | six new: Via1, Metal2, Via2, Metal3, Via3, Metal4; Metal1 and every other layer the same | r21_patch, `make check-masks` |
-| patched paths | met at every corner | setup +4.116 ns slow, hold +0.235 ns fast | r21_patch, `make patch-timing` |
-| workload power | at most 78 mW, spares and decaps included | 70.28 mW: standard cells 36.79 mW, SRAMs 33.49 mW | r22_signoff, goal |
-| core clock, slow corner (1.08 V, 125 C) with 5% OCV | 7.142 ns, setup uncertainty 0.21 ns | setup WNS +0.730 ns | r22_signoff |
-| hold, fast corner (1.32 V, -40 C) | uncertainty 0.05 ns, slack 0 or better | +0.085 ns | r22_signoff |
-| ring clock | 40 ns, uncertainty 1.0 ns | met in `func` and `shift` | r22_signoff |
-| modes | functional and scan shift at 25 MHz | both signed off at three corners | r22_signoff |
-| port budgets | fill 3.9 ns, node 2.9 ns, pixel 3.2 ns, ring 16 ns | met, port skew 0.309 ns (0.5 ns allowed) | r22_signoff |
-| throughput, 128-quad workload | 1,100 pixels per kilocycle, bench cycle counts unchanged | 1,865 (17,563 cycles), as in release 1.2; every other bench run the same to the cycle | r22_signoff, r20_zero_size |
-| zero-size settings | act as `enable` 0 | no frame starts, readies low, block asleep, next frame at the sleeping edge | r20_zero_size |
-| size | about 31,000 cells | 23,145 synthesized from the new RTL; 33,029 placed cells besides 540 spares | r22_signoff |
-| outline, pins and pin order | release 1.2's (which are 1.0's) | unchanged (frozen check against release 1.2's layout) | r22_signoff |
-| spare cells | every cell in reach | 540 in 30 clusters, 18 used by the patch, farthest cell 261 um from a cluster (reach 280 um) | `make check-spares` |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, the patch on Metal2 to Metal4 | r22_signoff |
-| static IR drop | 3% per rail | 0.096% (1.16 mV) on the worse rail | r22_signoff |
-| idle power | at most 15% of the workload's standard-cell power | 2.4% between frames, 2.4% in mid-frame | `make check-power-idle` in r22_signoff |
-| DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | r22_signoff |
-| extra DRC rules | clean | 0 markers | r23_drc, on the release GDS |
-| bench on RTL and netlists | every run passes | 12 of 12, gate level from four starts | r22_signoff |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | r22_signoff |
-| planted review faults | each caught | 11 of 11, the zero-size fault H6 included | r24_release |
-| coverage | 90% lines and branches | 100% and 100% | r22_signoff |
-| scan shift | every chain flushes | 9 of 9 chains, exact lengths | `make check-scan` in r22_signoff |
-| reset | no control output unknown | none unknown | `make check-reset-x` in r22_signoff |
+| core clock, slow corner (1.08 V, 125 C) with 5% OCV | 6.0 ns (goal `period_ns`), setup uncertainty 0.21 ns | setup WNS +0.208 ns | r28_signoff |
+| hold, fast and slow corners | uncertainty 0.05 ns, slack 0 or better | +0.123 ns fast, +0.380 ns slow | r28_signoff |
+| ring clock | 40 ns, uncertainty 1.0 ns | met in `func` and `shift` | r28_signoff |
+| modes | functional and scan shift at 25 MHz | both signed off at three corners | r28_signoff |
+| port budgets | fill 3.9 ns, node 2.9 ns, pixel 3.2 ns, ring 16 ns, unchanged in ns | met, port skew 0.089 ns (0.5 ns allowed) | r28_signoff |
+| SRAM read | taps clocked a planned 0.45 ns after `B_CLK`, +/- 0.15 ns | 0.50 to 0.56 ns at the slow corner, read +0.375 ns | `make check-clock-tree`, `make paths-final` in r28_signoff |
+| workload power | at most 88 mW (goal `power_mw`), release 1.3's energy per workload +5% | 85.38 mW: standard cells 45.52 mW, SRAMs 39.86 mW | r28_signoff |
+| idle power | at most 15% of the workload's standard-cell power | 2.5% between frames, 2.5% in mid-frame | `make check-power-idle` in r28_signoff |
+| throughput, 128-quad workload | 1,100 pixels per kilocycle, 17,563 cycles as release 1.3 | 1,865 (17,563 cycles), every run's outputs as release 1.3's RTL gives them | r28_signoff |
+| size | about 31,000 cells | 23,269 synthesized, 33,860 placed besides 558 spares | r28_signoff |
+| outline, pins and pin order | release 1.3's | unchanged (frozen check against release 1.3's layout) | r28_signoff |
+| spare cells | every cell within 280 um of a cluster | 558 in 31 clusters sited for this placement, farthest cell 269 um | `make check-spares` in r28_signoff |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | r28_signoff |
+| static IR drop | 3% per rail | 0.125% (1.51 mV) on the worse rail | r28_signoff |
+| DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | r28_signoff |
+| extra DRC rules | clean | 0 markers | r28_signoff, apart on the same layout's GDS |
+| bench on RTL and netlists | every run passes, the locked bench unchanged | 12 of 12 at 6.0 ns, gate level from four starts | r28_signoff |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | r28_signoff |
+| planted review faults | each caught | 11 of 11 | r28_signoff |
+| coverage | 90% lines and branches | 100% and 100% | r28_signoff |
+| scan shift | every chain flushes, no chain ends on a tap | 9 of 9 chains, exact lengths | `make check-scan`, `make check-floorplan` |
+| reset | no control output unknown | none unknown | `make check-reset-x` in r28_signoff |
 
-The figures come from the release run `r24_release` on commit `7b7852d`,
-which rebuilt everything from a clean checkout, and from `r21_patch` and
-`r22_signoff` on the same layout (the patched DEF is byte for byte the same)
-where the release run does not give them. `runs/signoff.csv` holds the same
-figures, recorded by `r22_signoff`. The SRAM figures rest on the kit's
-Liberty models of the SRAM, whose fast view is characterised at -55 C against
-the cells' -40 C.
+The figures come from `r28_signoff` on the layout of commit `1d73117`, and
+`runs/signoff.csv` holds them. The SRAM figures rest on the
+kit's Liberty models of the SRAM, whose fast view is characterised at -55 C
+against the cells' -40 C.
 
-## What changed since release 1.2, and why
+## What changed since release 1.3, and why
 
-The settings ring accepted a zero width or height, which the specification
-did not define. Run on release 1.2's RTL, a zero width started a frame whose
-fill units stopped after the first strip, and the block waited until a core
-reset; a zero height started a frame of 256 quad rows on the wrong settings
-(`runs/r20_zero_size.rst`). One slip of the host's software could stop the
-picture. Release 1.3 makes such settings act as `enable` 0, and makes the
-change as the chip team would after its base masks are made:
+Release 1.3 closed at 140 MHz with +0.730 ns of setup slack, so the block
+as laid out would have reached about 156 MHz. Release 2.0 keeps the function
+and the chip's view of the block (pins, pin order, outline, port budgets in
+ns, ring register map) and takes the core clock to 6.0 ns, which needed no
+new pipeline stage and no RTL change:
 
-- Specification and bench: the rule is in `doc/plan.rst` (Settings),
-  `doc/interface.rst` and the ring register map of `doc/integration.rst`.
-  `test=settings` gained zero width, zero height and both, handed over in
-  mid-frame and between frames with the wait held asleep; the model gained
-  the rule. Every other run gives the same outputs and cycle counts.
-- RTL: one register's next state (`rtl/settings_core.sv`): the pending
-  copy's `enable` takes `transfer_data[0] & |width & |height`.
-- Layout: `make patch` wires that cone into release 1.2's routed layout with
-  18 spares of clusters 24 and 29, routes only the 40 nets whose pins change
-  on Metal2 to Metal4 with every other net held, and splices them into
-  release 1.2's DEF (`doc/plan.rst`, Metal-only patch; `runs/r21_patch.rst`).
-  No cell moves, fill and decaps included.
-- Sign-off: `[frozen]` now starts from release 1.2's final layout and keeps
-  its base layers, pins, pin order, outline and the layers from Metal5 up;
-  the logic is not held, since the function changes. `files.synth` is the
-  new RTL's netlist, which `equiv` proves equal to the patched layout.
-- Own checks: the spare check and the hand-off spare table know the used
-  spares and their functions, and `make check-masks` compares the two
-  releases' GDS files layer by layer.
+- Clock and budgets: `design.json` and the constraints give `clk_core`
+  6.0 ns. `doc/plan.rst` derives the SRAM read budget, the planned tap
+  offset, the hop, the port budgets and the fill valids into clock-gate
+  enables again at 6.0 ns, and `doc/design_review.rst` holds review rows S1
+  to S5.
+- Trial (`runs/r25_trial.rst`): release 1.3's RTL through the flow at
+  6.0 ns already met timing at +0.105 ns, with the SRAM read, the fill
+  inputs, the gate enables and the lane stepper within 0.15 ns.
+- SRAM read (`runs/r26_taps.rst`): no scan chain starts or ends on a tap
+  register, so the taps are no longer port registers, and each bank's taps
+  are clocked a planned 0.45 ns after its SRAM through a buffer hung from
+  the read gate's own leaf net, which keeps the derates off most of the
+  offset (one bank hangs one level higher, where the leaf was full). The own
+  clock-tree check holds the offsets to the plan.
+- Lane stepper: synthesis times `clk_core` with 0.3 ns more setup
+  uncertainty than sign-off, for the tree's derates that it does not see,
+  and builds wider carry networks for the steppers' 23-bit sums.
+- Fill links (`runs/r27_fill.rst`): the spare clusters were sited again for
+  the new placement, after which placement drew the next-frame unit's
+  write data registers about 1,100 um from their pins. A placement region
+  now holds both units' write data registers under the fill pins.
+- Sign-off: goals on `period_ns` (at most 6.0) and `power_mw` (at most
+  88 mW). `[frozen]` keeps release 1.3's pins, pin order and outline, and
+  not its logic or base layers, since the grade is laid out anew.
+- Own checks and tools: path tables by class (`make paths-place`,
+  `paths-cts`, `paths-final`), the floorplan check fails a chain that ends
+  on a tap, the clock-tree check measures the tap offsets against the plan
+  and lists each bank's latencies, and every own simulation takes the
+  period from `design.json`, but for the reset check, whose bench sets the
+  same 6.0 ns itself.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the RTL, the reference model and the
-self-checking testbench, the constraints for both modes, synthesis with
-register clock gating, release 1.2's layout (floorplan, grid, pins, spare
-cells, scan, clock tree, decaps, routing, the ECO stage), release 1.3's
-metal-only patch on it, GDS, the whole sign-off with the power goal and the
-frozen base layers, the project's own checks, and the hand-off views with the
-integration notes (`doc/integration.rst`, which says what changed for the
-chip).
+Closed: the specification at 6.0 ns (`doc/plan.rst`, `doc/interface.rst`),
+the review table with rows S1 to S5 (`doc/design_review.rst`), the RTL as
+release 1.3 left it, the reference model and the locked testbench, the
+constraints for both modes, synthesis with register clock gating, the
+layout (floorplan, grid, pins, spare cells, scan, clock tree with the
+planned tap offset, decaps, routing, the ECO stage), GDS, the whole sign-off
+with the period and power goals, the project's own checks, and the hand-off
+views with the integration notes (`doc/integration.rst`, which says what
+changed for the chip).
 
-The RTL changed once since release 1.2, for the rule (commit `e23ea8e`).
+The RTL has not changed since release 1.3 (commit `e23ea8e`).
 
-Open: nothing. `signoff/pending` has no rows.
+Open: nothing, so there is no `signoff/pending`.
 
 Left out or weak, with the reason:
 
-- `make layout` and `make signoff` build release 1.3 as the patch on release
-  1.2's layout; the full flow (`make eco`) still runs from the new RTL, but
-  its layout is not this release and was not signed off.
-- The patch's routing session holds every other net as special wires, so
-  the router cannot trade room with them; it found room on Metal2 to Metal4
-  here, with the longest legs about 390 um between the two clusters.
-- The zero-size cases sit in `test=settings`, since the sign-off allows at
-  most twelve bench runs; a fault in either part fails the same run. Nothing
-  checks a zero size handed over at the very edge of a frame start, where
-  either outcome is allowed, or in test mode.
-- The spares are not listed under `[[allow]]` in the sign-off configuration:
-  the `structure` check finds nothing in them, and an entry that matches no
-  finding fails the check.
+- The sign-off's mutant 2 (`u_settings_ring.hold[13]` inverted where a
+  waiting update starts its hand-over, `rtl/settings_ring.sv` line 83)
+  survives at 6.0 ns, where the bench at 7.142 ns caught it: with
+  `clk_ring` at 40 ns the hand-overs fall on other core cycles (review row
+  S5). The bench is locked for this release, so no case was added. Mutants
+  stand at 27 of 30, against 26 required.
+- `test=extremes` counts its clamped pixels differently at 6.0 ns (540
+  against 642 on the left edge, and so on), since its frames follow ring
+  hand-overs. Every output still matches the model, and the workload's
+  cycle count is release 1.3's.
+- The worst setup paths (+0.21 ns) run from the fill valids into their
+  units' clock-gate enables and state, the class of review row S2. The
+  layout closes them by sizing. The fallback in `doc/plan.rst` (write data
+  loading every cycle) was not needed and was not tried in the RTL.
+- The ECO stage's own extraction read the fill data wires up to 0.14 ns
+  more optimistically than the sign-off's (`runs/r27_fill.rst`). The ECO
+  repairs only what it sees, so a long weak net can pass it. The cause of
+  the difference was not traced.
+- A metal-only fix on one of the tightest paths needs a spare nearer than
+  the 280 um reach, since a leg at full reach costs about 0.69 ns and the
+  worst setup slack is 0.21 ns (`doc/plan.rst`, Spare cells).
+- Global routing ends 44 tracks over its adjusted capacity on 42 edges,
+  all of which have free tracks. Detailed routing is clean.
+- The zero-size settings have no bench case at the exact edge of a frame
+  start nor in test mode, since the bench is locked for this release.
 - The decaps' capacitance comes from the kit's transistor netlists at the
-  typical corner; their effect on the supply was estimated from the charge
+  typical corner. Their effect on the supply was estimated from the charge
   per cycle, not simulated.
 - The whole and the release sign-off leave out the kit's extra DRC rules, as
-  the command does above 10,000 cells. They ran apart on the same GDS
-  (`runs/r23_drc.rst`).
+  the command does above 10,000 cells. They ran apart on the same layout's
+  GDS and found no marker (`runs/r28_signoff.rst`).
 - The density rules were not run. The block is delivered without metal fill,
   and the chip's fill covers it (`doc/integration.rst`).
-- Two mutants of the sign-off's draw survive, a synchronizer stage and
-  `pair_fits` without reset. They change no port in operation, which
-  `tb/README.rst` argues and `make mutant-proofs` proves. In test mode the
-  first can delay one hand-over by a ring cycle, within the specified bound,
-  and the bench does not check that case.
-- The sign-off's `rtl` check proves all but 75 to 183 of 19,509 compare
-  points (none in the settings), the share varying from run to run, and judges the
-  rest over 20,000 random cycles.
-- The bench holds each wake-up of `test=wake` and of the zero-size waits to
-  the edge that the RTL gives, which is tighter than the specification's
-  bound.
+- Two more mutants survive, a synchronizer stage and `pair_fits` without
+  reset. They change no port in operation, which `tb/README.rst` argues and
+  `make mutant-proofs` proves.
+- The sign-off's `rtl` check proves all but 75 to 184 of 19,509 compare
+  points, the share varying from run to run, and judges the rest over 20,000
+  random cycles.
 - The LEF abstract closes Metal1 to TopMetal1 over the whole outline but for
   the pins. It is read back by the project's check, but no chip-level router
   has routed against it yet.
@@ -146,17 +155,21 @@ Left out or weak, with the reason:
 
 ## Earlier releases
 
-| release | commit | record | rebuild |
-|---|---|---|---|
-| 1.2 | `ed04c20` | `runs/r19_release.rst` | `make release-1.2` |
-| 1.1 | `55df77b` | `runs/r14_release.rst` | `make release-1.1` |
-| 1.0 | `6a50040` | `runs/r10_release.rst` | `make release-1.0` |
+| release | grade | commit | record | rebuild |
+|---|---|---|---|---|
+| 1.3 | 140 MHz | `7b7852d` | `runs/r24_release.rst` | `make release-1.3` |
+| 1.2 | 140 MHz | `ed04c20` | `runs/r19_release.rst` | `make release-1.2` |
+| 1.1 | 140 MHz | `55df77b` | `runs/r14_release.rst` | `make release-1.1` |
+| 1.0 | 140 MHz | `6a50040` | `runs/r10_release.rst` | `make release-1.0` |
 
-Each target rebuilds that release's layout from its commit into
-`build/release-N` (it needs the clone's history, `git fetch --unshallow` in a
-shallow one); `make signoff` in that folder rebuilds all of it. `make
-signoff` here rebuilds release 1.2's layout, the patch's base and the frozen
-check's start.
+Release 1.3 stays the 140 MHz grade: release 1.2's layout with one change of
+function, settings with a zero width or height acting as `enable` 0, made
+in metal only on 18 spare cells. Each target rebuilds that release's layout
+from its commit into `build/release-N` (it needs the clone's history, `git
+fetch --unshallow` in a shallow one); `make release-1.3` rebuilds release
+1.2's first and patches it. `make signoff` in that folder rebuilds all of
+it. `make signoff` here rebuilds release 1.3's layout, the frozen check's
+start.
 
 ## Build and test
 
@@ -168,21 +181,19 @@ which runs the sign-off command's lock, design, bench, mutant, coverage and
 fault checks, the two mutant proofs, synthesis of the RTL and the full layout
 flow through global placement with its checks, the equivalence proof of the
 placed netlist, early sign-off on the placed DEF, and the floorplan and scan
-check with its self-test. It does not build release 1.3's layout, which needs
-release 1.2's rebuilt from the clone's history. `.ci/run` calls it from a
-clean checkout, in about 4 minutes (256 s on commit `b1d1620`).
+check with its self-test. `.ci/run` calls it from a clean checkout, in about
+4 minutes (245 s on commit `4de81bb`).
 
-`make layout` (or `make patch`) builds release 1.3: release 1.2's layout
-from its commit (`make release-1.2`), then the metal-only patch on it, its
-final DEF, netlist and GDS. `make signoff` runs everything from a clean
-checkout: that layout, the whole sign-off, the project's own checks (`make
-check-own`, with the mask comparison), the hand-off views (`make handoff`)
-and the patch's timing report (`make patch-timing`). It took 16.0
-minutes on 8 cores (`r24_release`). `make eco` runs the full flow from the
-RTL through the ECO stage. `make check-own-selftest`, `make
-handoff-selftest` and `make patch-selftest` show each own check failing on a
-bad input. The release run is `signoff run signoff/cheju_mc.toml --release`
-after `make signoff`.
+`make layout` (or `make eco`) runs the full flow from the RTL through the
+ECO stage to the final DEF, netlist and GDS. `make signoff` runs everything
+from a clean checkout: that layout, release 1.3's layout for the frozen
+check, the whole sign-off, the project's own checks (`make check-own`) and
+the hand-off views (`make handoff`). `make paths-place`, `make paths-cts`
+and `make paths-final` write the worst path of each class. `make check-own-selftest`,
+`make handoff-selftest`, `make paths-selftest` and `make
+check-floorplan-selftest` show each own check failing on a bad input. The
+release run is `signoff run signoff/cheju_mc.toml --release` after `make
+signoff`.
 
 `build/` holds every result and is never committed; link it to a cache folder
 if you like. Every stage is redone when the content of its inputs changes.
@@ -201,9 +212,9 @@ which step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model, testbench and mutant proofs |
 | `constraints/` | SDC for the modes `func` and `shift` and for the flow |
-| `flow/` | floorplan, grid, pins, scan, placement, clock tree, routing, ECO, metal-only patch and hand-off scripts |
+| `flow/` | floorplan, grid, pins, scan, placement, clock tree, routing, ECO, path-class and hand-off scripts |
 | `signoff/` | sign-off configuration, supply feed points and the locked limits |
-| `scripts/` | the project's own checks, the patch splice, the generators of the pin places and spare sites, and the power, gate and decap figures of the run records |
+| `scripts/` | the project's own checks, the generators of the pin places and spare sites, and the pictures, power, gate and decap figures of the run records |
 | `tests/` | spoiled cases for the own checks, and planted faults |
 | `tools/` | everything that names the team's tools |
 | `doc/` | specification, interface, review table, integration notes |
