@@ -33,6 +33,7 @@ r25_trial     trial at 6.0 ns       sign-off       +0.105  0      +0.087  0     
 r26_taps      taps, chains, sums    sign-off slack +0.288  0      +0.079  0        n/a   627,220   tap offset on the read leaf
 r27_fill      spares, fill region   sign-off slack +0.208  0      +0.123  0        n/a   631,602   write data under its pins
 r28_signoff   whole sign-off        sign-off       +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS at 6.0 ns, 85.38 mW
+r29_release   release 2.0           release        +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS, clean checkout
 ============= ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock

@@ -11,10 +11,10 @@ same function, pins and outline: 166.7 MHz (release 2.0) and 140 MHz
 
 This is release 2.0, the 166.7 MHz grade: release 1.3's RTL laid out anew
 for a 6.0 ns core clock inside release 1.3's pins, pin order and outline.
-The whole sign-off gave SIGNOFF PASS on the layout of commit `1d73117`, with
-the period goal of 6.0 ns and the power goal of 88 mW, in both modes at the
-slow, typical and fast corners, with nothing open, and the project's own
-checks and the hand-off views passed (`runs/r28_signoff.rst`).
+The release sign-off (`signoff run --release`) gave SIGNOFF PASS on commit
+`81cbf40`, with the period goal of 6.0 ns and the power goal of 88 mW, in
+both modes at the slow, typical and fast corners, with nothing open, and the
+project's own checks and the hand-off views passed (`runs/r29_release.rst`).
 
 ![Routed layout of release 2.0, spare clusters in orange](runs/r28_signoff/layout.png)
 
@@ -37,7 +37,7 @@ checks and the hand-off views passed (`runs/r28_signoff.rst`).
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | r28_signoff |
 | static IR drop | 3% per rail | 0.125% (1.51 mV) on the worse rail | r28_signoff |
 | DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | r28_signoff |
-| extra DRC rules | clean | 0 markers | r28_signoff, apart on the same layout's GDS |
+| extra DRC rules | clean | 0 markers | r28_signoff, apart on the release layout's GDS |
 | bench on RTL and netlists | every run passes, the locked bench unchanged | 12 of 12 at 6.0 ns, gate level from four starts | r28_signoff |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | r28_signoff |
 | planted review faults | each caught | 11 of 11 | r28_signoff |
@@ -45,8 +45,9 @@ checks and the hand-off views passed (`runs/r28_signoff.rst`).
 | scan shift | every chain flushes, no chain ends on a tap | 9 of 9 chains, exact lengths | `make check-scan`, `make check-floorplan` |
 | reset | no control output unknown | none unknown | `make check-reset-x` in r28_signoff |
 
-The figures come from `r28_signoff` on the layout of commit `1d73117`, and
-`runs/signoff.csv` holds them. The SRAM figures rest on the
+The figures come from `r28_signoff` on the layout of commit `1d73117`,
+which the release run `r29_release` rebuilt byte for byte from a clean
+checkout of `81cbf40`, and `runs/signoff.csv` holds them. The SRAM figures rest on the
 kit's Liberty models of the SRAM, whose fast view is characterised at -55 C
 against the cells' -40 C.
 
@@ -188,7 +189,8 @@ check with its self-test. `.ci/run` calls it from a clean checkout, in about
 ECO stage to the final DEF, netlist and GDS. `make signoff` runs everything
 from a clean checkout: that layout, release 1.3's layout for the frozen
 check, the whole sign-off, the project's own checks (`make check-own`) and
-the hand-off views (`make handoff`). `make paths-place`, `make paths-cts`
+the hand-off views (`make handoff`). It took 19.6 minutes on 8 cores
+(`r29_release`). `make paths-place`, `make paths-cts`
 and `make paths-final` write the worst path of each class. `make check-own-selftest`,
 `make handoff-selftest`, `make paths-selftest` and `make
 check-floorplan-selftest` show each own check failing on a bad input. The
