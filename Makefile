@@ -347,7 +347,7 @@ define handoff_session
 	    || { tail -20 $(HANDOFF_WORK)/$(3).log; exit 1; }
 endef
 
-handoff: $(HANDOFF)/MANIFEST
+handoff: $(HANDOFF)/MANIFEST handoff-chip
 
 # Flow results as they are
 $(HANDOFF)/cheju_mc.gds: $(FINAL_GDS)
@@ -450,7 +450,7 @@ $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_CHECK_S
 HANDOFF_SPOILED := $(HANDOFF_WORK)/selftest
 HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_*.case))
 
-handoff-selftest: $(HANDOFF)/MANIFEST
+handoff-selftest: $(HANDOFF)/MANIFEST handoff-chip-selftest
 	@passed=0; failed=0; for case in $(HANDOFF_CASES); do \
 	    rm -rf $(HANDOFF_SPOILED) && mkdir -p $(HANDOFF_SPOILED); \
 	    for view in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_SPOILED)/$$view; done; \
@@ -475,3 +475,45 @@ handoff-selftest: $(HANDOFF)/MANIFEST
 handoff-pins:
 	@test -s $(FINAL_DEF) || { echo "no final DEF $(FINAL_DEF)"; exit 1; }
 	@tclsh flow/handoff_pin_table.tcl $(FINAL_DEF)
+
+# Hand-off abstract routed in a test die
+# CHIP_DIE gives the die, the block's place, the die pins and the nets across
+# the block. The check must fail on the abstract as each
+# tests/cases/abstract_chip_*.case spoils it.
+CHIP_DIE := tests/cases/abstract_chip.die
+CHIP_WORK := $(HANDOFF_WORK)/chip
+CHIP_SPOILED := $(CHIP_WORK)/selftest
+CHIP_CASES := $(sort $(wildcard tests/cases/abstract_chip_*.case))
+CHIP_INPUTS := $(HANDOFF)/cheju_mc.lef $(CHIP_DIE) scripts/check_abstract_chip.tcl
+
+# Abstract $(1), results and log in $(2)
+abstract_chip = env HANDOFF_LEF=$(1) PLATFORM_DIR=$(PLATFORM_DIR) CHIP_DIE=$(CHIP_DIE) CHIP_DIR=$(2) \
+	    CHIP_THREADS=$(HANDOFF_THREADS) $(LAYOUT_SESSION) scripts/check_abstract_chip.tcl \
+	    > $(2)/abstract_chip.log 2>&1; status=$$?; tail -1 $(2)/abstract_chip.log; \
+	test $$status -eq 0 && tail -1 $(2)/abstract_chip.log | grep -q '^PASS abstract chip:'
+
+.PHONY: handoff-chip handoff-chip-selftest
+handoff-chip: $(CHIP_INPUTS) scripts/abstract_chip_picture.py
+	@mkdir -p $(CHIP_WORK)
+	@$(call abstract_chip,$(HANDOFF)/cheju_mc.lef,$(CHIP_WORK))
+	@$(PYTHON_EXE) scripts/abstract_chip_picture.py --def $(CHIP_WORK)/abstract_chip.def \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(HANDOFF)/cheju_mc.lef --out $(CHIP_WORK)/abstract_chip.png
+	@echo "picture of the routed test die: $(CHIP_WORK)/abstract_chip.png"
+
+handoff-chip-selftest: $(CHIP_INPUTS)
+	@passed=0; failed=0; for case in $(CHIP_CASES); do \
+	    rm -rf $(CHIP_SPOILED) && mkdir -p $(CHIP_SPOILED); \
+	    file=$$(sed -n 's/^file: //p' $$case); expect=$$(sed -n 's/^expect: //p' $$case); \
+	    if python3 scripts/signoff/spoil.py $$case $(HANDOFF)/$$file $(CHIP_SPOILED)/$$file; then \
+	        output=$$($(call abstract_chip,$(CHIP_SPOILED)/cheju_mc.lef,$(CHIP_SPOILED))); check=$$?; \
+	        echo "    $$output"; \
+	    else \
+	        check=0; output=""; \
+	    fi; \
+	    if [ $$check -ne 0 ] && grep -q "^$$expect" <<< "$$output"; then \
+	        echo "PASS $$(basename $$case .case): the check fails with '$$expect'"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$(basename $$case .case): the check did not fail with '$$expect'"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "handoff-chip-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
