@@ -26,18 +26,21 @@ FINAL_DEF := $(ECO_DEF)
 FINAL_GDS := $(ECO_GDS)
 FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
 
-# Earlier releases, each rebuilt from its commit. Release 1.3, the 140 MHz
-# grade, is release 1.2's layout with a metal-only patch, and the sign-off's
-# frozen check holds this layout's pins and outline to it. Releases 1.0 to 1.2
-# stay rebuildable, as the chip placed 1.0's LEF first.
+# Earlier releases, each rebuilt from its commit. Release 2.0, the 166.7 MHz
+# grade, is the layout that this release keeps, and the sign-off's frozen check
+# holds every layer of ours to it. Release 1.3, the 140 MHz grade, is release
+# 1.2's layout with a metal-only patch. Releases 1.0 to 1.2 stay rebuildable,
+# as the chip placed 1.0's LEF first.
 RELEASE_1_0 := 6a5004088874e5967e50785ca55c82c3af1a3b83
 RELEASE_1_1 := 55df77b90738ecc4a2bb0fd3b6598fd9568fb7a3
 RELEASE_1_2 := ed04c2088dd954209be4c581e32fecac9570851e
 RELEASE_1_3 := 7b7852d939dafbeeed5e000cc20ddb5234bbf28a
+RELEASE_2_0 := 81cbf40806fded261f880bbe5cd4565f0255c621
 RELEASE_1_0_DEF := build/release-1.0/$(ECO_DEF)
 RELEASE_1_1_DEF := build/release-1.1/$(ECO_DEF)
 RELEASE_1_2_DEF := build/release-1.2/$(ECO_DEF)
 RELEASE_1_3_DEF := build/release-1.3/$(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/patch/6_final.def
+RELEASE_2_0_DEF := build/release-2.0/$(ECO_DEF)
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
 include tools/tools.mk
@@ -244,11 +247,12 @@ define release_layout
 	@test -s $@ && echo "release $(1) layout: $@"
 endef
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0
 release-1.0: $(RELEASE_1_0_DEF)
 release-1.1: $(RELEASE_1_1_DEF)
 release-1.2: $(RELEASE_1_2_DEF)
 release-1.3: $(RELEASE_1_3_DEF)
+release-2.0: $(RELEASE_2_0_DEF)
 
 $(RELEASE_1_0_DEF):
 	$(call release_layout,1.0,$(RELEASE_1_0))
@@ -263,6 +267,9 @@ $(RELEASE_1_2_DEF):
 $(RELEASE_1_3_DEF): $(RELEASE_1_2_DEF)
 	$(call release_layout,1.3,$(RELEASE_1_3),mkdir -p build/release-1.3/build && \
 	    ln -s $(abspath build/release-1.2) build/release-1.3/build/release-1.2)
+
+$(RELEASE_2_0_DEF):
+	$(call release_layout,2.0,$(RELEASE_2_0))
 
 # Rule M1.b: release 1.1's routed layout with decap cells placed among the
 # fill after routing, through the kit's DRC as the sign-off runs it, and the
@@ -291,10 +298,11 @@ decap-after-route: $(RELEASE_1_1_DEF)
 	done
 
 # Whole sign-off of the final layout, and its timing alone between layouts
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_3_DEF) $(SYNTH_NETLIST)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SYNTH_NETLIST)
 	signoff run $(CONFIG)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory check-release-2.0
 
 signoff-slack: $(FINAL_DEF)
 	signoff run $(CONFIG) --only slack,electrical,clocks --out build/signoff/slack
@@ -469,6 +477,31 @@ handoff-selftest: $(HANDOFF)/MANIFEST handoff-chip-selftest
 	    fi; \
 	done; \
 	echo "handoff-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Release 2.0's layout and hand-off views, which this release keeps byte for
+# byte. The sign-off's frozen check takes a start that is the final layout's
+# own bytes for a mistake, so it holds the logic from release 2.0's netlist,
+# and this check holds the files.
+RELEASE_2_0_HANDOFF := build/release-2.0/$(HANDOFF)/MANIFEST
+SAME_RELEASE_DIR := build/scripts/same_release
+same_release = python3 scripts/signoff/same_release.py --release 2.0 \
+	--file $(1) $(RELEASE_2_0_DEF) --file $(FINAL_GDS) build/release-2.0/$(FINAL_GDS) \
+	--file $(FINAL_NETLIST) build/release-2.0/$(FINAL_NETLIST) \
+	--file $(SYNTH_NETLIST) build/release-2.0/$(SYNTH_NETLIST) \
+	--manifest $(HANDOFF)/MANIFEST $(RELEASE_2_0_HANDOFF)
+
+$(RELEASE_2_0_HANDOFF): $(RELEASE_2_0_DEF)
+	$(MAKE) --no-print-directory -C build/release-2.0 handoff > build/release-2.0-handoff.log 2>&1 \
+	    || { tail -20 build/release-2.0-handoff.log; exit 1; }
+
+.PHONY: check-release-2.0 check-release-2.0-selftest
+check-release-2.0: $(HANDOFF)/MANIFEST $(RELEASE_2_0_HANDOFF)
+	@$(call same_release,$(FINAL_DEF))
+
+check-release-2.0-selftest: $(HANDOFF)/MANIFEST $(RELEASE_2_0_HANDOFF)
+	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/release_cell_moved.case $(FINAL_DEF) $(SAME_RELEASE_DIR)/6_final.def
+	$(call expect_failure,release_cell_moved,$(call case_expect,tests/cases/release_cell_moved.case),\
+	    $(call same_release,$(SAME_RELEASE_DIR)/6_final.def),$(SAME_RELEASE_DIR)/check.log)
 
 # Signal pins in their order along each edge, for the integration notes
 .PHONY: handoff-pins
