@@ -2,13 +2,23 @@ Cheju-MC integration notes
 ==========================
 
 Cheju-MC is delivered as one flat hard macro, ``cheju_mc``, on IHP SG13G2. It
-runs at 166.7 MHz on ``clk_core`` in release 2.0 (140 MHz in release 1.3, the
-slower grade), holds eight 256x32 two-port SRAMs and takes its settings over
+runs at 166.7 MHz on ``clk_core`` in releases 2.0 and 2.1 (140 MHz in release
+1.3, the slower grade), holds eight 256x32 two-port SRAMs and takes its settings over
 a serial ring on ``clk_ring``. The outline is 1,935.625 by
 1,303.815 um (2,523,697 um2), and the core inside it 1,895.0 by 1,258.7 um.
 The ports and the settings ring are specified in ``interface.rst``, and the
 floorplan, clocking and budgets in ``plan.rst``. These notes collect what the
 chip needs beyond the views themselves.
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 changes no view. Its RTL, constraints, layout, netlists and
+hand-off views are release 2.0's byte for byte (the GDS but for the dates
+in its headers), which ``make check-release-2.0`` shows against release
+2.0's layout rebuilt from its commit. What the release adds is the
+testbench's new cases, the abstract routed in a test die (Routing to the
+pins, below) and its findings on antennas, and the records.
 
 Release 2.0 against release 1.3
 -------------------------------
@@ -237,6 +247,30 @@ pin's own layer, and its TopMetal2 straps reach the supply pins from above.
 TopMetal2 is free over the whole block for the chip's grid and routing. The
 block's supply ring runs in the 20 um margin between the core and the
 outline, on Metal5 and TopMetal1.
+
+Routing to the pins
+-------------------
+
+``make handoff-chip`` places the abstract in a test die of 2,240 by
+1,610 um with the kit's technology LEF and routes each of the 283 signal
+pins to a pin on the die's edge, and four nets over the block on TopMetal2,
+with the same router as the block's. The test die is
+``tests/cases/abstract_chip.die``. Every net routed with no violation and is
+traced pin to pin through its wires, and no wire below TopMetal2 enters the
+outline more than 1 um past a pin. The test die has no rows and no grid, so
+it shows that the pins and keep-outs can be reached, not that a crowded chip
+reaches them.
+
+Five of the routed nets break the antenna rule at the block's inputs
+(``fill_prev_data[3]``, ``[33]`` and ``[59]``, ``fill_next_data[2]`` and
+``node_data[40]``), because the test die had no room for diodes. The
+abstract carries each input's own antenna figures. 196 of the 214 inputs
+have no diode inside the block, and the block's wires already take 190 to
+199 of the ratio limit of 200 on 16 of them (``ANTENNAMAXAREACAR``, for
+example 198.6 on ``fill_prev_data[3]``). The chip should put a diode
+(``sg13g2_antennanp``) beside each input pin of the block, or reach the
+pins from a higher layer at the last step, and run its antenna check with
+the abstract's figures.
 
 Supply straps
 -------------

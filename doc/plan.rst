@@ -777,3 +777,18 @@ region 150 um deep under the span of the fill pins, and the hop from them to
 the SRAMs, which has most of a cycle, carries the distance. Left to itself,
 placement drew the next-frame registers toward their SRAMs, about 1,100 um
 from their pins, where the input wire missed the budget.
+
+Next layout
+-----------
+
+Release 2.1 keeps release 2.0's layout, so two findings from its checks
+wait for the next layout job.
+
+Antenna diodes at the inputs. The block's antenna repair places a diode only
+where its own wires break the ratio, so 196 of its 214 inputs have none and
+the block's wires take up to 198.6 of the limit of 200 on some of them. A
+chip route of a few microns on the pin's layer then breaks the rule, as five
+nets did in the routed test die (``runs/r30_abstract_chip.rst``). The next
+layout should place a diode (``sg13g2_antennanp``) beside the input buffer of
+every input port, before global routing, so that the abstract gives each
+input a diode area and the chip's wire to it is free.
