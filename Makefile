@@ -195,6 +195,47 @@ paths-selftest:
 	    $(MAKE) --no-print-directory paths-cts SDC=$(PATHS_DIR)/selftest/no_clock.sdc PATHS_DIR=$(PATHS_DIR)/selftest,\
 	    $(PATHS_DIR)/selftest/check.log)
 
+# ECO extraction against the sign-off's, on the final layout at the slow
+# corner (after a whole sign-off)
+CORRELATION_DIR ?= $(BUILD)/correlation
+CORRELATION_SESSION := openroad -no_init -no_splash -exit -threads 1
+ECO_SPEF := $(ECO_RESULTS)/6_0_eco.spef
+correlation_settings = SIGNOFF_MODE=func RC_LIBERTY="$(call corner_liberty,slow)" RC_DEF=$(FINAL_DEF) RC_SDC=$(SDC) \
+                       RC_LEF="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef" \
+                       RC_SPEF=$(2) RC_REPORT=$(CORRELATION_DIR)/$(1)
+correlation_steps = $(foreach step,$(1),--step $(step) $(CORRELATION_SPEF_$(step)) \
+                      $(CORRELATION_DIR)/$(step).stages.tsv $(CORRELATION_DIR)/$(step).endpoints.tsv)
+CORRELATION_SPEF_eco = $(ECO_SPEF)
+CORRELATION_SPEF_signoff = $(PATHS_SPEF_final_slow)
+
+define correlation_time
+	@env $(call correlation_settings,$(1),$(CORRELATION_SPEF_$(1))) $(CORRELATION_SESSION) flow/rc_compare.tcl \
+	    > $(CORRELATION_DIR)/$(1).log 2>&1 || { grep -v '^\[INFO\|^\[WARNING\|^Warning' $(CORRELATION_DIR)/$(1).log | tail -5; exit 1; }
+	@tail -1 $(CORRELATION_DIR)/$(1).log
+endef
+
+.PHONY: eco-correlation eco-correlation-selftest
+eco-correlation: flow/rc_compare.tcl scripts/rc_compare.py
+	@mkdir -p $(CORRELATION_DIR)
+	$(call correlation_time,eco)
+	$(call correlation_time,signoff)
+	python3 scripts/rc_compare.py --out $(CORRELATION_DIR) --def $(FINAL_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(call correlation_steps,eco signoff) > $(CORRELATION_DIR)/compare.log 2>&1 \
+	    || { tail -5 $(CORRELATION_DIR)/compare.log; exit 1; }
+	@tail -1 $(CORRELATION_DIR)/compare.log
+
+# A SPEF cut short must stop both the timer script and the table.
+eco-correlation-selftest: eco-correlation
+	@mkdir -p $(CORRELATION_DIR)/selftest
+	head -c 20000000 $(ECO_SPEF) > $(CORRELATION_DIR)/selftest/cut.spef
+	$(call expect_failure,correlation_cut_timer,FAIL rc compare: SPEF,\
+	    env $(call correlation_settings,selftest/cut,$(CORRELATION_DIR)/selftest/cut.spef) \
+	        $(CORRELATION_SESSION) flow/rc_compare.tcl,$(CORRELATION_DIR)/selftest/timer.log)
+	$(call expect_failure,correlation_cut_table,FAIL rc compare: .* cut short,\
+	    python3 scripts/rc_compare.py --out $(CORRELATION_DIR)/selftest \
+	        --step eco $(CORRELATION_DIR)/selftest/cut.spef $(CORRELATION_DIR)/eco.stages.tsv $(CORRELATION_DIR)/eco.endpoints.tsv \
+	        $(call correlation_steps,signoff),$(CORRELATION_DIR)/selftest/table.log)
+
 # Flow checks through global placement
 ci-flow: $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/check_flow.py --logs $(LOGS) --reports $(REPORTS) --synth-log $(SYNTH_DIR)/synth.log \

@@ -792,3 +792,22 @@ nets did in the routed test die (``runs/r30_abstract_chip.rst``). The next
 layout should place a diode (``sg13g2_antennanp``) beside the input buffer of
 every input port, before global routing, so that the abstract gives each
 input a diode area and the chip's wire to it is free.
+
+Extraction in the ECO stage. The ECO stage repairs on its own extraction,
+which read release 2.0's wires faster than the sign-off does. On the 743
+endpoints within 1 ns of the worst it read setup up to 0.200 ns better (99th
+percentile 0.183 ns), and long nets most (``runs/r31_eco_rc.rst``). Its vias
+have a tenth of the technology LEF's resistance, because the platform's
+estimate settings stay in the database's cut layers, and it times every
+corner on nominal capacitance, where the sign-off scales it by 1.12 at the
+slow corner and 0.88 at the fast one. The next layout's ECO stage should set
+every cut layer back to the LEF's resistance before it extracts, read its
+SPEF back once per corner with the capacitance scaled by those factors, and
+repair setup with a margin of 0.04 ns instead of 0.02 ns. It should also
+time the ports on the constraints as the sign-off reads them, whose port
+delays count from the port register nearest the mean clock arrival of the
+routed layout and not of the layout before routing, which read the fill
+valid paths 23 ps better. The margin is the largest difference that these
+changes left on those endpoints (0.034 ns), rounded up. Without the changes
+it would have to be 0.20 ns. ``make eco-correlation`` measures the
+difference again on each new layout.
