@@ -352,7 +352,29 @@ signoff-slack: $(FINAL_DEF)
 bench signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,faults --out build/signoff/bench
 
-ci: signoff-ci mutant-proofs ci-flow equivalence early check-floorplan check-floorplan-selftest check-flow-selftest
+# Listed misses: bench runs that show a fault of the RTL, kept out of the
+# sign-off's runs (tb/README.rst, Known misses). The target passes while every
+# listed run fails with a BENCH FAIL, and fails once one passes, when its
+# cases belong back in the sign-off's runs.
+BENCH_MISSES := tb/misses.txt
+BENCH_MISSES_DIR := build/bench_misses
+
+.PHONY: bench-misses
+bench-misses:
+	@mkdir -p $(BENCH_MISSES_DIR)
+	@BENCH_BUILD=$(abspath $(BENCH_MISSES_DIR)) BENCH_RUNS=$(abspath $(BENCH_MISSES)) sh tb/run.sh \
+	    > $(BENCH_MISSES_DIR)/runs.log 2>&1; cat $(BENCH_MISSES_DIR)/runs.log; \
+	listed=$$(grep -c '^+' $(BENCH_MISSES)); failed=$$(grep -c ' FAIL .*BENCH FAIL' $(BENCH_MISSES_DIR)/runs.log); \
+	if grep -q ' pass ' $(BENCH_MISSES_DIR)/runs.log; then \
+	    echo "FAIL bench misses: a listed miss passes, so its cases belong back in the sign-off's runs"; exit 1; \
+	elif [ "$$failed" -ne "$$listed" ] || [ "$$listed" -eq 0 ]; then \
+	    echo "FAIL bench misses: $$failed of $$listed listed runs ended in a BENCH FAIL"; exit 1; \
+	else \
+	    echo "bench misses: $$listed listed runs fail as listed"; \
+	fi
+
+ci: signoff-ci mutant-proofs ci-flow equivalence early check-floorplan check-floorplan-selftest check-flow-selftest \
+    bench-misses
 
 # Proofs for the mutants that no port shows, and their run on spoiled inputs
 mutant-proofs:

@@ -781,8 +781,8 @@ from their pins, where the input wire missed the budget.
 Next layout
 -----------
 
-Release 2.1 keeps release 2.0's layout, so two findings from its checks
-wait for the next layout job.
+Release 2.1 keeps release 2.0's RTL and layout, so three findings from its
+checks wait for the next layout job.
 
 Antenna diodes at the inputs. The block's antenna repair places a diode only
 where its own wires break the ratio, so 196 of its 214 inputs have none and
@@ -811,3 +811,22 @@ valid paths 23 ps better. The margin is the largest difference that these
 changes left on those endpoints (0.034 ns), rounded up. Without the changes
 it would have to be 0.20 ns. ``make eco-correlation`` measures the
 difference again on each new layout.
+
+Frame start against a zero-size hand-over. ``node_ready`` for a frame's
+first beat is set from the pending copy two edges before the beat is taken,
+and the frame control latches the frame's settings one edge after it. When
+a hand-over completes between the two, the frame runs on the new copy
+although its start was decided on the old one. For settings with a nonzero
+size that is still one whole copy, but a zero size then starts a frame,
+which the rule in Settings forbids: with a zero width the fill links stop at
+the second strip and the block waits for a core reset, and with a zero
+height the frame runs 256 quad rows. By the same timing, a hand-over that
+clears ``enable`` can let one more frame start, which was reasoned from the
+RTL and not run. The bench shows the zero size with the frame start
+offered at edge 4 of the hand-over (``tb/README.rst``, Frame starts against
+a zero size), and ``make bench-misses`` keeps the case. The fault is in
+every release from 1.3 on, and the next RTL change should latch a frame's
+settings from the copy that set ``node_ready`` for its first beat, two
+registered copies of the pending settings behind it. A copy of the RTL with
+that change passed all twelve runs and the cases at edge 4 in the
+simulator, and was not synthesized or timed.

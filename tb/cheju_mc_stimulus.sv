@@ -7,6 +7,7 @@ package cheju_mc_stimulus_pkg;
   localparam int FIELD_RANDOM = 1;
   localparam int FIELD_UNIFORM = 2;
   localparam int FIELD_EXTREME = 3;
+  localparam int FIELD_THRESHOLD = 4;
 
   class cheju_mc_stimulus;
 
@@ -15,6 +16,8 @@ package cheju_mc_stimulus_pkg;
     int saturated_nodes = 0;
     int uniform_x = 0;
     int uniform_y = 0;
+    int split_threshold0 = 16;
+    int split_threshold1 = 8;
 
     function void seed(int unsigned value);
       state = mix(value + 32'h6d2b79f5) | 1;
@@ -60,6 +63,41 @@ package cheju_mc_stimulus_pkg;
       return {saturate(vector_y), saturate(vector_x)};
     endfunction
 
+    // Corner spreads exactly at the thresholds and one above them. An even quad spreads
+    // threshold0 in x and stays whole. An odd quad spreads threshold0 + 1 and splits, and
+    // in y its top left quarter spreads threshold1 and its top right threshold1 + 1. So a
+    // threshold that differs in any bit changes the split of one quad or quarter. The
+    // nodes that no split decision reads lie 12 off the corners' plane in x or in y, so
+    // that every change of split moves pixels.
+    function logic [15:0] threshold_node(int row, int column, bit odd_quad);
+      int x;
+      int y;
+      int offset;
+      x = -(split_threshold0 + 1) / 2;
+      y = -split_threshold1 / 2;
+      offset = ((row + 2 * column) % 4 < 2) ? 12 : -12;
+      if (!odd_quad) begin
+        if (row == 0 && column == 4) begin
+          x += split_threshold0;
+        end else if (row % 4 != 0 || column % 4 != 0) begin
+          x += offset;
+          y -= offset;
+        end
+      end else begin
+        if (row == 4 && column == 4) begin
+          x += split_threshold0 + 1;
+        end else if (row == 2 && column == 2) begin
+          y += split_threshold1;
+        end else if (row == 2 && column == 4) begin
+          y -= 1;
+        end else if (row % 2 != 0 || column % 2 != 0) begin
+          x += offset;
+          y -= offset;
+        end
+      end
+      return {saturate(y), saturate(x)};
+    endfunction
+
     // Random quads are smooth, cut by a step edge, or noisy
     function void grid(int field, int quad_row, int quad_column, output grid_t result);
       int kind;
@@ -102,6 +140,9 @@ package cheju_mc_stimulus_pkg;
             end
             FIELD_UNIFORM: begin
               result[5 * i + j] = {8'(uniform_y), 8'(uniform_x)};
+            end
+            FIELD_THRESHOLD: begin
+              result[5 * i + j] = threshold_node(i, j, (quad_row + quad_column) % 2 == 1);
             end
             default: begin
               x = percent(50) ? 127 : -128;

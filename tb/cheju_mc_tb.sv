@@ -18,12 +18,19 @@ module cheju_mc_tb;
     end
   end
 
-  // The ring clock starts at an offset that no multiple of the core period meets
+  // The ring clock starts at an offset that no multiple of the core period meets. A
+  // pause set while it is high stretches its next low phase once, to move its phase.
+  real ring_pause_ns = 0.0;
+
   initial begin
     #13.37;
     forever begin
       #20.0;
       clk_ring = ~clk_ring;
+      if (!clk_ring && ring_pause_ns > 0.0) begin
+        #(ring_pause_ns);
+        ring_pause_ns = 0.0;
+      end
     end
   end
 
@@ -229,6 +236,21 @@ module cheju_mc_tb;
     end
   end
 
+  // Frame start aimed at one edge of a hand-over of zero-size settings. An awake block
+  // takes a frame start that waits on a hand-over at edge 5, so we count the new pending
+  // copy as reaching the frame start at that edge.
+  localparam int AWAKE_START_EDGE = 5;
+  localparam int AIM_WAITING = 0;
+  localparam int AIM_STARTED = 1;
+  localparam int AIM_REFUSED = 2;
+  int aim_frame = -1;
+  int aim_update = -1;
+  int aim_edge = 0;
+  int aim_outcome = AIM_WAITING;
+  settings_t aim_own = SETTINGS_DEFAULT;
+  settings_t aim_zero = SETTINGS_DEFAULT;
+  settings_t aim_next = SETTINGS_DEFAULT;
+
   // A hand-over takes at most 3 ring cycles and 4 core cycles
   function automatic bit settings_settled();
     return !ring_busy && ($realtime > last_update_ns + 3.0 * 40.0 + 6.0 * period_ns + 40.0);
@@ -423,6 +445,44 @@ module cheju_mc_tb;
     wake_raise = -1;
   endfunction
 
+  // The beat offered at the aimed edge is either taken there or refused until the next
+  // hand-over. Before the new copy it must be taken, and the frame runs on its own
+  // settings; at that edge either outcome is allowed; after it the beat must be refused.
+  function automatic void aim_resolve(logic ready);
+    longint edge_number;
+    edge_number = cycle - update_edge + 1;
+    if (edge_number != aim_edge)
+      fail($sformatf("frame %0d offered at edge %0d of the hand-over, aimed at edge %0d", aim_frame, edge_number,
+                     aim_edge));
+    if (ready === 1'b1) begin
+      aim_outcome = AIM_STARTED;
+      frame_settings[aim_frame] = aim_own;
+      if (edge_number > AWAKE_START_EDGE)
+        fail($sformatf("frame %0d started at edge %0d of the hand-over of width %0d and height %0d, after the new copy",
+                       aim_frame, edge_number, aim_zero.width, aim_zero.height));
+    end else begin
+      aim_outcome = AIM_REFUSED;
+      frame_settings[aim_frame] = aim_next;
+      expect_node_refused = 1'b1;
+      expect_node_offered = 1'b1;
+      $display("frame %0d refused at edge %0d of the hand-over of width %0d and height %0d", aim_frame, edge_number,
+               aim_zero.width, aim_zero.height);
+      if (edge_number < AWAKE_START_EDGE)
+        fail($sformatf("frame %0d refused at edge %0d of the hand-over of width %0d and height %0d, before the new copy",
+                       aim_frame, edge_number, aim_zero.width, aim_zero.height));
+    end
+  endfunction
+
+  function automatic void aimed_start_check(int frame);
+    longint edge_number;
+    edge_number = frame_start_edge[frame] - update_edge + 1;
+    $display("frame %0d started at edge %0d of the hand-over of width %0d and height %0d, checked on its own settings",
+             frame, edge_number, aim_zero.width, aim_zero.height);
+    if (edge_number != aim_edge)
+      fail($sformatf("frame %0d started at edge %0d of the hand-over, aimed at edge %0d", frame, edge_number,
+                     aim_edge));
+  endfunction
+
   task automatic fill_restart(int link, int frame);
     fill_frame[link] = frame;
     fill_quad_row[link] = 0;
@@ -460,7 +520,9 @@ module cheju_mc_tb;
             latency_frame = 1'b0;
             latency_raise = -1;
           end
-          if (!pending_settings.enable)
+          if (quad.frame == aim_frame && aim_outcome == AIM_STARTED)
+            aimed_start_check(quad.frame);
+          else if (!pending_settings.enable)
             fail($sformatf("frame %0d started while enable is 0", quad.frame));
           else if (!frames_start(pending_settings))
             fail($sformatf("frame %0d started on settings with width %0d and height %0d", quad.frame,
@@ -496,6 +558,8 @@ module cheju_mc_tb;
       end else if (node_gap > 0) begin
         node_gap--;
         allowed = 1'b0;
+      end else if (node_beat == 0 && quad.frame == aim_frame && aim_outcome == AIM_WAITING) begin
+        allowed = ring_updates_seen == aim_update && cycle == update_edge + aim_edge - 1;
       end else if (node_beat == 0 && quad.quad_row == 0 && quad.quad_column == 0 && latency_frame) begin
         allowed = !ring_busy && $realtime >= last_update_ns + 3.0 * 40.0 + 4.0 * period_ns;
       end else if (node_beat == 0 && quad.quad_row == 0 && quad.quad_column == 0
@@ -517,6 +581,9 @@ module cheju_mc_tb;
     end
 
     node_taken = node_valid && ready;
+    if (node_valid && node_beat == 0 && aim_outcome == AIM_WAITING && node_queue.size() > 0
+        && node_queue[0].frame == aim_frame)
+      aim_resolve(ready);
     if (node_taken && wake_source == WAKE_NODE && wake_raise >= 0)
       wake_taken("node beat");
   endtask
@@ -1105,6 +1172,9 @@ module cheju_mc_tb;
     settings_t third_settings;
     settings_t disabled;
     settings_t last_settings;
+    settings_t own_settings;
+    settings_t zero_settings;
+    settings_t next_settings;
     int first;
     int second;
     int third;
@@ -1161,6 +1231,25 @@ module cheju_mc_tb;
                      make_settings(1, 2, 14, 0, 9), 0, 1'b0);
     zero_size_frames(make_settings(2, 2, 40, 25, 7), make_settings(0, 0, 40, 25, 7),
                      make_settings(3, 1, 52, 18, 2), 1500, 1'b1);
+
+    // Zero width, zero height and both, with the next frame's first beat offered one edge
+    // before the edge where the new copy reaches a frame start, at it and one edge after, in
+    // operation and with test_mode at 1. The frozen RTL fails the edge before (tb/README.rst,
+    // Known misses), so that edge runs only with +zero_edge_before, outside the sign-off's runs.
+    cycle_limit = 120000;
+    own_settings = make_settings(2, 1, 9, 14, 6);
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = mode[0];
+      for (int field = 0; field < 3; field++) begin
+        for (int offset = $test$plusargs("zero_edge_before") ? -1 : 0; offset <= 1; offset++) begin
+          zero_settings = random_settings((field == 1) ? 2 : 0, (field == 0) ? 1 : 0);
+          next_settings = random_settings(2, 1);
+          zero_size_edge(own_settings, zero_settings, next_settings, AWAKE_START_EDGE + offset);
+          own_settings = next_settings;
+        end
+      end
+    end
+    test_mode = 1'b0;
     finish_run();
   endtask
 
@@ -1172,7 +1261,6 @@ module cheju_mc_tb;
     int frame;
     int frame_quads;
     int next;
-    int waited;
     frame_start_free = 1'b0;
     if (pending_settings !== current) begin
       ring_write(current);
@@ -1210,6 +1298,13 @@ module cheju_mc_tb;
     queue_frame(next, FIELD_RANDOM);
     wait_for_quads(frame_quads);
     drain_pairs_only();
+    zero_size_wait(next, zero, next_settings);
+  endtask
+
+  // The next frame's first beat and both fill links offered to a sleeping block, which
+  // must refuse them, then the hand-over that starts the frame
+  task automatic zero_size_wait(int next, settings_t zero, settings_t next_settings);
+    int waited;
     waited = 0;
     while (!node_valid && waited < 1000) begin
       @(negedge clk_core);
@@ -1245,6 +1340,65 @@ module cheju_mc_tb;
     else
       sleep_start_check(next, "ended the zero-size wait");
     drain(8000);
+  endtask
+
+  // A frame on its own settings, and the next frame's first beat offered at one edge of a
+  // hand-over of zero-size settings that is made while the block is awake and ready for
+  // that frame start. The frame refused, or the one after it, waits for next_settings.
+  task automatic zero_size_edge(settings_t own, settings_t zero, settings_t next_settings, int start_edge);
+    int frame;
+    int race;
+    int waiting;
+    frame_start_free = 1'b0;
+    if (pending_settings !== own) begin
+      ring_write(own);
+      while (!settings_settled())
+        @(negedge clk_core);
+    end
+    frame = add_frame(own);
+    queue_frame(frame, FIELD_RANDOM);
+    race = add_frame(next_settings);
+    aim_frame = race;
+    aim_edge = start_edge;
+    aim_update = -1;
+    aim_outcome = AIM_WAITING;
+    aim_own = own;
+    aim_zero = zero;
+    aim_next = next_settings;
+    queue_frame(race, FIELD_RANDOM);
+    wait_for_frame_start(frame);
+    ring_load(zero);
+
+    // Update once every quad of the frame is in and node_ready is up for the next start
+    while (node_queue[0].frame != race || node_beat != 0 || node_ready !== 1'b1)
+      @(negedge clk_core);
+    @(negedge clk_ring);
+    aim_update = ring_updates + 1;
+    ring_update = 1'b1;
+    while (ring_updates_seen != aim_update) begin
+      if (node_ready !== 1'b1)
+        fail($sformatf("node_ready fell before the hand-over aimed at frame %0d", race));
+      @(negedge clk_core);
+    end
+    $display("settings with width %0d and height %0d handed over with test_mode %b, frame %0d offered at edge %0d",
+             zero.width, zero.height, test_mode, race, start_edge);
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+    ring_busy = 1'b0;
+
+    while (aim_outcome == AIM_WAITING)
+      @(negedge clk_core);
+    if (aim_outcome == AIM_STARTED) begin
+      waiting = add_frame(next_settings);
+      queue_frame(waiting, FIELD_RANDOM);
+      while (node_queue[0].frame != waiting)
+        @(negedge clk_core);
+    end else begin
+      waiting = race;
+    end
+    drain_pairs_only();
+    zero_size_wait(waiting, zero, next_settings);
+    aim_frame = -1;
   endtask
 
   function automatic void sleep_start_check(int frame, string handover);
@@ -1385,7 +1539,72 @@ module cheju_mc_tb;
     loaded = random_settings(2, 1);
     both_resets(loaded);
     drain(8000);
+    waiting_updates();
     finish_run();
+  endtask
+
+  // Pause clk_ring so that its next rising edge comes the given fraction of a core period
+  // after a rising edge of clk_core, and return at the falling edge before it
+  task automatic ring_align(real fraction);
+    real rise_ns;
+    real offset_ns;
+    @(posedge clk_ring);
+    rise_ns = $realtime + 40.0;
+    offset_ns = rise_ns - period_ns / 2.0;
+    offset_ns = offset_ns - period_ns * $floor(offset_ns / period_ns);
+    ring_pause_ns = fraction * period_ns - offset_ns;
+    if (ring_pause_ns < 0.0)
+      ring_pause_ns += period_ns;
+    rise_ns += ring_pause_ns;
+    @(negedge clk_ring);
+    offset_ns = rise_ns - period_ns / 2.0;
+    offset_ns = offset_ns - period_ns * $floor(offset_ns / period_ns);
+    $display("update at %0.3f ns, %0.3f ns after a clk_core edge", rise_ns, offset_ns);
+  endtask
+
+  // Updates that wait for the hand-over in progress, with the first update at twelve
+  // phases of clk_ring against clk_core. The second update comes at the next ring edge,
+  // at the one after it past a shift, or at both, where the later one replaces the
+  // waiting update. The frame after each shows every bit of the copy handed over: its
+  // quads split at the thresholds, and a wrong size moves the next frame's positions.
+  task automatic waiting_updates();
+    settings_t waiting;
+    settings_t loaded;
+    int variant;
+    cycle_limit = cycle + 25000;
+    for (int step = 0; step < 12; step++) begin
+      if (step % 2 == 0)
+        waiting = make_settings(2, 1, random_range(0, 63), random_range(4, 80), random_range(4, 80));
+      else
+        waiting = make_settings(1, 2, random_range(0, 63), random_range(4, 80), random_range(4, 80));
+      stimulus.split_threshold0 = int'(waiting.threshold0);
+      stimulus.split_threshold1 = int'(waiting.threshold1);
+      variant = step % 3;
+      if (variant == 0) begin
+        ring_load({waiting[37:0], 1'b1});
+        ring_align((step + 0.5) / 12.0);
+        ring_edge(1'b1, 1'b1, waiting[38]);
+        ring_edge(1'b1, 1'b0, 1'b0);
+        $display("second update at the next ring edge waits");
+      end else begin
+        ring_load({waiting[36:0], 1'b1, 1'b1});
+        ring_align((step + 0.5) / 12.0);
+        ring_edge(1'b1, 1'b1, waiting[37]);
+        ring_edge(variant == 2, 1'b1, waiting[38]);
+        ring_edge(1'b1, 1'b0, 1'b0);
+        if (variant == 1)
+          $display("second update two ring edges later waits");
+        else
+          $display("third update replaces the waiting second");
+      end
+      ring_busy = 1'b0;
+      run_frame(waiting, FIELD_THRESHOLD);
+    end
+
+    // A last frame, whose positions show a wrong size in the last waiting copy
+    loaded = random_settings(1, 1);
+    ring_write(loaded);
+    run_frame(loaded);
   endtask
 
   // Both resets with the block idle. The ring then updates at edge 3 with the defaults and
