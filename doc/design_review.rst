@@ -301,3 +301,76 @@ These rows use the same columns.
      - Every run must give the same outputs, the workload 17,563 cycles,
        and the locked testbench must pass unchanged.
      - ``bench`` check at 6.0 ns; ``runs/r25_trial.rst``
+
+Review of release 2.0's weak points
+-----------------------------------
+
+Release 2.0 listed four weak points that a release of the same layout can
+close. They were reviewed before release 2.1, and the work on them found two
+more (T5 and T6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - row
+     - case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Mutant 2 (``hold[13]`` inverted where a waiting update starts its
+       hand-over) survived at 6.0 ns. The only waiting update of the bench
+       used thresholds that never set ``threshold1`` bit 4, and fell at
+       the phase of ``clk_ring`` against ``clk_core`` that the period gave.
+     - minor
+     - Twelve waiting updates at controlled phases, each followed by a
+       frame whose node vectors sit on the split thresholds, so that every
+       bit of the waiting copy shows in the pairs.
+     - ``test=handover``; ``mutants`` at 6.0 and 7.142 ns;
+       ``runs/r32_bench.rst``
+   * - T2
+     - Zero-size settings had no case at the edge of a frame start, nor in
+       test mode, where a one-cycle race could start a frame on them.
+     - minor
+     - Hand-overs of a zero width, height or both aimed at edges 5 and 6
+       of a frame start, with ``test_mode`` at 0 and 1, checked against the
+       rule and the model. Those at edge 4 found T5.
+     - ``test=settings``; planted fault ``h6_zero_size_starts_frame``;
+       ``runs/r32_bench.rst``
+   * - T3
+     - The ECO stage's own extraction read long wires up to 0.20 ns faster
+       than the sign-off's, so it could pass a path that the sign-off
+       fails.
+     - minor
+     - Cause traced: via resistance from the estimate settings, no
+       capacitance scale per corner, a different extractor and port
+       constraints chosen before routing. The next layout's ECO stage
+       takes the fix and a 0.04 ns margin (``plan.rst``, Next layout).
+     - ``make eco-correlation``; ``runs/r31_eco_rc.rst``
+   * - T4
+     - The LEF abstract had only been read back, and no router had reached
+       its pins from outside or crossed it on TopMetal2.
+     - minor
+     - The abstract is routed in a test die, every pin to the die's edge
+       and four nets across the block on TopMetal2.
+     - ``make handoff-chip``, its self-test; ``runs/r30_abstract_chip.rst``
+   * - T5
+     - A frame start offered at edge 4 of a hand-over of zero-size
+       settings is taken and the frame runs on the zero-size copy, because
+       ``node_ready`` and the frame's settings come from copies one hand-over
+       apart. A zero width then stops the fill links until a core reset.
+     - serious
+     - Not fixed in release 2.1, which keeps release 2.0's RTL. The next
+       RTL change latches a frame's settings from the copy that set
+       ``node_ready`` (``plan.rst``, Next layout).
+     - listed miss ``make bench-misses``; ``runs/r32_bench.rst``
+   * - T6
+     - 196 of the 214 inputs have no diode inside the block, and the
+       block's wires take up to 198.6 of the antenna limit of 200 on some,
+       so a short chip wire to such a pin breaks the rule.
+     - minor
+     - The integration notes ask the chip for a diode beside each input,
+       and the next layout puts one inside the block (``plan.rst``, Next
+       layout).
+     - ``make handoff-chip`` (antenna count); ``runs/r30_abstract_chip.rst``
