@@ -196,7 +196,8 @@ paths-selftest:
 	    $(PATHS_DIR)/selftest/check.log)
 
 # ECO extraction against the sign-off's, on the final layout at the slow
-# corner (after a whole sign-off)
+# corner (after a whole sign-off). Both SPEF files are timed in the open
+# timer, so that the comparison does not rest on the ECO stage's own tool.
 CORRELATION_DIR ?= $(BUILD)/correlation
 CORRELATION_SESSION := openroad -no_init -no_splash -exit -threads 1
 ECO_SPEF := $(ECO_RESULTS)/6_0_eco.spef
@@ -521,14 +522,16 @@ $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_CHECK_S
 HANDOFF_SPOILED := $(HANDOFF_WORK)/selftest
 HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_*.case))
 
-handoff-selftest: $(HANDOFF)/MANIFEST handoff-chip-selftest
-	@passed=0; failed=0; for case in $(HANDOFF_CASES); do \
-	    rm -rf $(HANDOFF_SPOILED) && mkdir -p $(HANDOFF_SPOILED); \
-	    for view in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_SPOILED)/$$view; done; \
+# Each case of $(1) spoils one view of $(HANDOFF) into folder $(2), after the
+# commands $(3), and the check $(4) must then fail with the case's line. $(5)
+# names the self-test.
+define spoiled_cases
+	@passed=0; failed=0; for case in $(1); do \
+	    rm -rf $(2) && mkdir -p $(2); $(3) \
 	    file=$$(sed -n 's/^file: //p' $$case); expect=$$(sed -n 's/^expect: //p' $$case); \
-	    rm -f $(HANDOFF_SPOILED)/$$file; \
-	    if python3 scripts/signoff/spoil.py $$case $(HANDOFF)/$$file $(HANDOFF_SPOILED)/$$file; then \
-	        output=$$($(call handoff_checks,$(HANDOFF_SPOILED),$(HANDOFF_SPOILED)) 2>&1); check=$$?; \
+	    rm -f $(2)/$$file; \
+	    if python3 scripts/signoff/spoil.py $$case $(HANDOFF)/$$file $(2)/$$file; then \
+	        output=$$($(4) 2>&1); check=$$?; \
 	        sed 's/^/    /' <<< "$$output"; \
 	    else \
 	        check=0; output=""; \
@@ -539,7 +542,13 @@ handoff-selftest: $(HANDOFF)/MANIFEST handoff-chip-selftest
 	        echo "FAIL $$(basename $$case .case): the check did not fail with '$$expect'"; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
-	echo "handoff-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "$(5): $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+endef
+
+handoff-selftest: $(HANDOFF)/MANIFEST handoff-chip-selftest
+	$(call spoiled_cases,$(HANDOFF_CASES),$(HANDOFF_SPOILED),\
+	    for view in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_SPOILED)/$$view; done;,\
+	    $(call handoff_checks,$(HANDOFF_SPOILED),$(HANDOFF_SPOILED)),handoff-selftest)
 
 # Release 2.0's layout and hand-off views, which this release keeps byte for
 # byte. The sign-off's frozen check takes a start that is the final layout's
@@ -597,19 +606,5 @@ handoff-chip: $(CHIP_INPUTS) scripts/abstract_chip_picture.py
 	@echo "picture of the routed test die: $(CHIP_WORK)/abstract_chip.png"
 
 handoff-chip-selftest: $(CHIP_INPUTS)
-	@passed=0; failed=0; for case in $(CHIP_CASES); do \
-	    rm -rf $(CHIP_SPOILED) && mkdir -p $(CHIP_SPOILED); \
-	    file=$$(sed -n 's/^file: //p' $$case); expect=$$(sed -n 's/^expect: //p' $$case); \
-	    if python3 scripts/signoff/spoil.py $$case $(HANDOFF)/$$file $(CHIP_SPOILED)/$$file; then \
-	        output=$$($(call abstract_chip,$(CHIP_SPOILED)/cheju_mc.lef,$(CHIP_SPOILED))); check=$$?; \
-	        echo "    $$output"; \
-	    else \
-	        check=0; output=""; \
-	    fi; \
-	    if [ $$check -ne 0 ] && grep -q "^$$expect" <<< "$$output"; then \
-	        echo "PASS $$(basename $$case .case): the check fails with '$$expect'"; passed=$$((passed + 1)); \
-	    else \
-	        echo "FAIL $$(basename $$case .case): the check did not fail with '$$expect'"; failed=$$((failed + 1)); \
-	    fi; \
-	done; \
-	echo "handoff-chip-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+	$(call spoiled_cases,$(CHIP_CASES),$(CHIP_SPOILED),,\
+	    $(call abstract_chip,$(CHIP_SPOILED)/cheju_mc.lef,$(CHIP_SPOILED)),handoff-chip-selftest)
