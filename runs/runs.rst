@@ -38,6 +38,7 @@ r30_abstract_chip abstract in test die  own check      n/a     n/a    n/a     0 
 r31_eco_rc        ECO extraction        correlation    +0.208  0      +0.123  n/a      n/a   631,602   vias, C scale, extractor
 r32_bench         waiting, zero sizes   RTL bench      n/a     n/a    n/a     n/a      n/a   n/a       mutant 2 killed, T5 found
 r33_signoff       whole sign-off        sign-off       +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS, layout of 2.0
+r34_release       release 2.1           release        +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS, clean checkout
 ================= ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock

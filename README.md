@@ -9,16 +9,20 @@ two-port SRAMs and about 31,000 standard cells, in two speed grades of the
 same function, pins and outline: 166.7 MHz (releases 2.1 and 2.0) and
 140 MHz (release 1.3).
 
-This is release 2.1 of the 166.7 MHz grade. It keeps release 2.0's RTL,
+This is release 2.1 of the 166.7 MHz grade, commit `e770ce0`. It keeps release 2.0's RTL,
 constraints, layout, netlists and hand-off views byte for byte, and adds to
 the testbench, to the project's own checks and to the records: a bench case
 that kills the sign-off's mutant 2 at both grades' clocks, zero-size settings
 against a frame start, the ECO stage's extraction traced against the
-sign-off's, and the LEF abstract routed in a test die. The whole sign-off
-gave SIGNOFF PASS on commit `31a63d2` with the new bench (`runs/r33_signoff.rst`).
+sign-off's, and the LEF abstract routed in a test die. The release sign-off
+(`signoff run --release`) gave SIGNOFF PASS on commit `e770ce0`, with the
+period goal of 6.0 ns and the power goal of 88 mW, in both modes at the
+slow, typical and fast corners, with nothing open, after `make signoff` from
+a clean checkout had passed with the project's own checks, the hand-off
+views and their comparison with release 2.0 (`runs/r34_release.rst`).
 
 The new zero-size cases found a fault that release 2.1 keeps, since it keeps
-release 2.0's RTL (and release 1.3 and 2.0 have it too): a frame start offered
+release 2.0's RTL (releases 1.3 and 2.0 have it too): a frame start offered
 in the one core cycle before a hand-over of settings with a zero width or
 height reaches the frame control starts a frame on those settings, and with a
 zero width the block then waits for a core reset. Software that updates the
@@ -27,7 +31,7 @@ the update lands just before the next frame's first beat. The case is a listed
 miss (`make bench-misses`), and the fix is planned for the next RTL change
 (`doc/plan.rst`, Next layout; review row T5).
 
-![Routed layout of release 2.0, which release 2.1 keeps, spare clusters in orange](runs/r28_signoff/layout.png)
+![Routed layout of release 2.0, which release 2.1 keeps, spare clusters in orange](runs/r33_signoff/layout.png)
 
 ## Targets and results
 
@@ -60,7 +64,8 @@ miss (`make bench-misses`), and the fix is planned for the next RTL change
 
 The figures come from `r33_signoff` on commit `31a63d2`, whose layout
 is release 2.0's (final DEF `a6f9af40...`), and `runs/signoff.csv` holds
-them. The SRAM figures rest on the kit's Liberty models of the SRAM, whose
+them. The release run `r34_release` rebuilt the same DEF from a clean
+checkout of `e770ce0` and gave the same figures. The SRAM figures rest on the kit's Liberty models of the SRAM, whose
 fast view is characterised at -55 C against the cells' -40 C.
 
 ## What changed since release 2.0, and why
@@ -191,7 +196,7 @@ flow through global placement with its checks, the equivalence proof of the
 placed netlist, early sign-off on the placed DEF, the floorplan and scan
 check with its self-test, and the listed miss of the bench (`make
 bench-misses`, which passes while the fault of review row T5 is there).
-`.ci/run` calls it from a clean checkout, in about 4 minutes (245 s on commit `4de81bb`).
+`.ci/run` calls it from a clean checkout, in about 4 minutes (253 s on commit `e770ce0`).
 
 `make layout` (or `make eco`) runs the full flow from the RTL through the
 ECO stage to the final DEF, netlist and GDS. `make signoff` runs everything
@@ -199,7 +204,7 @@ from a clean checkout: that layout, release 2.0's layout and hand-off views,
 the whole sign-off, the project's own checks (`make check-own`), the
 hand-off views with the abstract routed in a test die (`make handoff`), and
 the comparison with release 2.0 (`make check-release-2.0`). It took
-19.6 minutes on 8 cores for release 2.0 (`r29_release`). `make paths-place`, `make
+21.9 minutes on 8 cores (`r34_release`). `make paths-place`, `make
 paths-cts` and `make paths-final` write the worst path of each class, and
 `make eco-correlation`, after a whole sign-off, compares the ECO stage's
 extraction with the sign-off's. `make check-own-selftest`, `make
