@@ -306,8 +306,7 @@ Review of release 2.0's weak points
 -----------------------------------
 
 Release 2.0 listed four weak points that a release of the same layout can
-close. They were reviewed before release 2.1, and the work on them found two
-more (T5 and T6).
+close, and the work on them found two more (T5 and T6).
 
 .. list-table::
    :header-rows: 1
@@ -336,14 +335,15 @@ more (T5 and T6).
      - Hand-overs of a zero width, height or both aimed at edges 5 and 6
        of a frame start, with ``test_mode`` at 0 and 1, checked against the
        rule and the model. Those at edge 4 found T5.
-     - ``test=settings``; planted fault ``h6_zero_size_starts_frame``;
-       ``runs/r32_bench.rst``
+     - ``test=settings``; planted fault ``h6_zero_size_starts_frame``, which
+       the older zero-size cases catch first and the new cases alone caught
+       in a one-off copy of the bench (``runs/r32_bench.rst``)
    * - T3
      - The ECO stage's own extraction read long wires up to 0.20 ns faster
        than the sign-off's, so it could pass a path that the sign-off
        fails.
      - minor
-     - Cause traced: via resistance from the estimate settings, no
+     - The cause is traced to via resistance from the estimate settings, no
        capacitance scale per corner, a different extractor and port
        constraints chosen before routing. The next layout's ECO stage
        takes the fix and a 0.04 ns margin (``plan.rst``, Next layout).
@@ -359,7 +359,7 @@ more (T5 and T6).
      - A frame start offered at edge 4 of a hand-over of zero-size
        settings is taken and the frame runs on the zero-size copy, because
        ``node_ready`` and the frame's settings come from copies one hand-over
-       apart. A zero width then stops the fill links until a core reset.
+       apart. A zero width then stops the fill links at the second strip.
      - serious
      - Not fixed in release 2.1, which keeps release 2.0's RTL. The next
        RTL change latches a frame's settings from the copy that set
@@ -367,10 +367,11 @@ more (T5 and T6).
      - listed miss ``make bench-misses``; ``runs/r32_bench.rst``
    * - T6
      - 196 of the 214 inputs have no diode inside the block, and the
-       block's wires take up to 198.6 of the antenna limit of 200 on some,
+       block's wires take up to 198.8 of the antenna limit of 200 on some,
        so a short chip wire to such a pin breaks the rule.
      - minor
      - The integration notes ask the chip for a diode beside each input,
        and the next layout puts one inside the block (``plan.rst``, Next
        layout).
-     - ``make handoff-chip`` (antenna count); ``runs/r30_abstract_chip.rst``
+     - ``make handoff-chip``, which reports the antenna count without
+       failing on it; ``runs/r30_abstract_chip.rst``

@@ -255,7 +255,7 @@ Routing to the pins
 1,610 um with the kit's technology LEF and routes each of the 283 signal
 pins to a pin on the die's edge, and four nets over the block on TopMetal2,
 with the same router as the block's. The test die is
-``tests/cases/abstract_chip.die``. Every net routed with no violation and is
+``tests/cases/abstract_chip.die``. Every net is routed with no violation and
 traced pin to pin through its wires, and no wire below TopMetal2 enters the
 outline more than 1 um past a pin. The test die has no rows and no grid, so
 it shows that the pins and keep-outs can be reached, not that a crowded chip
@@ -265,8 +265,8 @@ Five of the routed nets break the antenna rule at the block's inputs
 (``fill_prev_data[3]``, ``[33]`` and ``[59]``, ``fill_next_data[2]`` and
 ``node_data[40]``), because the test die had no room for diodes. The
 abstract carries each input's own antenna figures. 196 of the 214 inputs
-have no diode inside the block, and the block's wires already take 190 to
-199 of the ratio limit of 200 on 16 of them (``ANTENNAMAXAREACAR``, for
+have no diode inside the block, and the block's wires already take 192 to
+199 of the ratio limit of 200 on 14 of them (``ANTENNAMAXAREACAR``, for
 example 198.6 on ``fill_prev_data[3]``). The chip should put a diode
 (``sg13g2_antennanp``) beside each input pin of the block, or reach the
 pins from a higher layer at the last step, and run its antenna check with

@@ -786,7 +786,7 @@ checks wait for the next layout job.
 
 Antenna diodes at the inputs. The block's antenna repair places a diode only
 where its own wires break the ratio, so 196 of its 214 inputs have none and
-the block's wires take up to 198.6 of the limit of 200 on some of them. A
+the block's wires take up to 198.8 of the limit of 200 on some of them. A
 chip route of a few microns on the pin's layer then breaks the rule, as five
 nets did in the routed test die (``runs/r30_abstract_chip.rst``). The next
 layout should place a diode (``sg13g2_antennanp``) beside the input buffer of
@@ -818,9 +818,9 @@ and the frame control latches the frame's settings one edge after it. When
 a hand-over completes between the two, the frame runs on the new copy
 although its start was decided on the old one. For settings with a nonzero
 size that is still one whole copy, but a zero size then starts a frame,
-which the rule in Settings forbids: with a zero width the fill links stop at
-the second strip and the block waits for a core reset, and with a zero
-height the frame runs 256 quad rows. By the same timing, a hand-over that
+which the rule in Settings forbids. With a zero width the fill links stop at
+the second strip and the block makes no more progress, and with a zero
+height the frame runs on the zero-size copy's phase and thresholds. By the same timing, a hand-over that
 clears ``enable`` can let one more frame start, which was reasoned from the
 RTL and not run. The bench shows the zero size with the frame start
 offered at edge 4 of the hand-over (``tb/README.rst``, Frame starts against

@@ -73,8 +73,8 @@ Metal3), ``fill_next_data[2]`` (247.9), ``fill_prev_data[33]`` (225.6),
 ``node_data[40]`` (216.5) and ``fill_prev_data[59]`` (205.5). The test die
 has no rows, so the router could place no diode and the check reports the
 count without failing. The abstract explains it: 196 of the block's 214
-inputs have no diode inside the block, and on 16 of those the block's own
-wires already take 190 to 199 of the limit (``ANTENNAMAXAREACAR`` 198.6 on
+inputs have no diode inside the block, and on 14 of those the block's own
+wires already take 192 to 199 of the limit (``ANTENNAMAXAREACAR`` 198.6 on
 ``fill_prev_data[3]``). ``doc/integration.rst`` (Routing to the pins) now
 asks the chip for a diode beside each input, and ``doc/plan.rst`` asks the
 next layout for one inside the block.

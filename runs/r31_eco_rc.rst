@@ -180,7 +180,10 @@ all 15,852, proposed      -0.014  -0.001  +0.020  +0.079   -0.248
 ========================  ======  ======  ======  =======  ========
 
 ``make eco-correlation`` repeats the comparison of the ECO stage's SPEF with
-the sign-off's on each new layout, after a whole sign-off.
+the sign-off's on each new layout, after a whole sign-off. It times both
+with the ``func`` constraints, so it has no constraints step, and its
+endpoint figures differ from the rows "now" above (on this layout, 743
+endpoints under 1 ns: median +0.016 ns, 90% +0.068 ns, smallest -0.032 ns).
 
 Not checked
 -----------

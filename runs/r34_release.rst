@@ -6,8 +6,8 @@ signoff`` rebuilt release 2.0's layout from commit ``81cbf40`` (``make
 release-2.0``), synthesized the RTL and laid it out at 6.0 ns, ran the whole
 sign-off, the own checks, the hand-off views with the abstract routed in the
 test die, release 2.0's hand-off views and the comparison with them, and
-passed in 21.9 minutes on 8 cores (with ``.ci/run`` in another clone for
-four of them). Both final DEFs are byte for byte that of ``r28_signoff``
+passed in 21.9 minutes on 8 cores, while ``.ci/run`` ran alongside in
+another clone for four of those minutes. Both final DEFs are byte for byte that of ``r28_signoff``
 (SHA-256 ``a6f9af40...``), and the whole sign-off inside ``make signoff``
 passed its ``record`` check against ``runs/signoff.csv`` (34 of 34):
 
@@ -63,4 +63,4 @@ in 253 s. It ends with the listed miss of the bench:
 
 Release 2.1 therefore carries the fault of review row T5, as releases 1.3
 and 2.0 do. The kit's extra DRC rules and the density rules were not run in
-this build; the extra rules ran on the same GDS in ``r28_signoff``.
+this build. The extra rules ran on the same GDS in ``r28_signoff``.

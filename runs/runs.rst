@@ -34,7 +34,7 @@ r26_taps          taps, chains, sums    sign-off slack +0.288  0      +0.079  0 
 r27_fill          spares, fill region   sign-off slack +0.208  0      +0.123  0        n/a   631,602   write data under its pins
 r28_signoff       whole sign-off        sign-off       +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS at 6.0 ns, 85.38 mW
 r29_release       release 2.0           release        +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS, clean checkout
-r30_abstract_chip abstract in test die  own check      n/a     n/a    n/a     0        0     n/a       287 nets routed, 5 antennas
+r30_abstract_chip abstract in test die  own check      n/a     n/a    n/a     n/a      n/a   n/a       287 nets routed, 5 antennas
 r31_eco_rc        ECO extraction        correlation    +0.208  0      +0.123  n/a      n/a   631,602   vias, C scale, extractor
 r32_bench         waiting, zero sizes   RTL bench      n/a     n/a    n/a     n/a      n/a   n/a       mutant 2 killed, T5 found
 r33_signoff       whole sign-off        sign-off       +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS, layout of 2.0

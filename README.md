@@ -24,8 +24,10 @@ views and their comparison with release 2.0 (`runs/r34_release.rst`).
 The new zero-size cases found a fault that release 2.1 keeps, since it keeps
 release 2.0's RTL (releases 1.3 and 2.0 have it too): a frame start offered
 in the one core cycle before a hand-over of settings with a zero width or
-height reaches the frame control starts a frame on those settings, and with a
-zero width the block then waits for a core reset. Software that updates the
+height reaches the frame control starts a frame on those settings. With a
+zero width the fill links then stop at the second strip and the block makes
+no more progress, and with a zero height the frame runs on the wrong
+settings. Software that updates the
 settings between frames, as `doc/interface.rst` advises, can still meet it if
 the update lands just before the next frame's first beat. The case is a listed
 miss (`make bench-misses`), and the fix is planned for the next RTL change
@@ -46,7 +48,7 @@ miss (`make bench-misses`), and the fix is planned for the next RTL change
 | workload power | at most 88 mW (goal `power_mw`) | 85.38 mW: standard cells 45.52 mW, SRAMs 39.86 mW | r33_signoff |
 | idle power | at most 15% of the workload's standard-cell power | 2.5% between frames, 2.5% in mid-frame | `make check-power-idle` in r33_signoff |
 | throughput, 128-quad workload | 1,100 pixels per kilocycle | 1,865 (17,563 cycles) | r33_signoff |
-| size | about 31,000 cells | 23,269 synthesized, 33,860 placed besides 558 spares | r33_signoff |
+| size | about 31,000 cells | 23,269 synthesized, 33,860 placed, 558 of them spares | r33_signoff |
 | layout and hand-off views | release 2.0's | byte for byte (GDS without its dates), logic frozen to release 2.0's netlist | `make check-release-2.0`, frozen check in r33_signoff |
 | outline, pins and pin order | release 1.3's | unchanged since release 2.0 | r28_signoff |
 | spare cells | every cell within 280 um of a cluster | 558 in 31 clusters, farthest cell 269 um | `make check-spares` in r33_signoff |
@@ -130,11 +132,12 @@ Left out or weak, with the reason:
   netlist, ports and clock tree from release 2.0's final netlist, and
   placement, masks, pins and outline rest on the project's byte comparison
   (`make check-release-2.0`), which the sign-off does not run.
-- 196 of the 214 inputs have no antenna diode inside the block, and on 16
-  of them the block's wires take 190 to 199 of the limit of 200. The chip
+- 196 of the 214 inputs have no antenna diode inside the block, and on 14
+  of them the block's wires take 192 to 199 of the limit of 200. The chip
   must add a diode or reach those pins from above (review row T6).
-- The ECO stage still reads long wires up to 0.20 ns faster than the
-  sign-off. It repairs only what it sees, so a long weak net can pass it.
+- The ECO stage still reads long wires faster than the sign-off, by up
+  to 0.20 ns on the endpoints within 1 ns of the worst and 0.31 ns over
+  all endpoints. It repairs only what it sees, so a long weak net can pass it.
   The cause is traced and the fix waits for the next layout.
 - The waiting updates of `test=handover` stretch twelve low phases of
   `clk_ring`, so the sign-off reports that run's ring period as 40.0 and
