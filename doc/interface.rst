@@ -74,20 +74,39 @@ edge with both high updates with the old contents. The fields are given in
 The update reaches the core's pending copy by a hand-over. If no hand-over is
 in progress it starts at once, otherwise the latest update waits and starts
 when the current one ends. A hand-over takes at most 3 ``clk_ring`` cycles and
-4 ``clk_core`` cycles.
+5 ``clk_core`` cycles, the held cycle below included.
 
 Frame starts and settings
 -------------------------
 
-The pending copy becomes a frame's settings at the edge where the first beat
-of the frame's quad 0 is taken. If a hand-over completes at that same edge,
-the order is free: the frame takes either the old or the new copy, whole.
-Software avoids the race by updating between frames, or accepts either
-outcome. A cleared ``enable`` stops acceptance at the next frame start and
-never in mid-frame. Settings with a zero ``width`` or ``height`` act as a
-cleared ``enable``: no frame starts on them, the block goes to sleep as with
-``enable`` 0, a frame under way ends with its own settings, and a later
-hand-over with a nonzero size starts the next frame.
+Every frame starts and runs on exactly one pending copy, the one that
+allowed its start. ``node_ready`` rises for a frame's first beat only while
+the pending copy allows a start, and the frame's settings are taken from that
+same copy at the edge after its first beat. A copy with ``enable`` 0 or a
+zero ``width`` or ``height`` never starts a frame: the block goes to sleep as
+with ``enable`` 0, a frame under way ends with its own settings, and a later
+hand-over of settings with a nonzero size starts the next frame. A cleared
+``enable`` never stops a frame in mid-frame.
+
+On the core side a hand-over is pending from the edge at which its request
+leaves the synchronizer until the edge at which the copy lands. Count the
+rising edges of ``clk_core`` from the first one after the ``clk_ring`` edge
+that takes ``ring_update`` (edge 1). The request leaves the synchronizer at
+edge 2, or at edge 3 when the update edge falls within the synchronizer's
+setup window. The copy lands at the next edge, unless ``node_ready`` is high
+for a beat that would be a frame's first, or the last beat of a frame's last
+quad, after which the next frame's first beat can follow at once. Then the
+landing is held for one cycle, so that a first beat taken at that edge starts
+its frame on the old copy. The hold lasts one cycle whatever the node link does, so with
+``node_ready`` high for any time and no beat offered the copy still lands at
+edge 4 at the latest (edge 5 with the late synchronizer edge).
+
+While a hand-over is pending ``node_ready`` does not rise for a frame's first
+beat, so a frame start offered once it is pending waits for the new copy.
+Once the copy has landed, a frame start that it allows is taken at the second
+edge after the landing, or at the third when the hand-over woke the block.
+A start offered later is taken at the edge where it is offered. Software
+needs no care in timing its updates: each frame gets one whole copy.
 
 Resets
 ------
@@ -123,7 +142,9 @@ race                            outcome
 fill write and read on one bank never on one address: reads touch only the
                                 three live strips, writes only the released
                                 slot
-update against a frame start    order free, whole old or whole new settings
+update against a frame start    the frame runs whole on the copy that allowed
+                                its start; a start offered while the hand-over
+                                is pending waits for the new copy
 core reset against a transfer   no transfer at or after the edge where reset
                                 is asserted
 ring reset against a hand-over  the hand-over completes with the transfer

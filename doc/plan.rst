@@ -251,6 +251,31 @@ frame: with a zero width the fill units stopped after the first strip and
 the block waited until a core reset, and with a zero height it ran a frame
 of 256 quad rows.
 
+A frame's start is decided on one pending copy and its settings are latched
+from the pending copy, two edges apart. ``node_ready`` is a register, set at
+an edge E0 from ``frame_start_allowed``, which reads the pending copy, and
+the frame's first beat is taken at E1. The frame control latches the
+settings at E2 from the copy that stands after E1. A copy that landed at E0
+or E1 would give the frame settings that did not decide its start (the fault
+of releases 1.3 to 2.1, in which a zero size could start a frame), so two
+rules keep the copy still between E0 and E2:
+
+* ``frame_start_allowed`` is low while a hand-over is pending, so no
+  ``node_ready`` for a first beat is set on a copy about to change.
+* The copy and the acknowledge wait one cycle (the held cycle) while
+  ``node_ready`` is high and ``could_start`` says that the beat offered may be
+  a frame's first, or the last beat of its last quad. ``could_start`` already
+  counts a port register that holds the last beat, so a frame offered right
+  behind the one before is held as well.
+
+The hold ends after one cycle, because ``frame_start_allowed`` reads the raw
+``handover_pending`` and so drops ``node_ready`` for a first beat at the held
+edge. The wake-up reads the raw signal too. The hold gates the one condition
+that loads both the copy and the acknowledge, which keeps the pair together:
+a copy held while its acknowledge went back would lose the update. Release
+2.2 makes this change in metal on release 2.0's spare cells (see
+Metal-only fix).
+
 Settings change only at frame starts. The pending copy becomes a frame's
 settings when the first beat of that frame's quad 0 is taken, never in
 mid-frame, even when the block drains between quads. The core keeps two
