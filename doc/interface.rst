@@ -74,7 +74,7 @@ edge with both high updates with the old contents. The fields are given in
 The update reaches the core's pending copy by a hand-over. If no hand-over is
 in progress it starts at once, otherwise the latest update waits and starts
 when the current one ends. A hand-over takes at most 3 ``clk_ring`` cycles and
-5 ``clk_core`` cycles, the held cycle below included.
+5 ``clk_core`` cycles.
 
 Frame starts and settings
 -------------------------
@@ -93,19 +93,17 @@ leaves the synchronizer until the edge at which the copy lands. Count the
 rising edges of ``clk_core`` from the first one after the ``clk_ring`` edge
 that takes ``ring_update`` (edge 1). The request leaves the synchronizer at
 edge 2, or at edge 3 when the update edge falls within the synchronizer's
-setup window. The copy lands at the next edge, unless ``node_ready`` is high
-for a beat that would be a frame's first, or the last beat of a frame's last
-quad, after which the next frame's first beat can follow at once. Then the
-landing is held for one cycle, so that a first beat taken at that edge starts
-its frame on the old copy. The hold lasts one cycle whatever the node link does, so with
-``node_ready`` high for any time and no beat offered the copy still lands at
-edge 4 at the latest (edge 5 with the late synchronizer edge).
+setup window, and the copy lands one edge later again, at edge 4 (or 5),
+whatever the node link does.
 
 While a hand-over is pending ``node_ready`` does not rise for a frame's first
-beat, so a frame start offered once it is pending waits for the new copy.
-Once the copy has landed, a frame start that it allows is taken at the second
-edge after the landing, or at the third when the hand-over woke the block.
-A start offered later is taken at the edge where it is offered. Software
+beat, so a frame start offered once it is pending waits for the new copy. A
+first beat that ``node_ready`` allowed before, taken at edge 3 at the latest,
+starts its frame on the old copy, which the frame takes at the next edge,
+before the new copy lands. Once the copy has landed, a frame start that it
+allows is taken at the second edge after the landing, edge 6, whether the
+block was awake or woken by the hand-over. A start offered later is taken at
+the edge where it is offered. Software
 needs no care in timing its updates: each frame gets one whole copy.
 
 Resets

@@ -262,19 +262,31 @@ rules keep the copy still between E0 and E2:
 
 * ``frame_start_allowed`` is low while a hand-over is pending, so no
   ``node_ready`` for a first beat is set on a copy about to change.
-* The copy and the acknowledge wait one cycle (the held cycle) while
-  ``node_ready`` is high and ``could_start`` says that the beat offered may be
-  a frame's first, or the last beat of its last quad. ``could_start`` already
-  counts a port register that holds the last beat, so a frame offered right
-  behind the one before is held as well.
+* The copy and the acknowledge land one cycle after the request leaves the
+  synchronizer, from a third register stage (``request_landing``). A first
+  beat allowed before the hand-over was pending is taken one edge after the
+  request left the synchronizer at the latest, and its frame latches the
+  copy at the next edge, which is the landing edge, so it still takes the
+  old one.
 
-The hold ends after one cycle, because ``frame_start_allowed`` reads the raw
-``handover_pending`` and so drops ``node_ready`` for a first beat at the held
-edge. The wake-up reads the raw signal too. The hold gates the one condition
-that loads both the copy and the acknowledge, which keeps the pair together:
-a copy held while its acknowledge went back would lose the update. Release
-2.2 makes this change in metal on release 2.0's spare cells (see
-Metal-only fix).
+The third stage sits on the synchronizer's clock and resets, so it runs
+while the block sleeps and a reset of one domain alone neither starts nor
+loses a hand-over. The copy's load and the acknowledge follow the one
+landing condition, because a copy held while its acknowledge went back would
+lose the update. ``handover_pending`` keeps the second stage for the frame
+start, and the wake-up takes it or the landing, so the block wakes as early
+as before.
+
+We first planned to hold the landing only in the cycle in which
+``node_ready`` is high and ``could_start`` says that the beat offered may be
+a frame's first, which would have kept the landing at edge 3 when no start
+was near. In release 2.0's layout that hold needs ``node_ready`` and a new
+select for the copy bits beside the node FIFO, and both of their nets run on
+Metal5, which a metal-only fix below Metal5 must leave as it is, while the
+hold's ``could_start`` arrives too late to reach those bits through the
+existing branch from the settings core (see Metal-only fix). The third stage
+costs one core cycle of every hand-over and touches neither net. Release 2.2
+makes this change in metal on release 2.0's spare cells.
 
 Settings change only at frame starts. The pending copy becomes a frame's
 settings when the first beat of that frame's quad 0 is taken, never in
