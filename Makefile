@@ -22,9 +22,22 @@ LEGAL_DEF := $(RESULTS)/3_5_place_dp.def
 ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/eco
 ECO_DEF := $(ECO_RESULTS)/6_final.def
 ECO_GDS := $(ECO_RESULTS)/6_final.gds
-FINAL_DEF := $(ECO_DEF)
-FINAL_GDS := $(ECO_GDS)
-FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
+ECO_NETLIST := $(ECO_RESULTS)/6_final.v
+
+# Release 2.2 is release 2.0's routed layout (make layout) with a metal-only
+# fix (make metal), and the checks, hand-off views and records take the fixed
+# layout. signoff/cheju_mc.toml still signs off release 2.0's layout, and
+# signoff/cheju_mc_eco.toml the fixed one.
+METAL_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/metal
+METAL_DEF := $(METAL_RESULTS)/6_final.def
+METAL_GDS := $(METAL_RESULTS)/6_final.gds
+METAL_NETLIST := $(METAL_RESULTS)/6_final.v
+METAL_WORK := $(BUILD)/metal
+METAL_TIMING := $(METAL_WORK)/timing
+FINAL_DEF := $(METAL_DEF)
+FINAL_GDS := $(METAL_GDS)
+FINAL_NETLIST := $(METAL_NETLIST)
+ECO_CONFIG := signoff/cheju_mc_eco.toml
 
 # Earlier releases, each rebuilt from its commit. Release 2.0, the 166.7 MHz
 # grade, is the layout that this release keeps, and the sign-off's frozen check
@@ -47,11 +60,15 @@ include tools/tools.mk
 include tools/handoff.mk
 
 # Own checks on the final layout
+SIGNOFF_REPORT := build/signoff/cheju_mc_eco/report.json
 SCAN_NETLIST := $(FINAL_NETLIST)
 POWER_NETLIST := $(FINAL_NETLIST)
 CLOCK_DEF := $(FINAL_DEF)
 UTILIZATION_FINAL_DEF := $(FINAL_DEF)
 SPARES_DEF := $(FINAL_DEF)
+SPARES_PATCH := flow/metal_gates.txt
+MASKS_BEFORE := $(ECO_GDS)
+MASKS_AFTER := $(FINAL_GDS)
 include scripts/checks.mk
 
 STAMP := scripts/stamp
@@ -162,15 +179,78 @@ $(ECO_DEF) $(ECO_GDS) &: $(BUILD)/eco.stamp
 
 layout: eco
 
+# Release 2.2: the metal-only fix of the frame-start race on release 2.0's
+# routed layout, which make layout rebuilds in place. The fix session routes
+# the changed nets with every other net held, and only those nets are spliced
+# into release 2.0's DEF, which the flow's last steps then stream.
+METAL_SCRIPTS := flow/metal_gates.txt flow/metal_route.tcl flow/metal_final.tcl scripts/splice_patch.py
+METAL_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM_NAME).lef METAL_DIR=$(METAL_WORK)
+
+$(BUILD)/metal.stamp: $(ECO_DEF) FORCE
+	@$(STAMP) $@ $(ECO_DEF) $(METAL_SCRIPTS) $(TOOL_SCRIPTS)
+
+.PHONY: metal
+metal: $(METAL_GDS)
+
+$(METAL_DEF) $(METAL_GDS) $(METAL_NETLIST) &: $(BUILD)/metal.stamp
+	rm -rf $(METAL_RESULTS) $(METAL_WORK) && mkdir -p $(METAL_RESULTS) $(METAL_WORK)
+	$(METAL_ENV) METAL_BASE_DEF=$(ECO_DEF) $(SCRIPT_SESSION) flow/metal_route.tcl \
+	    > $(METAL_WORK)/metal_route.log 2>&1 || { tail -20 $(METAL_WORK)/metal_route.log; exit 1; }
+	grep -h "^Fix:\|Total wire length" $(METAL_WORK)/metal_route.log
+	python3 scripts/splice_patch.py --base $(ECO_DEF) --patch $(METAL_WORK)/metal_route.def \
+	    --nets $(METAL_WORK)/metal_nets.txt --out $(METAL_WORK)/patched.def
+	$(METAL_ENV) METAL_DEF=$(METAL_WORK)/patched.def METAL_RESULTS=$(abspath $(METAL_RESULTS)) \
+	    $(SCRIPT_SESSION) flow/metal_final.tcl > $(METAL_WORK)/metal_final.log 2>&1 \
+	    || { tail -20 $(METAL_WORK)/metal_final.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
+
+# The fix's own timing at each corner, before (release 2.0's layout) and after.
+# Each layout is extracted from its DEF with the LEF's cut resistance, and the
+# capacitance is scaled to the corner as the sign-off scales it.
+METAL_LAYOUT_before := $(ECO_DEF)
+METAL_LAYOUT_after := $(METAL_DEF)
+CAP_FACTOR_slow := 1.12
+CAP_FACTOR_typ := 1.0
+CAP_FACTOR_fast := 0.88
+TIMING_CORNERS := slow typ fast
+
+define metal_extract
+	$(METAL_ENV) TIMING_DEF=$(METAL_LAYOUT_$(1)) TIMING_SPEF=$(METAL_TIMING)/$(1).spef $(SCRIPT_SESSION) \
+	    flow/metal_extract.tcl > $(METAL_TIMING)/$(1).log 2>&1 || { tail -5 $(METAL_TIMING)/$(1).log; exit 1; }
+
+endef
+
+define metal_timing_run
+	python3 scripts/scale_spef.py --factor $(CAP_FACTOR_$(2)) $(METAL_TIMING)/$(1).spef $(METAL_TIMING)/$(1)_$(2).spef
+	$(METAL_ENV) TIMING_DEF=$(METAL_LAYOUT_$(1)) TIMING_SPEF=$(METAL_TIMING)/$(1)_$(2).spef TIMING_CORNER=$(2) \
+	    TIMING_LIBERTY="$(call corner_liberty,$(2))" TIMING_SDC=$(SDC) SIGNOFF_MODE=func \
+	    TIMING_NETS=$(if $(filter after,$(1)),$(METAL_WORK)/metal_nets.txt) TIMING_REPORT=$(METAL_TIMING)/$(1)_$(2).rpt \
+	    $(SCRIPT_SESSION) flow/metal_timing.tcl > $(METAL_TIMING)/$(1)_$(2).log 2>&1 \
+	    || { tail -5 $(METAL_TIMING)/$(1)_$(2).log; exit 1; }
+	@echo "$(1): $$(sed -n 2p $(METAL_TIMING)/$(1)_$(2).rpt) at $(2)"
+
+endef
+
+.PHONY: metal-timing
+metal-timing: $(METAL_DEF) flow/metal_extract.tcl flow/metal_timing.tcl scripts/scale_spef.py
+	@rm -rf $(METAL_TIMING) && mkdir -p $(METAL_TIMING)
+	$(foreach layout,before after,$(call metal_extract,$(layout)))
+	$(foreach layout,before after,$(foreach corner,$(TIMING_CORNERS),$(call metal_timing_run,$(layout),$(corner))))
+	python3 scripts/metal_slack_table.py $(foreach corner,$(TIMING_CORNERS),--corner $(corner) \
+	    $(METAL_TIMING)/before_$(corner).rpt $(METAL_TIMING)/after_$(corner).rpt) > $(METAL_TIMING)/endpoints.txt
+	@head -4 $(METAL_TIMING)/endpoints.txt
+
 # Worst setup and hold paths by class at a stage: place, cts or final (after
 # a whole sign-off)
 PATHS_DIR := $(BUILD)/paths
 PATHS_DB_place := $(RESULTS)/3_5_place_dp.odb
 PATHS_DB_cts := $(RESULTS)/4_cts.odb
-PATHS_DB_final := $(ECO_RESULTS)/6_final.odb
+PATHS_DB_final := $(METAL_RESULTS)/6_final.odb
 # The final layout is timed on the sign-off's extraction of each corner.
-PATHS_SPEF_final_slow := build/signoff/cheju_mc/parasitics/slow_1p08V_125C.spef
-PATHS_SPEF_final_fast := build/signoff/cheju_mc/parasitics/fast_1p32V_m40C.spef
+PATHS_SPEF_final_slow := build/signoff/cheju_mc_eco/parasitics/slow_1p08V_125C.spef
+PATHS_SPEF_final_fast := build/signoff/cheju_mc_eco/parasitics/fast_1p32V_m40C.spef
 paths_settings = PLATFORM_DIR=$(PLATFORM_DIR) PATHS_DB=$(PATHS_DB_$(1)) PATHS_SPEF=$(PATHS_SPEF_$(1)_$(3)) \
                  PATHS_STAGE=$(1) PATHS_CHECK=$(2) PATHS_CORNER=$(3) PATHS_LIBERTY="$(call corner_liberty,$(3))" \
                  PATHS_SDC=$(SDC) SIGNOFF_MODE=func PATHS_REPORT=$(PATHS_DIR)/$(1)_$(2).rpt
@@ -200,7 +280,7 @@ paths-selftest:
 # timer, so that the comparison does not rest on the ECO stage's own tool.
 CORRELATION_DIR ?= $(BUILD)/correlation
 CORRELATION_SESSION := openroad -no_init -no_splash -exit -threads 1
-ECO_SPEF := $(ECO_RESULTS)/6_0_eco.spef
+ECO_SPEF := $(METAL_TIMING)/after_slow.spef
 correlation_settings = SIGNOFF_MODE=func RC_LIBERTY="$(call corner_liberty,slow)" RC_DEF=$(FINAL_DEF) RC_SDC=$(SDC) \
                        RC_LEF="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef" \
                        RC_SPEF=$(2) RC_REPORT=$(CORRELATION_DIR)/$(1)
@@ -340,11 +420,15 @@ decap-after-route: $(RELEASE_1_1_DEF)
 	done
 
 # Whole sign-off of the final layout, and its timing alone between layouts
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SYNTH_NETLIST)
+signoff: $(ECO_DEF) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
 	signoff run $(CONFIG)
+	signoff run $(ECO_CONFIG)
 	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory metal-timing
+	$(MAKE) --no-print-directory eco-correlation
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-release-2.0
+	$(MAKE) --no-print-directory handoff-release-2.0
 
 signoff-slack: $(FINAL_DEF)
 	signoff run $(CONFIG) --only slack,electrical,clocks --out build/signoff/slack
@@ -390,7 +474,7 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_ODB := $(METAL_RESULTS)/6_final.odb
 POWER_REPORTS := $(POWER_DIR)/idle_power.rpt $(POWER_DIR)/full_load_power.rpt
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(mode)_$(corner).lib))
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(corner).spef)
@@ -450,8 +534,8 @@ $(HANDOFF)/cheju_mc_scan.txt: $(FINAL_DEF) flow/handoff_scan.tcl
 	$(call handoff_session,flow/handoff_scan.tcl,,scan)
 
 # Spare cells with their places and tie nets
-$(HANDOFF)/cheju_mc_spares.txt: $(FINAL_DEF) flow/handoff_spares.tcl
-	$(call handoff_session,flow/handoff_spares.tcl,,spares)
+$(HANDOFF)/cheju_mc_spares.txt: $(FINAL_DEF) flow/handoff_spares.tcl $(SPARES_PATCH)
+	$(call handoff_session,flow/handoff_spares.tcl,HANDOFF_PATCH=$(SPARES_PATCH),spares)
 
 # Constraints of each mode, resolved on the layout
 $(addprefix $(HANDOFF)/,$(HANDOFF_MODE_SDCS)): $(HANDOFF)/cheju_mc_%.sdc: $(FINAL_DEF) $(SDC) \
@@ -550,30 +634,34 @@ handoff-selftest: $(HANDOFF)/MANIFEST handoff-chip-selftest
 	    for view in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_SPOILED)/$$view; done;,\
 	    $(call handoff_checks,$(HANDOFF_SPOILED),$(HANDOFF_SPOILED)),handoff-selftest)
 
-# Release 2.0's layout and hand-off views, which this release keeps byte for
-# byte. The sign-off's frozen check takes a start that is the final layout's
-# own bytes for a mistake, so it holds the logic from release 2.0's netlist,
-# and this check holds the files.
+# Release 2.0's layout, which make layout rebuilds in place and the fix
+# starts from, byte for byte as release 2.0's commit builds it. The hand-off
+# views are the fixed layout's, and make handoff-release-2.0 lists those that
+# differ from release 2.0's.
 RELEASE_2_0_HANDOFF := build/release-2.0/$(HANDOFF)/MANIFEST
 SAME_RELEASE_DIR := build/scripts/same_release
 same_release = python3 scripts/signoff/same_release.py --release 2.0 \
-	--file $(1) $(RELEASE_2_0_DEF) --file $(FINAL_GDS) build/release-2.0/$(FINAL_GDS) \
-	--file $(FINAL_NETLIST) build/release-2.0/$(FINAL_NETLIST) \
-	--file $(SYNTH_NETLIST) build/release-2.0/$(SYNTH_NETLIST) \
-	--manifest $(HANDOFF)/MANIFEST $(RELEASE_2_0_HANDOFF)
+	--file $(1) $(RELEASE_2_0_DEF) --file $(ECO_GDS) build/release-2.0/$(ECO_GDS) \
+	--file $(ECO_NETLIST) build/release-2.0/$(ECO_NETLIST) \
+	--file $(SYNTH_NETLIST) build/release-2.0/$(SYNTH_NETLIST)
 
 $(RELEASE_2_0_HANDOFF): $(RELEASE_2_0_DEF)
 	$(MAKE) --no-print-directory -C build/release-2.0 handoff > build/release-2.0-handoff.log 2>&1 \
 	    || { tail -20 build/release-2.0-handoff.log; exit 1; }
 
 .PHONY: check-release-2.0 check-release-2.0-selftest
-check-release-2.0: $(HANDOFF)/MANIFEST $(RELEASE_2_0_HANDOFF)
-	@$(call same_release,$(FINAL_DEF))
+check-release-2.0: $(ECO_DEF) $(RELEASE_2_0_DEF)
+	@$(call same_release,$(ECO_DEF))
 
-check-release-2.0-selftest: $(HANDOFF)/MANIFEST $(RELEASE_2_0_HANDOFF)
-	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/release_cell_moved.case $(FINAL_DEF) $(SAME_RELEASE_DIR)/6_final.def
+check-release-2.0-selftest: $(ECO_DEF) $(RELEASE_2_0_DEF)
+	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/release_cell_moved.case $(ECO_DEF) $(SAME_RELEASE_DIR)/6_final.def
 	$(call expect_failure,release_cell_moved,$(call case_expect,tests/cases/release_cell_moved.case),\
 	    $(call same_release,$(SAME_RELEASE_DIR)/6_final.def),$(SAME_RELEASE_DIR)/check.log)
+
+.PHONY: handoff-release-2.0
+handoff-release-2.0: $(HANDOFF)/MANIFEST $(RELEASE_2_0_HANDOFF)
+	@python3 scripts/signoff/same_release.py --release 2.0 --list-views \
+	    --manifest $(HANDOFF)/MANIFEST $(RELEASE_2_0_HANDOFF)
 
 # Signal pins in their order along each edge, for the integration notes
 .PHONY: handoff-pins

@@ -16,7 +16,7 @@ CELL_MODELS := $(OWN_BUILD)/cells/sg13g2_cells.v
 
 include tools/own_checks.mk
 
-OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares
+OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares check-masks
 
 .PHONY: check-own check-own-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -215,15 +215,47 @@ check-utilization-selftest:
 # reach of a metal-only fix (doc/plan.rst).
 SPARES_DEF ?= $(RESULTS)/6_final.def
 SPARES_PLACED_DEF ?= $(RESULTS)/3_3_place_gp.def
+SPARES_PATCH ?=
 SPARES_DIR := $(OWN_BUILD)/spares
 SPARES_REACH := 280
 
 check-spares:
 	@python3 $(OWN_SCRIPTS)/spares.py --def $(SPARES_DEF) --placed $(SPARES_PLACED_DEF) --scan $(SCAN_REPORT) \
-	    --reach $(SPARES_REACH)
+	    --reach $(SPARES_REACH) $(if $(SPARES_PATCH),--patch $(SPARES_PATCH))
 
 check-spares-selftest:
 	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/spares_floating_input.case $(SPARES_DEF) $(SPARES_DIR)_selftest/final.def
 	$(call expect_failure,spares_floating_input,$(call case_expect,tests/cases/spares_floating_input.case),\
 	    $(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_DIR)_selftest/final.def,\
 	    $(SPARES_DIR)_selftest/check.log)
+	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/spares_patch_output_open.case $(SPARES_DEF) \
+	    $(SPARES_DIR)_selftest/patch.def
+	$(call expect_failure,spares_patch_output_open,$(call case_expect,tests/cases/spares_patch_output_open.case),\
+	    $(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_DIR)_selftest/patch.def,\
+	    $(SPARES_DIR)_selftest/patch.log)
+
+# Masks
+# A metal-only change may differ from its base layout only on the layers that
+# it was routed on. The report lists every layer for the mask order.
+MASKS_BEFORE ?=
+MASKS_AFTER ?= $(RESULTS)/6_final.gds
+MASKS_MAY_CHANGE ?= Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+MASKS_DIR := $(OWN_BUILD)/masks
+MASKS_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+PYTHON_EXE ?= python3
+
+check-masks:
+	@test -n "$(MASKS_BEFORE)" || { echo "FAIL masks: no base layout given (MASKS_BEFORE)"; exit 1; }
+	@mkdir -p $(MASKS_DIR)
+	@$(PYTHON_EXE) $(OWN_SCRIPTS)/compare_masks.py --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --top cheju_mc \
+	    --layers $(MASKS_LAYERS) --may-change $(MASKS_MAY_CHANGE) --threads $(OWN_THREADS) --report $(MASKS_DIR)/masks.rpt
+
+# The fixed layout with one square added on Metal5, a held layer
+check-masks-selftest:
+	@mkdir -p $(MASKS_DIR)_selftest
+	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.cell("cheju_mc").shapes(layout.layer(67, 0)).insert(db.Box(100000, 100000, 102000, 102000)); \
+	    layout.write(sys.argv[2])' $(MASKS_AFTER) $(MASKS_DIR)_selftest/metal5.gds
+	$(call expect_failure,masks_metal5_square,FAIL masks,\
+	    $(MAKE) --no-print-directory check-masks MASKS_AFTER=$(MASKS_DIR)_selftest/metal5.gds,\
+	    $(MASKS_DIR)_selftest/check.log)

@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--file", nargs=2, action="append", default=[], metavar=("OURS", "THEIRS"))
     parser.add_argument("--manifest", nargs=2, metavar=("OURS", "THEIRS"))
+    parser.add_argument("--list-views", action="store_true",
+                        help="print each hand-off view as same or differing, and fail only on a missing one")
     arguments = parser.parse_args()
     label = f"release {arguments.release}"
 
@@ -55,7 +57,7 @@ def main():
     missing = [str(path) for pair in pairs for path in pair if not path.is_file()]
     if arguments.manifest:
         missing += [path for path in arguments.manifest if not pathlib.Path(path).is_file()]
-    if missing or not pairs:
+    if missing or not (pairs or arguments.list_views and arguments.manifest):
         print(f"FAIL {label}: missing {', '.join(missing) or 'files to compare'}")
         sys.exit(1)
 
@@ -87,7 +89,16 @@ def main():
                 sys.exit(1)
             if not same:
                 differ.append(name)
+            if arguments.list_views:
+                print(f"{name}: {'same as' if same else 'differs from'} {label}")
         views = len(earlier)
+        if arguments.list_views:
+            only = sorted(set(mine) ^ set(earlier))
+            if only:
+                print(f"FAIL {label}: views in one hand-off only: {', '.join(only)}")
+                sys.exit(1)
+            print(f"{label}: {views - len(differ)} of {views} hand-off views the same")
+            return
 
     if differ:
         print(f"FAIL {label}: {', '.join(differ)} differ{'s' if len(differ) == 1 else ''}")
