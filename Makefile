@@ -67,6 +67,12 @@ CLOCK_DEF := $(FINAL_DEF)
 UTILIZATION_FINAL_DEF := $(FINAL_DEF)
 SPARES_DEF := $(FINAL_DEF)
 SPARES_PATCH := flow/metal_gates.txt
+SCAN_ADDED := spare_c12_flop
+CLOCK_USED_SPARES := $(SCAN_ADDED)
+# The fix adds a flop to one chain, so the chains are traced from the fixed
+# layout (the hand-off's list) and held to the stitched ones by
+# check-scan-lengths.
+SCAN_REPORT = $(HANDOFF)/cheju_mc_scan.txt
 MASKS_BEFORE := $(ECO_GDS)
 MASKS_AFTER := $(FINAL_GDS)
 include scripts/checks.mk
@@ -183,7 +189,7 @@ layout: eco
 # routed layout, which make layout rebuilds in place. The fix session routes
 # the changed nets with every other net held, and only those nets are spliced
 # into release 2.0's DEF, which the flow's last steps then stream.
-METAL_SCRIPTS := flow/metal_gates.txt flow/metal_route.tcl flow/metal_final.tcl scripts/splice_patch.py
+METAL_SCRIPTS := flow/metal_gates.txt flow/metal_route.tcl flow/metal_final.tcl scripts/splice_patch.py scripts/wire_lengths.py
 METAL_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM_NAME).lef METAL_DIR=$(METAL_WORK)
 
 $(BUILD)/metal.stamp: $(ECO_DEF) FORCE
@@ -205,6 +211,8 @@ $(METAL_DEF) $(METAL_GDS) $(METAL_NETLIST) &: $(BUILD)/metal.stamp
 	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
+	python3 scripts/wire_lengths.py --def $(METAL_DEF) --nets $(METAL_WORK)/metal_nets.txt > $(METAL_WORK)/metal_wires.txt
+	tail -1 $(METAL_WORK)/metal_wires.txt
 
 # The fix's own timing at each corner, before (release 2.0's layout) and after.
 # Each layout is extracted from its DEF with the LEF's cut resistance, and the
@@ -470,6 +478,7 @@ mutant-proofs-selftest:
 
 # Hand-off views of the final layout
 HANDOFF := build/handoff
+check-scan check-spares check-scan-lengths: $(HANDOFF)/cheju_mc_scan.txt
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast

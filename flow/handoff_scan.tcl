@@ -105,8 +105,9 @@ for {set chain 0} {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"}
 set file [open $::env(HANDOFF_DIR)/cheju_mc_scan.txt w]
 puts $file "# Scan chains of cheju_mc in shift order. Each chain line gives its clock and"
 puts $file "# length, and its flops follow from the one at scan_in to scan_out. A flop or"
-puts $file "# port marked inverted takes the complement of the bit before it. The spare"
-puts $file "# flops (spare_c*_flop) are on no chain; cheju_mc_spares.txt lists them."
+puts $file "# port marked inverted takes the complement of the bit before it. A spare"
+puts $file "# flop (spare_c*_flop) is on a chain only where a metal-only fix uses it;"
+puts $file "# cheju_mc_spares.txt lists them all."
 puts $file [join $lines "\n"]
 close $file
 puts "Scan: $chain chains, $total flops"

@@ -16,7 +16,7 @@ CELL_MODELS := $(OWN_BUILD)/cells/sg13g2_cells.v
 
 include tools/own_checks.mk
 
-OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares check-masks
+OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares check-masks check-scan-lengths
 
 .PHONY: check-own check-own-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -113,9 +113,10 @@ POWER_DIR := $(OWN_BUILD)/power
 POWER_CASE := tests/cases/power_idle_clock_running.case
 
 SIGNOFF_REPORT ?= build/signoff/cheju_mc/report.json
+POWER_BENCH ?= tb
 
 check-power-idle: $(CELL_MODELS)
-	@$(OWN_ENV) SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(OWN_SCRIPTS)/idle_power.sh $(POWER_NETLIST) $(POWER_DEF) "$(POWER_SPEF)" $(CELL_MODELS) $(POWER_DIR)
+	@$(OWN_ENV) SIGNOFF_REPORT=$(SIGNOFF_REPORT) POWER_BENCH=$(abspath $(POWER_BENCH)) $(OWN_SCRIPTS)/idle_power.sh $(POWER_NETLIST) $(POWER_DEF) "$(POWER_SPEF)" $(CELL_MODELS) $(POWER_DIR)
 
 check-power-idle-selftest:
 	@test -s $(POWER_DIR)/work/idle.saif -a -s $(POWER_DIR)/full_load_power.rpt || $(MAKE) --no-print-directory check-power-idle || true
@@ -146,13 +147,14 @@ TAP_OFFSET_PLANNED ?= 0.45
 CLOCK_LIMITS = CLOCK_INSERTION_NS=3.0 CLOCK_WINDOW_NS=0.5 TAP_OFFSET_PLANNED_NS=$(TAP_OFFSET_PLANNED) \
                TAP_OFFSET_TOLERANCE_NS=0.15
 CLOCK_DIR ?= $(OWN_BUILD)/clock_tree
+CLOCK_USED_SPARES ?=
 
 define clock_tree
 	@mkdir -p $(2)
 	@test -s $(1) || { echo "FAIL clock tree: no layout $(1)"; exit 1; }; \
 	echo "clock tree: $(1) with $(if $(3),$(3),parasitics estimated from placement)"; \
 	status=0; for corner in $(CLOCK_CORNERS); do \
-	    $(OWN_ENV) $(CLOCK_LIMITS) CLOCK_CORNER=$$corner CLOCK_DEF=$(1) CLOCK_SPEF="$(3)" \
+	    $(OWN_ENV) $(CLOCK_LIMITS) CLOCK_CORNER=$$corner CLOCK_DEF=$(1) CLOCK_SPEF="$(3)" CLOCK_USED_SPARES="$(CLOCK_USED_SPARES)" \
 	        CLOCK_SDC=constraints/cheju_mc.sdc $(OPENROAD_BATCH) $(OWN_SCRIPTS)/clock_tree.tcl \
 	        > $(2)/$$corner.log 2>&1 || status=1; \
 	    grep '^PASS\|^FAIL\|^note: tap\|^note: latency\|^note: make-up\|^clock-tree' $(2)/$$corner.log; \
@@ -233,6 +235,25 @@ check-spares-selftest:
 	$(call expect_failure,spares_patch_output_open,$(call case_expect,tests/cases/spares_patch_output_open.case),\
 	    $(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_DIR)_selftest/patch.def,\
 	    $(SPARES_DIR)_selftest/patch.log)
+
+# Scan chain lengths
+# A metal-only fix whose spare flop joins a chain keeps every chain as it was
+# stitched, but the one that gains that flop.
+SCAN_STITCHED ?= $(REPORTS)/scan_chains.rpt
+SCAN_ADDED ?=
+SCAN_LENGTHS_DIR := $(OWN_BUILD)/scan_lengths
+
+check-scan-lengths:
+	@test -n "$(SCAN_ADDED)" || { echo "FAIL scan lengths: no spare flop given (SCAN_ADDED)"; exit 1; }
+	@python3 $(OWN_SCRIPTS)/scan_lengths.py --before $(SCAN_STITCHED) --after $(SCAN_REPORT) --added $(SCAN_ADDED)
+
+check-scan-lengths-selftest:
+	@mkdir -p $(SCAN_LENGTHS_DIR)_selftest
+	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/scan_lengths_flop_left_out.case $(SCAN_REPORT) \
+	    $(SCAN_LENGTHS_DIR)_selftest/scan.txt
+	$(call expect_failure,scan_lengths_flop_left_out,$(call case_expect,tests/cases/scan_lengths_flop_left_out.case),\
+	    $(MAKE) --no-print-directory check-scan-lengths SCAN_REPORT=$(SCAN_LENGTHS_DIR)_selftest/scan.txt,\
+	    $(SCAN_LENGTHS_DIR)_selftest/check.log)
 
 # Masks
 # A metal-only change may differ from its base layout only on the layers that

@@ -108,13 +108,16 @@ set srams [dict create]
 set unclocked {}
 set spares {}
 set clocked_spares {}
+set used_spares [expr {[info exists ::env(CLOCK_USED_SPARES)] ? $::env(CLOCK_USED_SPARES) : {}}]
 foreach pin $clock_pins {
     set name [get_full_name $pin]
     set clocks [get_property $pin clocks]
     set arrival [arrival_ns $pin]
 
-    # Spare flops must keep their clocks tied off.
-    if {[string match spare_* $name]} {
+    # Spare flops keep their clocks tied off, but those that a metal-only fix
+    # uses, which join the tree as any register does.
+    set instance_name [get_name [get_cells -of_objects $pin]]
+    if {[string match spare_* $name] && $instance_name ni $used_spares} {
         lappend spares $name
         if {[llength $clocks]} {
             lappend clocked_spares $name

@@ -10,6 +10,8 @@ folder=$5
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=$folder/work
+# The bench of the release whose netlist this is (a patched copy for a fix)
+bench_dir=${POWER_BENCH:-$root/tb}
 sram=$SRAM_DIR/verilog
 
 fail() {
@@ -32,7 +34,7 @@ verilator --cc --exe --build --timing --trace-saif --trace-underscore -j "${THRE
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL "$here/power_trace.vlt" \
     "$cells" "$here/clock_gate_cells.v" \
     "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-    "$netlist" "$root/tb/cheju_mc_model.sv" "$root/tb/cheju_mc_stimulus.sv" "$root/tb/cheju_mc_tb.sv" \
+    "$netlist" "$bench_dir/cheju_mc_model.sv" "$bench_dir/cheju_mc_stimulus.sv" "$bench_dir/cheju_mc_tb.sv" \
     "$here/power_harness.cpp" > "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; fail "the bench does not build on the netlist"; }
 

@@ -54,9 +54,10 @@ def read_patch(path):
             if not pin or not net:
                 sys.exit(f"spares: {path}:{number}: {pair} is not pin=net")
             pins[pin] = net.replace("\\", "")
-        if len(words) < 3 or words[0] in patch:
+        name = words[0].replace("\\", "")
+        if len(words) < 3 or name in patch:
             sys.exit(f"spares: {path}:{number}: an instance needs a function and pins, once")
-        patch[words[0]] = pins
+        patch[name] = pins
     if not patch:
         sys.exit(f"spares: {path} holds no patch")
     return patch
@@ -159,7 +160,12 @@ def main():
         before = placed.cells.get(name)
         if before is None or before[2:] != (x, y, orient) or before[0] != master:
             faults.append(f"{name} moved or changed since global placement")
-        if re.search(rf"\b{re.escape(name)}\b", scan):
+        # A spare flop that a fix uses joins a chain, every other spare stays off
+        chained = re.search(rf"\b{re.escape(name)}\b", scan) is not None
+        if name in patch and "SCD" in patch[name]:
+            if not chained:
+                faults.append(f"{name} takes a function in the patch and is on no scan chain")
+        elif chained:
             faults.append(f"{name} is on a scan chain")
 
     # SRAM halos
@@ -202,7 +208,7 @@ def main():
     if spares_used:
         print(f"spares: {len(spares_used)} used by the patch: {' '.join(spares_used)}")
     print(f"PASS spares: {len(clusters)} clusters, every unused input tied, every unused output open, "
-          f"the patch as listed, none on a chain, none moved, every cell within {args.reach:.0f} um")
+          f"the patch as listed, none on a chain but the patch's flops, none moved, every cell within {args.reach:.0f} um")
     return 0
 
 
