@@ -54,6 +54,9 @@ UTILIZATION_FINAL_DEF := $(FINAL_DEF)
 SPARES_DEF := $(FINAL_DEF)
 include scripts/checks.mk
 
+# Patched copy for the metal-only fix
+include scripts/eco_copy.mk
+
 STAMP := scripts/stamp
 FLOOR_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
                  flow/tracks.tcl flow/pdn.tcl flow/supply_check.tcl flow/flow_reports.tcl $(SDC)
