@@ -1,0 +1,187 @@
+# Cheju-MC sign-off of release 2.2: the metal-only fix on release 2.0's layout
+
+include = ["signoff/cheju_mc_eco.limits.toml", "signoff/cheju_mc.supply.toml"]
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/cheju_mc.v"
+def = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/metal/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/metal/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cheju_mc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cheju_mc.sdc"]
+
+# Ports that the specification budgets only in scan shift. In operation we hold
+# the scan ports to half a core period, and the clocks, resets and test
+# controls keep the drivers of every other port.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the registers after the floorplan and are stitched after the first global placement; the RTL ties scan_out low"
+
+# The spare cells (spare_*) need no [[allow]]: their outputs carry no net and
+# their inputs sit on driven tie nets, so structure finds nothing in them, and
+# an entry that matches no finding fails the check.
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "test_mode takes both resets straight from the pins, past their synchronizers"
+
+# Settings hand-over
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_ring.transfer_request", "u_settings_core.transfer_acknowledge"]
+reason = "request and acknowledge toggles of the settings hand-over, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_ring.transfer_data"]
+reason = "the transfer register holds still from its request toggle until the acknowledge returns, and the core loads it on the synchronized request"
+
+# Workload and idle window for power
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+
+# The 166.7 MHz grade of release 2.0, which the fix must keep
+[[goal]]
+figure = "period_ns"
+max = 6.0
+
+# Release 2.0's goal, kept: release 1.3's 70.28 mW at 7.142 ns is 83.7 mW at
+# 6.0 ns for the same energy per workload, and 5% over that allows for the
+# sizing and clock buffers of the faster clock.
+[[goal]]
+figure = "power_mw"
+max = 88.0
+
+# Release 2.2 is release 2.0 with a metal-only change: the same cells in the
+# same places, spares, fill and decaps included, and the same pins and
+# outline. The changed nets must be routed below Metal5, so the grid's Metal5
+# and TopMetal1 and every layer from Via4 up keep release 2.0's shapes. The
+# logic is not held, because the landing of the settings copy changes.
+[frozen]
+start = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on release 2.0's base layers, which make layout rebuilds from release 2.0's RTL and scripts; logic is not kept, since the frame-start term and the landing of the settings copy change"
+
+# The kit's extra rules run on one core for over an hour at this size, and a
+# release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
+
+# Design-review hazards put back into the patched RTL, each caught by the
+# testbench. make eco-faults writes each patch of tests/faults, or of eco/faults
+# where the patched RTL needs its own, with the copy's paths.
+# R1: settings taken at the first gap in mid-frame
+[[fault]]
+patch = "build/eco/faults/r1_settings_at_gap.patch"
+fails = "bench"
+
+# R2: one settings bank for both frames in the pipeline
+[[fault]]
+patch = "build/eco/faults/r2_one_settings_bank.patch"
+fails = "bench"
+
+# R3: any fill valid wakes the block
+[[fault]]
+patch = "build/eco/faults/r3_fill_valid_wakes.patch"
+fails = "bench"
+
+# R4: the gate closes with a pair waiting on the pixel link
+[[fault]]
+patch = "build/eco/faults/r4_gate_closes_pair_waiting.patch"
+fails = "bench"
+
+# R5: a core reset that keeps the quad count
+[[fault]]
+patch = "build/eco/faults/r5_quad_count_kept.patch"
+fails = "bench"
+
+# R6: a ring reset that toggles the hand-over request
+[[fault]]
+patch = "build/eco/faults/r6_ring_reset_handover.patch"
+fails = "bench"
+
+# R11: a fill valid wakes a fill unit that waits for its frame's settings
+[[fault]]
+patch = "build/eco/faults/r11_wake_before_settings.patch"
+fails = "bench"
+
+# R12: a ring reset during a hand-over clears the transfer register
+[[fault]]
+patch = "build/eco/faults/r12_ring_reset_clears_transfer.patch"
+fails = "bench"
+
+# R13: a read of the slot being filled, clamp bound one word too far
+[[fault]]
+patch = "build/eco/faults/r13_clamp_word_too_far.patch"
+fails = "bench"
+
+# R14: chroma rounded up instead of floored
+[[fault]]
+patch = "build/eco/faults/r14_chroma_rounded_up.patch"
+fails = "bench"
+
+# H6: settings with a zero width or height start a frame
+[[fault]]
+patch = "build/eco/faults/h6_zero_size_starts_frame.patch"
+fails = "bench"
+
+# T5: a frame starts on one copy of the settings and latches the next
+[[fault]]
+patch = "build/eco/faults/t5_frame_start_race.patch"
+fails = "bench"
+
+# E1: the copy held alone, so the acknowledge ends the hand-over and the update is lost
+[[fault]]
+patch = "build/eco/faults/e1_copy_held_alone.patch"
+fails = "bench"
+
+# E3: a hold on the registered frame start, which misses back-to-back frames
+[[fault]]
+patch = "build/eco/faults/e3_hold_on_frame_at_start.patch"
+fails = "bench"
