@@ -69,7 +69,7 @@ ECO_SCRIPTS := flow/eco.tcl flow/decaps.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route finish eco layout ci-flow equivalence \
         early check-floorplan check-floorplan-selftest check-flow-selftest bench signoff-ci signoff \
-        signoff-slack ci handoff handoff-selftest mutant-proofs mutant-proofs-selftest FORCE
+        signoff-slack signoff-eco-ci ci handoff handoff-selftest mutant-proofs mutant-proofs-selftest FORCE
 
 # Stamps
 # Each holds a hash of its stage's inputs and changes only with their content.
@@ -254,7 +254,7 @@ $(EQUIVALENCE_DIR)/passed: $(BUILD)/equivalence.stamp
 
 # Early sign-off on the placed design
 early: $(GLOBAL_DEF)
-	signoff run $(CONFIG) --early $(GLOBAL_DEF) --out build/signoff/early
+	signoff run $(CONFIG) --early $(GLOBAL_DEF) --out build/signoff/early -j $(THREADS)
 
 # Floorplan and scan targets
 FLOORPLAN_CHECK_ARGS = --def $(GLOBAL_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST) \
@@ -354,7 +354,12 @@ signoff-slack: $(FINAL_DEF)
 
 # Testbench and design files
 bench signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,faults --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,faults --out build/signoff/bench -j $(THREADS)
+
+# The same on the patched copy of the metal-only fix
+signoff-eco-ci: eco-copy eco-faults
+	signoff run signoff/cheju_mc_eco.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/eco_bench \
+	    -j $(THREADS)
 
 # Listed misses: bench runs that show a fault of the RTL, kept out of the
 # sign-off's runs (tb/README.rst, Known misses). The target passes while every
@@ -377,7 +382,7 @@ bench-misses:
 	    echo "bench misses: $$listed listed runs fail as listed"; \
 	fi
 
-ci: signoff-ci mutant-proofs ci-flow equivalence early check-floorplan check-floorplan-selftest check-flow-selftest \
+ci: signoff-ci signoff-eco-ci mutant-proofs ci-flow equivalence early check-floorplan check-floorplan-selftest check-flow-selftest \
     bench-misses
 
 # Proofs for the mutants that no port shows, and their run on spoiled inputs
