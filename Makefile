@@ -69,6 +69,7 @@ SPARES_DEF := $(FINAL_DEF)
 SPARES_PATCH := flow/metal_gates.txt
 SCAN_ADDED := spare_c12_flop
 CLOCK_USED_SPARES := $(SCAN_ADDED)
+POWER_BENCH = $(ECO_COPY)/tb
 # The fix adds a flop to one chain, so the chains are traced from the fixed
 # layout (the hand-off's list) and held to the stitched ones by
 # check-scan-lengths.
@@ -79,6 +80,7 @@ include scripts/checks.mk
 
 # Patched copy for the metal-only fix
 include scripts/eco_copy.mk
+check-power-idle: $(ECO_COPY_DONE)
 
 STAMP := scripts/stamp
 FLOOR_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
@@ -433,6 +435,7 @@ decap-after-route: $(RELEASE_1_1_DEF)
 # Whole sign-off of the final layout, and its timing alone between layouts
 signoff: $(ECO_DEF) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
 	signoff run $(CONFIG)
+	$(MAKE) --no-print-directory eco-faults
 	signoff run $(ECO_CONFIG)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory metal-timing
@@ -450,7 +453,7 @@ bench signoff-ci:
 
 # The same on the patched copy of the metal-only fix
 signoff-eco-ci: eco-copy eco-faults
-	signoff run signoff/cheju_mc_eco.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/eco_bench \
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/eco_bench \
 	    -j $(THREADS)
 
 # Listed misses: bench runs that show a fault of the RTL, kept out of the

@@ -361,10 +361,13 @@ close, and the work on them found two more (T5 and T6).
        ``node_ready`` and the frame's settings come from copies one hand-over
        apart. A zero width then stops the fill links at the second strip.
      - serious
-     - Not fixed in release 2.1, which keeps release 2.0's RTL. The next
-       RTL change latches a frame's settings from the copy that set
-       ``node_ready`` (``plan.rst``, Next layout).
-     - listed miss ``make bench-misses``; ``runs/r32_bench.rst``
+     - Fixed in release 2.2 in metal only: frame starts stop while a
+       hand-over is pending, and the copy lands one cycle later, from a
+       third stage of the request (``plan.rst``, Settings). Release 1.3 at
+       140 MHz keeps the fault.
+     - the edge cases of release 2.2's bench, which fail on release 2.1's
+       RTL; planted fault ``t5_frame_start_race``; listed miss ``make
+       bench-misses`` on the unpatched design; ``runs/r36_bench.rst``
    * - T6
      - 196 of the 214 inputs have no diode inside the block, and the
        block's wires take up to 198.8 of the antenna limit of 200 on some,
@@ -375,3 +378,77 @@ close, and the work on them found two more (T5 and T6).
        layout).
      - ``make handoff-chip``, which reports the antenna count without
        failing on it; ``runs/r30_abstract_chip.rst``
+
+Review of the metal-only fix
+----------------------------
+
+The plan for fixing T5 in metal on release 2.0's spares (``plan.rst``,
+Settings and Metal-only patch) was worked through against release 2.0's
+netlist and layout. These rows use the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - row
+     - case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The landing writes the 39-bit copy and ``transfer_acknowledge``.
+       In the netlist the acknowledge's next state is the synchronized
+       request itself, with no enable, and the copy sits behind recirculating
+       muxes. Delaying the copy alone lets the acknowledge go back, so the
+       ring side counts the update delivered while the copy never loads it.
+     - serious
+     - The acknowledge's D input and the copy's select (the xnor ``_20084_``)
+       both move to the third stage, so one branch loads both.
+     - planted fault ``e1_copy_held_alone``; updates to ``enable`` 0 and
+       to a new phase landing while a frame start waits, every later frame
+       against the model; equivalence of the fixed layout with the patched
+       RTL
+   * - E2
+     - A spare flop that takes a function on a gated clock leaf never
+       clocks while the block sleeps, and one reset by the core reset alone
+       makes a false hand-over after a core reset.
+     - serious
+     - The third stage is the spare flop of cluster 12 on the request
+       synchronizer's own ungated leaf (``clknet_leaf_7_clk_core``) and
+       reset net, and follows the synchronizer on scan chain 2.
+     - hand-overs from sleep after both resets and after a core reset
+       alone; ``make check-scan``, ``check-scan-lengths``,
+       ``check-clock-tree``, ``check-spares``
+   * - E3
+     - A hold of the landing qualified by the registered ``frame_at_start``
+       misses a frame whose first beat follows the last beat of the frame
+       before at once, because the flag rises an edge late.
+     - serious
+     - The third stage delays every landing by one cycle, with no
+       qualifier, so back-to-back frames are covered as any other.
+     - back-to-back cases at every edge; planted fault
+       ``e3_hold_on_frame_at_start``
+   * - E4
+     - The bench expected a frame start offered at edge 4 of a hand-over to
+       be taken on the old copy, which no fix can give, and the core side's
+       bound of 4 core cycles no longer holds.
+     - minor
+     - The specification's sentences change first (a start offered once the
+       hand-over is pending waits for the new copy; the landing takes 5 core
+       cycles at most), and the bench's expectations follow, each listed in
+       ``tb/README.rst`` with its sentence.
+     - the edge cases 1 to 8 on release 2.1's RTL (failing) and on the
+       patched RTL and netlist
+   * - E5
+     - The hold planned first, on ``node_ready`` and ``could_start``, needs
+       ``node_ready`` beside the settings core and a new select for the copy
+       bits placed by the node FIFO. ``node_ready``'s flop net and the net
+       that carries the select north (``net5638``) both run on Metal5, which
+       a fix below Metal5 must leave as it is, and ``could_start`` arrives
+       at 5.3 ns, too late to pass the existing 1.8 ns branch to those bits
+       within the 6.0 ns period.
+     - serious
+     - The third stage, which needs neither net: only nets without Metal5
+       gain or lose a pin, checked by ``make check-masks``.
+     - ``runs/r35_metal.rst``; ``make check-masks``; the frozen check
+

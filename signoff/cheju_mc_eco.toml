@@ -77,7 +77,7 @@ reason = "request and acknowledge toggles of the settings hand-over, each throug
 [[crossing]]
 scheme = "qualified"
 from = ["u_settings_ring.transfer_data"]
-reason = "the transfer register holds still from its request toggle until the acknowledge returns, and the core loads it on the synchronized request"
+reason = "the transfer register holds still from its request toggle until the acknowledge returns, and the core loads it one cycle after the synchronized request, from the request's third stage"
 
 # Workload and idle window for power
 [power]
@@ -176,12 +176,12 @@ fails = "bench"
 patch = "build/eco/faults/t5_frame_start_race.patch"
 fails = "bench"
 
-# E1: the copy held alone, so the acknowledge ends the hand-over and the update is lost
+# E1: the copy delayed alone, so the acknowledge ends the hand-over and the update is lost
 [[fault]]
 patch = "build/eco/faults/e1_copy_held_alone.patch"
 fails = "bench"
 
-# E3: a hold on the registered frame start, which misses back-to-back frames
+# E3: the landing delayed only on the registered frame start, which misses back-to-back frames
 [[fault]]
 patch = "build/eco/faults/e3_hold_on_frame_at_start.patch"
 fails = "bench"

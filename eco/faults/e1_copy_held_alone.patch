@@ -1,19 +1,23 @@
-deliberate test bug: puts back review row E1, the hold on the copy alone. The
-acknowledge is still loaded on every pending cycle, so a landing under the hold
-ends the hand-over and the update is lost.
+deliberate test bug: puts back design review E1, the copy delayed alone. The
+acknowledge still follows the request as soon as it is synchronized, so the
+hand-over ends before the copy lands and the update is lost.
 
 --- a/rtl/settings_core.sv
 +++ b/rtl/settings_core.sv
-@@ -37,8 +37,10 @@
+@@ -48,9 +48,13 @@
      if (!both_reset_n) begin
        pending_settings <= DEFAULTS;
        transfer_acknowledge <= 1'b0;
--    end else if (handover_pending && !landing_hold) begin
+-    end else if (handover_landing) begin
 -      pending_settings <= {transfer_data[38:1], transfer_enable};
-+    end else if (handover_pending) begin
-+      if (!landing_hold) begin
+-      transfer_acknowledge <= request_landing;
++    end else begin
++      if (handover_landing) begin
 +        pending_settings <= {transfer_data[38:1], transfer_enable};
 +      end
-       transfer_acknowledge <= request_synchronized;
++      if (handover_pending) begin
++        transfer_acknowledge <= request_synchronized;
++      end
      end
    end
+ 

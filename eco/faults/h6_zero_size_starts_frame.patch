@@ -3,12 +3,12 @@ start a frame. The pending copy takes the handed-over enable whatever the size.
 
 --- a/rtl/settings_core.sv
 +++ b/rtl/settings_core.sv
-@@ -38,7 +38,7 @@
+@@ -49,7 +49,7 @@
        pending_settings <= DEFAULTS;
        transfer_acknowledge <= 1'b0;
-     end else if (handover_pending && !landing_hold) begin
+     end else if (handover_landing) begin
 -      pending_settings <= {transfer_data[38:1], transfer_enable};
 +      pending_settings <= transfer_data;
-       transfer_acknowledge <= request_synchronized;
+       transfer_acknowledge <= request_landing;
      end
    end
