@@ -2,7 +2,7 @@ Cheju-MC integration notes
 ==========================
 
 Cheju-MC is delivered as one flat hard macro, ``cheju_mc``, on IHP SG13G2. It
-runs at 166.7 MHz on ``clk_core`` in releases 2.0 and 2.1 (140 MHz in release
+runs at 166.7 MHz on ``clk_core`` in releases 2.0 to 2.2 (140 MHz in release
 1.3, the slower grade), holds eight 256x32 two-port SRAMs and takes its settings over
 a serial ring on ``clk_ring``. The outline is 1,935.625 by
 1,303.815 um (2,523,697 um2), and the core inside it 1,895.0 by 1,258.7 um.
@@ -401,8 +401,9 @@ The ring is a 39-bit shift register. The host shifts 39 bits into
 then pulses ``ring_update``, which copies the shift register into the hold
 register. ``ring_out`` shows bit 0, so the old contents come out as the new
 ones go in. A hand-over then carries the hold register into the core's
-pending copy. It takes at most 3 ``clk_ring`` and 4 ``clk_core`` cycles, and
-an update that comes during a hand-over waits for it to end.
+pending copy. It takes at most 3 ``clk_ring`` and 5 ``clk_core`` cycles
+(4 before release 2.2), and an update that comes during a hand-over waits
+for it to end.
 
 ========== ======= ======= ===================================================
 field      bits    default use
@@ -429,9 +430,13 @@ frame's quad 0 is taken, and the fill links use that frame's ``width`` and
 ``height`` from then on. The block keeps the settings of two frames, so a
 frame's last quads finish with their own thresholds and phase while the next
 frame starts. A cleared ``enable`` stops acceptance at the next frame start.
-If a hand-over completes at the edge where a frame starts, that frame takes
-either the old or the new settings, whole. Software avoids the race by
-updating between frames.
+From release 2.2 each frame runs on the copy that allowed its start: a start
+offered while a hand-over is pending waits for the new copy, which lands at
+the fourth core edge after the update, and is taken two edges after it.
+Software needs no care in timing an update. Releases 1.3 to 2.1 could run a
+frame that started on the old copy with the new one, and so start a frame on
+settings of zero size, whose fill links then stop; with those releases the
+host must update only between frames.
 
 For example, to enable the block at a phase of 16 for 1080p (120 by 68
 quads) with the default thresholds, the host shifts in 0x223C201021, bit 0

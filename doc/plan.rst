@@ -700,6 +700,26 @@ base layer; ``make release-1.3`` rebuilds it from its commit. Release 2.0
 lays out release 1.3's RTL anew, so the rule is in the netlist and every
 spare is free again.
 
+Release 2.2 brings the frame-start rule (Settings) into release 2.0's
+layout in the same way. ``make layout`` rebuilds release 2.0's routed
+database in place, and ``make metal`` rewires spares on it
+(``flow/metal_gates.txt``), routes only the nets whose pins change on Metal2
+to Metal4 with every other net held, splices them into release 2.0's DEF and
+streams the GDS. The RTL and bench changes are patches in ``eco/``, which
+``make eco-copy`` applies to a copy in ``build/eco/copy``, and
+``signoff/cheju_mc_eco.toml`` signs off the fixed layout against that copy.
+
+The fix needs seven spares: the flop of cluster 12 as the request's third
+stage, on the synchronizer's own ungated clock leaf and reset and on its scan
+chain, an xor and a buffer of cluster 11 that build the raw pending again
+and send it north, and four gates of cluster 21 for the frame-start term and
+the wake-up. Five cells of the design change one pin each. A net with Metal5
+in it keeps its pins, because rerouting it would change Metal5, which is why
+the hold on ``node_ready`` and ``could_start`` was left (Settings). The
+changed endpoints keep at least 1.38 ns of setup slack at the slow corner,
+and 19 nets with 2,796 um of wire change six masks, Via1 to Metal4
+(``runs/r35_metal.rst``).
+
 SRAM read budget
 ----------------
 
@@ -818,8 +838,8 @@ from their pins, where the input wire missed the budget.
 Next layout
 -----------
 
-Release 2.1 keeps release 2.0's RTL and layout, so three findings from its
-checks wait for the next layout job.
+Releases 2.1 and 2.2 keep release 2.0's base layers, so these findings wait
+for the next layout job.
 
 Antenna diodes at the inputs. The block's antenna repair places a diode only
 where its own wires break the ratio, so 196 of its 214 inputs have none and
@@ -849,21 +869,10 @@ changes left on those endpoints (0.034 ns), rounded up. Without the changes
 it would have to be 0.20 ns. ``make eco-correlation`` measures the
 difference again on each new layout.
 
-Frame start against a zero-size hand-over. ``node_ready`` for a frame's
-first beat is set from the pending copy two edges before the beat is taken,
-and the frame control latches the frame's settings one edge after it. When
-a hand-over completes between the two, the frame runs on the new copy
-although its start was decided on the old one. For settings with a nonzero
-size that is still one whole copy, but a zero size then starts a frame,
-which the rule in Settings forbids. With a zero width the fill links stop at
-the second strip and the block makes no more progress, and with a zero
-height the frame runs on the zero-size copy's phase and thresholds. By the same timing, a hand-over that
-clears ``enable`` can let one more frame start, which was reasoned from the
-RTL and not run. The bench shows the zero size with the frame start
-offered at edge 4 of the hand-over (``tb/README.rst``, Frame starts against
-a zero size), and ``make bench-misses`` keeps the case. The fault is in
-every release from 1.3 on, and the next RTL change should latch a frame's
-settings from the copy that set ``node_ready`` for its first beat, two
-registered copies of the pending settings behind it. A copy of the RTL with
-that change passed all twelve runs and the cases at edge 4 in the
-simulator, and was not synthesized or timed.
+Frame start against a hand-over. Releases 1.3 to 2.1 set ``node_ready``
+for a frame's first beat from one pending copy and latched the frame's
+settings from the next, so a hand-over that completed between the two gave
+the frame a copy that did not decide its start, and a zero size could start
+a frame. Release 2.2 fixes it in metal (Settings, Metal-only patch); release
+1.3 at 140 MHz keeps the fault. A new layout can make the same change in the
+RTL, or latch a frame's settings from the copy that set ``node_ready``.

@@ -85,7 +85,7 @@ workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
-# The 166.7 MHz grade of release 2.0, kept by release 2.1
+# The 166.7 MHz grade of release 2.0
 [[goal]]
 figure = "period_ns"
 max = 6.0
@@ -97,15 +97,16 @@ max = 6.0
 figure = "power_mw"
 max = 88.0
 
-# Release 2.1 changes the bench, the own checks and the records only, so the
-# final layout must be release 2.0's. The check refuses a start whose bytes
-# are the final DEF's, which release 2.0's rebuilt DEF is, so it holds the
-# logic from release 2.0's final netlist. make check-release-2.0 holds the
-# DEF, GDS, netlists and hand-off views to release 2.0's byte for byte.
+# This configuration signs off release 2.0's layout as make layout rebuilds
+# it, the base of release 2.2's metal-only fix (signoff/cheju_mc_eco.toml).
+# The check refuses a start whose bytes are the final DEF's, which release
+# 2.0's rebuilt DEF is, so it holds the logic from release 2.0's final
+# netlist. make check-release-2.0 holds the DEF, GDS and netlists to release
+# 2.0's byte for byte.
 [frozen]
 start = "build/release-2.0/build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "release 2.1 keeps release 2.0's RTL, constraints and layout; release 2.0's layout is rebuilt by make release-2.0 from its commit"
+reason = "release 2.0's RTL, constraints and layout stay in place under release 2.2's fix; release 2.0's layout is rebuilt by make release-2.0 from its commit"
 
 # The kit's extra rules run on one core for over an hour at this size, and a
 # release of over 10,000 cells leaves them out too.
