@@ -1,7 +1,7 @@
 diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
 --- a/tb/cheju_mc_tb.sv
 +++ b/tb/cheju_mc_tb.sv
-@@ -236,22 +236,47 @@
+@@ -236,22 +236,41 @@
      end
    end
  
@@ -21,31 +21,24 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
 -  settings_t aim_next = SETTINGS_DEFAULT;
 +  // Edges of a hand-over as the specification counts them: edge 1 is the first core edge
 +  // after the ring edge that takes ring_update. The request leaves the synchronizer at
-+  // edge 2 (the bench keeps every planned update edge clear of a core edge), the copy
-+  // lands at the next edge, or one later when the landing is held.
++  // edge 2 (the bench keeps every planned update edge clear of a core edge), and the copy
++  // lands one edge later again, whatever the node link does.
 +  localparam int PENDING_EDGE = 2;
- 
--  // A hand-over takes at most 3 ring cycles and 4 core cycles
-+  function automatic int landing_edge(bit held);
-+    return PENDING_EDGE + 1 + int'(held);
-+  endfunction
++  localparam int LANDING_EDGE = PENDING_EDGE + 2;
 +
-+  // A start that the landed copy allows is taken at the second edge after the landing, or
-+  // at the third when the hand-over woke the block
-+  function automatic int allowed_start_edge(bit held, bit woke);
-+    return landing_edge(held) + 2 + int'(woke);
-+  endfunction
-+
-+  // node_ready is a register, so a first beat offered up to the edge after the request
-+  // leaves the synchronizer still sees the old copy
++  // node_ready is a register, so it stops a frame's first beat one edge after the request
++  // is pending. A first beat taken up to then latches the old copy at the next edge.
 +  localparam int LAST_OLD_START_EDGE = PENDING_EDGE + 1;
++
++  // A start that the landed copy allows is taken at the second edge after the landing,
++  // whether the block was awake or woken by the hand-over
++  localparam int NEW_START_EDGE = LANDING_EDGE + 2;
 +
 +  // Frame start raced against a planned update
 +  int race_frame = -1;
 +  int race_before = -1;
 +  bit race_back = 1'b0;
 +  int race_edge = 0;
-+  bit race_held = 1'b0;
 +  bit race_woke = 1'b0;
 +  int race_start_edge = 0;
 +  bit race_new_allows = 1'b0;
@@ -59,12 +52,13 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
 +  int release_frame = -1;
 +  int release_beat = 0;
 +  longint release_cycle = -1;
-+
+ 
+-  // A hand-over takes at most 3 ring cycles and 4 core cycles
 +  // A hand-over takes at most 3 ring cycles and 5 core cycles
    function automatic bit settings_settled();
      return !ring_busy && ($realtime > last_update_ns + 3.0 * 40.0 + 6.0 * period_ns + 40.0);
    endfunction
-@@ -284,6 +309,7 @@
+@@ -284,6 +303,7 @@
    longint release_node_edge = -1;
    bit expect_quiet = 1'b0;
    int expect_next_frame_offered = -1;
@@ -72,7 +66,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
    bit expect_node_refused = 1'b0;
    bit expect_node_offered = 1'b0;
    int release_edge_min = 3;
-@@ -445,42 +471,55 @@
+@@ -445,42 +465,56 @@
      wake_raise = -1;
    endfunction
  
@@ -84,13 +78,14 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
 +    return edge_index - race_edge1 + 1;
 +  endfunction
 +
-+  // node_ready for the race frame's first beat at this edge: high for the old copy up to
-+  // the edge after the request is pending, then low while the hand-over is pending and
-+  // until the landed copy may start a frame, and high from there if that copy allows it
++  // node_ready for the race frame's first beat at this edge: high on the old copy up to
++  // the edge after the request is pending, low from there until the landed copy may start
++  // a frame, and high from then on if that copy allows it. A sleeping block has it low
++  // until then.
 +  function automatic logic race_first_ready(longint edge_number);
 +    if (!race_woke && edge_number <= LAST_OLD_START_EDGE)
 +      return 1'b1;
-+    if (race_new_allows && edge_number >= allowed_start_edge(race_held, race_woke))
++    if (race_new_allows && edge_number >= NEW_START_EDGE)
 +      return 1'b1;
 +    return 1'b0;
 +  endfunction
@@ -160,7 +155,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
    endfunction
  
    task automatic fill_restart(int link, int frame);
-@@ -520,8 +559,8 @@
+@@ -520,8 +554,8 @@
              latency_frame = 1'b0;
              latency_raise = -1;
            end
@@ -171,7 +166,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
            else if (!pending_settings.enable)
              fail($sformatf("frame %0d started while enable is 0", quad.frame));
            else if (!frames_start(pending_settings))
-@@ -532,6 +571,10 @@
+@@ -532,6 +566,10 @@
                             quad.frame, pending_settings, frame_settings[quad.frame]));
          end
        end
@@ -182,7 +177,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
        if (node_beat == 6) begin
          model.quad(quad.grid, frame_settings[quad.frame], quad.quad_row, quad.quad_column, expected);
          pairs_expected += 128;
-@@ -546,6 +589,7 @@
+@@ -546,6 +584,7 @@
        if (node_gap_percent > 0 && random_percent(node_gap_percent))
          node_gap = random_range(1, 12);
      end
@@ -190,7 +185,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
  
      if (!node_valid && node_queue.size() > 0) begin
        quad_t quad;
-@@ -558,10 +602,11 @@
+@@ -558,10 +597,11 @@
        end else if (node_gap > 0) begin
          node_gap--;
          allowed = 1'b0;
@@ -205,7 +200,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
        end else if (node_beat == 0 && quad.quad_row == 0 && quad.quad_column == 0
                     && !frame_start_free && !settings_settled()) begin
          allowed = 1'b0;
-@@ -577,13 +622,12 @@
+@@ -577,13 +617,12 @@
            wake_raised(ready);
          if (node_beat == 0 && latency_frame && latency_raise < 0)
            latency_raise = cycle;
@@ -221,7 +216,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
      if (node_taken && wake_source == WAKE_NODE && wake_raise >= 0)
        wake_taken("node beat");
    endtask
-@@ -734,8 +778,8 @@
+@@ -734,8 +773,8 @@
                           link, fill_offer[link], fill_frame[link], fill_quad_row[link], fill_strip[link],
                           fill_row[link], fill_beat_index[link], expect_next_frame_offered));
        end
@@ -232,7 +227,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
      end
      if (expect_node_refused && node_ready_now !== 1'b0)
        fail("node_ready high at a frame start with enable 0 or a zero width or height");
-@@ -1161,10 +1205,6 @@
+@@ -1161,10 +1200,6 @@
      finish_run();
    endtask
  
@@ -243,7 +238,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
    // Settings updates against frame starts, enable and zero sizes
    task automatic run_settings();
      settings_t first_settings;
-@@ -1172,9 +1212,6 @@
+@@ -1172,9 +1207,6 @@
      settings_t third_settings;
      settings_t disabled;
      settings_t last_settings;
@@ -253,7 +248,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
      int first;
      int second;
      int third;
-@@ -1186,6 +1223,14 @@
+@@ -1186,6 +1218,14 @@
      disabled = make_settings(6, 2, 50, 8, 8, 1'b0);
      last_settings = make_settings(2, 3, 33, 16, 8);
  
@@ -268,7 +263,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
      // Quads far apart, so the block drains between them, and an update in mid-frame
      first = add_frame(first_settings);
      power_up(first_settings);
-@@ -1232,24 +1277,8 @@
+@@ -1232,24 +1272,8 @@
      zero_size_frames(make_settings(2, 2, 40, 25, 7), make_settings(0, 0, 40, 25, 7),
                       make_settings(3, 1, 52, 18, 2), 1500, 1'b1);
  
@@ -295,7 +290,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
      finish_run();
    endtask
  
-@@ -1306,6 +1335,7 @@
+@@ -1306,6 +1330,7 @@
    task automatic zero_size_wait(int next, settings_t zero, settings_t next_settings);
      int waited;
      waited = 0;
@@ -303,7 +298,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
      while (!node_valid && waited < 1000) begin
        @(negedge clk_core);
        waited++;
-@@ -1323,6 +1353,7 @@
+@@ -1323,12 +1348,12 @@
      expect_next_frame_offered = -1;
      expect_node_refused = 1'b0;
      expect_node_offered = 1'b0;
@@ -311,7 +306,14 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
      if (frame_start_edge.exists(next))
        fail($sformatf("frame %0d started on settings with width %0d and height %0d", next, zero.width,
                       zero.height));
-@@ -1338,78 +1369,377 @@
+ 
+-    // The hand-over wakes the block and starts the waiting frame at the edge that it does
+-    // after a wait with enable at 0, which shows that the block slept as then
++    // The hand-over wakes the block, and the copy that it lands starts the waiting frame
+     ring_write(next_settings);
+     waited = 0;
+     while (!frame_start_edge.exists(next) && waited < 1000) begin
+@@ -1338,78 +1363,395 @@
      if (!frame_start_edge.exists(next))
        fail($sformatf("frame %0d not started 1000 cycles after its settings were handed over", next));
      else
@@ -332,17 +334,14 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
 -      ring_write(own);
 -      while (!settings_settled())
 -        @(negedge clk_core);
-+  // A frame start that waited on a sleeping block for a copy that allows it. No first beat
-+  // can be taken on the old copy, so the landing is not held, and the hand-over wakes the block.
++  // A frame start that waited on a sleeping block for a copy that allows it
 +  function automatic void sleep_start_check(int frame, string handover);
 +    longint edge_number;
-+    int expected_edge;
 +    edge_number = frame_start_edge[frame] - update_edge + 1;
-+    expected_edge = allowed_start_edge(1'b0, 1'b1);
 +    $display("frame %0d started at edge %0d of the hand-over that %s", frame, edge_number, handover);
-+    if (edge_number != expected_edge)
-+      fail($sformatf("frame %0d started at edge %0d of the hand-over that %s, a sleeping block starts it at edge %0d",
-+                     frame, edge_number, handover, expected_edge));
++    if (edge_number != NEW_START_EDGE)
++      fail($sformatf("frame %0d started at edge %0d of the hand-over that %s, expected at edge %0d", frame,
++                     edge_number, handover, NEW_START_EDGE));
 +  endfunction
 +
 +  // Kinds of new settings raced against a frame start
@@ -445,17 +444,12 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
      ring_update = 1'b0;
      ring_busy = 1'b0;
 +  endtask
- 
--    while (aim_outcome == AIM_WAITING)
++
 +  // Wait until the race frame's first beat is decided, taken or refused past every edge
 +  // that could take it
 +  task automatic race_settle();
-+    while (!race_resolved && race_edge_number(cycle) < ((race_edge > 4) ? race_edge : 4) + 4)
-       @(negedge clk_core);
--    if (aim_outcome == AIM_STARTED) begin
--      waiting = add_frame(next_settings);
--      queue_frame(waiting, FIELD_RANDOM);
--      while (node_queue[0].frame != waiting)
++    while (!race_resolved && race_edge_number(cycle) < ((race_edge > NEW_START_EDGE) ? race_edge : NEW_START_EDGE) + 3)
++      @(negedge clk_core);
 +    if (update_edge != race_edge1)
 +      fail($sformatf("%s: update seen at core edge %0d, planned at %0d", race_name, update_edge, race_edge1));
 +    if (race_edge > 0 && (race_offered < 0 || race_edge_number(race_offered) != race_edge))
@@ -509,20 +503,17 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
 +    if (extra_updates == 0)
 +      ring_load(new_copy);
 +
-+    // The landing is held when node_ready at edge 3 is up for a beat that would be a
-+    // frame's first or the last beat of a frame's last quad. Back to back, edge 3 takes
-+    // the last beat of the frame before when offer_edge is 4 and the first beat when it
-+    // is 3. After a gap, a first beat not taken before edge 3 is the next beat there.
++    // The outcome is the same after a gap and back to back, since node_ready for a beat
++    // that may be a frame's first follows the pending copy either way
 +    race_back = back;
 +    race_edge = offer_edge;
 +    race_woke = 1'b0;
 +    race_new_allows = frames_start(new_copy);
-+    race_held = back ? (offer_edge == 3 || offer_edge == 4) : (offer_edge >= 3);
 +    if (offer_edge <= LAST_OLD_START_EDGE) begin
 +      race_start_edge = offer_edge;
 +      race_copy = old_copy;
 +    end else if (race_new_allows) begin
-+      race_start_edge = (offer_edge > allowed_start_edge(race_held, 1'b0)) ? offer_edge : allowed_start_edge(race_held, 1'b0);
++      race_start_edge = (offer_edge > NEW_START_EDGE) ? offer_edge : NEW_START_EDGE;
 +      race_copy = new_copy;
 +    end else begin
 +      race_start_edge = 0;
@@ -545,11 +536,16 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
 +    release_frame = back ? race_before : race_frame;
 +    release_beat = back ? 4 : 0;
 +    release_cycle = -1;
-+
+ 
+-    while (aim_outcome == AIM_WAITING)
 +    waited = 0;
 +    while (node_queue.size() == 0 || node_queue[0].frame != release_frame || node_beat != release_beat
 +           || node_valid || node_ready !== 1'b1) begin
-+      @(negedge clk_core);
+       @(negedge clk_core);
+-    if (aim_outcome == AIM_STARTED) begin
+-      waiting = add_frame(next_settings);
+-      queue_frame(waiting, FIELD_RANDOM);
+-      while (node_queue[0].frame != waiting)
 +      waited++;
 +      if (waited > 3000) begin
 +        fail($sformatf("%s: node_ready never rose for the held beat", race_name));
@@ -617,13 +613,13 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
 +    void'($value$plusargs("race_edge=%d", race_only_edge));
 +    void'($value$plusargs("race_mode=%d", race_only_mode));
 +    return race_only_kind >= 0 || race_only_start >= 0 || race_only_edge >= 0 || race_only_mode >= 0;
-   endfunction
- 
++  endfunction
++
 +  function automatic bit race_wanted(int mode, int back, int kind, int offer_edge);
 +    return (race_only_mode < 0 || mode == race_only_mode) && (race_only_start < 0 || back == race_only_start)
 +           && (race_only_kind < 0 || kind == race_only_kind) && (race_only_edge < 0 || offer_edge == race_only_edge);
-+  endfunction
-+
+   endfunction
+ 
 +  // Every kind of settings against a frame start offered at edges 1 to 8, after a gap and
 +  // back to back, in operation and with test_mode at 1 (scan_en at 0). Test mode only
 +  // bypasses the reset synchronizers, so every outcome stays the same.
@@ -722,9 +718,8 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
 +    race_back = 1'b0;
 +    race_edge = both ? 0 : offer_edge;
 +    race_woke = 1'b1;
-+    race_held = 1'b0;
 +    race_new_allows = 1'b1;
-+    race_start_edge = (offer_edge > allowed_start_edge(1'b0, 1'b1)) ? offer_edge : allowed_start_edge(1'b0, 1'b1);
++    race_start_edge = (offer_edge > NEW_START_EDGE) ? offer_edge : NEW_START_EDGE;
 +    race_resolved = 1'b0;
 +    race_offered = -1;
 +    release_frame = frame;
@@ -740,10 +735,35 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
 +    drain(8000);
 +  endtask
 +
++  // Settings handed over while the core alone is in reset, twice, so that one hand-over
++  // starts from each value of the acknowledge. The core side of the hand-over runs on both
++  // resets, so the copy lands within the reset and the first frame after it runs on it.
++  task automatic reset_handover();
++    settings_t copy;
++    int frame;
++    cycle_limit = cycle + 20000;
++    for (int i = 0; i < 2; i++) begin
++      drain(8000);
++      copy = race_settings(RACE_CHANGE, pending_settings);
++      frame = add_frame(copy);
++      ring_load(copy);
++      $display("settings handed over during a core reset");
++      fork
++        core_reset(frame, 60);
++        begin
++          ring_cycles(3);
++          ring_edge(1'b1, 1'b0, 1'b0);
++          ring_busy = 1'b0;
++        end
++      join
++      drain(8000);
++    end
++  endtask
++
    // A small frame on the settings handed over last, run to its last pair
    task automatic run_frame(settings_t settings, int field = FIELD_RANDOM);
      int frame;
-@@ -1540,6 +1870,10 @@
+@@ -1540,6 +1882,11 @@
      both_resets(loaded);
      drain(8000);
      waiting_updates();
@@ -751,6 +771,7 @@ diff -ru a/tb/cheju_mc_tb.sv b/tb/cheju_mc_tb.sv
 +    sleep_race(1'b1, 0);
 +    sleep_race(1'b0, 4);
 +    sleep_race(1'b0, 6);
++    reset_handover();
      finish_run();
    endtask
  
