@@ -1,5 +1,5 @@
 #!/bin/sh
-# Proofs that two surviving mutants change no output after reset
+# Proofs that surviving mutants change no output after reset
 # With the argument selftest, each proof runs on a spoiled input and must fail
 # MUTANT_PROOFS_BUILD replaces the work folder
 set -e
@@ -109,9 +109,42 @@ interpolator_mutant.sv
 $formal/pair_fits_reset_proof.sv
 EOF
 
-# Run both, one result line each
+# Mutant 15 (release 2.2's draw): pixel 1's x clamp compares against 118,
+# bit 0 of the bound inverted, and still clamps to 119
+mkdir -p "$work/clamp_bound"
+cd "$work/clamp_bound"
+sed -e 's/^module pair_address (/module pair_address_mutant (/' \
+    -e "s/^  assign x1 = clamp(position1_x, X_LOW, X_HIGH);\$/  assign x1 = (\$signed(position1_x) < X_LOW) ? X_LOW[7:0] : (\$signed(position1_x) > (X_HIGH ^ 9'sd1)) ? X_HIGH[7:0] : position1_x[7:0];/" \
+    "$rtl/pair_address.sv" > pair_address_mutant.sv
+check_lines "$rtl/pair_address.sv" pair_address_mutant.sv 4
+
+# Spoiled: the mutant also clamps to the changed bound, which moves position 119
+if [ "$selftest" = selftest ]; then
+  sed -i "s/? X_HIGH\[7:0\] : position1_x/? 8'(X_HIGH ^ 9'sd1) : position1_x/" pair_address_mutant.sv
+  check_lines "$rtl/pair_address.sv" pair_address_mutant.sv 4
+fi
+
+cat > proof.sby <<EOF
+[options]
+mode prove
+
+[engines]
+smtbmc yices
+
+[script]
+plugin -i slang
+read_slang --top clamp_bound_proof pair_address.sv pair_address_mutant.sv clamp_bound_proof.sv
+prep -top clamp_bound_proof
+
+[files]
+$rtl/pair_address.sv
+pair_address_mutant.sv
+$formal/clamp_bound_proof.sv
+EOF
+
+# Run all three, one result line each
 status=0
-for proof in acknowledge_reset pair_fits_reset; do
+for proof in acknowledge_reset pair_fits_reset clamp_bound; do
   cd "$work/$proof"
   start=$(date +%s)
   sby -f proof.sby > sby.log 2>&1 || true
