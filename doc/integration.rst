@@ -10,6 +10,43 @@ The ports and the settings ring are specified in ``interface.rst``, and the
 floorplan, clocking and budgets in ``plan.rst``. These notes collect what the
 chip needs beyond the views themselves.
 
+Release 2.2 against release 2.0
+-------------------------------
+
+Release 2.2 is release 2.0 with one change of function made in metal only,
+so a chip whose base masks carry release 2.0 takes it with new metal masks.
+
+* The rule: every frame runs on the copy of the settings that allowed its
+  start, and a frame start offered while a hand-over is pending waits for
+  the new copy (Settings ring, below). Releases 1.3 to 2.1 could start a
+  frame on one copy and run it on the next, so a zero size could start a
+  frame and stop the fill links.
+* Timing of the ring: a hand-over lands one core cycle later than before,
+  at most 3 ``clk_ring`` and 5 ``clk_core`` cycles after ``ring_update``,
+  and a frame start that waits for it is taken two core cycles after the
+  landing. Nothing else at the ports moves.
+* Masks: release 2.0's base layers are unchanged, and so are Metal1,
+  Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2. Via1, Metal2,
+  Via2, Metal3, Via3 and Metal4 differ, so six masks are new
+  (``runs/r35_metal.rst``, ``make check-masks``).
+* Cells: no cell is added, removed, moved or resized. Seven spares of
+  clusters 11, 12 and 21 are used; ``cheju_mc_spares.txt`` marks them with
+  their function and pins. The spare flop of cluster 12 now holds state and
+  joins scan chain 2, which grows from 692 to 693 flops
+  (``cheju_mc_scan.txt``).
+* Unchanged: the LEF's pins, shapes and obstructions, the outline and core,
+  the supply pins and straps, the keep-outs, the ports' budgets and both
+  clocks and resets.
+* Changed views: the GDS, both netlists, the SPEF, the timing models (their
+  arcs stay within a few ps, since no port path changes), the scan list,
+  the spare table and ``cheju_mc_synth.v``, now the patched RTL's
+  synthesized netlist, which the sign-off proves equal to the fixed layout
+  register by register. ``make handoff-release-2.0`` lists each view as the
+  same as release 2.0's or not.
+* Power and timing: 85.40 mW on the workload (release 2.0: 85.38 mW), setup
+  +0.208 ns at the slow corner and hold +0.123 ns at the fast corner, the
+  same worst paths as release 2.0.
+
 Release 2.1 against release 2.0
 -------------------------------
 

@@ -103,7 +103,9 @@ starts its frame on the old copy, which the frame takes at the next edge,
 before the new copy lands. Once the copy has landed, a frame start that it
 allows is taken at the second edge after the landing, edge 6, whether the
 block was awake or woken by the hand-over. A start offered later is taken at
-the edge where it is offered. Software
+the edge where it is offered while the block is awake. A block that the
+hand-over woke may go back to sleep after the landing, and then the offer
+wakes it as under Idle. Software
 needs no care in timing its updates: each frame gets one whole copy.
 
 Resets
