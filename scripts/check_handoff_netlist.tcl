@@ -110,7 +110,8 @@ dict for {name entry} $spares {
     }
     if {$function ne "-"} {
         incr used
-        foreach pin [get_pins -of_objects $instance] {
+        # A flop's state (IQ, IQN) is an internal pin of its model, not a wire
+        foreach pin [get_pins -of_objects $instance -filter "direction != internal"] {
             set pin_name [get_property $pin lib_pin_name]
             set net [get_nets -quiet -of_objects $pin]
             if {[get_property $pin direction] eq "input" && [is_open $net]} {
@@ -186,13 +187,20 @@ if {$chain ne "done"} {
     fail "scan chain [expr {$chains - 1}] does not end at its scan output"
 }
 set scan_flops [lmap pin [get_pins -quiet */SCD] { get_full_name [get_cells -of_objects $pin] }]
+# A spare that a metal-only fix uses as a flop joins a chain; no other does
 foreach name [dict keys $spares] {
-    if {[dict exists $listed $name]} {
+    lassign [dict get $spares $name] cell function pins
+    set on_chain [dict exists $listed $name]
+    if {$on_chain && $function eq "-"} {
         fail "spare flop $name is in the scan list"
+    }
+    if {!$on_chain && $function ne "-" && [lsearch -glob $pins SCD=*] >= 0 && "SCD=open" ni $pins
+        && [string match *sdf* $cell]} {
+        fail "used spare flop $name is on no scan chain"
     }
 }
 set scan_flops [lmap flop $scan_flops {
-    if {[dict exists $spares $flop]} continue
+    if {[dict exists $spares $flop] && [lindex [dict get $spares $flop] 1] eq "-"} continue
     set flop
 }]
 foreach flop $scan_flops {
