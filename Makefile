@@ -530,7 +530,8 @@ $(HANDOFF)/cheju_mc.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/cheju_mc_synth.v: $(SYNTH_NETLIST)
+# The synthesized netlist of the RTL that the release signs off, the patched copy's
+$(HANDOFF)/cheju_mc_synth.v: $(ECO_SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -39,6 +39,9 @@ r31_eco_rc        ECO extraction        correlation    +0.208  0      +0.123  n/
 r32_bench         waiting, zero sizes   RTL bench      n/a     n/a    n/a     n/a      n/a   n/a       mutant 2 killed, T5 found
 r33_signoff       whole sign-off        sign-off       +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS, layout of 2.0
 r34_release       release 2.1           release        +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS, clean checkout
+r35_metal         metal-only fix        fix timing     +0.176  0      +0.127  0        0     631,602   hold on Metal5 nets; 3rd stage
+r36_bench         race cases            RTL bench      n/a     n/a    n/a     n/a      n/a   n/a       82 of 160 fail on 2.1's RTL
+r37_signoff       whole sign-off, fix   sign-off       +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS, frozen to 2.0
 ================= ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
