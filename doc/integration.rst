@@ -34,15 +34,17 @@ so a chip whose base masks carry release 2.0 takes it with new metal masks.
   their function and pins. The spare flop of cluster 12 now holds state and
   joins scan chain 2, which grows from 692 to 693 flops
   (``cheju_mc_scan.txt``).
-* Unchanged: the LEF's pins, shapes and obstructions, the outline and core,
-  the supply pins and straps, the keep-outs, the ports' budgets and both
-  clocks and resets.
+* Unchanged: the LEF's pins, shapes and obstructions (the file lists the
+  same lines; only the two supply pins come in the other order), the
+  outline and core, the supply pins and straps, the keep-outs, the ports'
+  budgets, both clocks and resets, and both mode constraints.
 * Changed views: the GDS, both netlists, the SPEF, the timing models (their
   arcs stay within a few ps, since no port path changes), the scan list,
-  the spare table and ``cheju_mc_synth.v``, now the patched RTL's
-  synthesized netlist, which the sign-off proves equal to the fixed layout
-  register by register. ``make handoff-release-2.0`` lists each view as the
-  same as release 2.0's or not.
+  the spare table, both power reports and ``cheju_mc_synth.v``, now the
+  patched RTL's synthesized netlist, which the sign-off proves equal to the
+  fixed layout register by register. ``make handoff-release-2.0`` lists each
+  view as the same as release 2.0's or not; the three SDC files are the
+  same. The timing models move by at most a few ps.
 * Power and timing: 85.40 mW on the workload (release 2.0: 85.38 mW), setup
   +0.208 ns at the slow corner and hold +0.123 ns at the fast corner, the
   same worst paths as release 2.0.
@@ -185,7 +187,7 @@ built from.
 ========================== ============================================ ==========================
 file                       content                                      built by
 ========================== ============================================ ==========================
-``cheju_mc.gds``           the routed block with the kit's SRAM         ``make eco``
+``cheju_mc.gds``           the routed block with the kit's SRAM         ``make metal``
                            layouts merged in, without metal fill
 ``cheju_mc.lef``           abstract: outline, pins, obstructions        ``make handoff``
 ``cheju_mc_func_*.lib``    timing models of mode ``func`` at the        ``make handoff``
@@ -197,8 +199,8 @@ file                       content                                      built by
 ``cheju_mc.v``             routed netlist with the fill and decap cells ``make handoff``
 ``cheju_mc_nofill.v``      routed netlist without them, for simulation  ``make handoff``
                            and LVS at the chip
-``cheju_mc_synth.v``       synthesized netlist of the RTL, before scan  ``make synth``
-                           insertion
+``cheju_mc_synth.v``       synthesized netlist of the patched RTL,      ``make eco-synth``
+                           before scan insertion
 ``cheju_mc_scan.txt``      scan chains in shift order                   ``make handoff``
 ``cheju_mc_spares.txt``    spare cells: cell, place, tie of each input, ``make handoff``
                            and for a used spare its function and pins
