@@ -42,6 +42,7 @@ r34_release       release 2.1           release        +0.208  0      +0.123  0 
 r35_metal         metal-only fix        fix timing     +0.176  0      +0.127  0        0     631,602   hold on Metal5 nets; 3rd stage
 r36_bench         race cases            RTL bench      n/a     n/a    n/a     n/a      n/a   n/a       82 of 160 fail on 2.1's RTL
 r37_signoff       whole sign-off, fix   sign-off       +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS, frozen to 2.0
+r38_release       release 2.2           release        +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS, clean checkout
 ================= ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
