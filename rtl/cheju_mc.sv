@@ -81,6 +81,8 @@ module cheju_mc #(
   logic        transfer_acknowledge;
   logic [38:0] pending_settings;
   logic        handover_pending;
+  logic        handover_landing;
+  logic        handover_wake;
 
   settings_ring u_settings_ring (
     .clock                (clk_ring),
@@ -102,8 +104,11 @@ module cheju_mc #(
     .transfer_data        (transfer_data),
     .transfer_acknowledge (transfer_acknowledge),
     .pending_settings     (pending_settings),
-    .handover_pending     (handover_pending)
+    .handover_pending     (handover_pending),
+    .handover_landing     (handover_landing)
   );
+
+  assign handover_wake = handover_pending || handover_landing;
 
   // Idle control and the gated core clock
   logic core_clock;
@@ -123,7 +128,7 @@ module cheju_mc #(
     .node_acceptable      (node_acceptable),
     .fill_prev_acceptable (fill_prev_acceptable),
     .fill_next_acceptable (fill_next_acceptable),
-    .handover_pending     (handover_pending),
+    .handover_pending     (handover_wake),
     .busy                 (busy),
     .gated_clock          (core_clock),
     .ports_enabled        (ports_enabled)
@@ -194,6 +199,7 @@ module cheju_mc #(
     .clock               (core_clock),
     .reset_n             (core_reset_n),
     .pending_settings    (pending_settings),
+    .handover_pending    (handover_pending),
     .quad_first_beat     (quad_first_beat),
     .quad_last_beat      (quad_last_beat),
     .frame_at_start      (frame_at_start),

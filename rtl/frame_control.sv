@@ -7,6 +7,7 @@ module frame_control (
   input  logic        clock,
   input  logic        reset_n,
   input  logic [38:0] pending_settings,
+  input  logic        handover_pending,
 
   // Node FIFO writes
   input  logic        quad_first_beat,
@@ -147,7 +148,7 @@ module frame_control (
   end
 
   assign hazard = quad_tag ? ((quads_in_block[0] != 4'd0) || tag_in_flight[0]) : ((quads_in_block[1] != 4'd0) || tag_in_flight[1]);
-  assign frame_start_allowed = pending_enable && !hazard;
+  assign frame_start_allowed = pending_enable && !hazard && !handover_pending;
 
   assign busy = frame_start || (quads_in_block != '0);
 
