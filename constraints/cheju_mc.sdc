@@ -17,6 +17,8 @@ if {$mode ni {func shift flow synthesis}} {
 # Core clock
 if {$mode eq "shift"} {
     set core_period 40.0
+} elseif {[info exists core_period_func]} {
+    set core_period $core_period_func
 } else {
     set core_period 6.0
 }

@@ -1,4 +1,4 @@
-# Cheju-MC sign-off: the implementation's part
+# Cheju-MC sign-off at the 166.7 MHz grade
 
 include = ["signoff/cheju_mc.limits.toml", "signoff/cheju_mc.supply.toml"]
 design = "design.json"
@@ -77,7 +77,7 @@ reason = "request and acknowledge toggles of the settings hand-over, each throug
 [[crossing]]
 scheme = "qualified"
 from = ["u_settings_ring.transfer_data"]
-reason = "the transfer register holds still from its request toggle until the acknowledge returns, and the core loads it on the synchronized request"
+reason = "the transfer register holds still from its request toggle until the acknowledge returns, and the core loads it one cycle after the synchronized request, from the request's third stage"
 
 # Workload and idle window for power
 [power]
@@ -97,19 +97,17 @@ max = 6.0
 figure = "power_mw"
 max = 88.0
 
-# This configuration signs off release 2.0's layout as make layout rebuilds
-# it, the base of release 2.2's metal-only fix (signoff/cheju_mc_eco.toml).
-# The check refuses a start whose bytes are the final DEF's, which release
-# 2.0's rebuilt DEF is, so it holds the logic from release 2.0's final
-# netlist. make check-release-2.0 holds the DEF, GDS and netlists to release
-# 2.0's byte for byte.
+# Release 3.0 is a new layout inside release 2.2's pins, pin order and
+# outline, which the chip has placed. make release-2.2 rebuilds release 2.2's
+# final DEF from its commit.
 [frozen]
-start = "build/release-2.0/build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "release 2.0's RTL, constraints and layout stay in place under release 2.2's fix; release 2.0's layout is rebuilt by make release-2.0 from its commit"
+start = "build/release-2.2/build/flow/orfs/results/ihp-sg13g2/cheju_mc/metal/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "a new layout of the block that keeps the pins, their order and the outline of release 2.2, which the chip has placed"
 
 # The kit's extra rules run on one core for over an hour at this size, and a
-# release of over 10,000 cells leaves them out too.
+# release of over 10,000 cells leaves them out too. make extra-drc runs them
+# once on the release layout.
 [decks]
 extra_rules = false
 
@@ -167,4 +165,19 @@ fails = "bench"
 # H6: settings with a zero width or height start a frame
 [[fault]]
 patch = "tests/faults/h6_zero_size_starts_frame.patch"
+fails = "bench"
+
+# T5: a frame starts on one copy of the settings and latches the next
+[[fault]]
+patch = "tests/faults/t5_frame_start_race.patch"
+fails = "bench"
+
+# E1: the copy delayed alone, so the acknowledge ends the hand-over and the update is lost
+[[fault]]
+patch = "tests/faults/e1_copy_held_alone.patch"
+fails = "bench"
+
+# E3: the landing delayed only on the registered frame start, which misses back-to-back frames
+[[fault]]
+patch = "tests/faults/e3_hold_on_frame_at_start.patch"
 fails = "bench"

@@ -1,4 +1,4 @@
-# Cheju-MC, flat macro on IHP SG13G2, metal-only ECO of the released layout: the specification's limits, the same as the block's.
+# Cheju-MC, flat macro on IHP SG13G2: the specification's limits, for the sign-off at the specification's 140 MHz clock.
 kind = "block"
 kit = "ihp-sg13g2"
 

@@ -1,20 +1,23 @@
-# Cheju-MC sign-off of release 2.2: the metal-only fix on release 2.0's layout
+# Cheju-MC sign-off at the specification's 140 MHz core clock, on the same
+# netlist, DEF and GDS as signoff/cheju_mc.toml
 
-include = ["signoff/cheju_mc_eco.limits.toml", "signoff/cheju_mc.supply.toml"]
-design = "eco/design.json"
+include = ["signoff/cheju_mc_140.limits.toml", "signoff/cheju_mc.supply.toml"]
+# The bench, the power run and the sdc check take the core clock from the
+# design file, which gives 7.142 ns.
+design = "design_140.json"
 
 [files]
-synth = "build/eco/synth/cheju_mc.v"
-def = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/metal/6_final.def"
-gds = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/metal/6_final.gds"
+synth = "build/flow/synth/cheju_mc.v"
+def = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cheju_mc.sdc"]
+sdc = ["constraints/cheju_mc_140.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cheju_mc.sdc"]
+sdc = ["constraints/cheju_mc_140.sdc"]
 
 # Ports that the specification budgets only in scan shift. In operation we hold
 # the scan ports to half a core period, and the clocks, resets and test
@@ -22,8 +25,8 @@ sdc = ["constraints/cheju_mc.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 3.571]
+output_ns = [0.0, 3.571]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -85,103 +88,97 @@ workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
-# The 166.7 MHz grade of release 2.0, which the fix must keep
+# The specification's clock
 [[goal]]
 figure = "period_ns"
-max = 6.0
+max = 7.142
 
-# Release 2.0's goal, kept: release 1.3's 70.28 mW at 7.142 ns is 83.7 mW at
-# 6.0 ns for the same energy per workload, and 5% over that allows for the
-# sizing and clock buffers of the faster clock.
+# 88 mW at 6.0 ns is 74 mW at 7.142 ns for the same energy per cycle.
 [[goal]]
 figure = "power_mw"
-max = 88.0
+max = 74.0
 
-# Release 2.2 is release 2.0 with a metal-only change: the same cells in the
-# same places, spares, fill and decaps included, and the same pins and
-# outline. The changed nets must be routed below Metal5, so the grid's Metal5
-# and TopMetal1 and every layer from Via4 up keep release 2.0's shapes. The
-# logic is not held, because the landing of the settings copy changes.
+# Release 3.0 is a new layout inside release 2.2's pins, pin order and
+# outline, which the chip has placed. make release-2.2 rebuilds release 2.2's
+# final DEF from its commit.
 [frozen]
-start = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change on release 2.0's base layers, which make layout rebuilds from release 2.0's RTL and scripts; logic is not kept, since the frame-start term and the landing of the settings copy change"
+start = "build/release-2.2/build/flow/orfs/results/ihp-sg13g2/cheju_mc/metal/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "a new layout of the block that keeps the pins, their order and the outline of release 2.2, which the chip has placed"
 
 # The kit's extra rules run on one core for over an hour at this size, and a
-# release of over 10,000 cells leaves them out too.
+# release of over 10,000 cells leaves them out too. make extra-drc runs them
+# once on the release layout.
 [decks]
 extra_rules = false
 
-# Design-review hazards put back into the patched RTL, each caught by the
-# testbench. make eco-faults writes each patch of tests/faults, or of eco/faults
-# where the patched RTL needs its own, with the copy's paths.
+# Design-review hazards put back into the RTL, each caught by the testbench
 # R1: settings taken at the first gap in mid-frame
 [[fault]]
-patch = "build/eco/faults/r1_settings_at_gap.patch"
+patch = "tests/faults/r1_settings_at_gap.patch"
 fails = "bench"
 
 # R2: one settings bank for both frames in the pipeline
 [[fault]]
-patch = "build/eco/faults/r2_one_settings_bank.patch"
+patch = "tests/faults/r2_one_settings_bank.patch"
 fails = "bench"
 
 # R3: any fill valid wakes the block
 [[fault]]
-patch = "build/eco/faults/r3_fill_valid_wakes.patch"
+patch = "tests/faults/r3_fill_valid_wakes.patch"
 fails = "bench"
 
 # R4: the gate closes with a pair waiting on the pixel link
 [[fault]]
-patch = "build/eco/faults/r4_gate_closes_pair_waiting.patch"
+patch = "tests/faults/r4_gate_closes_pair_waiting.patch"
 fails = "bench"
 
 # R5: a core reset that keeps the quad count
 [[fault]]
-patch = "build/eco/faults/r5_quad_count_kept.patch"
+patch = "tests/faults/r5_quad_count_kept.patch"
 fails = "bench"
 
 # R6: a ring reset that toggles the hand-over request
 [[fault]]
-patch = "build/eco/faults/r6_ring_reset_handover.patch"
+patch = "tests/faults/r6_ring_reset_handover.patch"
 fails = "bench"
 
 # R11: a fill valid wakes a fill unit that waits for its frame's settings
 [[fault]]
-patch = "build/eco/faults/r11_wake_before_settings.patch"
+patch = "tests/faults/r11_wake_before_settings.patch"
 fails = "bench"
 
 # R12: a ring reset during a hand-over clears the transfer register
 [[fault]]
-patch = "build/eco/faults/r12_ring_reset_clears_transfer.patch"
+patch = "tests/faults/r12_ring_reset_clears_transfer.patch"
 fails = "bench"
 
 # R13: a read of the slot being filled, clamp bound one word too far
 [[fault]]
-patch = "build/eco/faults/r13_clamp_word_too_far.patch"
+patch = "tests/faults/r13_clamp_word_too_far.patch"
 fails = "bench"
 
 # R14: chroma rounded up instead of floored
 [[fault]]
-patch = "build/eco/faults/r14_chroma_rounded_up.patch"
+patch = "tests/faults/r14_chroma_rounded_up.patch"
 fails = "bench"
 
 # H6: settings with a zero width or height start a frame
 [[fault]]
-patch = "build/eco/faults/h6_zero_size_starts_frame.patch"
+patch = "tests/faults/h6_zero_size_starts_frame.patch"
 fails = "bench"
 
 # T5: a frame starts on one copy of the settings and latches the next
 [[fault]]
-patch = "build/eco/faults/t5_frame_start_race.patch"
+patch = "tests/faults/t5_frame_start_race.patch"
 fails = "bench"
 
 # E1: the copy delayed alone, so the acknowledge ends the hand-over and the update is lost
 [[fault]]
-patch = "build/eco/faults/e1_copy_held_alone.patch"
+patch = "tests/faults/e1_copy_held_alone.patch"
 fails = "bench"
 
 # E3: the landing delayed only on the registered frame start, which misses back-to-back frames
 [[fault]]
-patch = "build/eco/faults/e3_hold_on_frame_at_start.patch"
+patch = "tests/faults/e3_hold_on_frame_at_start.patch"
 fails = "bench"
