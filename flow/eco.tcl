@@ -5,13 +5,44 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 source [file join [file dirname [info script]] route.tcl]
 set_propagated_clock [all_clocks]
 
-# The extracted wires are timed after a round trip through SPEF, because the
-# timer read the session's own extraction with clock latencies 140 ps short at
-# the fast corner, and found hold misses at the SRAMs that were not there.
+# Cut layers at the technology LEF's resistance
+# The platform's estimate gives every via a tenth of it, and the database
+# keeps that for extraction.
+set tech [ord::get_db_tech]
+set lef_file [open $::env(TECH_LEF)]
+set lef [read $lef_file]
+close $lef_file
+foreach {layer_text name} [regexp -all -inline {\nLAYER (\S+)\n.*?\nEND \1\n} $lef] {
+    if {![regexp {\n\s*TYPE\s+CUT\s*;} $layer_text] || ![regexp {\n\s*RESISTANCE\s+(\S+)\s*;} $layer_text -> resistance]} {
+        continue
+    }
+    set layer [$tech findLayer $name]
+    puts [format "ECO: %s %.1f ohm a cut, was %.1f" $name $resistance [$layer getResistance]]
+    $layer setResistance $resistance
+}
+
+# Extraction at nominal capacitance, read back at each corner scaled as the
+# sign-off scales it. The timer reads the wires after a round trip through
+# SPEF, because it read the session's own extraction with clock latencies
+# 140 ps short at the fast corner.
+set capacitance_factor [dict create slow 1.12 fast 0.88]
+set scale_spef [file join [file dirname [file normalize [info script]]] .. scripts scale_spef.py]
 proc extract {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-    read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+    foreach corner [sta::corners] {
+        set name [$corner name]
+        set spef $::env(RESULTS_DIR)/6_0_eco_$name.spef
+        exec python3 $::scale_spef \
+            --factor [dict get $::capacitance_factor $name] $::env(RESULTS_DIR)/6_0_eco.spef $spef
+        read_spef -corner $name $spef
+    }
+
+    # Port delays count from the port registers' mean clock arrival on these
+    # wires.
+    set ::clock_tree_built 1
+    read_sdc $::env(CONSTRAINTS)
+    set_propagated_clock [all_clocks]
 }
 
 proc misses {} {
@@ -67,7 +98,7 @@ if {[dict get $before setup] >= 0.0 && [dict get $before hold] >= $::env(HOLD_SL
     global_route -start_incremental
 
     repair_design
-    repair_timing -setup -hold -setup_margin 0.02 -hold_margin $::env(HOLD_SLACK_MARGIN)
+    repair_timing -setup -hold -setup_margin 0.04 -hold_margin $::env(HOLD_SLACK_MARGIN)
 
     # Decaps near new and resized cells make room for them.
     set micron [$block getDbUnitsPerMicron]

@@ -24,7 +24,13 @@ read_sdc $::env(CONSTRAINTS)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+source [file join [file dirname [info script]] input_diodes.tcl]
+set diodes [place_input_diodes $block]
 detailed_placement
+foreach diode $diodes {
+    $diode setPlacementStatus FIRM
+}
 check_placement -verbose
 
 report_worst_slack -max -digits 3
