@@ -7,6 +7,7 @@ NODE_FIFO_QUADS ?= 2
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CORE_PERIOD := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("design.json"))["clocks"] if clock["port"] == "clk_core"))')
 SDC := constraints/cheju_mc.sdc
+SDC_140 := constraints/cheju_mc_140.sdc
 CONFIG := signoff/cheju_mc.toml
 
 BUILD := build/flow
@@ -24,24 +25,15 @@ ECO_DEF := $(ECO_RESULTS)/6_final.def
 ECO_GDS := $(ECO_RESULTS)/6_final.gds
 ECO_NETLIST := $(ECO_RESULTS)/6_final.v
 
-# Release 2.2 is release 2.0's routed layout (make layout) with a metal-only
-# fix (make metal), and the checks, hand-off views and records take the fixed
-# layout. signoff/cheju_mc.toml still signs off release 2.0's layout, and
-# signoff/cheju_mc_eco.toml the fixed one.
-METAL_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/metal
-METAL_DEF := $(METAL_RESULTS)/6_final.def
-METAL_GDS := $(METAL_RESULTS)/6_final.gds
-METAL_NETLIST := $(METAL_RESULTS)/6_final.v
-METAL_WORK := $(BUILD)/metal
-METAL_TIMING := $(METAL_WORK)/timing
-FINAL_DEF := $(METAL_DEF)
-FINAL_GDS := $(METAL_GDS)
-FINAL_NETLIST := $(METAL_NETLIST)
-ECO_CONFIG := signoff/cheju_mc_eco.toml
+FINAL_DEF := $(ECO_DEF)
+FINAL_GDS := $(ECO_GDS)
+FINAL_NETLIST := $(ECO_NETLIST)
+CONFIG_140 := signoff/cheju_mc_140.toml
 
-# Earlier releases, each rebuilt from its commit. Release 2.0, the 166.7 MHz
-# grade, is the layout that this release keeps, and the sign-off's frozen check
-# holds every layer of ours to it. Release 1.3, the 140 MHz grade, is release
+# Earlier releases, each rebuilt from its commit. Release 2.2 is release
+# 2.0's layout with a metal-only fix. Its final DEF gives the pins, pin order
+# and outline that this layout keeps, and its RTL with its patch the function
+# that this RTL must equal. Release 1.3, the first 140 MHz grade, is release
 # 1.2's layout with a metal-only patch. Releases 1.0 to 1.2 stay rebuildable,
 # as the chip placed 1.0's LEF first.
 RELEASE_1_0 := 6a5004088874e5967e50785ca55c82c3af1a3b83
@@ -49,38 +41,25 @@ RELEASE_1_1 := 55df77b90738ecc4a2bb0fd3b6598fd9568fb7a3
 RELEASE_1_2 := ed04c2088dd954209be4c581e32fecac9570851e
 RELEASE_1_3 := 7b7852d939dafbeeed5e000cc20ddb5234bbf28a
 RELEASE_2_0 := 81cbf40806fded261f880bbe5cd4565f0255c621
+RELEASE_2_2 := f06e06dfa490cf6b42b9821b069ecfe6a4aed584
 RELEASE_1_0_DEF := build/release-1.0/$(ECO_DEF)
 RELEASE_1_1_DEF := build/release-1.1/$(ECO_DEF)
 RELEASE_1_2_DEF := build/release-1.2/$(ECO_DEF)
 RELEASE_1_3_DEF := build/release-1.3/$(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/patch/6_final.def
 RELEASE_2_0_DEF := build/release-2.0/$(ECO_DEF)
+RELEASE_2_2_DEF := build/release-2.2/$(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/metal/6_final.def
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
 include tools/tools.mk
 include tools/handoff.mk
 
 # Own checks on the final layout
-SIGNOFF_REPORT := build/signoff/cheju_mc_eco/report.json
 SCAN_NETLIST := $(FINAL_NETLIST)
 POWER_NETLIST := $(FINAL_NETLIST)
 CLOCK_DEF := $(FINAL_DEF)
 UTILIZATION_FINAL_DEF := $(FINAL_DEF)
 SPARES_DEF := $(FINAL_DEF)
-SPARES_PATCH := flow/metal_gates.txt
-SCAN_ADDED := spare_c12_flop
-CLOCK_USED_SPARES := $(SCAN_ADDED)
-POWER_BENCH = $(ECO_COPY)/tb
-# The fix adds a flop to one chain, so the chains are traced from the fixed
-# layout (the hand-off's list) and held to the stitched ones by
-# check-scan-lengths.
-SCAN_REPORT = $(HANDOFF)/cheju_mc_scan.txt
-MASKS_BEFORE := $(ECO_GDS)
-MASKS_AFTER := $(FINAL_GDS)
 include scripts/checks.mk
-
-# Patched copy for the metal-only fix
-include scripts/eco_copy.mk
-check-power-idle: $(ECO_COPY_DONE)
 
 STAMP := scripts/stamp
 FLOOR_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
@@ -94,7 +73,7 @@ ECO_SCRIPTS := flow/eco.tcl flow/decaps.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route finish eco layout ci-flow equivalence \
         early check-floorplan check-floorplan-selftest check-flow-selftest bench signoff-ci signoff \
-        signoff-slack signoff-eco-ci ci handoff handoff-selftest mutant-proofs mutant-proofs-selftest FORCE
+        signoff-slack signoff-ci-140 ci handoff handoff-selftest mutant-proofs mutant-proofs-selftest FORCE
 
 # Stamps
 # Each holds a hash of its stage's inputs and changes only with their content.
@@ -190,80 +169,15 @@ $(ECO_DEF) $(ECO_GDS) &: $(BUILD)/eco.stamp
 
 layout: eco
 
-# Release 2.2: the metal-only fix of the frame-start race on release 2.0's
-# routed layout, which make layout rebuilds in place. The fix session routes
-# the changed nets with every other net held, and only those nets are spliced
-# into release 2.0's DEF, which the flow's last steps then stream.
-METAL_SCRIPTS := flow/metal_gates.txt flow/metal_route.tcl flow/metal_final.tcl scripts/splice_patch.py scripts/wire_lengths.py
-METAL_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM_NAME).lef METAL_DIR=$(METAL_WORK)
-
-$(BUILD)/metal.stamp: $(ECO_DEF) FORCE
-	@$(STAMP) $@ $(ECO_DEF) $(METAL_SCRIPTS) $(TOOL_SCRIPTS)
-
-.PHONY: metal
-metal: $(METAL_GDS)
-
-$(METAL_DEF) $(METAL_GDS) $(METAL_NETLIST) &: $(BUILD)/metal.stamp
-	rm -rf $(METAL_RESULTS) $(METAL_WORK) && mkdir -p $(METAL_RESULTS) $(METAL_WORK)
-	$(METAL_ENV) METAL_BASE_DEF=$(ECO_DEF) $(SCRIPT_SESSION) flow/metal_route.tcl \
-	    > $(METAL_WORK)/metal_route.log 2>&1 || { tail -20 $(METAL_WORK)/metal_route.log; exit 1; }
-	grep -h "^Fix:\|Total wire length" $(METAL_WORK)/metal_route.log
-	python3 scripts/splice_patch.py --base $(ECO_DEF) --patch $(METAL_WORK)/metal_route.def \
-	    --nets $(METAL_WORK)/metal_nets.txt --out $(METAL_WORK)/patched.def
-	$(METAL_ENV) METAL_DEF=$(METAL_WORK)/patched.def METAL_RESULTS=$(abspath $(METAL_RESULTS)) \
-	    $(SCRIPT_SESSION) flow/metal_final.tcl > $(METAL_WORK)/metal_final.log 2>&1 \
-	    || { tail -20 $(METAL_WORK)/metal_final.log; exit 1; }
-	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
-	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
-	python3 scripts/wire_lengths.py --def $(METAL_DEF) --nets $(METAL_WORK)/metal_nets.txt > $(METAL_WORK)/metal_wires.txt
-	tail -1 $(METAL_WORK)/metal_wires.txt
-
-# The fix's own timing at each corner, before (release 2.0's layout) and after.
-# Each layout is extracted from its DEF with the LEF's cut resistance, and the
-# capacitance is scaled to the corner as the sign-off scales it.
-METAL_LAYOUT_before := $(ECO_DEF)
-METAL_LAYOUT_after := $(METAL_DEF)
-CAP_FACTOR_slow := 1.12
-CAP_FACTOR_typ := 1.0
-CAP_FACTOR_fast := 0.88
-TIMING_CORNERS := slow typ fast
-
-define metal_extract
-	$(METAL_ENV) TIMING_DEF=$(METAL_LAYOUT_$(1)) TIMING_SPEF=$(METAL_TIMING)/$(1).spef $(SCRIPT_SESSION) \
-	    flow/metal_extract.tcl > $(METAL_TIMING)/$(1).log 2>&1 || { tail -5 $(METAL_TIMING)/$(1).log; exit 1; }
-
-endef
-
-define metal_timing_run
-	python3 scripts/scale_spef.py --factor $(CAP_FACTOR_$(2)) $(METAL_TIMING)/$(1).spef $(METAL_TIMING)/$(1)_$(2).spef
-	$(METAL_ENV) TIMING_DEF=$(METAL_LAYOUT_$(1)) TIMING_SPEF=$(METAL_TIMING)/$(1)_$(2).spef TIMING_CORNER=$(2) \
-	    TIMING_LIBERTY="$(call corner_liberty,$(2))" TIMING_SDC=$(SDC) SIGNOFF_MODE=func \
-	    TIMING_NETS=$(if $(filter after,$(1)),$(METAL_WORK)/metal_nets.txt) TIMING_REPORT=$(METAL_TIMING)/$(1)_$(2).rpt \
-	    $(SCRIPT_SESSION) flow/metal_timing.tcl > $(METAL_TIMING)/$(1)_$(2).log 2>&1 \
-	    || { tail -5 $(METAL_TIMING)/$(1)_$(2).log; exit 1; }
-	@echo "$(1): $$(sed -n 2p $(METAL_TIMING)/$(1)_$(2).rpt) at $(2)"
-
-endef
-
-.PHONY: metal-timing
-metal-timing: $(METAL_DEF) flow/metal_extract.tcl flow/metal_timing.tcl scripts/scale_spef.py
-	@rm -rf $(METAL_TIMING) && mkdir -p $(METAL_TIMING)
-	$(foreach layout,before after,$(call metal_extract,$(layout)))
-	$(foreach layout,before after,$(foreach corner,$(TIMING_CORNERS),$(call metal_timing_run,$(layout),$(corner))))
-	python3 scripts/metal_slack_table.py $(foreach corner,$(TIMING_CORNERS),--corner $(corner) \
-	    $(METAL_TIMING)/before_$(corner).rpt $(METAL_TIMING)/after_$(corner).rpt) > $(METAL_TIMING)/endpoints.txt
-	@head -4 $(METAL_TIMING)/endpoints.txt
-
 # Worst setup and hold paths by class at a stage: place, cts or final (after
 # a whole sign-off)
 PATHS_DIR := $(BUILD)/paths
 PATHS_DB_place := $(RESULTS)/3_5_place_dp.odb
 PATHS_DB_cts := $(RESULTS)/4_cts.odb
-PATHS_DB_final := $(METAL_RESULTS)/6_final.odb
+PATHS_DB_final := $(ECO_RESULTS)/6_final.odb
 # The final layout is timed on the sign-off's extraction of each corner.
-PATHS_SPEF_final_slow := build/signoff/cheju_mc_eco/parasitics/slow_1p08V_125C.spef
-PATHS_SPEF_final_fast := build/signoff/cheju_mc_eco/parasitics/fast_1p32V_m40C.spef
+PATHS_SPEF_final_slow := build/signoff/cheju_mc/parasitics/slow_1p08V_125C.spef
+PATHS_SPEF_final_fast := build/signoff/cheju_mc/parasitics/fast_1p32V_m40C.spef
 paths_settings = PLATFORM_DIR=$(PLATFORM_DIR) PATHS_DB=$(PATHS_DB_$(1)) PATHS_SPEF=$(PATHS_SPEF_$(1)_$(3)) \
                  PATHS_STAGE=$(1) PATHS_CHECK=$(2) PATHS_CORNER=$(3) PATHS_LIBERTY="$(call corner_liberty,$(3))" \
                  PATHS_SDC=$(SDC) SIGNOFF_MODE=func PATHS_REPORT=$(PATHS_DIR)/$(1)_$(2).rpt
@@ -291,9 +205,13 @@ paths-selftest:
 # ECO extraction against the sign-off's, on the final layout at the slow
 # corner (after a whole sign-off). Both SPEF files are timed in the open
 # timer, so that the comparison does not rest on the ECO stage's own tool.
+# The ECO stage repairs setup with a margin of 0.04 ns, so it may read no
+# endpoint within 1 ns of the worst better than the sign-off by more than
+# that.
 CORRELATION_DIR ?= $(BUILD)/correlation
 CORRELATION_SESSION := openroad -no_init -no_splash -exit -threads 1
-ECO_SPEF := $(METAL_TIMING)/after_slow.spef
+ECO_SPEF := $(ECO_RESULTS)/6_0_eco_slow.spef
+ECO_REPAIR_MARGIN := 0.04
 correlation_settings = SIGNOFF_MODE=func RC_LIBERTY="$(call corner_liberty,slow)" RC_DEF=$(FINAL_DEF) RC_SDC=$(SDC) \
                        RC_LEF="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef" \
                        RC_SPEF=$(2) RC_REPORT=$(CORRELATION_DIR)/$(1)
@@ -314,11 +232,12 @@ eco-correlation: flow/rc_compare.tcl scripts/rc_compare.py
 	$(call correlation_time,eco)
 	$(call correlation_time,signoff)
 	python3 scripts/rc_compare.py --out $(CORRELATION_DIR) --def $(FINAL_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	    $(call correlation_steps,eco signoff) > $(CORRELATION_DIR)/compare.log 2>&1 \
+	    --margin $(ECO_REPAIR_MARGIN) $(call correlation_steps,eco signoff) > $(CORRELATION_DIR)/compare.log 2>&1 \
 	    || { tail -5 $(CORRELATION_DIR)/compare.log; exit 1; }
 	@tail -1 $(CORRELATION_DIR)/compare.log
 
-# A SPEF cut short must stop both the timer script and the table.
+# A SPEF cut short must stop both the timer script and the table, and a
+# margin of 1 ps must fail the comparison.
 eco-correlation-selftest: eco-correlation
 	@mkdir -p $(CORRELATION_DIR)/selftest
 	head -c 20000000 $(ECO_SPEF) > $(CORRELATION_DIR)/selftest/cut.spef
@@ -329,6 +248,9 @@ eco-correlation-selftest: eco-correlation
 	    python3 scripts/rc_compare.py --out $(CORRELATION_DIR)/selftest \
 	        --step eco $(CORRELATION_DIR)/selftest/cut.spef $(CORRELATION_DIR)/eco.stages.tsv $(CORRELATION_DIR)/eco.endpoints.tsv \
 	        $(call correlation_steps,signoff),$(CORRELATION_DIR)/selftest/table.log)
+	$(call expect_failure,correlation_margin,FAIL rc compare: .* beyond the margin,\
+	    python3 scripts/rc_compare.py --out $(CORRELATION_DIR)/selftest --margin 0.001 \
+	        $(call correlation_steps,eco signoff),$(CORRELATION_DIR)/selftest/margin.log)
 
 # Flow checks through global placement
 ci-flow: $(RESULTS)/3_3_place_gp.odb
@@ -370,24 +292,26 @@ check-flow-selftest:
 
 # Earlier releases' final layouts, each rebuilt from its commit at the thread
 # count it was built with
-# $(1): release, $(2): commit, $(3): a command run in the new checkout first
+# $(1): release, $(2): commit, $(3): a command run in the new checkout first,
+# $(4): the release's own make target, layout if empty
 define release_layout
 	@git cat-file -e $(2)^{commit} 2>/dev/null || { \
 	    echo "release $(1) ($(2)) is not in this clone: fetch its history (git fetch --unshallow)"; exit 1; }
 	rm -rf build/release-$(1) && mkdir -p build/release-$(1)
 	git archive $(2) | tar -x -C build/release-$(1)
 	$(if $(3),$(3),@true)
-	$(MAKE) --no-print-directory -C build/release-$(1) layout THREADS=8 > build/release-$(1).log 2>&1 \
+	$(MAKE) --no-print-directory -C build/release-$(1) $(if $(4),$(4),layout) THREADS=8 > build/release-$(1).log 2>&1 \
 	    || { tail -20 build/release-$(1).log; exit 1; }
 	@test -s $@ && echo "release $(1) layout: $@"
 endef
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 release-2.2
 release-1.0: $(RELEASE_1_0_DEF)
 release-1.1: $(RELEASE_1_1_DEF)
 release-1.2: $(RELEASE_1_2_DEF)
 release-1.3: $(RELEASE_1_3_DEF)
 release-2.0: $(RELEASE_2_0_DEF)
+release-2.2: $(RELEASE_2_2_DEF)
 
 $(RELEASE_1_0_DEF):
 	$(call release_layout,1.0,$(RELEASE_1_0))
@@ -405,6 +329,10 @@ $(RELEASE_1_3_DEF): $(RELEASE_1_2_DEF)
 
 $(RELEASE_2_0_DEF):
 	$(call release_layout,2.0,$(RELEASE_2_0))
+
+# Release 2.2's checkout builds release 2.0's layout and its fix.
+$(RELEASE_2_2_DEF):
+	$(call release_layout,2.2,$(RELEASE_2_2),,metal)
 
 # Rule M1.b: release 1.1's routed layout with decap cells placed among the
 # fill after routing, through the kit's DRC as the sign-off runs it, and the
@@ -433,16 +361,12 @@ decap-after-route: $(RELEASE_1_1_DEF)
 	done
 
 # Whole sign-off of the final layout, and its timing alone between layouts
-signoff: $(ECO_DEF) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_2_0_DEF) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_2_2_DEF) $(SYNTH_NETLIST)
 	signoff run $(CONFIG)
-	$(MAKE) --no-print-directory eco-faults
-	signoff run $(ECO_CONFIG)
+	signoff run $(CONFIG_140)
 	$(MAKE) --no-print-directory check-own
-	$(MAKE) --no-print-directory metal-timing
 	$(MAKE) --no-print-directory eco-correlation
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory check-release-2.0
-	$(MAKE) --no-print-directory handoff-release-2.0
 
 signoff-slack: $(FINAL_DEF)
 	signoff run $(CONFIG) --only slack,electrical,clocks --out build/signoff/slack
@@ -451,34 +375,44 @@ signoff-slack: $(FINAL_DEF)
 bench signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,faults --out build/signoff/bench -j $(THREADS)
 
-# The same on the patched copy of the metal-only fix
-signoff-eco-ci: eco-copy eco-faults
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/eco_bench \
-	    -j $(THREADS)
+# The same at 7.142 ns
+signoff-ci-140:
+	signoff run $(CONFIG_140) --only lock,design,bench,mutants,coverage,faults --out build/signoff/bench_140 -j $(THREADS)
 
-# Listed misses: bench runs that show a fault of the RTL, kept out of the
-# sign-off's runs (tb/README.rst, Known misses). The target passes while every
-# listed run fails with a BENCH FAIL, and fails once one passes, when its
-# cases belong back in the sign-off's runs.
-BENCH_MISSES := tb/misses.txt
-BENCH_MISSES_DIR := build/bench_misses
+# Function against release 2.2
+# This RTL must equal release 2.2's, its commit's RTL with the fix's patch, and
+# the proof must fail on a copy with the frame-start race put back. Yosys's
+# equivalence passes compare the two (tools/README.rst).
+RTL_EQUIVALENCE_DIR := $(BUILD)/rtl_equivalence
+RELEASE_2_2_RTL := $(RTL_EQUIVALENCE_DIR)/release-2.2
+RTL_SPOILED := $(RTL_EQUIVALENCE_DIR)/spoiled
+RTL_SPOILER := tests/faults/t5_frame_start_race.patch
+RTL_PROOF ?= $(RTL_EQUIVALENCE_DIR)/proof
+RELEASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: bench-misses
-bench-misses:
-	@mkdir -p $(BENCH_MISSES_DIR)
-	@BENCH_BUILD=$(abspath $(BENCH_MISSES_DIR)) BENCH_RUNS=$(abspath $(BENCH_MISSES)) sh tb/run.sh \
-	    > $(BENCH_MISSES_DIR)/runs.log 2>&1; cat $(BENCH_MISSES_DIR)/runs.log; \
-	listed=$$(grep -c '^+' $(BENCH_MISSES)); failed=$$(grep -c ' FAIL .*BENCH FAIL' $(BENCH_MISSES_DIR)/runs.log); \
-	if grep -q ' pass ' $(BENCH_MISSES_DIR)/runs.log; then \
-	    echo "FAIL bench misses: a listed miss passes, so its cases belong back in the sign-off's runs"; exit 1; \
-	elif [ "$$failed" -ne "$$listed" ] || [ "$$listed" -eq 0 ]; then \
-	    echo "FAIL bench misses: $$failed of $$listed listed runs ended in a BENCH FAIL"; exit 1; \
-	else \
-	    echo "bench misses: $$listed listed runs fail as listed"; \
-	fi
+$(RELEASE_2_2_RTL)/done:
+	@git cat-file -e $(RELEASE_2_2)^{commit} 2>/dev/null || { \
+	    echo "release 2.2 ($(RELEASE_2_2)) is not in this clone: fetch its history (git fetch --unshallow)"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(RELEASE_2_2) rtl eco/rtl.patch | tar -x -C $(@D)
+	patch -d $(@D) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(@D)/eco/rtl.patch
+	touch $@
 
-ci: signoff-ci signoff-eco-ci mutant-proofs ci-flow equivalence early check-floorplan check-floorplan-selftest check-flow-selftest \
-    bench-misses
+.PHONY: rtl-equivalence rtl-equivalence-selftest
+rtl-equivalence: $(RELEASE_2_2_RTL)/done
+	@env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NODE_FIFO_QUADS=$(NODE_FIFO_QUADS) scripts/rtl_equivalence.sh \
+	    $(RTL_PROOF) $(addprefix $(RELEASE_2_2_RTL)/,$(RELEASE_RTL_FILES)) -- $(RTL_FILES)
+
+rtl-equivalence-selftest: $(RELEASE_2_2_RTL)/done
+	rm -rf $(RTL_SPOILED) && mkdir -p $(RTL_SPOILED)
+	cp -r rtl $(RTL_SPOILED)/
+	patch -d $(RTL_SPOILED) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(RTL_SPOILER)
+	$(call expect_failure,rtl_equivalence_race,FAIL rtl equivalence: the designs differ,\
+	    $(MAKE) --no-print-directory rtl-equivalence RTL_EQUIVALENCE_DIR=$(RTL_EQUIVALENCE_DIR) \
+	    RTL_FILES="$(addprefix $(RTL_SPOILED)/,$(RTL_FILES))" RTL_PROOF=$(RTL_SPOILED)/proof,$(RTL_SPOILED)/check.log)
+
+ci: rtl-equivalence rtl-equivalence-selftest signoff-ci signoff-ci-140 mutant-proofs ci-flow equivalence early \
+    check-floorplan check-floorplan-selftest check-flow-selftest
 
 # Proofs for the mutants that no port shows, and their run on spoiled inputs
 mutant-proofs:
@@ -494,14 +428,17 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-FINAL_ODB := $(METAL_RESULTS)/6_final.odb
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 POWER_REPORTS := $(POWER_DIR)/idle_power.rpt $(POWER_DIR)/full_load_power.rpt
+POWER_REPORTS_140 := $(POWER_DIR_140)/idle_power.rpt $(POWER_DIR_140)/full_load_power.rpt
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(mode)_$(corner).lib))
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(corner).spef)
 HANDOFF_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),cheju_mc_$(mode).sdc)
+HANDOFF_MODE_SDCS_140 := $(foreach mode,$(HANDOFF_MODES),cheju_mc_140_$(mode).sdc)
 HANDOFF_FILES := cheju_mc.gds cheju_mc.lef $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
                  cheju_mc.v cheju_mc_nofill.v cheju_mc_synth.v cheju_mc_scan.txt cheju_mc_spares.txt \
-                 cheju_mc.sdc $(HANDOFF_MODE_SDCS) idle_power.rpt full_load_power.rpt
+                 cheju_mc.sdc $(HANDOFF_MODE_SDCS) idle_power.rpt full_load_power.rpt \
+                 cheju_mc_140.sdc $(HANDOFF_MODE_SDCS_140) idle_power_140.rpt full_load_power_140.rpt
 HANDOFF_ENV = env HANDOFF_DB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
               PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -530,8 +467,7 @@ $(HANDOFF)/cheju_mc.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The synthesized netlist of the RTL that the release signs off, the patched copy's
-$(HANDOFF)/cheju_mc_synth.v: $(ECO_SYNTH_NETLIST)
+$(HANDOFF)/cheju_mc_synth.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -539,10 +475,21 @@ $(HANDOFF)/cheju_mc.sdc: $(SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF)/cheju_mc_140.sdc: $(SDC_140)
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(POWER_REPORTS) &: $(FINAL_DEF)
 	$(MAKE) --no-print-directory check-power-idle
 
 $(HANDOFF)/%_power.rpt: $(POWER_DIR)/%_power.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(POWER_REPORTS_140) &: $(FINAL_DEF)
+	$(MAKE) --no-print-directory check-power-idle-140
+
+$(HANDOFF)/%_power_140.rpt: $(POWER_DIR_140)/%_power.rpt
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -555,14 +502,20 @@ $(HANDOFF)/cheju_mc_scan.txt: $(FINAL_DEF) flow/handoff_scan.tcl
 	$(call handoff_session,flow/handoff_scan.tcl,,scan)
 
 # Spare cells with their places and tie nets
-$(HANDOFF)/cheju_mc_spares.txt: $(FINAL_DEF) flow/handoff_spares.tcl $(SPARES_PATCH)
-	$(call handoff_session,flow/handoff_spares.tcl,HANDOFF_PATCH=$(SPARES_PATCH),spares)
+$(HANDOFF)/cheju_mc_spares.txt: $(FINAL_DEF) flow/handoff_spares.tcl
+	$(call handoff_session,flow/handoff_spares.tcl,,spares)
 
 # Constraints of each mode, resolved on the layout
 $(addprefix $(HANDOFF)/,$(HANDOFF_MODE_SDCS)): $(HANDOFF)/cheju_mc_%.sdc: $(FINAL_DEF) $(SDC) \
                                                flow/handoff_constraints.tcl
 	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_LIBERTY="$(call corner_liberty,slow)" \
-	    HANDOFF_SDC=$(SDC) SIGNOFF_MODE=$*,constraints_$*)
+	    HANDOFF_SDC=$(SDC) HANDOFF_NAME=cheju_mc SIGNOFF_MODE=$*,constraints_$*)
+
+# The same at the specification's 7.142 ns
+$(addprefix $(HANDOFF)/,$(HANDOFF_MODE_SDCS_140)): $(HANDOFF)/cheju_mc_140_%.sdc: $(FINAL_DEF) $(SDC) $(SDC_140) \
+                                               flow/handoff_constraints.tcl
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_LIBERTY="$(call corner_liberty,slow)" \
+	    HANDOFF_SDC=$(SDC_140) HANDOFF_NAME=cheju_mc_140 SIGNOFF_MODE=$*,constraints_140_$*)
 
 # Timing models
 # A driving cell on the clock port would be counted into every arc of the
@@ -600,7 +553,7 @@ handoff_checks = \
 	    liberty) env HANDOFF_LEF=$(1)/cheju_mc.lef \
 	             HANDOFF_MODELS="$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode) $(corner) $(1)/cheju_mc_$(mode)_$(corner).lib))" \
 	             $(HANDOFF_STA) scripts/check_handoff_liberty.tcl;; \
-	    netlist) env HANDOFF_DIR=$(1) HANDOFF_LIBERTY="$(call corner_liberty,typ)" HANDOFF_CORE_PERIOD=$(CORE_PERIOD) \
+	    netlist) env HANDOFF_DIR=$(1) HANDOFF_LIBERTY="$(call corner_liberty,typ)" HANDOFF_CLOCKS="cheju_mc $(CORE_PERIOD) cheju_mc_140 7.142" \
 	             HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
 	             $(HANDOFF_STA) scripts/check_handoff_netlist.tcl;; \
 	    esac > $(2)/check_$$check.log 2>&1; status=$$?; \
@@ -617,7 +570,9 @@ $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_CHECK_S
 	@{ echo "Cheju-MC hand-off views"; \
 	   echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
 	   echo "layout $(FINAL_ODB)"; \
-	   echo "constraints: cheju_mc_func.sdc and cheju_mc_shift.sdc as resolved on this layout, from cheju_mc.sdc"; \
+	   echo "constraints: cheju_mc_func.sdc and cheju_mc_shift.sdc as resolved on this layout, from cheju_mc.sdc (6.0 ns)"; \
+	   echo "constraints: cheju_mc_140_func.sdc and cheju_mc_140_shift.sdc from cheju_mc_140.sdc (7.142 ns)"; \
+	   echo "power: idle_power.rpt and full_load_power.rpt at 6.0 ns, the _140 reports at 7.142 ns"; \
 	   echo; \
 	   cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $@
 	cat $@
@@ -654,35 +609,6 @@ handoff-selftest: $(HANDOFF)/MANIFEST handoff-chip-selftest
 	$(call spoiled_cases,$(HANDOFF_CASES),$(HANDOFF_SPOILED),\
 	    for view in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_SPOILED)/$$view; done;,\
 	    $(call handoff_checks,$(HANDOFF_SPOILED),$(HANDOFF_SPOILED)),handoff-selftest)
-
-# Release 2.0's layout, which make layout rebuilds in place and the fix
-# starts from, byte for byte as release 2.0's commit builds it. The hand-off
-# views are the fixed layout's, and make handoff-release-2.0 lists those that
-# differ from release 2.0's.
-RELEASE_2_0_HANDOFF := build/release-2.0/$(HANDOFF)/MANIFEST
-SAME_RELEASE_DIR := build/scripts/same_release
-same_release = python3 scripts/signoff/same_release.py --release 2.0 \
-	--file $(1) $(RELEASE_2_0_DEF) --file $(ECO_GDS) build/release-2.0/$(ECO_GDS) \
-	--file $(ECO_NETLIST) build/release-2.0/$(ECO_NETLIST) \
-	--file $(SYNTH_NETLIST) build/release-2.0/$(SYNTH_NETLIST)
-
-$(RELEASE_2_0_HANDOFF): $(RELEASE_2_0_DEF)
-	$(MAKE) --no-print-directory -C build/release-2.0 handoff > build/release-2.0-handoff.log 2>&1 \
-	    || { tail -20 build/release-2.0-handoff.log; exit 1; }
-
-.PHONY: check-release-2.0 check-release-2.0-selftest
-check-release-2.0: $(ECO_DEF) $(RELEASE_2_0_DEF)
-	@$(call same_release,$(ECO_DEF))
-
-check-release-2.0-selftest: $(ECO_DEF) $(RELEASE_2_0_DEF)
-	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/release_cell_moved.case $(ECO_DEF) $(SAME_RELEASE_DIR)/6_final.def
-	$(call expect_failure,release_cell_moved,$(call case_expect,tests/cases/release_cell_moved.case),\
-	    $(call same_release,$(SAME_RELEASE_DIR)/6_final.def),$(SAME_RELEASE_DIR)/check.log)
-
-.PHONY: handoff-release-2.0
-handoff-release-2.0: $(HANDOFF)/MANIFEST $(RELEASE_2_0_HANDOFF)
-	@python3 scripts/signoff/same_release.py --release 2.0 --list-views \
-	    --manifest $(HANDOFF)/MANIFEST $(RELEASE_2_0_HANDOFF)
 
 # Signal pins in their order along each edge, for the integration notes
 .PHONY: handoff-pins

@@ -14,14 +14,14 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-set path $::env(HANDOFF_DIR)/cheju_mc_$mode.sdc
+set path $::env(HANDOFF_DIR)/$::env(HANDOFF_NAME)_$mode.sdc
 write_sdc -no_timestamp $path.raw
 set file [open $path.raw]
 set text [read $file]
 close $file
 file delete $path.raw
 set file [open $path w]
-puts $file "# Cheju-MC constraints of the mode $mode, resolved on the final layout from cheju_mc.sdc,"
+puts $file "# Cheju-MC constraints of the mode $mode, resolved on the final layout from [file tail $::env(HANDOFF_SDC)],"
 puts $file "# which gives the reason for each exception"
 puts -nonewline $file $text
 close $file

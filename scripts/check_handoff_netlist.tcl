@@ -247,24 +247,28 @@ foreach corner $::env(HANDOFF_CORNERS) {
     puts "note: $spef annotates every driver with a load"
 }
 
-# Constraints of each mode, read without the mode variable
-set periods [list func [list clk_core $::env(HANDOFF_CORE_PERIOD) clk_ring 40.0] shift {clk_core 40.0 clk_ring 40.0}]
-foreach mode $::env(HANDOFF_MODES) {
-    set sdc $folder/cheju_mc_$mode.sdc
-    if {[catch {read_sdc $sdc} error]} {
-        fail "$sdc does not read: $error"
-    }
-    dict for {clock period} [dict get $periods $mode] {
-        set found [get_clocks -quiet $clock]
-        if {$found eq ""} {
-            fail "$sdc has no clock $clock"
+# Constraints of each mode at each clock, read without the mode variable
+set constraint_files 0
+foreach {name core_period} $::env(HANDOFF_CLOCKS) {
+    set periods [list func [list clk_core $core_period clk_ring 40.0] shift {clk_core 40.0 clk_ring 40.0}]
+    foreach mode $::env(HANDOFF_MODES) {
+        set sdc $folder/${name}_$mode.sdc
+        if {[catch {read_sdc $sdc} error]} {
+            fail "$sdc does not read: $error"
         }
-        set read [get_property $found period]
-        if {abs($read - $period) > 0.0005} {
-            fail [format "%s gives %s a period of %.3f ns, not %.3f ns" $sdc $clock $read $period]
+        dict for {clock period} [dict get $periods $mode] {
+            set found [get_clocks -quiet $clock]
+            if {$found eq ""} {
+                fail "$sdc has no clock $clock"
+            }
+            set read [get_property $found period]
+            if {abs($read - $period) > 0.0005} {
+                fail [format "%s gives %s a period of %.3f ns, not %.3f ns" $sdc $clock $read $period]
+            }
         }
+        puts "note: $sdc reads with clk_core at [dict get $periods $mode clk_core] ns"
+        incr constraint_files
     }
-    puts "note: $sdc reads with clk_core at [dict get $periods $mode clk_core] ns"
 }
 
-puts "PASS handoff netlist: $cells cells and $fill fill and decap cells, ports as in the LEF, [expr {[dict size $spares] - $used}] spare cells tied and $used used as the spare table gives, $chains scan chains through [dict size $listed] flops, [llength $::env(HANDOFF_CORNERS)] SPEF files and [llength $::env(HANDOFF_MODES)] mode constraints read"
+puts "PASS handoff netlist: $cells cells and $fill fill and decap cells, ports as in the LEF, [expr {[dict size $spares] - $used}] spare cells tied and $used used as the spare table gives, $chains scan chains through [dict size $listed] flops, [llength $::env(HANDOFF_CORNERS)] SPEF files and $constraint_files mode constraints read"

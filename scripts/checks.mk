@@ -16,7 +16,7 @@ CELL_MODELS := $(OWN_BUILD)/cells/sg13g2_cells.v
 
 include tools/own_checks.mk
 
-OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares check-masks check-scan-lengths
+OWN_CHECKS := check-scan check-reset-x check-power-idle check-power-idle-140 check-clock-tree check-utilization check-spares
 
 .PHONY: check-own check-own-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -109,19 +109,34 @@ check-reset-x-selftest:
 POWER_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_3_place_gp.v)
 POWER_DEF ?= $(basename $(POWER_NETLIST)).def
 POWER_SPEF ?= $(wildcard $(basename $(POWER_NETLIST)).spef)
-POWER_DIR := $(OWN_BUILD)/power
+POWER_DIR ?= $(OWN_BUILD)/power
 POWER_CASE := tests/cases/power_idle_clock_running.case
+POWER_DESIGN ?= design.json
+POWER_SDC ?= constraints/cheju_mc.sdc
 
 SIGNOFF_REPORT ?= build/signoff/cheju_mc/report.json
 POWER_BENCH ?= tb
 
 check-power-idle: $(CELL_MODELS)
-	@$(OWN_ENV) SIGNOFF_REPORT=$(SIGNOFF_REPORT) POWER_BENCH=$(abspath $(POWER_BENCH)) $(OWN_SCRIPTS)/idle_power.sh $(POWER_NETLIST) $(POWER_DEF) "$(POWER_SPEF)" $(CELL_MODELS) $(POWER_DIR)
+	@$(OWN_ENV) SIGNOFF_REPORT=$(SIGNOFF_REPORT) POWER_BENCH=$(abspath $(POWER_BENCH)) POWER_DESIGN=$(POWER_DESIGN) \
+	    POWER_SDC=$(POWER_SDC) $(OWN_SCRIPTS)/idle_power.sh $(POWER_NETLIST) $(POWER_DEF) "$(POWER_SPEF)" $(CELL_MODELS) \
+	    $(POWER_DIR)
+
+# The same layout on the bench at the specification's 7.142 ns
+POWER_DIR_140 := $(OWN_BUILD)/power_140
+POWER_140 = POWER_DIR=$(POWER_DIR_140) POWER_DESIGN=design_140.json POWER_SDC=constraints/cheju_mc_140.sdc \
+            SIGNOFF_REPORT=build/signoff/cheju_mc_140/report.json
+
+check-power-idle-140:
+	@$(MAKE) --no-print-directory check-power-idle $(POWER_140)
+
+check-power-idle-140-selftest:
+	@$(MAKE) --no-print-directory check-power-idle-selftest $(POWER_140)
 
 check-power-idle-selftest:
 	@test -s $(POWER_DIR)/work/idle.saif -a -s $(POWER_DIR)/full_load_power.rpt || $(MAKE) --no-print-directory check-power-idle || true
 	@python3 $(OWN_SCRIPTS)/spoil.py $(POWER_CASE) $(POWER_DIR)/work/idle.saif $(POWER_DIR)_selftest/idle.saif
-	@$(OWN_ENV) POWER_DEF=$(POWER_DEF) POWER_SPEF="$(POWER_SPEF)" POWER_SDC=constraints/cheju_mc.sdc \
+	@$(OWN_ENV) POWER_DEF=$(POWER_DEF) POWER_SPEF="$(POWER_SPEF)" POWER_SDC=$(POWER_SDC) \
 	    POWER_SCOPE=TOP/cheju_mc_tb/dut POWER_SAIF=$(POWER_DIR)_selftest/idle.saif POWER_WINDOW=idle \
 	    POWER_REPORT=$(POWER_DIR)_selftest/idle_power.rpt \
 	    $(OPENROAD_BATCH) $(OWN_SCRIPTS)/window_power.tcl > $(POWER_DIR)_selftest/power.log 2>&1 \
@@ -230,53 +245,3 @@ check-spares-selftest:
 	$(call expect_failure,spares_floating_input,$(call case_expect,tests/cases/spares_floating_input.case),\
 	    $(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_DIR)_selftest/final.def,\
 	    $(SPARES_DIR)_selftest/check.log)
-	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/spares_patch_output_open.case $(SPARES_DEF) \
-	    $(SPARES_DIR)_selftest/patch.def
-	$(call expect_failure,spares_patch_output_open,$(call case_expect,tests/cases/spares_patch_output_open.case),\
-	    $(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_DIR)_selftest/patch.def,\
-	    $(SPARES_DIR)_selftest/patch.log)
-
-# Scan chain lengths
-# A metal-only fix whose spare flop joins a chain keeps every chain as it was
-# stitched, but the one that gains that flop.
-SCAN_STITCHED ?= $(REPORTS)/scan_chains.rpt
-SCAN_ADDED ?=
-SCAN_LENGTHS_DIR := $(OWN_BUILD)/scan_lengths
-
-check-scan-lengths:
-	@test -n "$(SCAN_ADDED)" || { echo "FAIL scan lengths: no spare flop given (SCAN_ADDED)"; exit 1; }
-	@python3 $(OWN_SCRIPTS)/scan_lengths.py --before $(SCAN_STITCHED) --after $(SCAN_REPORT) --added $(SCAN_ADDED)
-
-check-scan-lengths-selftest:
-	@mkdir -p $(SCAN_LENGTHS_DIR)_selftest
-	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/scan_lengths_flop_left_out.case $(SCAN_REPORT) \
-	    $(SCAN_LENGTHS_DIR)_selftest/scan.txt
-	$(call expect_failure,scan_lengths_flop_left_out,$(call case_expect,tests/cases/scan_lengths_flop_left_out.case),\
-	    $(MAKE) --no-print-directory check-scan-lengths SCAN_REPORT=$(SCAN_LENGTHS_DIR)_selftest/scan.txt,\
-	    $(SCAN_LENGTHS_DIR)_selftest/check.log)
-
-# Masks
-# A metal-only change may differ from its base layout only on the layers that
-# it was routed on. The report lists every layer for the mask order.
-MASKS_BEFORE ?=
-MASKS_AFTER ?= $(RESULTS)/6_final.gds
-MASKS_MAY_CHANGE ?= Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
-MASKS_DIR := $(OWN_BUILD)/masks
-MASKS_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-PYTHON_EXE ?= python3
-
-check-masks:
-	@test -n "$(MASKS_BEFORE)" || { echo "FAIL masks: no base layout given (MASKS_BEFORE)"; exit 1; }
-	@mkdir -p $(MASKS_DIR)
-	@$(PYTHON_EXE) $(OWN_SCRIPTS)/compare_masks.py --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --top cheju_mc \
-	    --layers $(MASKS_LAYERS) --may-change $(MASKS_MAY_CHANGE) --threads $(OWN_THREADS) --report $(MASKS_DIR)/masks.rpt
-
-# The fixed layout with one square added on Metal5, a held layer
-check-masks-selftest:
-	@mkdir -p $(MASKS_DIR)_selftest
-	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	    layout.cell("cheju_mc").shapes(layout.layer(67, 0)).insert(db.Box(100000, 100000, 102000, 102000)); \
-	    layout.write(sys.argv[2])' $(MASKS_AFTER) $(MASKS_DIR)_selftest/metal5.gds
-	$(call expect_failure,masks_metal5_square,FAIL masks,\
-	    $(MAKE) --no-print-directory check-masks MASKS_AFTER=$(MASKS_DIR)_selftest/metal5.gds,\
-	    $(MASKS_DIR)_selftest/check.log)

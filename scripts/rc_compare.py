@@ -356,6 +356,8 @@ def main():
     parser.add_argument("--rows", type=int, default=20, help="nets in the table")
     parser.add_argument("--near", type=float, default=1.0, help="slack in ns on the last step below which "
                                                                   "an endpoint counts as near")
+    parser.add_argument("--margin", type=float, help="largest setup slack in ns by which the first extraction may "
+                                                      "read a near endpoint better than the last")
     parser.add_argument("--out", required=True, help="folder for the tables")
     options = parser.parse_args()
     if len(options.step) < 2:
@@ -476,8 +478,22 @@ def main():
     with open(os.path.join(options.out, "summary.txt"), "w") as file:
         file.write(text)
     print(text)
+
+    # Margin
+    # The repair closes setup on the first extraction, so it must not read a
+    # near endpoint better than the last by more than its margin.
+    verdict = ""
+    if options.margin is not None:
+        if not near:
+            raise Failure(f"no endpoint under {options.near} ns to hold to the margin")
+        key = max(near, key=lambda key: slack[key][0] - slack[key][-1])
+        gap = slack[key][0] - slack[key][-1]
+        if gap > options.margin:
+            raise Failure(f"'{labels[0]}' reads {key[0]} {gap:.4f} ns better than '{labels[-1]}', "
+                          f"beyond the margin of {options.margin:.3f} ns")
+        verdict = f", largest difference near the worst {gap:.4f} ns ({key[0]}) within {options.margin:.3f} ns"
     print(f"PASS rc compare: {len(labels)} extractions, {len(names)} nets, {len(stages[0])} stages, "
-          f"{len(common)} endpoints")
+          f"{len(common)} endpoints{verdict}")
 
 
 if __name__ == "__main__":

@@ -42,8 +42,10 @@ verilator --cc --exe --build --timing --trace-saif --trace-underscore -j "${THRE
 # The sustained window and an idle in mid-frame come from the workload. The
 # idle that the block spends most time in, between frames with both fill
 # sources offering the next frame's first beat, comes from test=idle.
-period=$(python3 -c 'import json, sys; print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"))' "$root/design.json") \
-    || fail "no clk_core period in design.json"
+design=$root/${POWER_DESIGN:-design.json}
+period=$(python3 -c 'import json, sys; print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"))' "$design") \
+    || fail "no clk_core period in $design"
+echo "idle power: bench at clk_core $period ns ($design)"
 bench="$work/obj/Vpower +period_ns=$period"
 for test in workload idle; do
     (cd "$root" && $bench +test=$test) > "$work/$test.log" 2>&1
@@ -86,7 +88,7 @@ window idle "$between_start" "$between_end" idle
 # idle_power.rpt is the idle between frames.
 pids=""
 for window in full_load mid_frame_idle idle; do
-    env POWER_DEF="$def" POWER_SPEF="$spef" POWER_SDC="$root/constraints/cheju_mc.sdc" \
+    env POWER_DEF="$def" POWER_SPEF="$spef" POWER_SDC="$root/${POWER_SDC:-constraints/cheju_mc.sdc}" \
         POWER_SCOPE=TOP/cheju_mc_tb/dut POWER_SAIF="$work/$window.saif" POWER_WINDOW="$window" \
         POWER_REPORT="$folder/${window}_power.rpt" \
         openroad -no_init -no_splash -exit -threads 2 "$here/window_power.tcl" > "$work/$window.log" 2>&1 &
