@@ -66,10 +66,10 @@ FLOOR_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro
                  flow/tracks.tcl flow/pdn.tcl flow/supply_check.tcl flow/flow_reports.tcl $(SDC)
 GLOBAL_SCRIPTS := flow/spares.tcl flow/spare_sites.tcl flow/pins.tcl flow/pins_release_1_0.tcl flow/scan_stitch.tcl flow/placed.tcl flow/gate_groups.tcl flow/port_buffers.tcl
 LEGAL_SCRIPTS := flow/legal.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/clock_skew.tcl flow/repair.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/clock_skew.tcl flow/repair.tcl flow/input_diodes.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/route.tcl
 DETAIL_ROUTE_SCRIPTS := flow/detail_route.tcl flow/decaps.tcl
-ECO_SCRIPTS := flow/eco.tcl flow/decaps.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/decaps.tcl scripts/scale_spef.py
 
 .PHONY: synth floorplan global-place place cts global-route route finish eco layout ci-flow equivalence \
         early check-floorplan check-floorplan-selftest check-flow-selftest bench signoff-ci signoff \
@@ -359,6 +359,26 @@ decap-after-route: $(RELEASE_1_1_DEF)
 	        || { tail -5 $(M1B)/metal1_$${layout%%:*}.log; exit 1; }; \
 	    echo "Metal1 table, decaps $${layout%%:*} routing: $$(grep -c '<item>' $(M1B)/metal1_$${layout%%:*}/*.lyrdb) markers"; \
 	done
+
+# The kit's whole rule set, extra rules included, which the sign-off leaves
+# out at this size. It runs once on the release layout, for over an hour,
+# and density is left to the chip's fill.
+EXTRA_DRC := build/extra_drc
+
+.PHONY: extra-drc
+extra-drc: $(FINAL_GDS)
+	rm -rf $(EXTRA_DRC) && mkdir -p $(EXTRA_DRC)
+	$(PYTHON_EXE) $(KIT_DRC)/run_drc.py --path=$(abspath $(FINAL_GDS)) --topcell=cheju_mc --mp=4 --no_density \
+	    --run_dir=$(abspath $(EXTRA_DRC))/run > $(EXTRA_DRC)/run_drc.log 2>&1 || { tail -5 $(EXTRA_DRC)/run_drc.log; exit 1; }
+	@python3 scripts/drc_markers.py $(EXTRA_DRC)/run
+
+.PHONY: extra-drc-selftest
+extra-drc-selftest:
+	@report=$$(ls $(EXTRA_DRC)/run/*.lyrdb | head -1); test -n "$$report" || { echo "FAIL: no report of make extra-drc"; exit 1; }; \
+	    rm -rf $(EXTRA_DRC)/selftest; python3 $(OWN_SCRIPTS)/spoil.py tests/cases/extra_drc_marker.case $$report \
+	    $(EXTRA_DRC)/selftest/spoiled.lyrdb
+	$(call expect_failure,extra_drc_marker,$(call case_expect,tests/cases/extra_drc_marker.case),\
+	    python3 scripts/drc_markers.py $(EXTRA_DRC)/selftest,$(EXTRA_DRC)/selftest/check.log)
 
 # Whole sign-off of the final layout, and its timing alone between layouts
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_2_2_DEF) $(SYNTH_NETLIST)

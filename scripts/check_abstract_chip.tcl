@@ -470,14 +470,16 @@ foreach name $supplies {
 }
 
 # Antennas
-# The test die has no rows, so the router can place no diodes, and a pin
-# whose ratio inside the block is near the limit leaves almost no wire to the
-# chip. The count is told, not held against the abstract.
+# The test die has no rows, so the router can place no diodes, and every
+# input must bring its own diode area in the abstract.
 set antenna_report $folder/abstract_chip_antenna.rpt
 file delete $antenna_report
 set antenna_nets [check_antennas -report_file $antenna_report]
 if {![file exists $antenna_report] || ![string is integer -strict $antenna_nets]} {
     fail "the antenna check wrote no report $antenna_report"
+}
+if {$antenna_nets > 0} {
+    fail "$antenna_nets nets over the antenna ratio at the block's pins ($antenna_report)"
 }
 
 puts [format "PASS abstract chip: %d nets (%d to the block's pins, %d across it on TopMetal2) routed with 0 violations and traced pin to pin, %d um and %d vias as the router counts them, %d nets over the antenna ratio" \
