@@ -251,6 +251,18 @@ module cheju_mc_tb;
   // whether the block was awake or woken by the hand-over
   localparam int NEW_START_EDGE = LANDING_EDGE + 2;
 
+  // Late synchronizer edge: the update edge falls within the setup window of edge 1, so
+  // the request leaves the synchronizer at edge 3 and every later edge moves by one
+  bit race_late = 1'b0;
+
+  function automatic int race_last_old_edge();
+    return LAST_OLD_START_EDGE + int'(race_late);
+  endfunction
+
+  function automatic int race_new_edge();
+    return NEW_START_EDGE + int'(race_late);
+  endfunction
+
   // Frame start raced against a planned update
   int race_frame = -1;
   int race_before = -1;
@@ -265,9 +277,22 @@ module cheju_mc_tb;
   longint race_offered = -1;
   string race_name = "";
 
-  // Beat held back until a planned cycle, so that a frame start meets a hand-over exactly
+  // Other outcomes that the specification leaves open: a start on the old copy at
+  // race_alt_edge, and for an offer after the landing to a block that the hand-over woke,
+  // a start after a wake-up as under Idle
+  int race_alt_edge = 0;
+  settings_t race_alt_copy;
+  bit race_took_alt = 1'b0;
+  bit race_wake_allowed = 1'b0;
+
+  // Edge at which the first beat of the last quad of the frame before is taken, 0 when free
+  int race_last_quad_edge = 0;
+
+  // Beat held back until a planned cycle, so that a frame start meets a hand-over exactly.
+  // The held beat is in the frame's first quad, or in its last with release_last.
   int release_frame = -1;
   int release_beat = 0;
+  bit release_last = 1'b0;
   longint release_cycle = -1;
 
   // A hand-over takes at most 3 ring cycles and 5 core cycles
@@ -472,13 +497,25 @@ module cheju_mc_tb;
   // node_ready for the race frame's first beat at this edge: high on the old copy up to
   // the edge after the request is pending, low from there until the landed copy may start
   // a frame, and high from then on if that copy allows it. A sleeping block has it low
-  // until then.
-  function automatic logic race_first_ready(longint edge_number);
-    if (!race_woke && edge_number <= LAST_OLD_START_EDGE)
-      return 1'b1;
-    if (race_new_allows && edge_number >= NEW_START_EDGE)
-      return 1'b1;
-    return 1'b0;
+  // until then. READY_FREE where the specification leaves it open: at race_alt_edge, and
+  // after the landing on a woken block that may go back to sleep before the beat is offered.
+  localparam int READY_FREE = -1;
+
+  function automatic int race_first_ready(longint edge_number);
+    if (race_alt_edge > 0 && edge_number == race_alt_edge)
+      return READY_FREE;
+    if (race_woke) begin
+      if (edge_number < race_new_edge() || !race_new_allows)
+        return 0;
+      if (race_edge > race_new_edge())
+        return READY_FREE;
+      return 1;
+    end
+    if (edge_number <= race_last_old_edge())
+      return 1;
+    if (race_new_allows && edge_number >= race_new_edge())
+      return 1;
+    return 0;
   endfunction
 
   // node_ready at every edge from the plan to the race frame's first beat. The beats of
@@ -486,7 +523,7 @@ module cheju_mc_tb;
   function automatic void race_ready_check(logic ready);
     longint edge_number;
     quad_t quad;
-    logic expected_ready;
+    int expected_ready;
     if (!race_watch || node_queue.size() == 0)
       return;
     edge_number = race_edge_number(cycle);
@@ -494,11 +531,11 @@ module cheju_mc_tb;
     if (quad.frame == race_frame && node_beat == 0 && quad.quad_row == 0 && quad.quad_column == 0)
       expected_ready = race_first_ready(edge_number);
     else if (quad.frame == race_before)
-      expected_ready = 1'b1;
+      expected_ready = 1;
     else
       return;
-    if (ready !== expected_ready)
-      fail($sformatf("%s: node_ready %b at edge %0d, expected %b (frame %0d, beat %0d next)", race_name, ready,
+    if (expected_ready != READY_FREE && ready !== 1'(expected_ready))
+      fail($sformatf("%s: node_ready %b at edge %0d, expected %0d (frame %0d, beat %0d next)", race_name, ready,
                      edge_number, expected_ready, quad.frame, node_beat));
   endfunction
 
@@ -507,12 +544,22 @@ module cheju_mc_tb;
     edge_number = race_edge_number(edge_index);
     $display("%s: frame %0d offered at edge %0d, taken at edge %0d", race_name, race_frame,
              race_edge_number(race_offered), edge_number);
-    if (race_start_edge == 0)
+    if (race_start_edge == 0) begin
       fail($sformatf("%s: frame %0d started at edge %0d, but its copy starts no frame", race_name, race_frame,
                      edge_number));
-    else if (edge_number != race_start_edge)
+    end else if (race_alt_edge > 0 && edge_number == race_alt_edge) begin
+      $display("%s: frame %0d started on the old copy", race_name, race_frame);
+      frame_settings[race_frame] = race_alt_copy;
+      race_took_alt = 1'b1;
+    end else if (race_wake_allowed && edge_number != race_start_edge) begin
+      if (edge_number < race_start_edge + 2 || edge_number >= race_start_edge + WAKE_TAKE_BOUND)
+        fail($sformatf("%s: frame %0d started at edge %0d, expected at edge %0d or after a wake-up, edges %0d to %0d",
+                       race_name, race_frame, edge_number, race_start_edge, race_start_edge + 2,
+                       race_start_edge + WAKE_TAKE_BOUND - 1));
+    end else if (edge_number != race_start_edge) begin
       fail($sformatf("%s: frame %0d started at edge %0d, expected at edge %0d", race_name, race_frame, edge_number,
                      race_start_edge));
+    end
     race_watch = 1'b0;
     race_resolved = 1'b1;
   endfunction
@@ -566,6 +613,10 @@ module cheju_mc_tb;
                            quad.frame, pending_settings, frame_settings[quad.frame]));
         end
       end
+      if (node_beat == 0 && race_last_quad_edge > 0 && quad.frame == race_before && frame_last_quad(quad)
+          && race_edge_number(cycle - 1) != race_last_quad_edge)
+        fail($sformatf("%s: last quad of frame %0d started at edge %0d, planned at edge %0d", race_name, quad.frame,
+                       race_edge_number(cycle - 1), race_last_quad_edge));
       if (node_beat == 6 && race_back && quad.frame == race_before && frame_last_quad(quad)
           && race_edge_number(cycle - 1) != race_edge - 1)
         fail($sformatf("%s: last beat of frame %0d taken at edge %0d, planned at edge %0d", race_name, quad.frame,
@@ -598,7 +649,7 @@ module cheju_mc_tb;
         node_gap--;
         allowed = 1'b0;
       end else if (quad.frame == release_frame && node_beat == release_beat
-                   && ((release_beat == 0) ? (quad.quad_row == 0 && quad.quad_column == 0) : frame_last_quad(quad))) begin
+                   && (release_last ? frame_last_quad(quad) : (quad.quad_row == 0 && quad.quad_column == 0))) begin
         allowed = release_cycle >= 0 && cycle >= release_cycle;
       end else if (node_beat == 0 && quad.quad_row == 0 && quad.quad_column == 0 && latency_frame) begin
         allowed = !ring_busy && $realtime >= last_update_ns + 3.0 * 40.0 + 5.0 * period_ns;
@@ -1218,11 +1269,12 @@ module cheju_mc_tb;
     disabled = make_settings(6, 2, 50, 8, 8, 1'b0);
     last_settings = make_settings(2, 3, 33, 16, 8);
 
-    // +race_kind, +race_start, +race_edge and +race_mode run only the frame starts
-    // raced against a hand-over that they select
+    // +race_family, +race_kind, +race_start, +race_edge and +race_mode run only the frame
+    // starts raced against a hand-over that they select
     if (race_selected()) begin
       power_up(random_settings(1, 1));
-      race_family();
+      for (int family = RACES_BASIC; family <= RACES_WOKEN; family++)
+        race_family(family);
       finish_run();
     end
 
@@ -1273,7 +1325,8 @@ module cheju_mc_tb;
                      make_settings(3, 1, 52, 18, 2), 1500, 1'b1);
 
     ring_write(random_settings(1, 1));
-    race_family();
+    race_family(RACES_BASIC);
+    race_family(RACES_LATE);
     finish_run();
   endtask
 
@@ -1377,6 +1430,17 @@ module cheju_mc_tb;
                      edge_number, handover, NEW_START_EDGE));
   endfunction
 
+  // Frame start after a gap, back to back behind the last beat of the frame before, or
+  // behind the last quad of the frame before, whose first beat meets the hand-over
+  localparam int RACE_GAP = 0;
+  localparam int RACE_BACK = 1;
+  localparam int RACE_LAST_QUAD = 2;
+
+  // Frame start offered to a sleeping block, whose pending copy has enable 0 or starts
+  // frames
+  localparam int RACE_WOKEN = 3;
+  localparam int RACE_WOKEN_IDLE = 4;
+
   // Kinds of new settings raced against a frame start
   localparam int RACE_ZERO_WIDTH = 0;
   localparam int RACE_ZERO_HEIGHT = 1;
@@ -1420,6 +1484,10 @@ module cheju_mc_tb;
     real first_ns;
     longint steps;
     longint edge1;
+    if (race_late) begin
+      late_update(offer_edge);
+      return;
+    end
     @(negedge clk_core);
     #(period_ns / 8.0);
     negedge_ns = $realtime - period_ns / 8.0;
@@ -1453,13 +1521,62 @@ module cheju_mc_tb;
     ring_busy = 1'b0;
   endtask
 
+  // Update exactly at a core edge, which counts as edge 1. Every flop that this edge clocks
+  // still reads the request from before it, as one whose setup window the update edge
+  // falls in may, so the request is caught at edge 2 and leaves the synchronizer at edge 3.
+  // A pause of clk_ring moves its edge onto the core edge, and a second pause, to a whole
+  // ring period, puts later ring edges back on their own grid, which meets no core edge.
+  task automatic late_update(int offer_edge);
+    real rise_ns;
+    real negedge_ns;
+    real pause_ns;
+    longint steps;
+    longint edge1;
+    if (ring_pause_ns != 0.0)
+      fail("late update with a stretched ring cycle");
+    forever begin
+      @(posedge clk_ring);
+      rise_ns = $realtime + 40.0;
+      @(negedge clk_core);
+      #(period_ns / 8.0);
+      negedge_ns = $realtime - period_ns / 8.0;
+      steps = longint'($ceil((rise_ns - negedge_ns - period_ns / 2.0) / period_ns - 1.0e-6));
+      edge1 = cycle + steps;
+      if (edge1 + offer_edge - 1 > cycle + 1)
+        break;
+    end
+    pause_ns = negedge_ns + period_ns / 2.0 + steps * period_ns - rise_ns;
+    rise_ns += pause_ns;
+    ring_pause_ns = pause_ns;
+    race_edge1 = edge1;
+    if (release_frame >= 0 && release_cycle < 0)
+      release_cycle = edge1 + offer_edge - 1;
+    race_watch = 1'b1;
+
+    @(negedge clk_ring);
+    ring_busy = 1'b1;
+    ring_update = 1'b1;
+    @(posedge clk_ring);
+    if ($realtime < rise_ns - 0.0005 || $realtime > rise_ns + 0.0005)
+      fail($sformatf("late update planned on the core edge at %0.3f ns came at %0.3f ns", rise_ns, $realtime));
+    ring_pause_ns = 40.0 - pause_ns;
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+    ring_busy = 1'b0;
+  endtask
+
   // Wait until the race frame's first beat is decided, taken or refused past every edge
   // that could take it
   task automatic race_settle();
-    while (!race_resolved && race_edge_number(cycle) < ((race_edge > NEW_START_EDGE) ? race_edge : NEW_START_EDGE) + 3)
+    int last_edge;
+    last_edge = ((race_edge > race_new_edge()) ? race_edge : race_new_edge()) + 3;
+    if (race_wake_allowed)
+      last_edge = race_edge + WAKE_TAKE_BOUND;
+    while (!race_resolved && race_edge_number(cycle) < last_edge)
       @(negedge clk_core);
-    if (update_edge != race_edge1)
-      fail($sformatf("%s: update seen at core edge %0d, planned at %0d", race_name, update_edge, race_edge1));
+    if (update_edge != race_edge1 + int'(race_late))
+      fail($sformatf("%s: update seen at core edge %0d, planned at %0d", race_name, update_edge,
+                     race_edge1 + int'(race_late)));
     if (race_edge > 0 && (race_offered < 0 || race_edge_number(race_offered) != race_edge))
       fail($sformatf("%s: first beat offered at edge %0d, planned at edge %0d", race_name,
                      (race_offered < 0) ? 0 : race_edge_number(race_offered), race_edge));
@@ -1479,49 +1596,80 @@ module cheju_mc_tb;
     race_back = 1'b0;
     race_woke = 1'b0;
     race_watch = 1'b0;
+    race_alt_edge = 0;
+    race_took_alt = 1'b0;
+    race_wake_allowed = 1'b0;
+    race_last_quad_edge = 0;
     release_frame = -1;
+    release_last = 1'b0;
     release_cycle = -1;
   endfunction
 
   // A frame on the pending copy, then a frame start raced against a hand-over of settings
-  // of the given kind. With back set, the last three beats of the frame before are held
+  // of the given kind. Back to back, the last three beats of the frame before are held
   // back and then sent so that its last beat is taken at offer_edge - 1 and the race
-  // frame's first beat follows at once. Otherwise that first beat waits behind the frame
+  // frame's first beat follows at once. At the last quad, the first beat of the frame
+  // before's last quad is held back until offer_edge, and the race frame's first beat
+  // follows its seven beats at once. After a gap, that first beat waits behind the frame
   // before, with node_ready high, for ready_wait cycles or more, and is offered exactly at
   // offer_edge. extra_updates hand over other settings while it waits, and hold_pixels
-  // keeps the block awake meanwhile with pix_ready low.
-  task automatic race_case(int kind, bit back, int offer_edge, int extra_updates = 0, int ready_wait = 0,
-                           bit hold_pixels = 1'b0);
+  // keeps the block awake meanwhile with pix_ready low. The frame before has before_quads
+  // quads.
+  task automatic race_case(int kind, int style, int offer_edge, int extra_updates = 0, int ready_wait = 0,
+                           bit hold_pixels = 1'b0, int before_quads = 1);
     settings_t old_copy;
     settings_t new_copy;
     settings_t next_copy;
     settings_t race_copy;
+    bit back;
+    int start_edge;
     int after;
     int waited;
+
+    // A frame before of several quads needs a copy of that size first: two in a row or
+    // three in a column
+    if (before_quads > 1) begin
+      drain(8000);
+      if (before_quads == 2)
+        ring_write(random_settings(2, 1));
+      else
+        ring_write(random_settings(1, before_quads));
+      while (!settings_settled())
+        @(negedge clk_core);
+    end
     old_copy = pending_settings;
     if (!frames_start(old_copy))
       fail("a frame start race needs a pending copy that starts frames");
     new_copy = race_settings(kind, old_copy);
     next_copy = race_settings(RACE_CHANGE, new_copy);
-    if (back)
-      race_name = $sformatf("%s back to back, edge %0d, test_mode %b", race_kind_names[kind], offer_edge, test_mode);
-    else
-      race_name = $sformatf("%s after a gap, edge %0d, test_mode %b", race_kind_names[kind], offer_edge, test_mode);
+    back = style == RACE_BACK;
+    case (style)
+      RACE_BACK: race_name = $sformatf("%s back to back", race_kind_names[kind]);
+      RACE_LAST_QUAD: race_name = $sformatf("%s at the last quad", race_kind_names[kind]);
+      default: race_name = $sformatf("%s after a gap", race_kind_names[kind]);
+    endcase
+    if (before_quads > 1)
+      race_name = $sformatf("%s of %0d quads", race_name, before_quads);
+    if (race_late)
+      race_name = $sformatf("%s, late edge", race_name);
+    race_name = $sformatf("%s, edge %0d, test_mode %b", race_name, offer_edge, test_mode);
     drain(8000);
     if (extra_updates == 0)
       ring_load(new_copy);
 
     // The outcome is the same after a gap and back to back, since node_ready for a beat
-    // that may be a frame's first follows the pending copy either way
+    // that may be a frame's first follows the pending copy either way. At the last quad,
+    // the frame start follows the last quad's seven beats.
+    start_edge = (style == RACE_LAST_QUAD) ? offer_edge + 7 : offer_edge;
     race_back = back;
-    race_edge = offer_edge;
+    race_edge = start_edge;
     race_woke = 1'b0;
     race_new_allows = frames_start(new_copy);
-    if (offer_edge <= LAST_OLD_START_EDGE) begin
-      race_start_edge = offer_edge;
+    if (start_edge <= race_last_old_edge()) begin
+      race_start_edge = start_edge;
       race_copy = old_copy;
     end else if (race_new_allows) begin
-      race_start_edge = (offer_edge > NEW_START_EDGE) ? offer_edge : NEW_START_EDGE;
+      race_start_edge = (start_edge > race_new_edge()) ? start_edge : race_new_edge();
       race_copy = new_copy;
     end else begin
       race_start_edge = 0;
@@ -1541,13 +1689,19 @@ module cheju_mc_tb;
     race_resolved = 1'b0;
     race_offered = -1;
     race_edge1 = -1;
-    release_frame = back ? race_before : race_frame;
+    release_frame = (style == RACE_GAP) ? race_frame : race_before;
     release_beat = back ? 4 : 0;
+    release_last = style != RACE_GAP;
     release_cycle = -1;
+    if (style == RACE_LAST_QUAD)
+      race_last_quad_edge = offer_edge;
 
+    // Back to back, the next frame's first beat needs room in the node FIFO beside the
+    // last quad, so the quads before it must have left
     waited = 0;
     while (node_queue.size() == 0 || node_queue[0].frame != release_frame || node_beat != release_beat
-           || node_valid || node_ready !== 1'b1) begin
+           || (release_last && !frame_last_quad(node_queue[0])) || (back && accepted.size() != 0) || node_valid
+           || node_ready !== 1'b1) begin
       @(negedge clk_core);
       waited++;
       if (waited > 3000) begin
@@ -1594,47 +1748,86 @@ module cheju_mc_tb;
     end
   endtask
 
+  int race_only_family = -1;
   int race_only_kind = -1;
   int race_only_start = -1;
   int race_only_edge = -1;
   int race_only_mode = -1;
 
   function automatic bit race_selected();
+    void'($value$plusargs("race_family=%d", race_only_family));
     void'($value$plusargs("race_kind=%d", race_only_kind));
     void'($value$plusargs("race_start=%d", race_only_start));
     void'($value$plusargs("race_edge=%d", race_only_edge));
     void'($value$plusargs("race_mode=%d", race_only_mode));
-    return race_only_kind >= 0 || race_only_start >= 0 || race_only_edge >= 0 || race_only_mode >= 0;
+    return race_only_family >= 0 || race_only_kind >= 0 || race_only_start >= 0 || race_only_edge >= 0
+           || race_only_mode >= 0;
   endfunction
 
-  function automatic bit race_wanted(int mode, int back, int kind, int offer_edge);
-    return (race_only_mode < 0 || mode == race_only_mode) && (race_only_start < 0 || back == race_only_start)
-           && (race_only_kind < 0 || kind == race_only_kind) && (race_only_edge < 0 || offer_edge == race_only_edge);
+  function automatic bit race_wanted(int family, int mode, int start, int kind, int offer_edge);
+    return (race_only_family < 0 || family == race_only_family) && (race_only_mode < 0 || mode == race_only_mode)
+           && (race_only_start < 0 || start == race_only_start) && (race_only_kind < 0 || kind == race_only_kind)
+           && (race_only_edge < 0 || offer_edge == race_only_edge);
   endfunction
 
-  // Every kind of settings against a frame start offered at edges 1 to 8, after a gap and
-  // back to back, in operation and with test_mode at 1 (scan_en at 0). Test mode only
-  // bypasses the reset synchronizers, so every outcome stays the same.
-  task automatic race_family();
+  // Sets of frame-start races
+  localparam int RACES_BASIC = 0;
+  localparam int RACES_LAST_QUAD = 1;
+  localparam int RACES_LATE = 2;
+  localparam int RACES_WOKEN = 3;
+
+  // Cases of each set, by test_mode, start, kind and the quads of the frame before
+  function automatic bit race_planned(int family, int mode, int start, int kind, int quads);
+    bit zero_or_disabled;
+    zero_or_disabled = kind == RACE_ZERO_WIDTH || kind == RACE_DISABLED;
+    case (family)
+      RACES_BASIC: return quads == 1 && start <= RACE_BACK;
+      RACES_LAST_QUAD: return mode == 0 && quads >= 2 && (start == RACE_BACK || start == RACE_LAST_QUAD)
+                              && zero_or_disabled;
+      RACES_LATE: return mode == 0 && quads == 1 && ((start <= RACE_BACK && (zero_or_disabled || kind == RACE_CHANGE))
+                                                     || (start == RACE_WOKEN && kind == RACE_CHANGE));
+      RACES_WOKEN: return mode == 0 && quads == 1 && start >= RACE_WOKEN
+                          && (kind == RACE_ZERO_WIDTH || kind == RACE_CHANGE);
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // One set of races, each against a frame start offered at edges 1 to 8. The basic set
+  // runs every kind after a gap and back to back, in operation and with test_mode at 1
+  // (scan_en at 0). Test mode only bypasses the reset synchronizers, so every outcome
+  // stays the same.
+  task automatic race_family(int family);
     int count;
+    int case_cycles;
+    longint first_cycle;
     count = 0;
-    for (int mode = 0; mode < 2; mode++)
-      for (int back = 0; back < 2; back++)
-        for (int kind = 0; kind < 5; kind++)
-          for (int offer_edge = 1; offer_edge <= 8; offer_edge++)
-            count += int'(race_wanted(mode, back, kind, offer_edge));
-    cycle_limit = cycle + 4000 * count + 20000;
-    count = 0;
-    frame_start_free = 1'b1;
-    for (int mode = 0; mode < 2; mode++) begin
-      for (int back = 0; back < 2; back++) begin
-        for (int kind = 0; kind < 5; kind++) begin
-          for (int offer_edge = 1; offer_edge <= 8; offer_edge++) begin
-            if (!race_wanted(mode, back, kind, offer_edge))
-              continue;
-            test_mode = mode[0];
-            race_case(kind, back[0], offer_edge);
-            count++;
+    first_cycle = cycle;
+    case_cycles = (family == RACES_BASIC) ? 4000 : 6000;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        cycle_limit = cycle + case_cycles * count + 20000;
+        count = 0;
+        frame_start_free = 1'b1;
+        race_late = family == RACES_LATE;
+      end
+      for (int mode = 0; mode < 2; mode++) begin
+        for (int start = 0; start <= RACE_WOKEN_IDLE; start++) begin
+          for (int kind = 0; kind < 5; kind++) begin
+            for (int quads = 1; quads <= 3; quads++) begin
+              for (int offer_edge = 1; offer_edge <= 8; offer_edge++) begin
+                if (!race_planned(family, mode, start, kind, quads)
+                    || !race_wanted(family, mode, start, kind, offer_edge))
+                  continue;
+                count++;
+                if (pass == 0)
+                  continue;
+                test_mode = mode[0];
+                if (start >= RACE_WOKEN)
+                  woken_case(start == RACE_WOKEN_IDLE, kind, offer_edge);
+                else
+                  race_case(kind, start, offer_edge, 0, 0, 1'b0, quads);
+              end
+            end
           end
         end
       end
@@ -1642,7 +1835,93 @@ module cheju_mc_tb;
     drain(8000);
     test_mode = 1'b0;
     frame_start_free = 1'b0;
-    $display("%0d frame starts raced against a hand-over", count);
+    race_late = 1'b0;
+    $display("%0d frame starts of set %0d raced against a hand-over in %0d cycles", count, family, cycle - first_cycle);
+  endtask
+
+  // A frame start offered at offer_edge to a block that sleeps until the hand-over. With
+  // old_allows at 0 the pending copy has enable 0, so only the hand-over can wake the
+  // block. With old_allows at 1 the block sleeps between frames, and the offer may wake it
+  // as under Idle, with its readies up at the third edge at the earliest (test=wake). A
+  // beat offered that early may then be taken on the old copy, up to the last edge that
+  // allows it, and otherwise it waits for the new copy like every later offer.
+  task automatic woken_case(bit old_allows, int kind, int offer_edge);
+    settings_t old_copy;
+    settings_t new_copy;
+    settings_t next_copy;
+    settings_t race_copy;
+    int after;
+    drain(8000);
+    old_copy = random_settings(1, 1);
+    old_copy.enable = old_allows;
+    ring_write(old_copy);
+    while (!settings_settled())
+      @(negedge clk_core);
+    new_copy = race_settings(kind, old_copy);
+    next_copy = race_settings(RACE_CHANGE, new_copy);
+    if (old_allows)
+      race_name = $sformatf("%s to a block asleep between frames", race_kind_names[kind]);
+    else
+      race_name = $sformatf("%s to a block asleep on enable 0", race_kind_names[kind]);
+    if (race_late)
+      race_name = $sformatf("%s, late edge", race_name);
+    race_name = $sformatf("%s, edge %0d", race_name, offer_edge);
+
+    // Asleep before the update, with both fill links offering the next frame's first beats
+    core_cycles(100);
+    expect_quiet = 1'b1;
+    ring_load(new_copy);
+    expect_quiet = 1'b0;
+
+    race_before = -1;
+    race_back = 1'b0;
+    race_edge = offer_edge;
+    race_woke = 1'b1;
+    race_new_allows = frames_start(new_copy);
+    if (race_new_allows) begin
+      race_start_edge = (offer_edge > race_new_edge()) ? offer_edge : race_new_edge();
+      race_copy = new_copy;
+      race_wake_allowed = offer_edge > race_new_edge();
+    end else begin
+      race_start_edge = 0;
+      race_copy = next_copy;
+    end
+    if (old_allows && offer_edge + 2 <= race_last_old_edge()) begin
+      race_alt_edge = offer_edge + 2;
+      race_alt_copy = old_copy;
+    end
+    if (race_start_edge == 0)
+      $display("%s: frame start expected to wait for the next copy", race_name);
+    else
+      $display("%s: frame start expected at edge %0d on the new copy", race_name, race_start_edge);
+
+    race_frame = add_frame(race_copy);
+    queue_frame(race_frame, FIELD_RANDOM);
+    race_resolved = 1'b0;
+    race_offered = -1;
+    race_edge1 = -1;
+    release_frame = race_frame;
+    release_beat = 0;
+    release_last = 1'b0;
+    release_cycle = -1;
+    planned_update(offer_edge);
+    race_settle();
+
+    // Refused: the frame waits for the next copy. Started on the old copy: a frame on the
+    // new copy follows.
+    if (race_start_edge == 0) begin
+      after = race_frame;
+      race_clear();
+      expect_node_refused = 1'b1;
+      expect_node_offered = 1'b1;
+      zero_size_wait(after, new_copy, next_copy);
+    end else if (race_took_alt) begin
+      race_clear();
+      after = add_frame(new_copy);
+      queue_frame(after, FIELD_RANDOM);
+    end else begin
+      race_clear();
+    end
   endtask
 
   // node_ready waiting high for a frame start while new settings land, from a few cycles
@@ -1655,7 +1934,7 @@ module cheju_mc_tb;
     cycle_limit = cycle + 40000;
     frame_start_free = 1'b1;
     for (int i = 0; i < 5; i++)
-      race_case(RACE_CHANGE, 1'b0, offer_edges[i], extra_updates[i], ready_waits[i], 1'b1);
+      race_case(RACE_CHANGE, RACE_GAP, offer_edges[i], extra_updates[i], ready_waits[i], 1'b1);
     drain(8000);
     frame_start_free = 1'b0;
   endtask
@@ -1887,6 +2166,8 @@ module cheju_mc_tb;
     sleep_race(1'b0, 4);
     sleep_race(1'b0, 6);
     reset_handover();
+    race_family(RACES_LAST_QUAD);
+    race_family(RACES_WOKEN);
     finish_run();
   endtask
 
