@@ -345,9 +345,11 @@ close, and the work on them found two more (T5 and T6).
      - minor
      - The cause is traced to via resistance from the estimate settings, no
        capacitance scale per corner, a different extractor and port
-       constraints chosen before routing. The next layout's ECO stage
-       takes the fix and a 0.04 ns margin (``plan.rst``, Next layout).
-     - ``make eco-correlation``; ``runs/r31_eco_rc.rst``
+       constraints chosen before routing. Release 3.0's ECO stage takes
+       the fix and repairs with a 0.04 ns margin (``plan.rst``, Antenna
+       diodes and ECO extraction).
+     - ``make eco-correlation``, which fails beyond the margin;
+       ``runs/r31_eco_rc.rst``, ``runs/r40_signoff.rst``
    * - T4
      - The LEF abstract had only been read back, and no router had reached
        its pins from outside or crossed it on TopMetal2.
@@ -361,23 +363,24 @@ close, and the work on them found two more (T5 and T6).
        ``node_ready`` and the frame's settings come from copies one hand-over
        apart. A zero width then stops the fill links at the second strip.
      - serious
-     - Fixed in release 2.2 in metal only: frame starts stop while a
-       hand-over is pending, and the copy lands one cycle later, from a
-       third stage of the request (``plan.rst``, Settings). Release 1.3 at
-       140 MHz keeps the fault.
-     - the edge cases of release 2.2's bench, which fail on release 2.1's
-       RTL; planted fault ``t5_frame_start_race``; listed miss ``make
-       bench-misses`` on the unpatched design; ``runs/r36_bench.rst``
+     - Frame starts stop while a hand-over is pending, and the copy lands
+       one cycle later, from a third stage of the request (``plan.rst``,
+       Settings). Release 2.2 made the change in metal only, and release 3.0
+       has it in the RTL. Release 1.3 at 140 MHz keeps the fault.
+     - the edge cases of the bench, which fail on release 2.1's RTL
+       (``runs/r36_bench.rst``, ``runs/r39_bench.rst``); planted fault
+       ``t5_frame_start_race``; ``make rtl-equivalence`` against release
+       2.2's patched RTL
    * - T6
      - 196 of the 214 inputs have no diode inside the block, and the
        block's wires take up to 198.8 of the antenna limit of 200 on some,
        so a short chip wire to such a pin breaks the rule.
      - minor
-     - The integration notes ask the chip for a diode beside each input,
-       and the next layout puts one inside the block (``plan.rst``, Next
-       layout).
-     - ``make handoff-chip``, which reports the antenna count without
-       failing on it; ``runs/r30_abstract_chip.rst``
+     - Release 3.0 has a diode at every input, in the core's edge next to
+       its pin, so the abstract gives each input a diode area.
+     - ``make handoff-chip``, which now fails on any antenna fault, and its
+       spoiled abstract without diode areas; ``runs/r30_abstract_chip.rst``,
+       ``runs/r40_signoff.rst``
 
 Review of the metal-only fix
 ----------------------------
@@ -451,4 +454,47 @@ netlist and layout. These rows use the same columns.
      - The third stage, which needs neither net: only nets without Metal5
        gain or lose a pin, checked by ``make check-masks``.
      - ``runs/r35_metal.rst``; ``make check-masks``; the frozen check
+
+Review of the next-layout plan
+------------------------------
+
+The plan for release 3.0, release 2.2's function in the RTL on a new layout
+signed off at 6.0 ns and at 7.142 ns (``plan.rst``, Settings and Antenna
+diodes and ECO extraction), was worked through against release 2.2's
+build, configurations and bench. These rows use the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - row
+     - case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A sign-off at 7.142 ns with only its constraints changed would still
+       run the bench, the power run and the sdc check at 6.0 ns, which the
+       design file gives, and measure about 85 mW against a goal of 74 mW.
+     - serious
+     - ``signoff/cheju_mc_140.toml`` has its own design file,
+       ``design_140.json``, with ``clk_core`` at 7.142 ns, and its own
+       constraints, ``constraints/cheju_mc_140.sdc``. The idle-power check
+       and the hand-off's power reports run a second time at that clock.
+     - the whole sign-off of ``cheju_mc_140`` and its power figure; ``make
+       check-power-idle-140``; ``runs/r40_signoff.rst``
+   * - N2
+     - Release 2.2's machinery fails on folded RTL and a new layout: the
+       patch stops on RTL that already holds it, the unpatched design's
+       listed miss passes, the byte comparison with release 2.0 and the
+       metal stage fail, and nothing builds release 2.2 for the frozen
+       check.
+     - serious
+     - The patched copy, the metal stage, the ECO configuration, the
+       listed miss and the release 2.0 comparison leave the build. ``make
+       release-2.2`` rebuilds release 2.2 from its commit, whose final DEF
+       is the frozen start for pins, pin order and outline, and whose RTL
+       with its patch is the reference of ``make rtl-equivalence``.
+     - ``make ci``; the frozen check against release 2.2's rebuilt DEF;
+       ``make rtl-equivalence`` and its self-test
 

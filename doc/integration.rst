@@ -2,13 +2,44 @@ Cheju-MC integration notes
 ==========================
 
 Cheju-MC is delivered as one flat hard macro, ``cheju_mc``, on IHP SG13G2. It
-runs at 166.7 MHz on ``clk_core`` in releases 2.0 to 2.2 (140 MHz in release
-1.3, the slower grade), holds eight 256x32 two-port SRAMs and takes its settings over
-a serial ring on ``clk_ring``. The outline is 1,935.625 by
+runs at 166.7 MHz on ``clk_core``, and release 3.0, one set of masks, is
+signed off both at that clock and at the specification's 140 MHz. It holds
+eight 256x32 two-port SRAMs and takes its settings over a serial ring on
+``clk_ring``. The outline is 1,935.625 by
 1,303.815 um (2,523,697 um2), and the core inside it 1,895.0 by 1,258.7 um.
 The ports and the settings ring are specified in ``interface.rst``, and the
 floorplan, clocking and budgets in ``plan.rst``. These notes collect what the
 chip needs beyond the views themselves.
+
+Release 3.0 against release 2.2
+-------------------------------
+
+Release 3.0 is a new layout with release 2.2's function, so every mask is
+new. A chip on release 2.2 or 1.3 takes it with the same pins.
+
+* Function: release 2.2's, now in the RTL and proved equal to release 2.2's
+  patched RTL (``make rtl-equivalence``). The ring's timing is release 2.2's:
+  a hand-over takes at most 3 ``clk_ring`` and 5 ``clk_core`` cycles.
+* Clocks: the same netlist, DEF and GDS are signed off at 6.0 ns
+  (``signoff/cheju_mc.toml``) and at 7.142 ns (``signoff/cheju_mc_140.toml``),
+  each with its own constraints and power figure. A chip at 140 MHz uses
+  ``cheju_mc_140_func.sdc`` and ``cheju_mc_140_shift.sdc`` and the
+  ``_140`` power reports; the timing models, LEF, GDS, netlists and SPEF
+  serve both.
+* Antenna diodes: every input has a diode (``sg13g2_antennanp``) in the
+  core's edge within 31 um of its pin, so the LEF gives each input a diode
+  area (``ANTENNADIFFAREA``) and the chip's wire to an input needs no diode
+  of its own. The clock and reset inputs have one too, with no cost seen in
+  the clock tree's timing or the reset check. The test die of ``make
+  handoff-chip`` routes every pin with no antenna fault (five in release
+  2.0's).
+* Unchanged: the pins, their order and shapes, the outline and core, the
+  supply pins and straps, the keep-outs, the port budgets, the resets and
+  the ring register map. The scan chains keep their ports and flush lengths
+  within one flop, but their order inside is new (``cheju_mc_scan.txt``).
+  No spare is used.
+* Changed views: all but the LEF's pin lines, which now carry the diode
+  areas, and the committed ``cheju_mc.sdc``.
 
 Release 2.2 against release 2.0
 -------------------------------
@@ -187,7 +218,7 @@ built from.
 ========================== ============================================ ==========================
 file                       content                                      built by
 ========================== ============================================ ==========================
-``cheju_mc.gds``           the routed block with the kit's SRAM         ``make metal``
+``cheju_mc.gds``           the routed block with the kit's SRAM         ``make layout``
                            layouts merged in, without metal fill
 ``cheju_mc.lef``           abstract: outline, pins, obstructions        ``make handoff``
 ``cheju_mc_func_*.lib``    timing models of mode ``func`` at the        ``make handoff``
@@ -199,17 +230,19 @@ file                       content                                      built by
 ``cheju_mc.v``             routed netlist with the fill and decap cells ``make handoff``
 ``cheju_mc_nofill.v``      routed netlist without them, for simulation  ``make handoff``
                            and LVS at the chip
-``cheju_mc_synth.v``       synthesized netlist of the patched RTL,      ``make eco-synth``
+``cheju_mc_synth.v``       synthesized netlist of the RTL,              ``make synth``
                            before scan insertion
 ``cheju_mc_scan.txt``      scan chains in shift order                   ``make handoff``
 ``cheju_mc_spares.txt``    spare cells: cell, place, tie of each input, ``make handoff``
                            and for a used spare its function and pins
-``cheju_mc_func.sdc``      constraints of mode ``func`` as the timer    ``make handoff``
-                           reads them on the final layout
+``cheju_mc_func.sdc``      constraints of mode ``func`` at 6.0 ns as    ``make handoff``
+                           the timer reads them on the final layout
 ``cheju_mc_shift.sdc``     the same for mode ``shift``                  ``make handoff``
 ``cheju_mc.sdc``           constraints of both modes as committed       ``constraints/``
-``idle_power.rpt``         power at idle between frames                 ``make check-power-idle``
-``full_load_power.rpt``    power on the sustained workload              ``make check-power-idle``
+``cheju_mc_140*.sdc``      the same three at 7.142 ns                   ``make handoff``, ``constraints/``
+``idle_power.rpt``         power at idle between frames, at 6.0 ns      ``make check-power-idle``
+``full_load_power.rpt``    power on the sustained workload, at 6.0 ns   ``make check-power-idle``
+``*_power_140.rpt``        the same two at 7.142 ns                     ``make check-power-idle-140``
 ========================== ============================================ ==========================
 
 After the layout and its power check, ``make handoff`` takes under a minute
@@ -300,15 +333,12 @@ outline more than 1 um past a pin. The test die has no rows and no grid, so
 it shows that the pins and keep-outs can be reached, not that a crowded chip
 reaches them.
 
-Five of the routed nets break the antenna rule at the block's inputs
-(``fill_prev_data[3]``, ``[33]`` and ``[59]``, ``fill_next_data[2]`` and
-``node_data[40]``), because the test die had no room for diodes. The
-abstract carries each input's own antenna figures. 196 of the 214 inputs
-have no diode inside the block, and the block's wires already take 192 to
-199 of the ratio limit of 200 on 14 of them (``ANTENNAMAXAREACAR``, for
-example 198.6 on ``fill_prev_data[3]``). The chip should put a diode
-(``sg13g2_antennanp``) beside each input pin of the block, or reach the
-pins from a higher layer at the last step, and run its antenna check with
+Every input of the block has its own antenna diode next to its pin, and
+the abstract gives each input that diode's area, so the test die's routes
+break the antenna rule at none of the block's pins. With the diode areas
+taken off the abstract, 26 of them do, which is how a chip router sees a
+block without them (release 2.0 had five such nets in the same die,
+``runs/r30_abstract_chip.rst``). The chip's own antenna check should read
 the abstract's figures.
 
 Supply straps

@@ -277,16 +277,10 @@ lose the update. ``handover_pending`` keeps the second stage for the frame
 start, and the wake-up takes it or the landing, so the block wakes as early
 as before.
 
-We first planned to hold the landing only in the cycle in which
-``node_ready`` is high and ``could_start`` says that the beat offered may be
-a frame's first, which would have kept the landing at edge 3 when no start
-was near. In release 2.0's layout that hold needs ``node_ready`` and a new
-select for the copy bits beside the node FIFO, and both of their nets run on
-Metal5, which a metal-only fix below Metal5 must leave as it is, while the
-hold's ``could_start`` arrives too late to reach those bits through the
-existing branch from the settings core (see Metal-only fix). The third stage
-costs one core cycle of every hand-over and touches neither net. Release 2.2
-makes this change in metal on release 2.0's spare cells.
+The third stage costs one core cycle on every hand-over. A hold of the
+landing only while a frame's first beat may be offered would have kept the
+other hand-overs a cycle shorter, but it needs ``could_start``, which
+arrives late in the cycle, at every bit of the copy.
 
 Settings change only at frame starts. The pending copy becomes a frame's
 settings when the first beat of that frame's quad 0 is taken, never in
@@ -691,34 +685,19 @@ alone would lower the supply by about 0.1 V. This is an estimate from the
 charge per cycle; the supply's dynamic drop was not simulated. Their leakage, about 46 uW at the typical corner, is under 0.1% of
 the workload power. The figures by region are in ``runs/r15_spares.rst``.
 
-Metal-only patch
+Metal-only fixes
 ----------------
 
-Release 1.3 brought the rule on zero sizes (Settings) into release 1.2's
-layout in metal only, with 18 spares of clusters 24 and 29, and kept every
-base layer; ``make release-1.3`` rebuilds it from its commit. Release 2.0
-lays out release 1.3's RTL anew, so the rule is in the netlist and every
-spare is free again.
-
-Release 2.2 brings the frame-start rule (Settings) into release 2.0's
-layout in the same way. ``make layout`` rebuilds release 2.0's routed
-database in place, and ``make metal`` rewires spares on it
-(``flow/metal_gates.txt``), routes only the nets whose pins change on Metal2
-to Metal4 with every other net held, splices them into release 2.0's DEF and
-streams the GDS. The RTL and bench changes are patches in ``eco/``, which
-``make eco-copy`` applies to a copy in ``build/eco/copy``, and
-``signoff/cheju_mc_eco.toml`` signs off the fixed layout against that copy.
-
-The fix needs seven spares: the flop of cluster 12 as the request's third
-stage, on the synchronizer's own ungated clock leaf and reset and on its scan
-chain, an xor and a buffer of cluster 11 that build the raw pending again
-and send it north, and four gates of cluster 21 for the frame-start term and
-the wake-up. Five cells of the design change one pin each. A net with Metal5
-in it keeps its pins, because rerouting it would change Metal5, which is why
-the hold on ``node_ready`` and ``could_start`` was left (Settings). The
-changed endpoints keep at least 1.38 ns of setup slack at the slow corner,
-and 19 nets with 2,796 um of wire change six masks, Via1 to Metal4
-(``runs/r35_metal.rst``).
+Two releases changed the function in metal only on the spare cells, each
+rebuilt from its commit. Release 1.3 brought the rule on zero sizes
+(Settings) into release 1.2's layout with 18 spares of clusters 24 and 29
+(``make release-1.3``). Release 2.2 brought the frame-start rule (Settings)
+into release 2.0's layout with seven spares, the third stage of the request
+on the flop of cluster 12 among them, and changed six masks, Via1 to Metal4
+(``make release-2.2``, ``runs/r35_metal.rst``). A net with Metal5 in it had
+to keep its pins there, which ruled out the hold on ``could_start``. Each
+new layout lays out the RTL with the fix in it, so every spare is free
+again.
 
 SRAM read budget
 ----------------
@@ -835,44 +814,32 @@ the SRAMs, which has most of a cycle, carries the distance. Left to itself,
 placement drew the next-frame registers toward their SRAMs, about 1,100 um
 from their pins, where the input wire missed the budget.
 
-Next layout
------------
+Antenna diodes and ECO extraction
+---------------------------------
 
-Releases 2.1 and 2.2 keep release 2.0's base layers, so these findings wait
-for the next layout job.
+Every input port has an antenna diode (``sg13g2_antennanp``) beside the
+first cell that it drives, its input buffer or, for the clocks, the tree's
+root buffer. The diodes are placed after the tree's timing repair and fixed
+before global routing (``flow/input_diodes.tcl``), and joined to the
+supplies with the other cells. The block's own antenna repair places a
+diode only where its wires break the ratio, which left 196 of 214 inputs of
+release 2.0 without one and the block's wires up to 198.8 of the limit of
+200. A chip route of a few microns on the pin's layer then broke the rule,
+as five nets did in the routed test die (``runs/r30_abstract_chip.rst``).
+With a diode at every input the abstract gives each input a diode area, and
+the chip's wire to it is free. A diode adds about 1 fF to the input, which
+no port budget notices.
 
-Antenna diodes at the inputs. The block's antenna repair places a diode only
-where its own wires break the ratio, so 196 of its 214 inputs have none and
-the block's wires take up to 198.8 of the limit of 200 on some of them. A
-chip route of a few microns on the pin's layer then breaks the rule, as five
-nets did in the routed test die (``runs/r30_abstract_chip.rst``). The next
-layout should place a diode (``sg13g2_antennanp``) beside the input buffer of
-every input port, before global routing, so that the abstract gives each
-input a diode area and the chip's wire to it is free.
-
-Extraction in the ECO stage. The ECO stage repairs on its own extraction,
-which read release 2.0's wires faster than the sign-off does. On the 743
-endpoints within 1 ns of the worst it read setup up to 0.200 ns better (99th
-percentile 0.183 ns), and long nets most (``runs/r31_eco_rc.rst``). Its vias
-have a tenth of the technology LEF's resistance, because the platform's
-estimate settings stay in the database's cut layers, and it times every
-corner on nominal capacitance, where the sign-off scales it by 1.12 at the
-slow corner and 0.88 at the fast one. The next layout's ECO stage should set
-every cut layer back to the LEF's resistance before it extracts, read its
-SPEF back once per corner with the capacitance scaled by those factors, and
-repair setup with a margin of 0.04 ns instead of 0.02 ns. It should also
-time the ports on the constraints as the sign-off reads them, whose port
-delays count from the port register nearest the mean clock arrival of the
-routed layout and not of the layout before routing, which read the fill
-valid paths 23 ps better. The margin is the largest difference that these
-changes left on those endpoints (0.034 ns), rounded up. Without the changes
-it would have to be 0.20 ns. ``make eco-correlation`` measures the
-difference again on each new layout.
-
-Frame start against a hand-over. Releases 1.3 to 2.1 set ``node_ready``
-for a frame's first beat from one pending copy and latched the frame's
-settings from the next, so a hand-over that completed between the two gave
-the frame a copy that did not decide its start, and a zero size could start
-a frame. Release 2.2 fixes it in metal (Settings, Metal-only patch); release
-1.3 at 140 MHz keeps the fault. A new layout can make the same change in the
-RTL, or latch a frame's settings from the copy that set ``node_ready``.
+The ECO stage repairs on its own extraction, which read release 2.0's wires
+up to 0.200 ns faster than the sign-off on the endpoints within 1 ns of the
+worst (``runs/r31_eco_rc.rst``). Three settings close the gap. Every cut
+layer is set back to the technology LEF's resistance before extraction,
+because the platform's estimate leaves a tenth of it in the database. The
+SPEF is read back once per corner with its capacitance scaled by 1.12 at
+the slow corner and 0.88 at the fast one, as the sign-off scales it. The
+constraints are read again on the extracted wires, so that the port delays
+count from the port register nearest the routed tree's mean arrival, as in
+the sign-off. Setup is then repaired with a margin of 0.04 ns, the largest
+difference that these settings left on release 2.0's endpoints (0.034 ns)
+rounded up. ``make eco-correlation`` compares the ECO stage's extraction
+with the sign-off's on each new layout and fails beyond that margin.
