@@ -240,7 +240,7 @@ eco-correlation: flow/rc_compare.tcl scripts/rc_compare.py
 # margin of 1 ps must fail the comparison.
 eco-correlation-selftest: eco-correlation
 	@mkdir -p $(CORRELATION_DIR)/selftest
-	head -c 20000000 $(ECO_SPEF) > $(CORRELATION_DIR)/selftest/cut.spef
+	head -n $$(( $$(wc -l < $(ECO_SPEF)) / 2 )) $(ECO_SPEF) > $(CORRELATION_DIR)/selftest/cut.spef
 	$(call expect_failure,correlation_cut_timer,FAIL rc compare: SPEF,\
 	    env $(call correlation_settings,selftest/cut,$(CORRELATION_DIR)/selftest/cut.spef) \
 	        $(CORRELATION_SESSION) flow/rc_compare.tcl,$(CORRELATION_DIR)/selftest/timer.log)
@@ -443,7 +443,7 @@ mutant-proofs-selftest:
 
 # Hand-off views of the final layout
 HANDOFF := build/handoff
-check-scan check-spares check-scan-lengths: $(HANDOFF)/cheju_mc_scan.txt
+check-scan check-spares: $(HANDOFF)/cheju_mc_scan.txt
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast

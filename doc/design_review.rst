@@ -420,7 +420,7 @@ netlist and layout. These rows use the same columns.
        synchronizer's own ungated leaf (``clknet_leaf_7_clk_core``) and
        reset net, and follows the synchronizer on scan chain 2.
      - hand-overs from sleep after both resets and after a core reset
-       alone; ``make check-scan``, ``check-scan-lengths``,
+       alone; ``make check-scan``, ``check-scan-lengths`` (release 2.2),
        ``check-clock-tree``, ``check-spares``
    * - E3
      - A hold of the landing qualified by the registered ``frame_at_start``
@@ -452,8 +452,10 @@ netlist and layout. These rows use the same columns.
        within the 6.0 ns period.
      - serious
      - The third stage, which needs neither net: only nets without Metal5
-       gain or lose a pin, checked by ``make check-masks``.
-     - ``runs/r35_metal.rst``; ``make check-masks``; the frozen check
+       gain or lose a pin, checked by ``make check-masks`` in release 2.2's
+       checkout.
+     - ``runs/r35_metal.rst``; ``make check-masks`` (release 2.2); the
+       frozen check
 
 Review of the next-layout plan
 ------------------------------

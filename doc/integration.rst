@@ -59,7 +59,7 @@ so a chip whose base masks carry release 2.0 takes it with new metal masks.
 * Masks: release 2.0's base layers are unchanged, and so are Metal1,
   Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2. Via1, Metal2,
   Via2, Metal3, Via3 and Metal4 differ, so six masks are new
-  (``runs/r35_metal.rst``, ``make check-masks``).
+  (``runs/r35_metal.rst``, ``make check-masks`` in release 2.2's checkout).
 * Cells: no cell is added, removed, moved or resized. Seven spares of
   clusters 11, 12 and 21 are used; ``cheju_mc_spares.txt`` marks them with
   their function and pins. The spare flop of cluster 12 now holds state and
@@ -73,7 +73,8 @@ so a chip whose base masks carry release 2.0 takes it with new metal masks.
   arcs stay within a few ps, since no port path changes), the scan list,
   the spare table, both power reports and ``cheju_mc_synth.v``, now the
   patched RTL's synthesized netlist, which the sign-off proves equal to the
-  fixed layout register by register. ``make handoff-release-2.0`` lists each
+  fixed layout register by register. ``make handoff-release-2.0`` (in release
+  2.2's checkout) lists each
   view as the same as release 2.0's or not; the three SDC files are the
   same. The timing models move by at most a few ps.
 * Power and timing: 85.40 mW on the workload (release 2.0: 85.38 mW), setup
@@ -85,8 +86,8 @@ Release 2.1 against release 2.0
 
 Release 2.1 changes no view. Its RTL, constraints, layout, netlists and
 hand-off views are release 2.0's byte for byte (the GDS but for the dates
-in its headers), which ``make check-release-2.0`` shows against release
-2.0's layout rebuilt from its commit. What the release adds is the
+in its headers), which ``make check-release-2.0`` in release 2.2's checkout
+showed against release 2.0's layout rebuilt from its commit. What the release adds is the
 testbench's new cases, the abstract routed in a test die (Routing to the
 pins, below) and its findings on antennas, and the records.
 
@@ -252,8 +253,8 @@ fail on each. It takes about four minutes.
 
 The GDS contains the eight SRAM instances with the kit's full layout, about
 2.3 million shapes under each, and no fill shapes. The kit needs no well-tap
-cells, so the two netlists differ only in the fill cells. Both keep the 20
-antenna diodes, which LVS needs.
+cells, so the two netlists differ only in the fill cells. Both keep the 214
+antenna diodes of the inputs, which LVS needs.
 
 The timing models are written in one session for each mode and corner,
 because with several corners loaded the fast model takes the slow
@@ -536,23 +537,26 @@ strip slot full, is measured too (``mid_frame_idle_power.rpt`` in
 ``build/scripts/power``), and ``make check-power-idle`` fails on the worse
 of the two.
 
-======================================== =========== ========= =========
-window, at 6.0 ns                        standard    SRAMs, mW share of
-                                         cells, mW             workload
-======================================== =========== ========= =========
-sustained workload                       45.75       39.83     100%
-idle between frames, no quad pending     1.16        0.0013    2.5%
-idle in mid-frame, every slot full       1.16        0.0013    2.5%
-======================================== =========== ========= =========
+=============================================== =========== ========= =========
+window                                          standard    SRAMs, mW share of
+                                                cells, mW             workload
+=============================================== =========== ========= =========
+sustained workload, 6.0 ns                      46.02       39.83     100%
+idle between frames, no quad pending, 6.0 ns    1.06        0.0013    2.3%
+idle in mid-frame, every slot full, 6.0 ns      1.06        0.0013    2.3%
+sustained workload, 7.142 ns                    38.68       33.46     100%
+idle between frames, no quad pending, 7.142 ns  0.92        0.0013    2.4%
+idle in mid-frame, every slot full, 7.142 ns    0.92        0.0013    2.4%
+=============================================== =========== ========= =========
 
 The share compares the standard cells alone, clock tree included, against
-the specification's limit of 15%. It rose from 1.6% in release 1.0 because
-the workload's standard-cell power fell; the idle power itself fell from
-0.98 mW in release 1.0 to 0.89 mW in 1.1 and 0.88 mW in 1.2, and rose to
-1.16 mW at release 2.0's faster clock. These figures come from the power
-check's own windows on the same activity; the sign-off's power check gives
-85.38 mW for the whole workload run, 45.52 mW of it in standard cells, the
-decaps' 0.05 mW of leakage included.
+the specification's limit of 15%. The reports at 6.0 ns are
+``full_load_power.rpt`` and ``idle_power.rpt``, and those at 7.142 ns carry
+the suffix ``_140``; each was taken on the bench at its clock. These figures
+come from the power check's own windows on the same activity. The
+sign-off's power check gives 85.61 mW for the whole workload run at 6.0 ns,
+45.74 mW of it in standard cells, and 71.94 mW at 7.142 ns, 38.45 mW of it
+in standard cells, the decaps' leakage included (``runs/r40_signoff.rst``).
 
 Scan
 ----
@@ -566,15 +570,15 @@ block is opened by ``scan_en``, so the whole tree runs in shift.
 ===== ======== ===== ======================================= ========================================
 chain clock    flops first flop, at ``scan_in``              last flop, at ``scan_out``
 ===== ======== ===== ======================================= ========================================
-0     clk_core 691   ``u_fill_next.write_data[0]``           ``u_fill_next.write_data[21]``
-1     clk_core 691   ``u_fill_next.write_data[23]``          ``u_pixel_output.pix_pos[5]``
-2     clk_core 692   ``u_pixel_output.pix_pos[13]``          ``u_window_next.parity_data[0]``
-3     clk_core 691   ``u_filter_next.bottom_right[23]``      ``u_filter_next.bottom_right[18]``
-4     clk_core 691   ``u_window_next.read_address[23]``      ``u_window_next.read_address[22]``
-5     clk_core 692   ``u_window_next.read_address[30]``      ``u_fill_next.write_data[36]``
-6     clk_core 691   ``u_fill_next.write_data[37]``          ``u_fill_next.write_data[47]``
-7     clk_core 692   ``u_fill_next.write_data[49]``          ``u_fill_next.write_data[63]``
-8     clk_ring 125   ``u_settings_ring.hold[29]``            ``u_settings_ring.transfer_data[24]``
+0     clk_core 691   ``u_fill_next.write_data[0]``           ``u_fill_next.write_data[26]``
+1     clk_core 692   ``u_fill_next.write_data[30]``          ``u_node_fifo.beat_data[0]``
+2     clk_core 691   ``u_node_fifo.beat_data[7]``            ``u_node_fifo.beat_data[63]``
+3     clk_core 692   ``u_node_fifo.beat_data[61]``           ``u_node_fifo.beat_data[24]``
+4     clk_core 691   ``u_node_fifo.beat_data[29]``           ``u_fill_next.row[1]``
+5     clk_core 692   ``u_window_next.parity_data[1]``        ``u_fill_next.write_data[33]``
+6     clk_core 691   ``u_fill_next.write_data[34]``          ``u_window_next.read_address[28]``
+7     clk_core 692   ``u_fill_next.write_data[45]``          ``u_fill_next.write_data[63]``
+8     clk_ring 125   ``u_settings_ring.shift[12]``           ``u_settings_ring.transfer_data[12]``
 ===== ======== ===== ======================================= ========================================
 
 The flop names carry the suffix that synthesis gave them (such as

@@ -16,9 +16,10 @@ for report in reports:
         sys.exit(f"FAIL extra drc: {report} is cut short")
     for item in re.findall(r"<item>(.*?)</item>", text, re.S):
         category = re.search(r"<category>'?([^<']*)'?</category>", item)
-        rules[category.group(1) if category else "unnamed"] += 1
-for rule, count in sorted(rules.items()):
-    print(f"  {rule}: {count}")
+        cell = re.search(r"<cell>([^<:]*)", item)
+        rules[(category.group(1) if category else "unnamed", cell.group(1) if cell else "top")] += 1
+for (rule, cell), count in sorted(rules.items()):
+    print(f"  {rule} in {cell}: {count}")
 if rules:
     sys.exit(f"FAIL extra drc: {sum(rules.values())} markers in {len(reports)} reports")
 print(f"PASS extra drc: 0 markers in {len(reports)} reports")
