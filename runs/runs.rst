@@ -43,6 +43,9 @@ r35_metal         metal-only fix        fix timing     +0.176  0      +0.127  0 
 r36_bench         race cases            RTL bench      n/a     n/a    n/a     n/a      n/a   n/a       82 of 160 fail on 2.1's RTL
 r37_signoff       whole sign-off, fix   sign-off       +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS, frozen to 2.0
 r38_release       release 2.2           release        +0.208  0      +0.123  0        0     631,602   SIGNOFF PASS, clean checkout
+r39_bench         woken, last quad,     RTL bench      n/a     n/a    n/a     n/a      n/a   n/a       27 of 120 fail on 2.1's RTL
+                  late edge
+r40_signoff       new layout, 2 clocks  sign-off       +0.064  0      +0.128  9        0     634,510   SIGNOFF PASS at 6.0 and 7.142
 ================= ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
