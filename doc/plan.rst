@@ -300,8 +300,11 @@ core      clk_core   6.0 ns       0.21 ns, 0.05 ns   40 ns
 ring      clk_ring   40 ns, async 1.0 ns, 0.05 ns    40 ns
 ========= ========== ============ ================== ============
 
-The 140 MHz grade (release 1.3) runs ``clk_core`` at 7.142 ns, the longest
-period allowed. The two clocks are asynchronous in both modes and meet only
+The layout is built for 6.0 ns and signed off again at the specification's
+7.142 ns, the longest period allowed, with its own constraints
+(``constraints/cheju_mc_140.sdc``), which change only the core period and
+the bounds that follow it: the scan ports' half-period budget and the
+one-period bounds of the resets and the hand-over. The two clocks are asynchronous in both modes and meet only
 in the settings hand-over. Setup is met at the slow corner (1.08 V, 125 C) and hold at the
 slow and fast corners, with 5% OCV derates.
 
@@ -612,7 +615,7 @@ spare and back, so each leg adds the reach in Metal2 to Metal5, about
 takes 0.56 ns longer to drive such a leg than a local load, and a
 ``sg13g2_buf_2`` driving the leg to the spare adds 0.13 ns. Together that is
 0.69 ns, about a ninth of the 6.0 ns period. That is more than the worst
-setup slack of the 166.7 MHz grade (0.21 ns at the slow corner), so a
+setup slack at 6.0 ns (0.06 ns at the slow corner in release 3.0), so a
 fix on one of its tightest paths (the SRAM read, the steppers' sums, the fill
 inputs) needs a spare nearer than the reach, or the buffer. A longer leg can
 be driven from the cluster's ``sg13g2_buf_4``, which loses only 0.08 ns to
