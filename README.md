@@ -7,7 +7,7 @@ and blends quarter-pel samples from a previous-frame and a next-frame reference
 window. It is one flat macro, `cheju_mc`, on IHP SG13G2 with eight 256x32
 two-port SRAMs and about 31,000 standard cells.
 
-This is release 3.0, the release for new chips at either
+This is release 3.0, commit `5ac0930`, the release for new chips at either
 clock: one layout, netlist and GDS signed off at 6.0 ns (166.7 MHz,
 `signoff/cheju_mc.toml`) and at the specification's 7.142 ns (140 MHz,
 `signoff/cheju_mc_140.toml`). It is laid out anew inside release 2.2's pins,
@@ -22,7 +22,7 @@ The whole sign-off of both configurations (`signoff run
 signoff/cheju_mc.toml --record` and `signoff run signoff/cheju_mc_140.toml
 --record`) gave SIGNOFF PASS in both modes at the slow, typical and fast
 corners, with the goals of 6.0 ns and 88 mW, and of 7.142 ns and 74 mW
-(`runs/r40_signoff.rst`).
+(`runs/r40_signoff.rst`). From a clean checkout of `5ac0930` with an empty HOME, `make signoff` passed in 69.5 minutes (final DEF byte for byte the same), and `signoff run signoff/cheju_mc.toml --release` and `signoff run signoff/cheju_mc_140.toml --release` each gave SIGNOFF PASS, 32 checks, nothing open. `.ci/run` passed on a clean clone of `5ac0930` in 18.7 minutes.
 
 ![Routed layout of release 3.0, the input diodes in red and the spare clusters in green](runs/r40_signoff/layout.png)
 
