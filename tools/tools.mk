@@ -26,7 +26,7 @@ endef
 
 # Layout
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_DIR)) \
+    DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ORFS_DIR)) \
     OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) FLOW_REPORTS=$(abspath $(REPORTS))
 
