@@ -41,13 +41,14 @@ proc arrival {pin} {
 # Tap gates
 # The tap registers take the read data 5.7 ns after their SRAM's clock at the
 # slow corner with the late derate, more than a 6.0 ns cycle leaves after
-# uncertainty and setup. So each tap gate is clocked through a buffer or delay
-# cell, and its registers a planned 0.45 ns after the SRAM. The hop on to the
+# uncertainty and setup, and at 7.142 ns about 0.85 ns remain for the wire and
+# the skew. So each tap gate is clocked through a buffer or delay cell, and
+# its registers TAP_CLOCK_OFFSET (0.45 ns) after the SRAM. The hop on to the
 # filter, which has most of a cycle to spare, gives that back. No scan chain
 # starts or ends on a tap (scan_stitch.tcl), so the taps are not port
 # registers.
 # The tree builder takes no latency on pins, so this is done after the tree.
-set planned_offset 0.45
+set planned_offset $::env(TAP_CLOCK_OFFSET)
 set tap_gates {}
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue

@@ -33,6 +33,17 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 # The macro script draws its own halos, so the macro placer adds none.
 export MACRO_PLACE_HALO = 0 0
+# Each SRAM pair faces a channel of address and tap registers, and the other
+# three sides of every SRAM keep a halo free of cells (um).
+export SRAM_CHANNEL = 60.0
+export SRAM_HALO = 20.0
+# Height of a lane in the middle of each channel that placement leaves to
+# the router (um), none in the full outline
+export SRAM_CHANNEL_LANE = 0
+# Synthesized cells and SRAMs against the core at the floorplan, and all
+# cells at the end, in percent
+export FLOORPLAN_UTILIZATION = 49 56
+export FINAL_UTILIZATION = 54 75
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_check.tcl
@@ -42,9 +53,11 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Spares, fixed before global placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_SITES = $(FLOW_DIR)/spare_sites.tcl
 
 # Pins and scan
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_PLACES = $(FLOW_DIR)/pins_release_1_0.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Placement
@@ -64,6 +77,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 150 \
     -max_skew 0.25 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+# Tap registers clocked after their SRAM's read port (ns, slow corner)
+export TAP_CLOCK_OFFSET = 0.45
 export POST_CTS_TCL = $(FLOW_DIR)/repair.tcl
 # The flow unsets SDC_FILE after synthesis, so the hooks that read the
 # constraints again take them under a name of their own.

@@ -9,10 +9,10 @@ set core_right [expr {[$core xMax] / double($micron)}]
 set core_top [expr {[$core yMax] / double($micron)}]
 
 # Channel and halo
-# The pin edges of each pair face a 60 um channel that holds the address and
-# tap registers. The other three sides keep 20 um free of cells.
-set channel 60.0
-set halo 20.0
+# The pin edges of each pair face a channel that holds the address and tap
+# registers. The other three sides keep a halo free of cells.
+set channel $::env(SRAM_CHANNEL)
+set halo $::env(SRAM_HALO)
 set edge_clearance 2.52
 
 # The macros sit on the manufacturing grid and on the row grid, so that the
@@ -90,6 +90,19 @@ foreach inst [$block getInsts] {
     odb::dbBlockage_create $block \
         [expr {round($left * $micron)}] [expr {round($bottom * $micron)}] \
         [expr {round($right * $micron)}] [expr {round($top * $micron)}]
+
+    # Routing lane along the channel
+    # A soft blockage over the middle of the channel keeps the placer from
+    # filling it with logic of other units, whose wires then cross the SRAMs,
+    # which leave no vertical tracks. Rows next to each pin edge stay open for
+    # the tap and address registers.
+    if {$row == 0 && $::env(SRAM_CHANNEL_LANE) > 0} {
+        set middle [expr {($lower + $height + $upper) / 2}]
+        set lane [odb::dbBlockage_create $block \
+            [expr {round($x * $micron)}] [expr {round(($middle - $::env(SRAM_CHANNEL_LANE) / 2) * $micron)}] \
+            [expr {round(($x + $width) * $micron)}] [expr {round(($middle + $::env(SRAM_CHANNEL_LANE) / 2) * $micron)}]]
+        $lane setSoft
+    }
 }
 
 if {$placed != 8} {

@@ -1,11 +1,13 @@
-# Pins as release 1.0 placed them
+# Pins from a fixed table
 #
-# Later releases replace release 1.0 in the chip, which has placed its LEF, so
-# every signal pin keeps its layer, shape and place. pins_release_1_0.tcl
-# (written by scripts/pin_places.py from release 1.0's final DEF) places them
-# all, and the pin placement that follows has none left to place.
+# The full outline's releases replace release 1.0 in the chip, which has
+# placed its LEF, so every signal pin keeps its layer, shape and place
+# (pins_release_1_0.tcl, written by scripts/pin_places.py from release 1.0's
+# final DEF). The compact part packs the same pins, in the same order, into
+# its own outline (pins_compact.tcl, written by scripts/compact_pins.py). Either
+# table places every pin, and the pin placement that follows has none left.
 
-source [file join [file dirname [info script]] pins_release_1_0.tcl]
+source $::env(PIN_PLACES)
 
 set block [ord::get_db_block]
 set unplaced {}
@@ -16,7 +18,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {[llength $unplaced]} {
-    utl::error FLW 720 "Pins without a place from release 1.0: [join $unplaced {, }]"
+    utl::error FLW 720 "Pins without a place in [file tail $::env(PIN_PLACES)]: [join $unplaced {, }]"
 }
 
 # Fill write registers under their pins

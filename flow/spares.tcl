@@ -1,6 +1,6 @@
 # Spare-cell clusters, fixed before global placement
 
-source [file join [file dirname [info script]] spare_sites.tcl]
+source $::env(SPARE_SITES)
 
 set block [ord::get_db_block]
 set db [ord::get_db]

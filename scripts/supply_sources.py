@@ -5,9 +5,10 @@ import argparse
 import re
 import sys
 
-# Chip straps over the block (doc/integration.rst, Supply straps)
+# Chip straps over the block (doc/integration.rst, Supply straps): the full
+# part's plan unless the command line gives another
 STRAP_PITCH_UM = 200.0
-FIRST_STRAP_UM = {"VDD": 100.0, "VSS": 200.0}
+FIRST_STRAP_UM = (100.0, 200.0)
 STRAPS_PER_NET = 6
 STRAP_WIDTH_UM = 10.0
 
@@ -41,19 +42,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pitch", type=float, default=STRAP_PITCH_UM, help="um between straps of one net")
+    parser.add_argument("--first", type=float, nargs=2, default=FIRST_STRAP_UM, metavar=("VDD", "VSS"),
+                        help="y of each net's first strap, um")
     args = parser.parse_args()
+    first = dict(zip(("VDD", "VSS"), args.first))
     text = open(args.def_file).read()
 
     lines = [
         "# Written by scripts/supply_sources.py from the routed DEF: the supply feed points",
         "# where the chip's TopMetal2 straps cross the block's TopMetal1 supply pins.",
-        f"# Straps {STRAP_WIDTH_UM:g} um wide, every {STRAP_PITCH_UM:g} um for each net, "
-        f"VDD from y = {FIRST_STRAP_UM['VDD']:g} um and VSS from y = {FIRST_STRAP_UM['VSS']:g} um.",
+        f"# Straps {STRAP_WIDTH_UM:g} um wide, every {args.pitch:g} um for each net, "
+        f"VDD from y = {first['VDD']:g} um and VSS from y = {first['VSS']:g} um.",
         "[power]",
     ]
     for net in ("VDD", "VSS"):
         columns = pin_columns(text, net)
-        rows = [FIRST_STRAP_UM[net] + STRAP_PITCH_UM * index for index in range(STRAPS_PER_NET)]
+        rows = [first[net] + args.pitch * index for index in range(STRAPS_PER_NET)]
         points = []
         for y in rows:
             for x, bottom, top in columns:
