@@ -8,14 +8,15 @@ import pathlib
 import re
 import sys
 
+from flow_settings import SettingError, band, numbers, read_settings
+
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-# Release 1.0 sized the core for its netlist at 54%, 3 wide by 2 high. Later
-# releases keep that die and core, which the chip has placed, and the gated
-# netlist of release 1.1 fills about 51% of it.
-UTILIZATION_RANGE = (49.0, 56.0)
 TARGET_ASPECT = 1.5
-CHANNEL_UM = (55.0, 70.0)
-HALO_UM = 19.5
+# A channel comes out wider than set, because the macro script snaps the
+# SRAMs to the rows and lifts each upper bank off its row boundary.
+CHANNEL_UNDER_UM = 5.0
+CHANNEL_OVER_UM = 10.0
+HALO_UNDER_UM = 0.5
 SPARE_PREFIX = "spare_"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SIGNAL_LAYERS = ("Metal2", "Metal5")
@@ -144,13 +145,26 @@ def read_def(path):
             "special_layers": special_layers, "signal_layers": signal_layers, "nets": nets}
 
 
-def read_settings(path):
-    settings = {}
-    for line in pathlib.Path(path).read_text().splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-    return settings
+def floorplan_limits(settings, source, checks):
+    """Bands and bounds from the flow's settings, None where a setting is
+    missing or unreadable."""
+    readers = {
+        "utilization": lambda: band(settings, "FLOORPLAN_UTILIZATION", source),
+        "channel": lambda: numbers(settings, "SRAM_CHANNEL", 1, source)[0],
+        "halo": lambda: numbers(settings, "SRAM_HALO", 1, source)[0],
+    }
+    limits = {}
+    for name, reader in readers.items():
+        try:
+            limits[name] = reader()
+        except SettingError as error:
+            limits[name] = None
+            checks.result("settings", False, str(error))
+    if limits["channel"] is not None:
+        limits["channel"] = (limits["channel"] - CHANNEL_UNDER_UM, limits["channel"] + CHANNEL_OVER_UM)
+    if limits["halo"] is not None:
+        limits["halo"] -= HALO_UNDER_UM
+    return limits
 
 
 def netlist_area(path, cells):
@@ -172,7 +186,7 @@ def bbox(component, cells):
     return (component.x, component.y, component.x + width, component.y + height)
 
 
-def check_outline(design, settings, cells, netlist, checks):
+def check_outline(design, settings, limits, cells, netlist, checks):
     die = design["die"]
     rows = design["rows"]
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
@@ -202,10 +216,10 @@ def check_outline(design, settings, cells, netlist, checks):
     if len(die_setting) == 4:
         checks.result("die as set", all(abs(a - b) < 0.01 for a, b in zip(die, die_setting)),
                       f"die {' '.join(f'{v:g}' for v in die)}, DIE_AREA {' '.join(f'{v:g}' for v in die_setting)}")
-    if netlist:
+    if netlist and limits["utilization"] is not None:
         area, count = netlist_area(netlist, cells)
         utilization = 100.0 * area / (width * height)
-        low, high = UTILIZATION_RANGE
+        low, high = limits["utilization"]
         checks.result("utilization at the floorplan", low <= utilization <= high,
                       f"{utilization:.1f}% of the core for {count} synthesized cells and macros, "
                       f"{low:g} to {high:g}% wanted")
@@ -214,7 +228,7 @@ def check_outline(design, settings, cells, netlist, checks):
     print(f"note: the placed design fills {100.0 * placed / (width * height):.1f}% of the core")
 
 
-def check_macros(design, cells, checks):
+def check_macros(design, limits, cells, checks):
     core = design["core"]
     srams = [c for c in design["components"].values() if c.master == SRAM]
     checks.result("macro count", len(srams) == 8, f"{len(srams)} instances of {SRAM}")
@@ -253,12 +267,15 @@ def check_macros(design, cells, checks):
             checks.result(f"south edge {sram.name}", box[1] - core[1] < row_height,
                           f"bottom {box[1]:.2f}, core bottom {core[1]:.2f}")
 
+    if limits["channel"] is None:
+        return places
+    low, high = limits["channel"]
     for window in ("prev", "next"):
         for word in ("0", "1"):
             upper = places[(window, "0", word)][1]
             lower = places[(window, "1", word)][1]
             channel = upper[1] - lower[3]
-            checks.result(f"channel {window} w{word}", CHANNEL_UM[0] <= channel <= CHANNEL_UM[1],
+            checks.result(f"channel {window} w{word}", low <= channel <= high,
                           f"{channel:.2f} um between the facing pin edges")
     return places
 
@@ -268,21 +285,21 @@ def covers(blockage, area):
             blockage[2] >= area[2] - 0.01 and blockage[3] >= area[3] - 0.01)
 
 
-def check_halos(design, cells, places, checks):
+def check_halos(design, halo_um, cells, places, checks):
     core = design["core"]
     halos = []
     for (window, row, word), (sram, box) in sorted(places.items()):
-        left = max(core[0], box[0] - HALO_UM)
-        right = min(core[2], box[2] + HALO_UM)
+        left = max(core[0], box[0] - halo_um)
+        right = min(core[2], box[2] + halo_um)
         if row == "0":
-            halo = (left, box[1], right, min(core[3], box[3] + HALO_UM))
+            halo = (left, box[1], right, min(core[3], box[3] + halo_um))
             pin_side = (box[0], box[1] - 1.0, box[2], box[1])
         else:
-            halo = (left, max(core[1], box[1] - HALO_UM), right, box[3])
+            halo = (left, max(core[1], box[1] - halo_um), right, box[3])
             pin_side = (box[0], box[3], box[2], box[3] + 1.0)
         halos.append((sram.name, halo, box))
         held = any(covers(blockage, halo) for blockage in design["blockages"])
-        checks.result(f"halo {sram.name}", held, f"{HALO_UM} um kept free on the three sides away from the pins")
+        checks.result(f"halo {sram.name}", held, f"{halo_um} um kept free on the three sides away from the pins")
         open_channel = not any(covers(blockage, pin_side) for blockage in design["blockages"])
         checks.result(f"channel open {sram.name}", open_channel, "no blockage over the pin edge")
 
@@ -561,14 +578,20 @@ def main():
     checks = Checks()
     cells = read_lef(args.lef)
     design = read_def(args.def_file)
-    settings = read_settings(args.config)
+    try:
+        settings = read_settings(args.config)
+    except SettingError as error:
+        checks.result("settings", False, str(error))
+        settings = {}
+    limits = floorplan_limits(settings, args.config, checks)
     if not design["rows"] or not design["components"]:
         checks.result("design", False, f"{args.def_file} has no rows or components")
     else:
-        check_outline(design, settings, cells, args.netlist, checks)
-        places = check_macros(design, cells, checks)
+        check_outline(design, settings, limits, cells, args.netlist, checks)
+        places = check_macros(design, limits, cells, checks)
         if len(places) == 8:
-            check_halos(design, cells, places, checks)
+            if limits["halo"] is not None:
+                check_halos(design, limits["halo"], cells, places, checks)
             check_pins(design, places, checks)
         check_layers(design, settings, checks)
         check_scan(design, cells, checks)

@@ -1,5 +1,7 @@
 """Runs the floorplan check on the placed design, which must pass, and on
-copies spoiled as each tests/cases/floorplan_*.case says, which must fail."""
+copies spoiled as each tests/cases/floorplan_*.case says, which must fail.
+A case that names a flow configuration runs only on the layout of that
+configuration."""
 
 import argparse
 import pathlib
@@ -7,6 +9,8 @@ import re
 import subprocess
 import sys
 import tempfile
+
+from flow_settings import SettingError, copy_spoiled
 
 
 def read_case(path):
@@ -20,6 +24,10 @@ def read_case(path):
     if missing:
         raise SystemExit(f"{path}: no {', '.join(sorted(missing))}")
     return case
+
+
+def same_file(first, second):
+    return pathlib.Path(first).resolve() == pathlib.Path(second).resolve()
 
 
 def run(def_file, config, lefs, netlist):
@@ -59,18 +67,36 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         for path in cases:
             case = read_case(path)
-            source = pathlib.Path(args.def_file if case["file"] == "def" else args.config)
-            text = source.read_text()
-            spoiled, count = re.subn(case["find"], case["replace"], text, count=int(case.get("count", 0)),
-                                     flags=re.M | re.S)
+            if "config" in case and not same_file(case["config"], args.config):
+                print(f"note: {path.name} is for {case['config']}")
+                continue
+            def_file, config = args.def_file, args.config
+
+            # A configuration is copied with the files it includes, so that a
+            # setting is spoiled where it is made.
+            if case["file"] == "config":
+                try:
+                    config, count = copy_spoiled(args.config, pathlib.Path(folder) / path.stem, case["find"],
+                                                 case["replace"], int(case.get("count", 0)))
+                except SettingError as error:
+                    print(f"FAIL {path.name}: {error}")
+                    failed += 1
+                    continue
+                source = f"{args.config} or its includes"
+            elif case["file"] == "def":
+                source = pathlib.Path(args.def_file)
+                spoiled, count = re.subn(case["find"], case["replace"], source.read_text(),
+                                         count=int(case.get("count", 0)), flags=re.M | re.S)
+                def_file = pathlib.Path(folder) / f"{path.stem}{source.suffix}"
+                def_file.write_text(spoiled)
+            else:
+                print(f"FAIL {path.name}: file {case['file']} is neither def nor config")
+                failed += 1
+                continue
             if count == 0:
                 print(f"FAIL {path.name}: its pattern matches nothing in {source}")
                 failed += 1
                 continue
-            copy = pathlib.Path(folder) / f"{path.stem}{source.suffix}"
-            copy.write_text(spoiled)
-            def_file = copy if case["file"] == "def" else args.def_file
-            config = copy if case["file"] == "config" else args.config
             status, output = run(def_file, config, args.lef, args.netlist)
             caught = status != 0 and any(line.startswith(case["expect"]) for line in output.splitlines())
             if caught:

@@ -1,6 +1,6 @@
 # Cheju-MC's own sign-off checks and their self-tests
 
-OWN_BUILD := build/scripts
+OWN_BUILD ?= build/scripts
 OWN_SCRIPTS := scripts/signoff
 OWN_THREADS ?= 4
 RESULTS ?= build/flow/orfs/results/ihp-sg13g2/cheju_mc/base
@@ -13,10 +13,12 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 OWN_ENV := env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) THREADS=$(OWN_THREADS)
 OPENROAD_BATCH := openroad -no_init -no_splash -exit -threads $(OWN_THREADS)
 CELL_MODELS := $(OWN_BUILD)/cells/sg13g2_cells.v
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SETTINGS := scripts/flow_settings.py
 
 include tools/own_checks.mk
 
-OWN_CHECKS := check-scan check-reset-x check-power-idle check-power-idle-140 check-clock-tree check-utilization check-spares
+OWN_CHECKS ?= check-scan check-reset-x check-power-idle check-power-idle-140 check-clock-tree check-utilization check-spares
 
 .PHONY: check-own check-own-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -34,6 +36,11 @@ check-own-selftest:
 # prints the expected line.
 case_expect = $(shell sed -n 's/^expect: //p' $(1))
 case_file = $(shell sed -n 's/^file: //p' $(1))
+case_config = $(shell sed -n 's/^config: //p' $(1))
+
+# A case that names a flow configuration belongs to that part alone.
+part_cases = $(foreach case,$(sort $(wildcard tests/cases/$(1)_*.case)),$(if $(call case_config,$(case)),\
+    $(if $(filter $(abspath $(FLOW_CONFIG)),$(abspath $(call case_config,$(case)))),$(case)),$(case)))
 
 define expect_failure
 	@$(3) > $(4) 2>&1; status=$$?; \
@@ -163,6 +170,7 @@ CLOCK_LIMITS = CLOCK_INSERTION_NS=3.0 CLOCK_WINDOW_NS=0.5 TAP_OFFSET_PLANNED_NS=
                TAP_OFFSET_TOLERANCE_NS=0.15
 CLOCK_DIR ?= $(OWN_BUILD)/clock_tree
 CLOCK_USED_SPARES ?=
+CLOCK_SDC ?= constraints/cheju_mc.sdc
 
 define clock_tree
 	@mkdir -p $(2)
@@ -170,7 +178,7 @@ define clock_tree
 	echo "clock tree: $(1) with $(if $(3),$(3),parasitics estimated from placement)"; \
 	status=0; for corner in $(CLOCK_CORNERS); do \
 	    $(OWN_ENV) $(CLOCK_LIMITS) CLOCK_CORNER=$$corner CLOCK_DEF=$(1) CLOCK_SPEF="$(3)" CLOCK_USED_SPARES="$(CLOCK_USED_SPARES)" \
-	        CLOCK_SDC=constraints/cheju_mc.sdc $(OPENROAD_BATCH) $(OWN_SCRIPTS)/clock_tree.tcl \
+	        CLOCK_SDC=$(CLOCK_SDC) $(OPENROAD_BATCH) $(OWN_SCRIPTS)/clock_tree.tcl \
 	        > $(2)/$$corner.log 2>&1 || status=1; \
 	    grep '^PASS\|^FAIL\|^note: tap\|^note: latency\|^note: make-up\|^clock-tree' $(2)/$$corner.log; \
 	    tail -1 $(2)/$$corner.log | grep -q "^clock-tree $$corner: .* 0 failed" || status=1; \
@@ -197,19 +205,22 @@ check-clock-tree-selftest:
 	    CLOCK_DIR=$(CLOCK_DIR)_selftest/plan,$(CLOCK_DIR)_selftest/plan.log)
 
 # Utilization
-# Release 1.0 sized the core for its synthesized cells and SRAMs at 54%; later
-# releases keep its outline, and the gated netlist of release 1.1 fills about
-# 51% of it. The final design must still leave room for routing.
+# Each part's flow configuration gives its bands, FLOORPLAN_UTILIZATION for
+# the synthesized cells and SRAMs against the core and FINAL_UTILIZATION for
+# the final layout, which must still leave room for routing.
 UTILIZATION_NETLIST ?= $(SYNTH_NETLIST)
 UTILIZATION_PLACED_DEF ?= $(RESULTS)/3_3_place_gp.def
 UTILIZATION_FINAL_DEF ?= $(RESULTS)/6_final.def
 UTILIZATION_DIR ?= $(OWN_BUILD)/utilization
+UTILIZATION_CONFIG ?= $(FLOW_CONFIG)
 
 define utilization
 	@mkdir -p $(UTILIZATION_DIR)
 	@test -s $(2) || { echo "FAIL utilization $(1): no DEF $(2)"; exit 1; }; \
+	band=$$(python3 $(FLOW_SETTINGS) value --band $(UTILIZATION_CONFIG) $(4) 2>&1) \
+	    || { echo "FAIL utilization $(1): $$band"; exit 1; }; \
 	$(OWN_ENV) UTILIZATION_STAGE=$(1) UTILIZATION_DEF=$(2) UTILIZATION_NETLIST=$(3) \
-	    UTILIZATION_MIN=$(4) UTILIZATION_MAX=$(5) $(OPENROAD_BATCH) $(OWN_SCRIPTS)/utilization.tcl \
+	    UTILIZATION_MIN=$${band% *} UTILIZATION_MAX=$${band#* } $(OPENROAD_BATCH) $(OWN_SCRIPTS)/utilization.tcl \
 	    > $(UTILIZATION_DIR)/$(1).log 2>&1; status=$$?; \
 	grep '^PASS\|^FAIL\|^note' $(UTILIZATION_DIR)/$(1).log || tail -3 $(UTILIZATION_DIR)/$(1).log; \
 	test $$status -eq 0 && grep -q '^PASS' $(UTILIZATION_DIR)/$(1).log
@@ -217,15 +228,30 @@ endef
 
 check-utilization:
 	@test -s $(UTILIZATION_NETLIST) || { echo "FAIL utilization floorplan: no netlist $(UTILIZATION_NETLIST)"; exit 1; }
-	$(call utilization,floorplan,$(UTILIZATION_PLACED_DEF),$(UTILIZATION_NETLIST),49,56)
-	$(call utilization,final,$(UTILIZATION_FINAL_DEF),,54,75)
+	$(call utilization,floorplan,$(UTILIZATION_PLACED_DEF),$(UTILIZATION_NETLIST),FLOORPLAN_UTILIZATION)
+	$(call utilization,final,$(UTILIZATION_FINAL_DEF),,FINAL_UTILIZATION)
+
+# A case spoils either the placed DEF or the flow configuration, which is
+# copied with the files it includes.
+UTILIZATION_CASES ?= $(call part_cases,utilization)
+
+define utilization_case
+	@rm -rf $(UTILIZATION_DIR)_selftest/$(2)
+	@$(if $(filter config,$(call case_file,$(1))),\
+	    python3 $(FLOW_SETTINGS) spoil $(1) $(FLOW_CONFIG) $(UTILIZATION_DIR)_selftest/$(2)/config,\
+	    python3 $(OWN_SCRIPTS)/spoil.py $(1) $(UTILIZATION_PLACED_DEF) $(UTILIZATION_DIR)_selftest/$(2)/placed.def)
+	$(call expect_failure,$(2),$(call case_expect,$(1)),\
+	    $(MAKE) --no-print-directory check-utilization UTILIZATION_DIR=$(UTILIZATION_DIR)_selftest/$(2) \
+	    $(if $(filter config,$(call case_file,$(1))),\
+	        UTILIZATION_CONFIG=$(UTILIZATION_DIR)_selftest/$(2)/config/$(notdir $(FLOW_CONFIG)),\
+	        UTILIZATION_PLACED_DEF=$(UTILIZATION_DIR)_selftest/$(2)/placed.def),\
+	    $(UTILIZATION_DIR)_selftest/$(2).log)
+
+endef
 
 check-utilization-selftest:
-	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/utilization_shrunk_core.case $(UTILIZATION_PLACED_DEF) \
-	    $(UTILIZATION_DIR)_selftest/shrunk.def
-	$(call expect_failure,utilization_shrunk_core,$(call case_expect,tests/cases/utilization_shrunk_core.case),\
-	    $(MAKE) --no-print-directory check-utilization UTILIZATION_PLACED_DEF=$(UTILIZATION_DIR)_selftest/shrunk.def \
-	    UTILIZATION_DIR=$(UTILIZATION_DIR)_selftest,$(UTILIZATION_DIR)_selftest/check.log)
+	@test -n "$(UTILIZATION_CASES)" || { echo "FAIL utilization selftest: no case for $(FLOW_CONFIG)"; exit 1; }
+	$(foreach case,$(UTILIZATION_CASES),$(call utilization_case,$(case),$(basename $(notdir $(case)))))
 
 # Spare cells
 # Every standard cell must have a spare cluster within 280 um (x + y), the
