@@ -4,13 +4,49 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 NODE_FIFO_QUADS ?= 2
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CORE_PERIOD := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("design.json"))["clocks"] if clock["port"] == "clk_core"))')
-SDC := constraints/cheju_mc.sdc
-SDC_140 := constraints/cheju_mc_140.sdc
-CONFIG := signoff/cheju_mc.toml
 
+# Parts
+# The full part (release 3.0) has the specification's outline and signs off
+# at 6.0 ns and 7.142 ns. The compact part (release 3.1) is the same RTL in a
+# smaller outline, laid out and signed off at 7.142 ns only. Every target runs
+# on the full part unless PART=compact is given.
+PART ?= full
+ifeq ($(PART),full)
+DESIGN := design.json
+SDC := constraints/cheju_mc.sdc
+CONFIG := signoff/cheju_mc.toml
+FLOW_CONFIG := flow/config.mk
 BUILD := build/flow
+OWN_BUILD := build/scripts
+HANDOFF := build/handoff
+SIGNOFF_OUT := build/signoff/cheju_mc
+PART_SCRIPTS := flow/pins_release_1_0.tcl flow/spare_sites.tcl
+else ifeq ($(PART),compact)
+DESIGN := design_compact.json
+SDC := constraints/cheju_mc_140.sdc
+CONFIG := signoff/cheju_mc_compact.toml
+FLOW_CONFIG := flow/config_compact.mk
+BUILD := build/compact/flow
+OWN_BUILD := build/compact/scripts
+HANDOFF := build/compact/handoff
+SIGNOFF_OUT := build/signoff/cheju_mc_compact
+PART_SCRIPTS := flow/pins_compact.tcl flow/spare_sites_compact.tcl
+# One clock, so one power run, and the tree checked against this part's
+# constraints and tap offset
+OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares
+POWER_DESIGN := $(DESIGN)
+POWER_SDC := $(SDC)
+SIGNOFF_REPORT := $(SIGNOFF_OUT)/report.json
+CLOCK_SDC := $(SDC)
+TAP_OFFSET_PLANNED := $(shell sed -n 's/^export TAP_CLOCK_OFFSET = //p' $(FLOW_CONFIG) flow/config.mk | head -1)
+else
+$(error PART is full or compact, not $(PART))
+endif
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+CORE_PERIOD := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("$(DESIGN)"))["clocks"] if clock["port"] == "clk_core"))')
+SDC_140 := constraints/cheju_mc_140.sdc
+
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/cheju_mc.v
 ORFS_DIR := $(BUILD)/orfs
@@ -42,12 +78,16 @@ RELEASE_1_2 := ed04c2088dd954209be4c581e32fecac9570851e
 RELEASE_1_3 := 7b7852d939dafbeeed5e000cc20ddb5234bbf28a
 RELEASE_2_0 := 81cbf40806fded261f880bbe5cd4565f0255c621
 RELEASE_2_2 := f06e06dfa490cf6b42b9821b069ecfe6a4aed584
-RELEASE_1_0_DEF := build/release-1.0/$(ECO_DEF)
-RELEASE_1_1_DEF := build/release-1.1/$(ECO_DEF)
-RELEASE_1_2_DEF := build/release-1.2/$(ECO_DEF)
-RELEASE_1_3_DEF := build/release-1.3/$(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/patch/6_final.def
-RELEASE_2_0_DEF := build/release-2.0/$(ECO_DEF)
-RELEASE_2_2_DEF := build/release-2.2/$(ORFS_DIR)/results/ihp-sg13g2/cheju_mc/metal/6_final.def
+RELEASE_RESULTS := build/flow/orfs/results/ihp-sg13g2/cheju_mc
+RELEASE_1_0_DEF := build/release-1.0/$(RELEASE_RESULTS)/eco/6_final.def
+RELEASE_1_1_DEF := build/release-1.1/$(RELEASE_RESULTS)/eco/6_final.def
+RELEASE_1_2_DEF := build/release-1.2/$(RELEASE_RESULTS)/eco/6_final.def
+RELEASE_1_3_DEF := build/release-1.3/$(RELEASE_RESULTS)/patch/6_final.def
+RELEASE_2_0_DEF := build/release-2.0/$(RELEASE_RESULTS)/eco/6_final.def
+RELEASE_2_2_DEF := build/release-2.2/$(RELEASE_RESULTS)/metal/6_final.def
+# Release 3.0 is the full part of this checkout. Its final DEF gives the
+# compact part its pin order.
+RELEASE_3_0_DEF := $(RELEASE_RESULTS)/eco/6_final.def
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
 include tools/tools.mk
@@ -62,9 +102,9 @@ SPARES_DEF := $(FINAL_DEF)
 include scripts/checks.mk
 
 STAMP := scripts/stamp
-FLOOR_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
+FLOOR_SCRIPTS := flow/config.mk $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
                  flow/tracks.tcl flow/pdn.tcl flow/supply_check.tcl flow/flow_reports.tcl $(SDC)
-GLOBAL_SCRIPTS := flow/spares.tcl flow/spare_sites.tcl flow/pins.tcl flow/pins_release_1_0.tcl flow/scan_stitch.tcl flow/placed.tcl flow/gate_groups.tcl flow/port_buffers.tcl
+GLOBAL_SCRIPTS := flow/spares.tcl flow/pins.tcl $(PART_SCRIPTS) flow/scan_stitch.tcl flow/placed.tcl flow/gate_groups.tcl flow/port_buffers.tcl
 LEGAL_SCRIPTS := flow/legal.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/clock_skew.tcl flow/repair.tcl flow/input_diodes.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/route.tcl
@@ -176,8 +216,8 @@ PATHS_DB_place := $(RESULTS)/3_5_place_dp.odb
 PATHS_DB_cts := $(RESULTS)/4_cts.odb
 PATHS_DB_final := $(ECO_RESULTS)/6_final.odb
 # The final layout is timed on the sign-off's extraction of each corner.
-PATHS_SPEF_final_slow := build/signoff/cheju_mc/parasitics/slow_1p08V_125C.spef
-PATHS_SPEF_final_fast := build/signoff/cheju_mc/parasitics/fast_1p32V_m40C.spef
+PATHS_SPEF_final_slow := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+PATHS_SPEF_final_fast := $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 paths_settings = PLATFORM_DIR=$(PLATFORM_DIR) PATHS_DB=$(PATHS_DB_$(1)) PATHS_SPEF=$(PATHS_SPEF_$(1)_$(3)) \
                  PATHS_STAGE=$(1) PATHS_CHECK=$(2) PATHS_CORNER=$(3) PATHS_LIBERTY="$(call corner_liberty,$(3))" \
                  PATHS_SDC=$(SDC) SIGNOFF_MODE=func PATHS_REPORT=$(PATHS_DIR)/$(1)_$(2).rpt
@@ -266,10 +306,10 @@ $(EQUIVALENCE_DIR)/passed: $(BUILD)/equivalence.stamp
 
 # Early sign-off on the placed design
 early: $(GLOBAL_DEF)
-	signoff run $(CONFIG) --early $(GLOBAL_DEF) --out build/signoff/early -j $(THREADS)
+	signoff run $(CONFIG) --early $(GLOBAL_DEF) --out $(SIGNOFF_OUT)_early -j $(THREADS)
 
 # Floorplan and scan targets
-FLOORPLAN_CHECK_ARGS = --def $(GLOBAL_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST) \
+FLOORPLAN_CHECK_ARGS = --def $(GLOBAL_DEF) --config $(FLOW_CONFIG) --netlist $(SYNTH_NETLIST) \
     --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 
 check-floorplan: $(GLOBAL_DEF)
@@ -381,15 +421,37 @@ extra-drc-selftest:
 	    python3 scripts/drc_markers.py $(EXTRA_DRC)/selftest,$(EXTRA_DRC)/selftest/check.log)
 
 # Whole sign-off of the final layout, and its timing alone between layouts
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_2_2_DEF) $(SYNTH_NETLIST)
+# make signoff signs off the full part at both clocks and then the compact
+# part, whose pin order is release 3.0's.
+.PHONY: signoff-part layout-compact signoff-compact
+ifeq ($(PART),full)
+signoff: signoff-part
+	$(MAKE) --no-print-directory PART=compact signoff-part
+
+signoff-part: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_2_2_DEF) $(SYNTH_NETLIST)
 	signoff run $(CONFIG)
 	signoff run $(CONFIG_140)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory eco-correlation
 	$(MAKE) --no-print-directory handoff
 
+layout-compact signoff-compact: %-compact:
+	$(MAKE) --no-print-directory PART=compact $*
+else
+signoff: signoff-part
+
+signoff-part: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(RELEASE_3_0_DEF)
+	signoff run $(CONFIG)
+	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory eco-correlation
+	$(MAKE) --no-print-directory handoff
+
+$(RELEASE_3_0_DEF):
+	$(MAKE) --no-print-directory PART=full layout
+endif
+
 signoff-slack: $(FINAL_DEF)
-	signoff run $(CONFIG) --only slack,electrical,clocks --out build/signoff/slack
+	signoff run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)_slack
 
 # Testbench and design files
 bench signoff-ci:
@@ -431,8 +493,28 @@ rtl-equivalence-selftest: $(RELEASE_2_2_RTL)/done
 	    $(MAKE) --no-print-directory rtl-equivalence RTL_EQUIVALENCE_DIR=$(RTL_EQUIVALENCE_DIR) \
 	    RTL_FILES="$(addprefix $(RTL_SPOILED)/,$(RTL_FILES))" RTL_PROOF=$(RTL_SPOILED)/proof,$(RTL_SPOILED)/check.log)
 
-ci: rtl-equivalence rtl-equivalence-selftest signoff-ci signoff-ci-140 mutant-proofs ci-flow equivalence early \
+# CI runs both parts' flows side by side. The compact part's bench,
+# mutants and faults repeat cheju_mc_140's on the same RTL, bench and clock,
+# so they run in its whole sign-off only.
+.PHONY: ci-part signoff-design
+ci:
+	@mkdir -p build/compact
+	@$(MAKE) --no-print-directory PART=compact ci-part > build/compact/ci.log 2>&1 & compact=$$!; \
+	    $(MAKE) --no-print-directory ci-part; full=$$?; \
+	    wait $$compact; compact=$$?; \
+	    echo "== compact part"; cat build/compact/ci.log; \
+	    echo "ci: full part $$([ $$full -eq 0 ] && echo passed || echo failed), compact part $$([ $$compact -eq 0 ] && echo passed || echo failed)"; \
+	    test $$full -eq 0 -a $$compact -eq 0
+
+ifeq ($(PART),full)
+ci-part: rtl-equivalence rtl-equivalence-selftest signoff-ci signoff-ci-140 mutant-proofs ci-flow equivalence early \
     check-floorplan check-floorplan-selftest check-flow-selftest
+else
+ci-part: signoff-design ci-flow equivalence early check-floorplan check-floorplan-selftest
+endif
+
+signoff-design:
+	signoff run $(CONFIG) --only lock,design --out $(SIGNOFF_OUT)_design -j $(THREADS)
 
 # Proofs for the mutants that no port shows, and their run on spoiled inputs
 mutant-proofs:
@@ -442,7 +524,6 @@ mutant-proofs-selftest:
 	sh tb/formal/mutant_proofs.sh selftest
 
 # Hand-off views of the final layout
-HANDOFF := build/handoff
 check-scan check-spares: $(HANDOFF)/cheju_mc_scan.txt
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
@@ -453,12 +534,35 @@ POWER_REPORTS := $(POWER_DIR)/idle_power.rpt $(POWER_DIR)/full_load_power.rpt
 POWER_REPORTS_140 := $(POWER_DIR_140)/idle_power.rpt $(POWER_DIR_140)/full_load_power.rpt
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(mode)_$(corner).lib))
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),cheju_mc_$(corner).spef)
+# The full part hands off both clocks, the compact part 7.142 ns alone, with
+# the pin places of its own outline.
+ifeq ($(PART),full)
 HANDOFF_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),cheju_mc_$(mode).sdc)
+HANDOFF_PART_FILES := $(HANDOFF_MODE_SDCS) idle_power_140.rpt full_load_power_140.rpt
+HANDOFF_CLOCKS := cheju_mc $(CORE_PERIOD) cheju_mc_140 7.142
+define handoff_notes
+	   echo "constraints: cheju_mc_func.sdc and cheju_mc_shift.sdc as resolved on this layout, from cheju_mc.sdc (6.0 ns)"; \
+	   echo "constraints: cheju_mc_140_func.sdc and cheju_mc_140_shift.sdc from cheju_mc_140.sdc (7.142 ns)"; \
+	   echo "power: idle_power.rpt and full_load_power.rpt at 6.0 ns, the _140 reports at 7.142 ns";
+endef
+else
+HANDOFF_MODE_SDCS :=
+HANDOFF_PART_FILES := cheju_mc_pins.txt
+HANDOFF_CLOCKS := cheju_mc_140 7.142
+define handoff_notes
+	   echo "part: compact, laid out and signed off at 7.142 ns"; \
+	   echo "constraints: cheju_mc_140_func.sdc and cheju_mc_140_shift.sdc as resolved on this layout, from cheju_mc_140.sdc (7.142 ns), which sources cheju_mc.sdc"; \
+	   echo "power: idle_power.rpt and full_load_power.rpt at 7.142 ns"; \
+	   echo "pins: cheju_mc_pins.txt";
+endef
+endif
+
 HANDOFF_MODE_SDCS_140 := $(foreach mode,$(HANDOFF_MODES),cheju_mc_140_$(mode).sdc)
 HANDOFF_FILES := cheju_mc.gds cheju_mc.lef $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
                  cheju_mc.v cheju_mc_nofill.v cheju_mc_synth.v cheju_mc_scan.txt cheju_mc_spares.txt \
-                 cheju_mc.sdc $(HANDOFF_MODE_SDCS) idle_power.rpt full_load_power.rpt \
-                 cheju_mc_140.sdc $(HANDOFF_MODE_SDCS_140) idle_power_140.rpt full_load_power_140.rpt
+                 cheju_mc.sdc $(HANDOFF_PART_FILES) idle_power.rpt full_load_power.rpt \
+                 cheju_mc_140.sdc $(HANDOFF_MODE_SDCS_140)
+
 HANDOFF_ENV = env HANDOFF_DB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
               PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -491,7 +595,7 @@ $(HANDOFF)/cheju_mc_synth.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/cheju_mc.sdc: $(SDC)
+$(HANDOFF)/cheju_mc.sdc: constraints/cheju_mc.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -542,10 +646,13 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_MODE_SDCS_140)): $(HANDOFF)/cheju_mc_140_%.sdc
 # model, so the models are timed from a copy of the constraints without it.
 HANDOFF_SDC := $(HANDOFF_WORK)/cheju_mc_model.sdc
 
-$(HANDOFF_SDC): $(SDC)
+# The 7.142 ns file sets the period and sources the base file, which the copy
+# takes in whole.
+$(HANDOFF_SDC): $(SDC) constraints/cheju_mc.sdc
 	@mkdir -p $(@D)
 	{ echo "# Written by make from $(SDC), without its set_driving_cell lines"; \
-	  grep -v set_driving_cell $<; } > $@
+	  sed -n 's/^set core_period_func .*/&/p' $(SDC); \
+	  grep -v set_driving_cell constraints/cheju_mc.sdc; } > $@
 
 # Each corner and mode gets a session of its own. With several corners
 # loaded, the fast model would get the slow clock-to-output and hide hold
@@ -573,7 +680,7 @@ handoff_checks = \
 	    liberty) env HANDOFF_LEF=$(1)/cheju_mc.lef \
 	             HANDOFF_MODELS="$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode) $(corner) $(1)/cheju_mc_$(mode)_$(corner).lib))" \
 	             $(HANDOFF_STA) scripts/check_handoff_liberty.tcl;; \
-	    netlist) env HANDOFF_DIR=$(1) HANDOFF_LIBERTY="$(call corner_liberty,typ)" HANDOFF_CLOCKS="cheju_mc $(CORE_PERIOD) cheju_mc_140 7.142" \
+	    netlist) env HANDOFF_DIR=$(1) HANDOFF_LIBERTY="$(call corner_liberty,typ)" HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)" \
 	             HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
 	             $(HANDOFF_STA) scripts/check_handoff_netlist.tcl;; \
 	    esac > $(2)/check_$$check.log 2>&1; status=$$?; \
@@ -590,9 +697,7 @@ $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_CHECK_S
 	@{ echo "Cheju-MC hand-off views"; \
 	   echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
 	   echo "layout $(FINAL_ODB)"; \
-	   echo "constraints: cheju_mc_func.sdc and cheju_mc_shift.sdc as resolved on this layout, from cheju_mc.sdc (6.0 ns)"; \
-	   echo "constraints: cheju_mc_140_func.sdc and cheju_mc_140_shift.sdc from cheju_mc_140.sdc (7.142 ns)"; \
-	   echo "power: idle_power.rpt and full_load_power.rpt at 6.0 ns, the _140 reports at 7.142 ns"; \
+	$(handoff_notes) \
 	   echo; \
 	   cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $@
 	cat $@
@@ -600,7 +705,9 @@ $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_CHECK_S
 # The view checks must fail on each spoiled view. A case spoils one view in a
 # folder whose other views link to the real ones.
 HANDOFF_SPOILED := $(HANDOFF_WORK)/selftest
-HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_*.case))
+# Cases that spoil a view which this part does not hand off are left out.
+HANDOFF_CASES := $(sort $(foreach case,$(wildcard tests/cases/handoff_*.case),\
+                   $(if $(filter $(call case_file,$(case)),$(HANDOFF_FILES)),$(case))))
 
 # Each case of $(1) spoils one view of $(HANDOFF) into folder $(2), after the
 # commands $(3), and the check $(4) must then fail with the case's line. $(5)
@@ -635,6 +742,10 @@ handoff-selftest: $(HANDOFF)/MANIFEST handoff-chip-selftest
 handoff-pins:
 	@test -s $(FINAL_DEF) || { echo "no final DEF $(FINAL_DEF)"; exit 1; }
 	@tclsh flow/handoff_pin_table.tcl $(FINAL_DEF)
+
+$(HANDOFF)/cheju_mc_pins.txt: $(FINAL_DEF) flow/handoff_pin_table.tcl
+	@mkdir -p $(@D)
+	tclsh flow/handoff_pin_table.tcl $(FINAL_DEF) > $@
 
 # Hand-off abstract routed in a test die
 # CHIP_DIE gives the die, the block's place, the die pins and the nets across

@@ -88,6 +88,9 @@ export CONSTRAINTS = $(SDC_FILE)
 # Hold into the SRAMs needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+# The ECO stage times hold on extracted parasitics and may keep a smaller
+# margin (ns).
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

@@ -78,9 +78,9 @@ report_misses before $before
 
 # Routing takes some of the hold margin that the repair after the tree left
 # (0.100 ns placed, 0.046 ns extracted into the SRAM address pins), so hold is
-# repaired here again up to the flow's margin, not only up to zero.
+# repaired here again up to ECO_HOLD_MARGIN, not only up to zero.
 set block [ord::get_db_block]
-if {[dict get $before setup] >= 0.0 && [dict get $before hold] >= $::env(HOLD_SLACK_MARGIN) &&
+if {[dict get $before setup] >= 0.0 && [dict get $before hold] >= $::env(ECO_HOLD_MARGIN) &&
     [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0} {
     puts "ECO: nothing to repair"
 } else {
@@ -98,7 +98,7 @@ if {[dict get $before setup] >= 0.0 && [dict get $before hold] >= $::env(HOLD_SL
     global_route -start_incremental
 
     repair_design
-    repair_timing -setup -hold -setup_margin 0.04 -hold_margin $::env(HOLD_SLACK_MARGIN)
+    repair_timing -setup -hold -setup_margin 0.04 -hold_margin $::env(ECO_HOLD_MARGIN)
 
     # Decaps near new and resized cells make room for them.
     set micron [$block getDbUnitsPerMicron]

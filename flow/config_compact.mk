@@ -1,0 +1,28 @@
+# Layout settings for the compact part of cheju_mc at 7.142 ns, over the full
+# part's settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/cheju_mc_140.sdc
+
+# Floorplan
+# A die of at most 2,145,000 um2 at 3:2 with the 20 um supply margin gives a
+# core of 3,654 sites by 304 rows, which leaves a spine of 348 um between the
+# SRAM columns (doc/plan.rst, Compact part).
+export DIE_AREA = 0 0 1794.24 1194.48
+export CORE_AREA = 20.16 22.68 1774.08 1171.8
+# The channels between each SRAM pair are 100 um, with a 70 um lane in the
+# middle that placement leaves to the tap data running to the spine.
+export SRAM_CHANNEL = 100.0
+export SRAM_CHANNEL_LANE = 70.0
+export FLOORPLAN_UTILIZATION = 58 64
+export FINAL_UTILIZATION = 58 75
+
+# Clock tree and ECO
+# The ECO stage keeps 0.05 ns of hold on extracted parasitics, which track the
+# sign-off's.
+export ECO_HOLD_MARGIN = 0.05
+
+# Pins and spares of this outline
+export PIN_PLACES = $(FLOW_DIR)/pins_compact.tcl
+export SPARE_SITES = $(FLOW_DIR)/spare_sites_compact.tcl

@@ -1,0 +1,104 @@
+# Cheju-MC compact part, flat macro on IHP SG13G2: the specification's limits at its 140 MHz clock.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Ceiling: twice the planned 31,000 standard cells.
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+# Signals on Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 is the chip's.
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+
+# Clocks, by mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
+# Port budgets in functional mode, ready included
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "node_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Scan shift at 25 MHz: every port, scan and ring included
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Sustained workload: 128 top quads at 1.1 pixels per cycle or better
+[[goal]]
+figure = "bench_pixels_per_kilocycle"
+min = 1100
+
+# The outline at 54% starting utilization is the full part's. This part's outline
+# is its own, and its configuration sets the goal on die_area_um2.
