@@ -403,7 +403,7 @@ decap-after-route: $(RELEASE_1_1_DEF)
 # The kit's whole rule set, extra rules included, which the sign-off leaves
 # out at this size. It runs once on the release layout, for over an hour,
 # and density is left to the chip's fill.
-EXTRA_DRC := build/extra_drc
+EXTRA_DRC := $(patsubst %/flow,%,$(BUILD))/extra_drc
 
 .PHONY: extra-drc
 extra-drc: $(FINAL_GDS)
