@@ -500,3 +500,76 @@ build, configurations and bench. These rows use the same columns.
      - ``make ci``; the frozen check against release 2.2's rebuilt DEF;
        ``make rtl-equivalence`` and its self-test
 
+
+Review of the compact part's plan
+---------------------------------
+
+The plan for release 3.1, the same RTL in a die of at most 2,145,000 um2
+laid out for 7.142 ns only (``plan.rst``, Compact part), was worked through
+against release 3.0's flow settings, macro, pin, spare and grid scripts,
+sign-off configurations and run records. These rows use the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - row
+     - case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The compact part's cells and SRAMs fill about 61% of its core at the
+       floorplan, while the floorplan check and the utilization check allow
+       49 to 56% and compare the die with the full part's ``DIE_AREA``.
+     - serious
+     - Each part's flow configuration gives its bands
+       (``FLOORPLAN_UTILIZATION``, ``FINAL_UTILIZATION``), channel, halo
+       and die, and both checks read them, includes followed, failing on a
+       missing setting. The compact part's bands are 58 to 64% and 58 to
+       75%.
+     - ``make PART=compact check-floorplan`` and its self-test (compact die
+       grown, core shrunk, band missing); ``make PART=compact
+       check-utilization`` and its self-test
+   * - C2
+     - The full part's pin places and spare sites are fixed places of its
+       outline: its north pins lie above the new die, scaling them puts 122
+       of 132 over the SRAM columns, and nine spare sites fall outside the
+       core or on the moved SRAMs.
+     - serious
+     - ``scripts/compact_pins.py`` writes ``flow/pins_compact.tcl`` from
+       release 3.0's final DEF, each edge's pins in their order, mapped from
+       the full part's spine and band into the compact part's and pushed
+       apart to the pin pitch. ``flow/spare_sites_compact.tcl`` comes from
+       the compact part's routed trial. Release 3.0's files are unchanged.
+     - the frozen ``pin_order`` check against release 3.0's final DEF; the
+       floorplan check's pin sides; ``make PART=compact check-spares``
+   * - C3
+     - 55 of the 324 supply feed points of the full part lie outside the
+       compact die, among them the VSS strap row at y = 1,200 um.
+     - serious
+     - ``signoff/cheju_mc_compact.supply.toml`` is written by
+       ``scripts/supply_sources.py`` from the compact part's routed trial
+       for six straps of each net at a 190 um pitch (VDD from y = 100 um,
+       VSS from y = 195 um), the strap plan of ``integration.rst``.
+     - the IR check of the compact sign-off, worse rail against 3%
+   * - C4
+     - CI, the early sign-off, the equivalence proof and the floorplan check
+       read one build folder with release 3.0's settings and constraints.
+     - minor
+     - ``PART=compact`` gives every target the compact part's flow
+       configuration, design file, sign-off configuration, constraints and
+       build folder. ``make ci`` runs both parts' flows side by side; the
+       compact part's bench, mutants and faults run in its whole sign-off.
+     - ``make ci`` from a clean clone; release 3.0's final DEF still
+       ``238a4915...``
+   * - C5
+     - A power goal of 70.0 mW left 36.51 mW for the cells, below release
+       1.3's 36.79 mW with cells already sized for 7.142 ns.
+     - minor
+     - The goal is 71.0 mW. The breakdown of the first routed trial
+       (71.08 mW, 71.37 mW with spares) names the savings that reach it:
+       a clock tree with buffers up to 300 um apart (0.8 mW) and an ECO
+       hold margin of 0.05 ns (0.2 mW).
+     - ``runs/r42_compact_power.rst``; the power check of the compact
+       sign-off

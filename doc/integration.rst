@@ -9,7 +9,69 @@ eight 256x32 two-port SRAMs and takes its settings over a serial ring on
 1,303.815 um (2,523,697 um2), and the core inside it 1,895.0 by 1,258.7 um.
 The ports and the settings ring are specified in ``interface.rst``, and the
 floorplan, clocking and budgets in ``plan.rst``. These notes collect what the
-chip needs beyond the views themselves.
+chip needs beyond the views themselves. A chip at 140 MHz that can take a
+smaller outline takes the compact part, release 3.1, described next. The
+rest of these notes hold for both parts where the compact section does not
+say otherwise.
+
+Compact part (release 3.1) against release 3.0
+----------------------------------------------
+
+The compact part is release 3.0's RTL in a die of 1,794.24 by 1,194.48 um
+(2,143,184 um2, 85% of release 3.0's), laid out and signed off at 7.142 ns
+only (``signoff/cheju_mc_compact.toml``). Its views come from ``make
+PART=compact handoff`` in ``build/compact/handoff``.
+
+* Unchanged: the function, the ports, the order of the pins along each edge
+  and their layers and shapes, the port budgets, the resets, the ring
+  register map, the scan ports and the 7.142 ns constraints
+  (``cheju_mc_140_func.sdc``, ``cheju_mc_140_shift.sdc``). The timing
+  budgets are those of release 3.0 at 7.142 ns.
+* New: the outline, the core (1,753.92 by 1,149.12 um from (20.16, 22.68)),
+  the pin places, the SRAM places, the supply pins' places, the chip's
+  strap plan, every mask and every view. There is no 6.0 ns view.
+
+The pins keep their edges and order and are packed into the compact part's
+spine and band (``cheju_mc_pins.txt`` in the hand-off lists every pin with
+its place):
+
+====== ===== ======= ======================== =========
+edge   pins  layer   span, um                 pitch, um
+====== ===== ======= ======================== =========
+north  132   Metal2  x = 743.52 to 1,050.72   0.96 min
+south  28    Metal2  x = 743.52 to 1,050.72   0.96 min
+west   66    Metal3  y = 420.42 to 674.10     0.84 min
+east   57    Metal3  y = 536.34 to 755.58     0.84 min
+====== ===== ======= ======================== =========
+
+The supply pins are the TopMetal1 straps of release 3.0's grid on the
+smaller core, 25 for each net: VDD at x = 7.66, 71.56 + 75.6k (k = 0 to 22)
+and 1,786.58 um, VSS at x = 14.66, 33.76 + 75.6k and 1,779.58 um. The chip
+crosses them with six TopMetal2 straps of each net, 10 um wide at a 190 um
+pitch, and puts TopVia2 arrays at every crossing with a pin of its own net:
+
+============ =========== ========= ==================================================
+net          width       pitch     strap centres (y, from the block's origin)
+============ =========== ========= ==================================================
+VDD          10 um       190 um    100, 290, 480, 670, 860, 1,050 um
+VSS          10 um       190 um    195, 385, 575, 765, 955, 1,145 um
+============ =========== ========= ==================================================
+
+The sign-off analyses the block's own drop from exactly these 150 crossings
+of each net (``signoff/cheju_mc_compact.supply.toml``, written by
+``scripts/supply_sources.py`` from the compact part's routed layout): 1.26
+mV, 0.105% of the supply on each rail. The compact part draws 70.52 mW on
+the sustained workload at 7.142 ns (33.49 mW of it in the SRAMs), 59 mA
+from 1.2 V, so the six straps of each net drop less than release 3.0's
+along their shorter length, and the chip keeps about 2.5% of the 3%.
+
+Its standard cells draw 2.0% of their workload power at idle and in
+mid-frame idle (``idle_power.rpt``, ``full_load_power.rpt``). The scan
+chains keep their ports and lengths (691 or 692 flops, ring chain 125), in
+an order of their own (``cheju_mc_scan.txt``). 25 spare clusters (450
+cells, ``cheju_mc_spares.txt``) reach every cell within 280 um, and none is
+used. Every input has its antenna diode, and the test die of ``make
+PART=compact handoff-chip`` routes every pin with no antenna fault.
 
 Release 3.0 against release 2.2
 -------------------------------

@@ -7,9 +7,10 @@ splits the quad into leaves of 16, 8 or 4 pixels where the motion is uneven,
 forms a bilinear vector for each output pixel, and blends quarter-pel samples
 fetched from two reference windows, one of the previous frame and one of the
 next. It is one flat macro, ``cheju_mc``, on IHP SG13G2 with eight 256x32
-two-port SRAMs and about 31,000 standard cells, in two speed grades of the
-same function, pins and outline: 166.7 MHz (release 2.0) and 140 MHz
-(release 1.3).
+two-port SRAMs and about 31,000 standard cells. The full part (release 3.0)
+has the specification's outline and signs off at 166.7 MHz and at 140 MHz.
+The compact part (release 3.1) is the same function and pin order in a die
+15% smaller, at 140 MHz only (Compact part).
 
 Every number that the RTL, the reference model, the testbench and the layout
 need is given here. What is seen at the ports and through the settings ring is
@@ -846,3 +847,88 @@ the sign-off. Setup is then repaired with a margin of 0.04 ns, the largest
 difference that these settings left on release 2.0's endpoints (0.034 ns)
 rounded up. ``make eco-correlation`` compares the ECO stage's extraction
 with the sign-off's on each new layout and fails beyond that margin.
+
+Compact part
+------------
+
+The compact part (release 3.1) is the same RTL, bench and function in a
+smaller die, laid out and signed off at 7.142 ns only. Release 3.0 keeps the
+specification's outline at a 54% start and signs off at both clocks. The
+compact part's outline is set by its own area goal instead, a die of at most
+2,145,000 um2, 85% of release 3.0's 2,523,697 um2. Its flow settings are
+``flow/config_compact.mk``, which takes release 3.0's and changes the items
+below, and every make target runs on it with ``PART=compact``.
+
+=============================== ===================== =====================
+item                            release 3.0           compact part
+=============================== ===================== =====================
+die, um                         1,935.6 x 1,303.8     1,794.24 x 1,194.48
+die area, um2                   2,523,697             2,143,184
+core, um                        1,895.0 x 1,258.7     1,753.92 x 1,149.12
+core, sites x rows              3,948 x 333           3,654 x 304
+spine between SRAM columns, um  489                   348
+channel between a pair, um      66 (60 set)           104 (100 set)
+logic band between windows, um  581                   393
+utilization at the floorplan    51.6%                 60.9%
+=============================== ===================== =====================
+
+The die is the largest 3:2 rectangle on the row and site grid that keeps the
+20 um supply margin and stays under the goal: 304 rows of 3.78 um and 3,654
+sites of 0.48 um give a core of 1,753.92 by 1,149.12 um and a die of
+1,794.24 by 1,194.48 um. The two SRAM columns take 2 x 702.83 um, which
+leaves a spine of 348 um, 308 um between the halos.
+
+The topology is release 3.0's: previous window north, next window south,
+word parity 0 west and 1 east, each pair facing its channel of address and
+tap registers, no SRAM rotated, and the issue loop inside the logic band.
+What changes is the channel. In the first trial with release 3.0's 60 um
+channels, the filters filled the narrower spine and spilled into the east
+channels' mouths, where the tap data of both SRAMs of a pair also run
+toward the spine. Global routing ended 1,221 tracks over its adjusted
+capacity on 680 edges, nearly all horizontal and all at the four channel
+mouths. At the worst column the channel offered 185 horizontal tracks in
+72 um (2.57 per um on Metal3 and Metal5 after the router's reserve) and the
+wires wanted 262, so the channel needs about 262 / 2.57 = 102 um. We set
+100 um. A wider channel alone drew the node FIFO's registers into the west
+channels, and their wires then crossed the SRAMs, which leave no vertical
+tracks, along the die's west edge. So the middle 70 um of each channel is a
+soft placement blockage, a lane that placement leaves to the router, and
+15 um (four rows) stay open next to each pin edge: the first row holds the
+32 tap registers of the SRAM in front of their read pins, and the other
+three the address registers and their hold buffers. The halos stay at
+20 um. The band loses the 80 um that the channels gain and keeps 393 um
+between the windows, enough for the node FIFO, the subdivider, leaf setup,
+the interpolator, blend and pixel output, and no trial showed congestion in
+it. ``runs/r41_compact_floorplan.rst`` has the five trials at global route.
+
+The pins keep release 3.0's edges and their order along each edge.
+``scripts/compact_pins.py`` reads release 3.0's final DEF, maps the north
+and south pins from the full spine (743 to 1,192 um) into the compact spine
+(743 to 1,051 um), and the west and east pins from the full band into the
+compact band (420 to 774 um), each by a linear map, and pushes them apart to
+the pin pitch on their track grid (0.96 um on Metal2, 0.84 um on Metal3).
+The 132 north pins then take 307 um of the spine and never lie over an SRAM
+column. The fill registers' region under the fill pins follows the pins.
+
+The grid is the plan's, with the same straps in the smaller core, and the
+chip's strap plan shrinks to six straps of each net at a 190 um pitch
+(``integration.rst``). The spare sites come from the compact part's routed
+trial by ``scripts/spare_sites.py``, 25 clusters with every place in the
+rows within 260 um (x + y). The clock tree keeps the main gate at the
+``clk_core`` pin, a gate at each SRAM port and the 0.45 ns tap offset,
+because at 7.142 ns the read leaves only about 0.85 ns for the wire and the
+skew without it, and the eight delay cells draw 0.04 mW. The tree places
+its buffers up to 300 um apart instead of 150 um, which took it from 21 to
+29 levels down to 14 to 19 and saved 0.8 mW of the tree's power. The ECO
+stage keeps a hold margin of 0.05 ns instead of 0.1 ns, since it times hold
+on extracted parasitics.
+
+The power goal is 71.0 mW. The SRAMs take 33.49 mW at 7.142 ns whatever
+the layout, which leaves 37.5 mW for the cells, against 36.79 mW in release
+1.3 and 38.45 mW in release 3.0 at the same clock. The first routed trial
+drew 37.59 mW of cells (37.88 mW with its spares), and the two settings
+above bring the compact layout to 37.03 mW (``runs/r42_compact_power.rst``).
+
+The floorplan check and the utilization check read each part's bands from
+its flow settings: 58 to 64% at the floorplan and 58 to 75% at the end for
+the compact part.

@@ -63,3 +63,35 @@ cheju_mc_140,setup_slack_ns,1.20576
 cheju_mc_140,synth_cells,23276
 cheju_mc_140,timed_endpoints,31708
 cheju_mc_140,wire_length_um,1.95153e+06
+cheju_mc_compact,bench_between_frames_end_ns,39038
+cheju_mc_compact,bench_between_frames_start_ns,17612
+cheju_mc_compact,bench_busy_end_ns,104245
+cheju_mc_compact,bench_busy_start_ns,14198
+cheju_mc_compact,bench_clamped_bottom,1143
+cheju_mc_compact,bench_clamped_left,642
+cheju_mc_compact,bench_clamped_pixels,8816
+cheju_mc_compact,bench_clamped_right,552
+cheju_mc_compact,bench_clamped_top,977
+cheju_mc_compact,bench_conflicts,88
+cheju_mc_compact,bench_cycles,17563
+cheju_mc_compact,bench_idle_end_ns,158217
+cheju_mc_compact,bench_idle_start_ns,129649
+cheju_mc_compact,bench_leaves16,95
+cheju_mc_compact,bench_leaves4,268
+cheju_mc_compact,bench_leaves8,65
+cheju_mc_compact,bench_pixels_per_kilocycle,1865
+cheju_mc_compact,bench_saturated_vectors,0
+cheju_mc_compact,bench_split_quads,33
+cheju_mc_compact,cell_area_um2,623101
+cheju_mc_compact,core_area_um2,2.01546e+06
+cheju_mc_compact,die_area_um2,2.14318e+06
+cheju_mc_compact,excepted_endpoints,7264
+cheju_mc_compact,exceptions,10
+cheju_mc_compact,hold_slack_ns,0.090195
+cheju_mc_compact,max_delays_ns,47.142
+cheju_mc_compact,period_ns,7.142
+cheju_mc_compact,power_mw,70.5207
+cheju_mc_compact,setup_slack_ns,0.79088
+cheju_mc_compact,synth_cells,23179
+cheju_mc_compact,timed_endpoints,31708
+cheju_mc_compact,wire_length_um,1.91517e+06
