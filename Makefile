@@ -276,8 +276,9 @@ eco-correlation: flow/rc_compare.tcl scripts/rc_compare.py
 	    || { tail -5 $(CORRELATION_DIR)/compare.log; exit 1; }
 	@tail -1 $(CORRELATION_DIR)/compare.log
 
-# A SPEF cut short must stop both the timer script and the table, and a
-# margin of 1 ps must fail the comparison.
+# A SPEF cut short must stop both the timer script and the table. With the
+# two extractions swapped, the sign-off's reads the endpoints near the worst
+# better than the ECO stage's, so the comparison must fail at the margin.
 eco-correlation-selftest: eco-correlation
 	@mkdir -p $(CORRELATION_DIR)/selftest
 	head -n $$(( $$(wc -l < $(ECO_SPEF)) / 2 )) $(ECO_SPEF) > $(CORRELATION_DIR)/selftest/cut.spef
@@ -289,8 +290,8 @@ eco-correlation-selftest: eco-correlation
 	        --step eco $(CORRELATION_DIR)/selftest/cut.spef $(CORRELATION_DIR)/eco.stages.tsv $(CORRELATION_DIR)/eco.endpoints.tsv \
 	        $(call correlation_steps,signoff),$(CORRELATION_DIR)/selftest/table.log)
 	$(call expect_failure,correlation_margin,FAIL rc compare: .* beyond the margin,\
-	    python3 scripts/rc_compare.py --out $(CORRELATION_DIR)/selftest --margin 0.001 \
-	        $(call correlation_steps,eco signoff),$(CORRELATION_DIR)/selftest/margin.log)
+	    python3 scripts/rc_compare.py --out $(CORRELATION_DIR)/selftest --margin $(ECO_REPAIR_MARGIN) \
+	        $(call correlation_steps,signoff eco),$(CORRELATION_DIR)/selftest/margin.log)
 
 # Flow checks through global placement
 ci-flow: $(RESULTS)/3_3_place_gp.odb
