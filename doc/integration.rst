@@ -308,6 +308,12 @@ file                       content                                      built by
 ``*_power_140.rpt``        the same two at 7.142 ns                     ``make check-power-idle-140``
 ========================== ============================================ ==========================
 
+``make PART=compact handoff`` writes the compact part's views into
+``build/compact/handoff/`` with the same names, at 7.142 ns only: no
+``cheju_mc_func.sdc``, ``cheju_mc_shift.sdc`` or ``_140`` power reports,
+``idle_power.rpt`` and ``full_load_power.rpt`` at 7.142 ns, and
+``cheju_mc_pins.txt``, the places of the signal pins along each edge.
+
 After the layout and its power check, ``make handoff`` takes under a minute
 with four threads, and the power check before it about four minutes. ``make handoff-selftest`` spoils one view at a time
 (the cases ``tests/cases/handoff_*.case``) and shows that the read-back checks
