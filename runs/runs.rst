@@ -49,6 +49,8 @@ r40_signoff           new layout, 2 clocks  sign-off       +0.064  0      +0.128
 r41_compact_floorplan compact channels      global route   +1.025  0      +0.100  0        n/a   615,573   5 floorplans, 100 um, lane
 r42_compact_power     compact power budget  sign-off power n/a     n/a    n/a     n/a      n/a   n/a       71.37 to 70.52 mW, tree, hold
 r43_compact_signoff   compact part          sign-off       +0.791  0      +0.090  0        0     623,100   SIGNOFF PASS at 7.142 ns
+r44_compact_drc       extra DRC rules       DRC, extra     +0.791  0      +0.090  0        6     623,100   M2.c1 inside the kit's SRAM
+r45_release           releases 3.1 and 3.0  release        +0.791  0      +0.090  0        0     623,100   SIGNOFF PASS, clean checkout
 ===================== ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock

@@ -7,138 +7,152 @@ and blends quarter-pel samples from a previous-frame and a next-frame reference
 window. It is one flat macro, `cheju_mc`, on IHP SG13G2 with eight 256x32
 two-port SRAMs and about 31,000 standard cells.
 
-This is release 3.0, commit `5ac0930`, the release for new chips at either
-clock: one layout, netlist and GDS signed off at 6.0 ns (166.7 MHz,
-`signoff/cheju_mc.toml`) and at the specification's 7.142 ns (140 MHz,
-`signoff/cheju_mc_140.toml`). It is laid out anew inside release 2.2's pins,
-pin order and outline, with release 2.2's function in the RTL: every frame
-runs on the copy of the settings that allowed its start (review row T5),
-which release 2.2 made in metal only and release 1.3 lacks. `make
-rtl-equivalence` proves the RTL equal to release 2.2's patched RTL. Every
-input now has an antenna diode next to its pin (review row T6), and the ECO
-stage repairs on an extraction that matches the sign-off's (review row T3).
+This repository releases two parts of one design, the same RTL and function:
 
-The whole sign-off of both configurations (`signoff run
-signoff/cheju_mc.toml --record` and `signoff run signoff/cheju_mc_140.toml
---record`) gave SIGNOFF PASS in both modes at the slow, typical and fast
-corners, with the goals of 6.0 ns and 88 mW, and of 7.142 ns and 74 mW
-(`runs/r40_signoff.rst`). From a clean checkout of `5ac0930` with an empty HOME, `make signoff` passed in 69.5 minutes (final DEF byte for byte the same), and `signoff run signoff/cheju_mc.toml --release` and `signoff run signoff/cheju_mc_140.toml --release` each gave SIGNOFF PASS, 32 checks, nothing open. `.ci/run` passed on a clean clone of `5ac0930` in 18.7 minutes.
+- **Release 3.1, the compact part** (`PART=compact`): the part for new chips
+  at 140 MHz that take its outline. A die of 1,794.24 x 1,194.48 um
+  (2,143,184 um2, 85% of release 3.0's), laid out and signed off at the
+  specification's 7.142 ns only (`signoff/cheju_mc_compact.toml`), with
+  release 3.0's pin order. Its figures come from `r43_compact_signoff` on
+  commit `d762a73` (final DEF `d53aae2b...`); the release commit is
+  `01f9639`, which builds the same DEF.
+- **Release 3.0, the full part**: the specification's outline (1,935.6 x
+  1,303.8 um), one layout signed off at 6.0 ns (166.7 MHz,
+  `signoff/cheju_mc.toml`) and at 7.142 ns (`signoff/cheju_mc_140.toml`), for
+  chips at either clock or on release 2.2's or 1.3's outline. This checkout's
+  `make layout` rebuilds release 3.0's final DEF byte for byte
+  (`238a4915...`); its figures come from `r40_signoff` on commit `0025c17`.
 
-![Routed layout of release 3.0, the input diodes in red and the spare clusters in green](runs/r40_signoff/layout.png)
+From a clean checkout of `01f9639` with an empty HOME, `make signoff` passed
+in 58.7 minutes: release 3.0's final DEF and release 3.1's (`d53aae2b...`)
+byte for byte as recorded, the three whole sign-offs with their records,
+both parts' own checks, extraction comparisons and hand-offs. Then `signoff
+run signoff/cheju_mc_compact.toml --release`, `signoff run
+signoff/cheju_mc.toml --release` and `signoff run signoff/cheju_mc_140.toml
+--release` each gave SIGNOFF PASS with nothing open (`runs/r45_release.rst`).
+`.ci/run` passed on a clean clone of `2ca5852` in 17.3 minutes. The commits
+after `01f9639` change documents and records only.
+
+![Routed layout of release 3.1, the compact part, with the input diodes in red and the spare clusters in green](runs/r43_compact_signoff/layout.png)
 
 ## Targets and results
 
-| target | specification | 6.0 ns (`cheju_mc`) | 7.142 ns (`cheju_mc_140`) | run |
-|---|---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) with 5% OCV | period goal, setup uncertainty 0.21 ns | setup WNS +0.064 ns | setup WNS +1.206 ns | r40_signoff |
-| hold, fast and slow corners | uncertainty 0.05 ns, slack 0 or better | +0.128 ns | +0.128 ns | r40_signoff |
-| ring clock | 40 ns, uncertainty 1.0 ns | met in `func` and `shift` | met | r40_signoff |
-| modes | functional and scan shift at 25 MHz | both at three corners | both at three corners | r40_signoff |
-| port budgets | fill 3.9 ns, node 2.9 ns, pixel 3.2 ns, ring 16 ns | met | met | r40_signoff |
-| workload power | goal `power_mw`: 88 mW at 6.0 ns, 74 mW at 7.142 ns | 85.61 mW | 71.94 mW | r40_signoff |
-| idle power | at most 15% of the workload's standard-cell power | 2.3% | 2.4% | `make check-power-idle`, `make check-power-idle-140` |
-| throughput, 128-quad workload | 1,100 pixels per kilocycle | 1,865 (17,563 cycles) | 1,865 | r40_signoff |
-| pins, pin order, outline | release 2.2's | 0 changes | 0 changes | frozen check in r40_signoff |
-| function | release 2.2's patched RTL | proved equal | | `make rtl-equivalence` |
-| frame-start rule (review T5) | every frame runs on the copy that allowed its start | 160 races of release 2.2 and 152 new cases pass; 27 of the 120 new selections fail on release 2.1's RTL | all runs pass | r39_bench |
-| antenna diodes (review T6) | one at every input | 214 of 214, within 31 um of their pins; test die 0 antenna faults | | `make handoff-chip`, r40_signoff |
-| ECO extraction (review T3) | within the 0.04 ns repair margin of the sign-off's | 0.017 ns at most near the worst | | `make eco-correlation`, r40_signoff |
-| spare cells | every cell within 280 um of a cluster | 558 in 31 clusters, none used | | `make check-spares` |
-| clock-tree taps | 0.45 +/- 0.15 ns after their `B_CLK` | 0.473 to 0.534 ns | | `make check-clock-tree` |
-| static IR drop | 3% per rail | 0.132% (1.58 mV) on the worse rail | the same | r40_signoff |
-| DRC, LVS, antennas | clean, no waiver | 0 markers (main rules), LVS clean, no antenna fault | the same | r40_signoff |
-| kit's extra DRC rules | run once | 6 markers of M2.c1, all inside the kit's SRAM row decoder | | `make extra-drc`, r40_signoff |
-| bench on RTL and netlists | every run passes | 12 of 12 on RTL, synthesized and routed netlists | 12 of 12 | r40_signoff |
-| mutants | 26 of 30, 14 of 20 control (locked); 28 of 30 asked | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 | r40_signoff, `make mutant-proofs` |
-| planted review faults | each caught | 14 of 14 | 14 of 14 | r40_signoff |
-| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | r40_signoff |
-| scan shift | every chain flushes | 9 of 9 (691 or 692 flops, ring chain 125) | | `make check-scan` |
-| reset | no control output unknown | none unknown | | `make check-reset-x` |
+| target | specification | 3.1 compact, 7.142 ns | 3.0 at 6.0 ns (`cheju_mc`) | 3.0 at 7.142 ns (`cheju_mc_140`) | run |
+|---|---|---|---|---|---|
+| core clock, slow corner (1.08 V, 125 C) with 5% OCV | period goal, setup uncertainty 0.21 ns | setup WNS +0.791 ns | +0.064 ns | +1.206 ns | r43_compact_signoff, r40_signoff |
+| hold, fast and slow corners | uncertainty 0.05 ns, slack 0 or better | +0.090 ns | +0.128 ns | +0.128 ns | r43, r40 |
+| ring clock | 40 ns, uncertainty 1.0 ns | met in `func` and `shift` | met | met | r43, r40 |
+| modes | functional and scan shift at 25 MHz | both at three corners | both | both | r43, r40 |
+| port budgets | fill 3.9 ns, node 2.9 ns, pixel 3.2 ns, ring 16 ns | met | met | met | r43, r40 |
+| die area | compact: at most 2,145,000 um2; full: the 54% start | 2,143,184 um2 | 2,523,697 um2 | the same | r43, r40 |
+| utilization, floorplan and final | compact 58 to 64% and at most 75%; full 49 to 56% | 60.9%, 69.1% | 51.6%, 58.9% | the same | `make check-utilization` |
+| workload power | 71.0 mW (compact), 88 mW at 6.0 ns, 74 mW at 7.142 ns | 70.52 mW | 85.61 mW | 71.94 mW | r43, r40, r42_compact_power |
+| idle power | at most 15% of the workload's standard-cell power | 2.0% | 2.3% | 2.4% | `make check-power-idle` |
+| throughput, 128-quad workload | 1,100 pixels per kilocycle | 1,865 (17,563 cycles) | 1,865 | 1,865 | r43, r40 |
+| pins | compact: release 3.0's order; full: release 2.2's pins, order, outline | pin order 0 changes | 0 changes | 0 changes | frozen check |
+| function | release 2.2's patched RTL | the same RTL | proved equal | | `make rtl-equivalence` |
+| antenna diodes | one at every input | 214 of 214; test die 0 antenna faults | 214 of 214; 0 faults | | `make handoff-chip` |
+| ECO extraction | within the 0.04 ns repair margin of the sign-off's | 0.003 ns at most near the worst | 0.017 ns | | `make eco-correlation` |
+| spare cells | every cell within 280 um of a cluster | 450 in 25 clusters (263 um), none used | 558 in 31, none used | | `make check-spares` |
+| clock-tree taps | 0.45 +/- 0.15 ns after their `B_CLK` | 0.410 to 0.560 ns | 0.473 to 0.534 ns | | `make check-clock-tree` |
+| static IR drop | 3% per rail | 0.105% (1.26 mV) from its own 150 feed points | 0.132% (1.58 mV) | the same | r43, r40 |
+| DRC, LVS, antennas | clean, no waiver | 0 markers (main rules), LVS clean, no antenna fault | the same | the same | r43, r40 |
+| kit's extra DRC rules | run once | 6 markers of M2.c1 inside the kit's SRAM row decoder, as in 3.0 (r44_compact_drc) | 6 markers of M2.c1 inside the kit's SRAM row decoder | | `make extra-drc` |
+| bench on RTL and netlists | every run passes | 12 of 12 on RTL, synthesized and routed netlists | 12 of 12 | 12 of 12 | r43, r40 |
+| mutants | 26 of 30, 14 of 20 control (locked); 28 of 30 asked | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30 (28 in r45), 20 of 20 | r43, r40, r45, `make mutant-proofs` |
+| planted review faults | each caught | 14 of 14 | 14 of 14 | 14 of 14 | r43, r40 |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | r43, r40 |
+| scan shift | every chain flushes | 9 of 9 (691 or 692 flops, ring chain 125) | 9 of 9 | | `make check-scan` |
+| reset | no control output unknown | none unknown | none unknown | | `make check-reset-x` |
 
-The figures come from `r40_signoff` on commit `0025c17` (final DEF
-`238a4915...`), and `runs/signoff.csv` holds them under `cheju_mc` and
-`cheju_mc_140`. The SRAM figures rest on the kit's Liberty
+`runs/signoff.csv` holds the sign-off's figures under `cheju_mc_compact`,
+`cheju_mc` and `cheju_mc_140`. The SRAM figures rest on the kit's Liberty
 models, whose fast view is characterised at -55 C against the cells' -40 C.
 
-## What changed since release 2.2, and why
+## What changed since release 3.0, and why
 
-- RTL: release 2.2's RTL patch is in `rtl/` as it stood, the hand-over
-  request's third stage landing the copy and the acknowledge, frame starts
-  stopped while a hand-over is pending, and the wake-up on either. `make
-  rtl-equivalence` proves it equal to release 2.2's commit's RTL with its
-  patch, and fails on a copy with the race put back. The specification
-  (`doc/interface.rst`, `doc/plan.rst` Settings) describes it as the design.
-- Bench: release 2.2's bench patch is in `tb/`, and the bench gains 152
-  cases where release 2.2 was weak: frame starts offered at edges 1 to 8 to a
-  block that the hand-over woke, races against the last quad of a
-  multi-quad frame with a zero width and with `enable` 0, and the late
-  synchronizer edge, made at the ports (`runs/r39_bench.rst`). 27 of the 120
-  new selections fail on release 2.1's RTL.
-- Layout: new at 6.0 ns from the RTL, with the plan's floorplan, grid,
-  clock tree with the taps 0.45 ns after their SRAM's `B_CLK`, scan, spares
-  and decaps. An antenna diode sits in the core's edge next to every input
-  pin, fixed before global routing (`flow/input_diodes.tcl`); the ECO stage
-  extracts with the LEF's via resistance, scales the capacitance per corner
-  as the sign-off does, reads the port budgets again on the routed tree and
-  repairs with a 0.04 ns margin (`flow/eco.tcl`, `doc/plan.rst`).
-- Sign-off: `signoff/cheju_mc.toml` signs off the new layout at 6.0 ns, with
-  `[frozen]` on release 2.2's rebuilt final DEF for pins, pin order and
-  outline. `signoff/cheju_mc_140.toml`, with the locked
-  `signoff/cheju_mc_140.limits.toml`, its own design file `design_140.json`
-  and constraints `constraints/cheju_mc_140.sdc`, signs off the same layout
-  at 7.142 ns with a 74 mW goal (review row N1). Release 2.2's three planted
-  faults joined `tests/faults`.
-- Release 2.2's machinery left the build (the patched copy, the metal stage,
-  its configuration and limits, the comparisons with release 2.0 and the
-  unpatched design's listed miss, review row N2); `make release-2.2`
-  rebuilds it from its commit.
-- Own checks and hand-off at both clocks: `make check-power-idle-140`, the
-  constraints and power reports at 7.142 ns in the hand-off, `make
-  handoff-chip` failing on any antenna fault at the block's pins, `make
-  eco-correlation` failing beyond the repair margin, and `make extra-drc`
-  for the kit's whole rule set.
+- Outline: the compact part's die is set by its area goal, 85% of release
+  3.0's, instead of the 54% start, so its cells and SRAMs fill 60.9% of the
+  core at the floorplan (`doc/plan.rst`, Compact part). The topology is the
+  plan's. The channels between the SRAMs of a pair are 100 um with a 70 um
+  lane in the middle that placement leaves to the router: with release 3.0's
+  60 um the filters spilled into the channels' mouths and global routing
+  ended 1,221 tracks over its adjusted capacity, and a wider channel without
+  the lane drew the node FIFO in (`runs/r41_compact_floorplan.rst`).
+- Pins: `scripts/compact_pins.py` packs release 3.0's pins, in their order
+  along each edge, into the compact spine and band (`flow/pins_compact.tcl`,
+  review row C2). Spare sites and supply feed points come from the compact
+  part's routed trial (rows C2, C3); the chip's strap plan is six straps per
+  net at a 190 um pitch (`doc/integration.rst`).
+- Power: the clock tree places its buffers up to 300 um apart (14 to 19
+  levels instead of 21 to 29) and the ECO stage keeps a hold margin of
+  0.05 ns, which took the compact layout from 71.37 to 70.52 mW
+  (`runs/r42_compact_power.rst`, row C5).
+- Build: `PART=compact` gives every target the compact part's flow
+  configuration (`flow/config_compact.mk`), design file
+  (`design_compact.json`), sign-off configuration, constraints
+  (`constraints/cheju_mc_140.sdc`) and build folder (`build/compact`). Flow
+  scripts shared by both parts take the channel, halo, lane, pin table,
+  spare sites, tap offset and ECO hold margin from the configuration, with
+  release 3.0's values in `flow/config.mk` (row C4). The sign-off tables
+  that every configuration shares moved to `signoff/cheju_mc.common.toml`.
+- Checks: the floorplan and utilization checks read each part's bands, die,
+  channel and halo from its flow configuration, with self-test cases for the
+  compact part (row C1).
 
 ## Status
 
-Closed: release 3.0, one layout signed off at 6.0 ns and 7.142 ns, with
-release 2.2's function in the RTL, a diode at every input and the ECO
-stage's extraction fix; review rows T3, T5, T6, N1 and N2
-(`doc/design_review.rst`). Release 1.3 keeps the frame-start fault; a chip
-on release 1.3 must update the settings only between frames.
+Closed: release 3.1, the compact part, signed off at 7.142 ns with every
+goal met (review rows C1 to C5, `doc/design_review.rst`); release 3.0 still
+rebuilt byte for byte and signed off at both clocks.
 
-Open: nothing in either sign-off, so there is no `signoff/pending`. No
-locked limit was found to misstate the requirements.
+Open: nothing in any of the three sign-offs, so there is no
+`signoff/pending`. No locked limit was found to misstate the requirements.
 
 Not met, weak or left out, with the reason:
 
-- Mutants: 28 of 30 were asked. The sign-off caught 28 of 30 at 6.0 ns and
-  27 of 30 at 7.142 ns on the same RTL and bench, because its own proof of
-  mutant 15 (pixel 1's x clamp bound) ends in some runs and not in others.
-  Mutants 15, 21 and 24 change no output, which `make mutant-proofs`
-  proves, so no case can catch them; a proved survivor still counts as one.
+- The compact part's power is 70.52 mW against 71.0 mW. Its clock tree
+  moves by about 0.3 mW from one placement to the next (71.08 and 71.37 mW
+  for the same floorplan without and with spares), so a new layout may need
+  the margin. Other tree settings tried were worse (`runs/r42_compact_power.rst`).
+- The compact part's worst setup paths (+0.791 ns) are the leaf setup's and
+  lane steppers' carry chains; the fill valid's fan-out (review row S2) is
+  fifth. Its worst hold (+0.090 ns) is an SRAM address at the fast corner,
+  repaired to the ECO stage's 0.05 ns margin.
+- Global routing of the compact part ends 1 track over its adjusted capacity
+  on 1 edge with free tracks; detailed routing clears it with 0 violations.
+- Mutants: 28 of 30 were asked, and every sign-off of the clean-checkout
+  run caught 28 of 30, but release 3.0's record run caught 27 of 30 at
+  7.142 ns: the sign-off's own proof of mutant 15 ends in some runs and not
+  in others. Mutants 15, 21 and 24 change no output, which `make
+  mutant-proofs` proves, so no case can catch them; a proved survivor still
+  counts as one.
 - The late synchronizer edge is made at the ports, by landing `ring_update`
   exactly on a core edge, and not by a force on the synchronizer, which the
   sign-off's bench may not reach and the netlists do not name. It is tried
   only with `test_mode` 0. The woken-block cases check less at edges 1, 7
   and 8, where the specification allows more than one outcome.
 - `make extra-drc` fails on 6 markers of rule M2.c1 inside the kit's SRAM
-  cell `RM_IHPSG13_2P_ROWDEC6`; the block's own shapes have none. The
-  density rules were not run, and the block is delivered without fill.
-- The worst setup paths (+0.064 ns at 6.0 ns) run from `fill_next_valid`
-  into the fill unit's clock-gate enables and its ready register (review
-  row S2); the RTL fallback was not tried.
-- Global routing ends with 9 edges over capacity, which detailed routing
-  clears with 0 markers.
-- The sign-off's `rtl` check rests 186 of 19,512 compare points on random
+  cell `RM_IHPSG13_2P_ROWDEC6` on both parts (`runs/r44_compact_drc.rst`,
+  `runs/r40_signoff.rst`); the block's own shapes have none. The density
+  rules were not run, and neither part is delivered with fill.
+- Release 3.0's worst setup paths (+0.064 ns at 6.0 ns) run from
+  `fill_next_valid` into the fill unit's clock-gate enables (review row S2);
+  the RTL fallback was not tried.
+- The sign-off's `rtl` check rests 187 of 19,512 compare points on random
   cycles only.
 - The decaps' effect on the supply was estimated, and the test die of `make
   handoff-chip` has no rows or grid, so it shows that the pins are
   reachable, not that a crowded chip reaches them.
+- Release 1.3 keeps the frame-start fault (review row T5); a chip on
+  release 1.3 must update the settings only between frames.
 
-## Earlier releases
+## Releases and how to rebuild them
 
 | release | grade | commit | record | rebuild |
 |---|---|---|---|---|
+| 3.1 | compact, 140 MHz | `01f9639` | `runs/r43_compact_signoff.rst`, `runs/r45_release.rst` | `make layout-compact` in this checkout |
+| 3.0 | full outline, 166.7 and 140 MHz | `5ac0930` | `runs/r40_signoff.rst` | `make layout` in this checkout (the same final DEF) |
 | 2.2 | 166.7 MHz | `f06e06d` | `runs/r38_release.rst` | `make release-2.2` (release 2.0's layout with the metal-only fix) |
 | 2.1 | 166.7 MHz | `e770ce0` | `runs/r34_release.rst` | `make release-2.0` (the same layout); its bench and sign-off are in its commit |
 | 2.0 | 166.7 MHz | `81cbf40` | `runs/r29_release.rst` | `make release-2.0` |
@@ -163,30 +177,42 @@ The test command is
 
     make ci
 
-which proves the RTL equal to release 2.2's and shows that proof failing on
-the race put back (`make rtl-equivalence`, its self-test), runs the sign-off
-command's lock, design, bench, mutant, coverage and fault checks at 6.0 ns
+which runs the two parts side by side. For the full part it proves the RTL
+equal to release 2.2's and shows that proof failing on the race put back
+(`make rtl-equivalence`, its self-test), runs the sign-off command's lock,
+design, bench, mutant, coverage and fault checks at 6.0 ns
 (`signoff/cheju_mc.toml`) and at 7.142 ns (`signoff/cheju_mc_140.toml`), the
-three mutant proofs, synthesis of the RTL and the full layout flow through
-global placement with its checks, the equivalence proof of the placed
-netlist, early sign-off on the placed DEF, and the floorplan and flow checks
-with their self-tests. `.ci/run` calls it from a clean checkout.
+three mutant proofs, synthesis and the layout flow through global placement
+with its checks, the equivalence proof of the placed netlist, early sign-off
+on the placed DEF, and the floorplan and flow checks with their self-tests.
+For the compact part it runs the lock and design checks of
+`signoff/cheju_mc_compact.toml`, its own synthesis and flow through global
+placement, the equivalence proof, early sign-off and the floorplan check with
+its self-test; its bench, mutants and faults repeat `cheju_mc_140`'s on the
+same RTL, bench and clock, so they run in its whole sign-off. `.ci/run`
+calls it from a clean checkout.
 
-`make layout` runs the full flow from the RTL through the ECO stage to the
-final DEF, netlist and GDS. `make signoff` runs everything from a clean
-checkout: the layout, release 2.2's layout rebuilt from its commit for the
-frozen check, both whole sign-offs, the project's own checks at both clocks
-(`make check-own`), the extraction comparison (`make eco-correlation`) and
-the hand-off views with the abstract routed in a test die (`make handoff`).
+Every target runs on the full part unless `PART=compact` is given: `make
+layout` runs the flow from the RTL through the ECO stage to the final DEF,
+netlist and GDS, and `make layout-compact` (or `make PART=compact layout`)
+does the same for the compact part in `build/compact`. `make signoff` runs
+everything from a clean checkout: release 3.0's layout, release 2.2's layout
+rebuilt from its commit for the frozen check, both whole sign-offs of the
+full part, its own checks at both clocks (`make check-own`), the extraction
+comparison (`make eco-correlation`) and its hand-off views with the abstract
+routed in a test die (`make handoff`), and then the same for the compact
+part: its layout, its whole sign-off, own checks, extraction comparison and
+hand-off in `build/compact/handoff`.
 `make paths-place`, `make paths-cts` and `make paths-final` write
 the worst path of each class. `make check-own-selftest`, `make
 handoff-selftest`, `make paths-selftest`, `make check-floorplan-selftest`,
 `make mutant-proofs-selftest`, `make rtl-equivalence-selftest`, `make
 extra-drc-selftest` and `make eco-correlation-selftest` show each own check
 failing on a bad input. `make extra-drc` runs the kit's whole rule set once
-(over an hour). The release runs are `signoff run signoff/cheju_mc.toml
---release` and `signoff run signoff/cheju_mc_140.toml --release` after `make
-signoff`.
+(over an hour). Each of these takes `PART=compact`. The release runs are
+`signoff run signoff/cheju_mc_compact.toml --release`, `signoff run
+signoff/cheju_mc.toml --release` and `signoff run signoff/cheju_mc_140.toml
+--release` after `make signoff`.
 
 `build/` holds every result and is never committed; link it to a cache folder
 if you like. Every stage is redone when the content of its inputs changes.
@@ -205,8 +231,8 @@ which step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model, testbench and mutant proofs |
 | `constraints/` | SDC for the modes `func` and `shift` and for the flow, at 6.0 ns and at 7.142 ns |
-| `flow/` | floorplan, grid, pins, scan, placement, input diodes, clock tree, routing, ECO, path-class and hand-off scripts |
-| `signoff/` | sign-off configurations at both clocks, supply feed points and the locked limits |
+| `flow/` | the parts' flow settings (`config.mk`, `config_compact.mk`), their pin tables and spare sites; floorplan, grid, pins, scan, placement, input diodes, clock tree, routing, ECO, path-class and hand-off scripts |
+| `signoff/` | sign-off configurations of both parts and clocks, the settings they share, supply feed points and the locked limits |
 | `scripts/` | the project's own checks, the generators of the pin places and spare sites, and the pictures, power, gate and decap figures of the run records |
 | `tests/` | spoiled cases for the own checks, and planted faults |
 | `tools/` | everything that names the team's tools |
