@@ -30,7 +30,7 @@ both parts' own checks, extraction comparisons and hand-offs. Then `signoff
 run signoff/cheju_mc_compact.toml --release`, `signoff run
 signoff/cheju_mc.toml --release` and `signoff run signoff/cheju_mc_140.toml
 --release` each gave SIGNOFF PASS with nothing open (`runs/r45_release.rst`).
-`.ci/run` passed on a clean clone of `2ca5852` in 17.3 minutes. The commits
+`.ci/run` passed on clean clones of `2ca5852` (17.3 minutes) and `2149b62` (13.3 minutes). The commits
 after `01f9639` change documents and records only.
 
 ![Routed layout of release 3.1, the compact part, with the input diodes in red and the spare clusters in green](runs/r43_compact_signoff/layout.png)
