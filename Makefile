@@ -21,6 +21,8 @@ OWN_BUILD := build/scripts
 HANDOFF := build/handoff
 SIGNOFF_OUT := build/signoff/cheju_mc
 PART_SCRIPTS := flow/pins_release_1_0.tcl flow/spare_sites.tcl
+EM_CONFIG := signoff/cheju_mc_em.toml
+EM_SRAM_MA := 4.6
 else ifeq ($(PART),compact)
 DESIGN := design_compact.json
 SDC := constraints/cheju_mc_140.sdc
@@ -31,6 +33,8 @@ OWN_BUILD := build/compact/scripts
 HANDOFF := build/compact/handoff
 SIGNOFF_OUT := build/signoff/cheju_mc_compact
 PART_SCRIPTS := flow/pins_compact.tcl flow/spare_sites_compact.tcl
+EM_CONFIG := signoff/cheju_mc_compact_em.toml
+EM_SRAM_MA := 3.9
 # One clock, so one power run, and the tree checked against this part's
 # constraints and tap offset
 OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares
@@ -100,6 +104,8 @@ CLOCK_DEF := $(FINAL_DEF)
 UTILIZATION_FINAL_DEF := $(FINAL_DEF)
 SPARES_DEF := $(FINAL_DEF)
 include scripts/checks.mk
+EM_OUT := $(SIGNOFF_OUT)_em
+include scripts/em.mk
 
 STAMP := scripts/stamp
 FLOOR_SCRIPTS := flow/config.mk $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
@@ -509,7 +515,7 @@ ci:
 
 ifeq ($(PART),full)
 ci-part: rtl-equivalence rtl-equivalence-selftest signoff-ci signoff-ci-140 mutant-proofs ci-flow equivalence early \
-    check-floorplan check-floorplan-selftest check-flow-selftest
+    check-floorplan check-floorplan-selftest check-flow-selftest check-em-fixture-selftest
 else
 ci-part: signoff-design ci-flow equivalence early check-floorplan check-floorplan-selftest
 endif
