@@ -37,7 +37,8 @@ EM_CONFIG := signoff/cheju_mc_compact_em.toml
 EM_SRAM_MA := 3.9
 # One clock, so one power run, and the tree checked against this part's
 # constraints and tap offset
-OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares
+OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares check-em \
+              check-signal-em
 POWER_DESIGN := $(DESIGN)
 POWER_SDC := $(SDC)
 SIGNOFF_REPORT := $(SIGNOFF_OUT)/report.json
@@ -515,7 +516,8 @@ ci:
 
 ifeq ($(PART),full)
 ci-part: rtl-equivalence rtl-equivalence-selftest signoff-ci signoff-ci-140 mutant-proofs ci-flow equivalence early \
-    check-floorplan check-floorplan-selftest check-flow-selftest check-em-fixture-selftest
+    check-floorplan check-floorplan-selftest check-flow-selftest check-em-fixture-selftest \
+    check-signal-em-fixture-selftest
 else
 ci-part: signoff-design ci-flow equivalence early check-floorplan check-floorplan-selftest
 endif

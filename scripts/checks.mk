@@ -18,7 +18,8 @@ FLOW_SETTINGS := scripts/flow_settings.py
 
 include tools/own_checks.mk
 
-OWN_CHECKS ?= check-scan check-reset-x check-power-idle check-power-idle-140 check-clock-tree check-utilization check-spares
+OWN_CHECKS ?= check-scan check-reset-x check-power-idle check-power-idle-140 check-clock-tree check-utilization check-spares \
+              check-em check-signal-em
 
 .PHONY: check-own check-own-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -271,3 +272,5 @@ check-spares-selftest:
 	$(call expect_failure,spares_floating_input,$(call case_expect,tests/cases/spares_floating_input.case),\
 	    $(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_DIR)_selftest/final.def,\
 	    $(SPARES_DIR)_selftest/check.log)
+
+include scripts/signal_em.mk
