@@ -107,6 +107,7 @@ SPARES_DEF := $(FINAL_DEF)
 include scripts/checks.mk
 EM_OUT := $(SIGNOFF_OUT)_em
 include scripts/em.mk
+include scripts/density.mk
 
 STAMP := scripts/stamp
 FLOOR_SCRIPTS := flow/config.mk $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
@@ -517,7 +518,7 @@ ci:
 ifeq ($(PART),full)
 ci-part: rtl-equivalence rtl-equivalence-selftest signoff-ci signoff-ci-140 mutant-proofs ci-flow equivalence early \
     check-floorplan check-floorplan-selftest check-flow-selftest check-em-fixture-selftest \
-    check-signal-em-fixture-selftest
+    check-signal-em-fixture-selftest fill-fixture-selftest
 else
 ci-part: signoff-design ci-flow equivalence early check-floorplan check-floorplan-selftest
 endif

@@ -1,0 +1,9 @@
+# Cheju-MC compact part: the kit's density rules on the delivered, unfilled GDS
+# (make PART=compact density). Run with --only drc and an output folder of its
+# own. The block carries no fill, so the minimum rules fail here until the chip
+# fills.
+
+include = "signoff/cheju_mc_compact.toml"
+
+[decks]
+density = true
