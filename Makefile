@@ -441,6 +441,7 @@ signoff-part: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_2_2_DEF) $(SYNTH_NETLIST)
 	signoff run $(CONFIG)
 	signoff run $(CONFIG_140)
 	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory check-em-selftest check-signal-em-selftest
 	$(MAKE) --no-print-directory eco-correlation
 	$(MAKE) --no-print-directory handoff
 
@@ -452,6 +453,7 @@ signoff: signoff-part
 signoff-part: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(RELEASE_3_0_DEF)
 	signoff run $(CONFIG)
 	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory check-em-selftest check-signal-em-selftest
 	$(MAKE) --no-print-directory eco-correlation
 	$(MAKE) --no-print-directory handoff
 
