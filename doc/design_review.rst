@@ -573,3 +573,71 @@ sign-off configurations and run records. These rows use the same columns.
        hold margin of 0.05 ns (0.2 mW).
      - ``runs/r42_compact_power.rst``; the power check of the compact
        sign-off
+
+Review of the current-density and density plan
+-----------------------------------------------
+
+The plan for release 3.2 (``plan.rst``, Current density and Metal density)
+was worked through against the supply grid as built, both parts' sign-off
+configurations, the sign-off command's help, the kit's technology LEF,
+density deck and filler, and the process specification's section 2.15.
+These rows use the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - row
+     - case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The kit's filler fills only inside a seal ring (layer 39/0), which
+       the block has none of, so on the block it adds nothing; and it fills
+       TopMetal1 and TopMetal2 together, while TopMetal2 is the chip's.
+     - serious
+     - ``scripts/fill_copy.py`` draws a temporary ring inside the die, keeps
+       fill off the SRAMs with the kit's no-fill layers, and removes the
+       ring and every TopMetal2 fill shape afterwards; it fails when a
+       planned layer gets no fill.
+     - ``r47_density``, fill counts by layer on both parts; ``make
+       fill-selftest`` and ``make fill-fixture-selftest``
+   * - M2
+     - An including configuration cannot give ``files.gds`` the filled copy,
+       and on the unfilled GDS the minimum rules always fail, so the
+       command's verdict is FAIL under ``--only`` too.
+     - minor
+     - The filled copy's runs have configurations of their own with the
+       locked limits and their own files; density stays the command's
+       check, recorded like the extra rules, with every failing rule listed
+       by layer and window.
+     - ``r47_density``, both runs of each part
+   * - M3
+     - The kit's current figures hold for 11 years at 105 C, while the block
+       is signed off at 125 C, so calling them conservative was wrong; the
+       kit's EM note concerns field solvers and gives no wire limit.
+     - minor
+     - The checks judge the kit's figures as written, with their
+       conditions, and report each ratio against a 125 C estimate (0.9 eV,
+       exponent 2, 0.50 of the figure) as well.
+     - ``r46_current_density``, both ratios per layer and place
+   * - M4
+     - The signal-net screen bounds the average current only; a clock wire
+       moves its charge in edges of about 0.15 ns, so its RMS current is
+       several times higher.
+     - minor
+     - The check is named an average-current screen, takes the signal vias
+       too, and the notes say that the kit gives no RMS or peak figure, so
+       self-heating is not checked.
+     - ``r46_current_density``, signal screen of both parts
+   * - M5
+     - An analysis on ``cheju_mc_140.toml`` runs the full part's workload at
+       7.142 ns, 16% below the current of the 166.7 MHz chips, and the
+       plan's 3.5 mA per SRAM was the 7.142 ns figure at the typical corner.
+     - serious
+     - The full part's analysis includes ``cheju_mc.toml`` (6.0 ns), the
+       compact part's ``cheju_mc_compact.toml``, each at the fast corner,
+       and the check sets each SRAM's current beside its expected 4.6 mA
+       and 3.9 mA.
+     - ``r46_current_density``, 5.0 mA and 4.2 mA per SRAM

@@ -12,7 +12,9 @@ floorplan, clocking and budgets in ``plan.rst``. These notes collect what the
 chip needs beyond the views themselves. A chip at 140 MHz that can take a
 smaller outline takes the compact part, release 3.1, described next. The
 rest of these notes hold for both parts where the compact section does not
-say otherwise.
+say otherwise. Release 3.2 adds the current-density and metal-density
+analyses of both parts (Supply straps, Fill and density); their layouts and
+views are those of releases 3.0 and 3.1, unchanged.
 
 Compact part (release 3.1) against release 3.0
 ----------------------------------------------
@@ -64,6 +66,13 @@ mV, 0.105% of the supply on each rail. The compact part draws 70.52 mW on
 the sustained workload at 7.142 ns (33.49 mW of it in the SRAMs), 59 mA
 from 1.2 V, so the six straps of each net drop less than release 3.0's
 along their shorter length, and the chip keeps about 2.5% of the 3%.
+
+At the fast corner on the 7.142 ns workload the compact part draws 67.53 mA
+on each net (89.2 mW), at most 1.20 mA through one crossing, about 11.3 mA
+on each of the six straps of a net. Its worst current-density ratio is 0.214
+(Metal1, 0.43 of the 125 C estimate), its block supply pins 0.020, its SRAM
+pins 0.014 and their Via4 arrays 0.005, and each SRAM draws 4.2 mA; the
+signal screen's worst is 0.148 (``runs/r46_current_density.rst``).
 
 Its standard cells draw 2.0% of their workload power at idle and in
 mid-frame idle (``idle_power.rpt``, ``full_load_power.rpt``). The scan
@@ -447,6 +456,35 @@ proportion: with three straps of each net the drop along them doubles to
 TopMetal2 is otherwise free above the whole block for the chip's grid and
 routing.
 
+Current density
+~~~~~~~~~~~~~~~
+
+The block's supply current is largest at the fast corner (1.32 V): 81.96 mA
+on each net on the 6.0 ns workload (108.4 mW, ``runs/r46_current_density.rst``).
+The chip's straps over the block's supply pins carry all of it, at most
+1.21 mA through one crossing, about 13.7 mA on each of the six straps of a
+net, a tenth of a 10 um TopMetal2 strap's 160 mA and under a TopVia2 cut's
+10 mA at every crossing. Inside the block every supply segment and via is
+within the kit's figure (11 years at 105 C, ``plan.rst``, Current density):
+
+=========================== ============= ======================
+place                       worst ratio   125 C estimate
+=========================== ============= ======================
+Metal1 rails and cell pins  0.230         0.460
+Via1 to Via4 stacks         0.032         0.065
+Metal5 straps               0.021         0.042
+TopVia1 arrays              0.035         0.070
+core ring                   0.019         0.038
+SRAM Metal4 supply pins     0.019         0.037
+SRAM Via4 arrays            0.006         0.012
+block supply pins           0.016         0.033
+=========================== ============= ======================
+
+Each SRAM draws 5.0 mA there. The clock nets and the 50 most heavily loaded
+signal nets are within the kit's average figures at one charge a cycle
+(worst 0.185, on a single-cut via). The kit gives no RMS or peak figure,
+so self-heating was not checked.
+
 Clocks and resets
 -----------------
 
@@ -686,15 +724,46 @@ Fill and density
 ----------------
 
 The block is delivered without metal fill, and its GDS holds neither fill
-shapes nor fill blockages. The chip's fill may and should cover the block's
-area on every layer, Metal1 to TopMetal2 included, with the kit's spacing to
-the block's shapes, because the block was never filled and its density was
-never checked. The sign-off ran the kit's main DRC deck on the block without the
-density rules and without the extra rules. A separate run of the extra rules
-on the same GDS found no marker (``runs/r28_signoff.rst`` for release 2.0,
-``runs/r23_drc.rst`` for release 1.3). The density rules
-were not run on the block, so they have to be checked on the chip with its
-fill.
+shapes nor fill blockages. The sign-off runs the kit's main DRC deck on it
+without the density rules, and without the extra rules at this size. Runs
+``r28_signoff`` (release 2.0) and ``r23_drc`` (release 1.3) ran the extra
+rules with the SRAMs read as black boxes and found no marker; runs
+``r40_signoff`` (release 3.0) and ``r44_compact_drc`` (release 3.1) ran them
+on the whole GDS and found 6 markers of rule M2.c1, all inside the kit's SRAM
+cell ``RM_IHPSG13_2P_ROWDEC6``, and none in the block's own shapes.
+
+The kit's density rules ran on both parts' GDS and on a copy filled with the
+kit's filler off the SRAMs and off TopMetal2 (``runs/r47_density.rst``). No
+maximum rule fails on either. The minimums, in % of the die (``.j``, ``.c``,
+``AFil.g``) and of 800 um windows (``Fil.h``, 25%):
+
+=========== ============ ================================= ================================
+layer       minimum      full part, unfilled / filled      compact part, unfilled / filled
+=========== ============ ================================= ================================
+Activ       35           36.5 / 38.6, passes               34.3 / 36.8
+Metal1      35           36.0, passes                      32.3 / 33.6
+Metal2      35; 25       16.0 / 25.9; windows to 18.1      18.7 / 25.0; windows to 18.6
+Metal3      35; 25       19.2 / 26.3; windows to 18.4      22.4 / 26.0; windows to 20.6
+Metal4      35; 25       17.6 / 25.7; windows to 16.6      20.6 / 25.7; windows to 20.1
+Metal5      35; 25       11.6 / 20.0; windows to 17.1      13.4 / 18.3; windows to 16.6
+TopMetal1   25           8.7 / 24.1                        8.7 / 22.4
+TopMetal2   25           0, the chip's                     0, the chip's
+=========== ============ ================================= ================================
+
+The kit's filler, with its fixed grids of squares, brings the block's logic
+area only to 17 to 20% on Metal2 to Metal5, and the SRAMs, a third of the
+die, hold 20% on Metal5 and 8% on TopMetal1 and take no fill. So the chip's
+fill over the block must do more than the kit's filler does here:
+
+* fill Activ, GatPoly and Metal1 to Metal5 over the block's logic area with
+  a finer fill than the kit filler's squares, to at least 25% in every
+  800 um window on Metal2 to Metal5 and to the chip's global minimums;
+* reach Metal5's 35% and TopMetal1's 25% over the block, which needs more
+  than 42% and 33% of the logic area while the SRAMs stay unfilled, or fill
+  over the SRAMs on Metal5 and TopMetal1, which their GDS does not forbid;
+* fill TopMetal2 over the whole block, between the chip's own straps;
+* keep the kit's spacing to the block's shapes, and keep fill off the SRAMs
+  below Metal5.
 
 Pin order
 ---------

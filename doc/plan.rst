@@ -601,6 +601,100 @@ on each rail, 36 mV at 1.2 V, covers the block and the chip together. At the
 0.125% and the drop along the straps about 0.35%, so the chip keeps about
 2.5%.
 
+Current density
+---------------
+
+The kit's technology LEF gives an average DC current figure for every
+routing and cut layer. The process specification (SG13G2 Process
+Specification, section 2.15, Maximum Current Densities, and its attachment
+A.v) gives the same figures as estimated to reach less than 0.01% failures
+in 11 years of operation at 105 C, and adds a current for narrow lines.
+
+=========== =============== ========================================== ================
+layer       LEF figure      specification, by width                    125 C estimate
+=========== =============== ========================================== ================
+Metal1      1 mA/um         0.36 mA at 0.16 to 0.36 um, 1 mA/um above  0.50 mA/um
+Metal2-5    2 mA/um         0.6 mA at 0.2 to 0.3 um, 2 mA/um above     1.0 mA/um
+TopMetal1   15 mA/um        15 mA/um                                   7.5 mA/um
+TopMetal2   16 mA/um        16 mA/um                                   8.0 mA/um
+Via1-4      0.4 mA per cut  0.4 mA per via                             0.2 mA per cut
+TopVia1     1.4 mA per cut  1.4 mA per via                             0.7 mA per cut
+TopVia2     10 mA per cut   10 mA per via                              5 mA per cut
+Contact     none            0.3 mA per contact, inside the cells       0.15 mA
+=========== =============== ========================================== ================
+
+We hold every wire to the LEF's figure times its width, which for a line
+narrower than 0.36 um (Metal1) or 0.3 um (Metal2 to Metal5) is below the
+specification's narrow-line current, and every via array to the figure times
+its cuts. The specification gives no figure at 125 C, the slow corner's
+temperature, so the checks also report each ratio against an estimate: the
+kit's figure derated by Black's law for the same lifetime, with an activation
+energy of 0.9 eV and a current exponent of 2, which halves it (0.50). That
+estimate is ours and is not judged. The kit's note on EM simulation concerns
+field solvers and gives no wire limit, and the kit gives no RMS or peak
+figure, so self-heating is not checked.
+
+The supply current is the workload's at each part's clock and at the corner
+that draws the most, the fast one at 1.32 V: the full part at 6.0 ns
+(``signoff/cheju_mc_em.toml``, 108.4 mW), the compact part at 7.142 ns
+(``signoff/cheju_mc_compact_em.toml``, 89.2 mW). Each configuration includes
+its part's sign-off configuration and sets only the power corner; ``make
+check-em`` runs its power and drop steps with an output folder of their own.
+The drop step writes the current of every segment of ``VDD`` and ``VSS``
+between the grid's nodes, the SRAMs' pins and the block's pins included, and
+``scripts/check_em.py`` finds the shape or via array under each segment in
+the final DEF, the cells' and SRAMs' pins from their LEFs. A segment takes
+the width of the widest shape that holds it whole, or of the narrowest shape
+on the chain of abutting shapes that covers it. A via array takes the
+current of every segment that the drop step joins to it, each given to the
+nearest array, since the step joins a via to nodes up to a few um off its
+cuts. The short slanted segments by which the step joins a cell's or an
+SRAM's pin to the grid are no drawn wire and take the narrow side of the
+widest shape under either end. The check fails on a segment or array over
+its figure, a layer without a figure, a segment on no shape, an array with
+no current, feed currents that do not add up to the block's current within
+2%, an unread line and a missing or empty file. It also sets each SRAM's
+current from its workload power beside the expected 4.6 mA at 6.0 ns and
+3.9 mA at 7.142 ns, and fails on one more than 25% away, which would mean a
+wrong clock or corner.
+
+The grid passes with a wide margin (``runs/r46_current_density.rst``). The
+worst ratio is 0.23 on Metal1, where a cell's pin joins the rail, and the
+straps, rings, SRAM pins and via arrays stay under 0.04. The reason is the
+grid's density. A Metal1 rail meets a via stack of its net every 75.6 um,
+so no cell is more than 37.8 um from one, and an SRAM's 5 mA spreads over
+the 280 Via4 arrays of each net on its pins.
+
+The signal nets get an average-current screen (``make check-signal-em``):
+every clock net, the SRAM port clocks and the gated clocks included, the 50
+signal nets with the most capacitance, and the nets of ``scan_en`` and
+``test_mode`` at the shift clock. A net's current is C V f at one charge a
+cycle, the bound for a net clocked at f, with C from the maximum-RC
+extraction and the fast Liberty's pins and V = 1.32 V, and we take all of it
+through every segment and via of the net. The workload's own toggle rate is
+reported beside it. Every other switching net has less capacitance than the
+50th, so it lies under the bound that the check prints for the layer's
+narrowest wire. The worst ratio is 0.18 on the full part and 0.15 on the
+compact part, on single-cut vias of heavy data nets; the worst clock net is
+at 0.07.
+
+Metal density
+-------------
+
+The block is delivered without fill, and the kit's density rules run
+through the sign-off command as recorded analyses (``make density``, ``make
+density-filled``), not in ``make signoff``, since on the unfilled GDS the
+minimum rules fail until the chip fills. The run on a filled copy has its
+own configuration, because an including configuration cannot give
+``files.gds`` a second value. ``scripts/fill_copy.py`` makes the copy with
+the kit's filler, which fills only inside a seal ring and fills TopMetal1
+and TopMetal2 together: it draws a temporary ring on layer 39/0 3 um inside
+the die, keeps fill 5 um off each SRAM with the kit's no-fill layers, and
+afterwards removes the ring, the no-fill shapes and every TopMetal2 fill
+shape, since TopMetal2 is the chip's. The step fails if a planned layer gets
+no fill. The results and their causes are in ``runs/r47_density.rst`` and
+``integration.rst`` (Fill and density).
+
 Spare cells
 -----------
 

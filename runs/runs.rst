@@ -51,6 +51,8 @@ r42_compact_power     compact power budget  sign-off power n/a     n/a    n/a   
 r43_compact_signoff   compact part          sign-off       +0.791  0      +0.090  0        0     623,100   SIGNOFF PASS at 7.142 ns
 r44_compact_drc       extra DRC rules       DRC, extra     +0.791  0      +0.090  0        6     623,100   M2.c1 inside the kit's SRAM
 r45_release           releases 3.1 and 3.0  release        +0.791  0      +0.090  0        0     623,100   SIGNOFF PASS, clean checkout
+r46_current_density   current density       own check      n/a     n/a    n/a     n/a      n/a   n/a       supply 0.23, signal 0.18
+r47_density           metal density         DRC, density   n/a     n/a    n/a     n/a      n/a   n/a       no maximum; minimums listed
 ===================== ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
