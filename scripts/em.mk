@@ -23,18 +23,19 @@ em_check = python3 scripts/check_em.py --def $(2) --tech-lef $(3) --cell-lef $(K
 # Each case spoils one input, a current file, the DEF or the technology LEF,
 # of the set $(1) to $(5) as em_check takes them, in folder $(6).
 define em_cases
+	@test -n "$(strip $(6))" || { echo "FAIL $(7): no folder for the cases"; exit 1; }
 	@passed=0; failed=0; for case in $(EM_CASES); do \
-	    work=$(6)/$$(basename $$case .case); rm -rf $$work && mkdir -p $$work/ir; \
+	    work=$(strip $(6))/$$(basename $$case .case); rm -rf $$work && mkdir -p $$work/ir; \
 	    file=$$(sed -n 's/^file: //p' $$case); expect=$$(sed -n 's/^expect: //p' $$case); \
 	    for net in VDD VSS; do for kind in current.csv tcl; do ln -s $(abspath $(1))/$$net.$$kind $$work/ir/; done; done; \
-	    def=$(2); lef=$(3); \
+	    def=$(strip $(2)); lef=$(strip $(3)); \
 	    case $$file in \
-	    *.csv) rm $$work/ir/$$file; source=$(1)/$$file; target=$$work/ir/$$file;; \
-	    *.def) source=$(2); target=$$work/$$file; def=$$target;; \
-	    *.lef) source=$(3); target=$$work/$$file; lef=$$target;; \
+	    *.csv) rm $$work/ir/$$file; source=$(strip $(1))/$$file; target=$$work/ir/$$file;; \
+	    *.def) source=$(strip $(2)); target=$$work/$$file; def=$$target;; \
+	    *.lef) source=$(strip $(3)); target=$$work/$$file; lef=$$target;; \
 	    esac; \
 	    python3 $(OWN_SCRIPTS)/spoil.py $$case $$source $$target || { failed=$$((failed + 1)); continue; }; \
-	    output=$$($(call em_check,$$work/ir,$$def,$$lef,$(4),$(5),$$work/out) 2>&1); status=$$?; \
+	    output=$$($(call em_check,$$work/ir,$$def,$$lef,$(strip $(4)),$(strip $(5)),$$work/out) 2>&1); status=$$?; \
 	    grep '^FAIL' <<< "$$output" | sed 's/^/    /'; \
 	    if [ $$status -ne 0 ] && grep -q "^$$expect" <<< "$$output"; then \
 	        echo "PASS $$(basename $$case .case): the check fails with '$$expect'"; passed=$$((passed + 1)); \
@@ -42,7 +43,7 @@ define em_cases
 	        echo "FAIL $$(basename $$case .case): the check did not fail with '$$expect'"; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
-	echo "$(7): $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+	echo "$(strip $(7)): $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 endef
 
 .PHONY: check-em check-em-selftest check-em-fixture-selftest
