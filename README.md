@@ -7,7 +7,13 @@ and blends quarter-pel samples from a previous-frame and a next-frame reference
 window. It is one flat macro, `cheju_mc`, on IHP SG13G2 with eight 256x32
 two-port SRAMs and about 31,000 standard cells.
 
-This repository releases two parts of one design, the same RTL and function:
+This repository releases two parts of one design, the same RTL and function.
+Release 3.2 adds current-density and metal-density analyses of both parts
+(`runs/r46_current_density.rst`, `runs/r47_density.rst`); neither layout
+changed, so the parts are still releases 3.1 and 3.0 below. Its checks are
+commit `25e60db`, and the figures of this README come from
+`r40_signoff`, `r43_compact_signoff`, `r46` and `r47` on the same layouts.
+
 
 - **Release 3.1, the compact part** (`PART=compact`): the part for new chips
   at 140 MHz that take its outline. A die of 1,794.24 x 1,194.48 um
@@ -23,15 +29,16 @@ This repository releases two parts of one design, the same RTL and function:
   `make layout` rebuilds release 3.0's final DEF byte for byte
   (`238a4915...`); its figures come from `r40_signoff` on commit `0025c17`.
 
-From a clean checkout of `01f9639` with an empty HOME, `make signoff` passed
-in 58.7 minutes: release 3.0's final DEF and release 3.1's (`d53aae2b...`)
-byte for byte as recorded, the three whole sign-offs with their records,
-both parts' own checks, extraction comparisons and hand-offs. Then `signoff
-run signoff/cheju_mc_compact.toml --release`, `signoff run
-signoff/cheju_mc.toml --release` and `signoff run signoff/cheju_mc_140.toml
---release` each gave SIGNOFF PASS with nothing open (`runs/r45_release.rst`).
-`.ci/run` passed on clean clones of `2ca5852` (17.3 minutes) and `2149b62` (13.3 minutes). The commits
-after `01f9639` change documents and records only.
+From a clean checkout of `25e60db` with an empty HOME, `make signoff` passed
+in 62.2 minutes: both final DEFs byte for byte (`238a4915...`,
+`d53aae2b...`), the three whole sign-offs with their records (SIGNOFF PASS),
+both parts' own checks with the supply current-density check and the signal
+screen and their self-tests, the extraction comparisons and hand-offs
+(`runs/r48_clean_signoff.rst`). `.ci/run` passed on clean clones of
+`301ec01` (16.6 minutes) and `25e60db` (12.2 minutes). The three
+`--release` runs were not repeated on `25e60db`; release 3.1's
+(`runs/r45_release.rst`) ran on the same layouts and configurations. The
+commits after `25e60db` change documents and records only.
 
 ![Routed layout of release 3.1, the compact part, with the input diodes in red and the spare clusters in green](runs/r43_compact_signoff/layout.png)
 
@@ -56,6 +63,9 @@ after `01f9639` change documents and records only.
 | spare cells | every cell within 280 um of a cluster | 450 in 25 clusters (263 um), none used | 558 in 31, none used | | `make check-spares` |
 | clock-tree taps | 0.45 +/- 0.15 ns after their `B_CLK` | 0.410 to 0.560 ns | 0.473 to 0.534 ns | | `make check-clock-tree` |
 | static IR drop | 3% per rail | 0.105% (1.26 mV) from its own 150 feed points | 0.132% (1.58 mV) | the same | r43, r40 |
+| supply current density (fast corner, 1.32 V) | kit's figure, 11 years at 105 C | worst 0.214 (Metal1), SRAM pins 0.014, block pins 0.020 | worst 0.230 at 6.0 ns, SRAM pins 0.019, block pins 0.016 | | r46, `make check-em` |
+| signal average current | kit's figure at one charge a cycle | worst 0.148 (Via1), clocks 0.069 | worst 0.185, clocks 0.053 | | r46, `make check-signal-em` |
+| metal density | no maximum; minimums after the chip's fill | no maximum fails; filled copy misses Metal1 to TopMetal1 minimums | no maximum fails; filled copy misses Metal2 to TopMetal1 minimums | | r47, `make density`, `make density-filled` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers (main rules), LVS clean, no antenna fault | the same | the same | r43, r40 |
 | kit's extra DRC rules | run once | 6 markers of M2.c1 inside the kit's SRAM row decoder, as in 3.0 (r44_compact_drc) | 6 markers of M2.c1 inside the kit's SRAM row decoder | | `make extra-drc` |
 | bench on RTL and netlists | every run passes | 12 of 12 on RTL, synthesized and routed netlists | 12 of 12 | 12 of 12 | r43, r40 |
@@ -102,12 +112,16 @@ models, whose fast view is characterised at -55 C against the cells' -40 C.
 
 ## Status
 
-Closed: release 3.1, the compact part, signed off at 7.142 ns with every
-goal met (review rows C1 to C5, `doc/design_review.rst`); release 3.0 still
-rebuilt byte for byte and signed off at both clocks.
+Closed: current density of both parts' supply nets, SRAM and block supply
+connections included, and an average-current screen of their clock and
+heaviest signal nets, all within the kit's figures at the fast corner
+(review rows M3 to M5); the kit's density rules run on both parts' GDS and
+on a filled copy (rows M1, M2), with no maximum broken; `make signoff` from a
+clean checkout. No layout changed.
 
-Open: nothing in any of the three sign-offs, so there is no
-`signoff/pending`. No locked limit was found to misstate the requirements.
+Open: the three `--release` runs on `25e60db` were not made in this
+release's session. No locked limit was found to misstate the requirements,
+and there is no `signoff/pending`.
 
 Not met, weak or left out, with the reason:
 
@@ -134,8 +148,20 @@ Not met, weak or left out, with the reason:
   and 8, where the specification allows more than one outcome.
 - `make extra-drc` fails on 6 markers of rule M2.c1 inside the kit's SRAM
   cell `RM_IHPSG13_2P_ROWDEC6` on both parts (`runs/r44_compact_drc.rst`,
-  `runs/r40_signoff.rst`); the block's own shapes have none. The density
-  rules were not run, and neither part is delivered with fill.
+  `runs/r40_signoff.rst`); the block's own shapes have none.
+- Density: neither part is delivered with fill. A copy filled with the kit's
+  filler off the SRAMs still misses the minimums of Metal2 to Metal5 (die
+  and 800 um windows), TopMetal1 and, on the compact part, Metal1: the
+  filler's fixed grids bring the logic area to only 17 to 20%, and the
+  SRAMs, a third of the die, hold 20% on Metal5 and 8% on TopMetal1 and take
+  no fill (`runs/r47_density.rst`). The chip's fill must be denser, or cover
+  the SRAMs on Metal5 and TopMetal1 (`doc/integration.rst`, Fill and
+  density). No layout was changed for it.
+- The current-density checks judge the kit's 105 C figures; the 125 C
+  figures are our estimate (worst 0.46 of it) and are not judged. The kit
+  gives no RMS or peak figure, so self-heating is not checked. The signal
+  screen takes the whole net current through every segment and leaves out
+  router patches and metal inside cells and SRAMs.
 - Release 3.0's worst setup paths (+0.064 ns at 6.0 ns) run from
   `fill_next_valid` into the fill unit's clock-gate enables (review row S2);
   the RTL fallback was not tried.
@@ -151,6 +177,7 @@ Not met, weak or left out, with the reason:
 
 | release | grade | commit | record | rebuild |
 |---|---|---|---|---|
+| 3.2 | both parts, analyses only | `25e60db` | `runs/r46_current_density.rst`, `runs/r47_density.rst`, `runs/r48_clean_signoff.rst` | `make signoff`; `make density`, `make fill-copy`, `make density-filled` per part |
 | 3.1 | compact, 140 MHz | `01f9639` | `runs/r43_compact_signoff.rst`, `runs/r45_release.rst` | `make layout-compact` in this checkout |
 | 3.0 | full outline, 166.7 and 140 MHz | `5ac0930` | `runs/r40_signoff.rst` | `make layout` in this checkout (the same final DEF) |
 | 2.2 | 166.7 MHz | `f06e06d` | `runs/r38_release.rst` | `make release-2.2` (release 2.0's layout with the metal-only fix) |
@@ -203,6 +230,14 @@ comparison (`make eco-correlation`) and its hand-off views with the abstract
 routed in a test die (`make handoff`), and then the same for the compact
 part: its layout, its whole sign-off, own checks, extraction comparison and
 hand-off in `build/compact/handoff`.
+Each part's own checks include `make check-em` (the sign-off's power and drop
+steps at the fast corner, `signoff/cheju_mc_em.toml` or
+`signoff/cheju_mc_compact_em.toml`, then every supply segment and via against
+the kit's figure) and `make check-signal-em`, and `make signoff` runs their
+self-tests; CI runs the same cases on miniature inputs, with the fill step's.
+`make density` and `make density-filled` run the kit's density rules through
+the sign-off command on the GDS and on the copy of `make fill-copy`, about
+ten minutes each, and fail as the command does.
 `make paths-place`, `make paths-cts` and `make paths-final` write
 the worst path of each class. `make check-own-selftest`, `make
 handoff-selftest`, `make paths-selftest`, `make check-floorplan-selftest`,
