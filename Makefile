@@ -23,6 +23,7 @@ SIGNOFF_OUT := build/signoff/cheju_mc
 PART_SCRIPTS := flow/pins_release_1_0.tcl flow/spare_sites.tcl
 EM_CONFIG := signoff/cheju_mc_em.toml
 EM_SRAM_MA := 4.6
+FLOW_FILL_RULES := flow/density_fill.json
 else ifeq ($(PART),compact)
 DESIGN := design_compact.json
 SDC := constraints/cheju_mc_140.sdc
@@ -35,6 +36,7 @@ SIGNOFF_OUT := build/signoff/cheju_mc_compact
 PART_SCRIPTS := flow/pins_compact.tcl flow/spare_sites_compact.tcl
 EM_CONFIG := signoff/cheju_mc_compact_em.toml
 EM_SRAM_MA := 3.9
+FLOW_FILL_RULES := flow/density_fill_compact.json
 # One clock, so one power run, and the tree checked against this part's
 # constraints and tap offset
 OWN_CHECKS := check-scan check-reset-x check-power-idle check-clock-tree check-utilization check-spares check-em \

@@ -695,6 +695,29 @@ shape, since TopMetal2 is the chip's. The step fails if a planned layer gets
 no fill. The results and their causes are in ``runs/r47_density.rst`` and
 ``integration.rst`` (Fill and density).
 
+The kit's filler places fixed grids of squares and leaves the logic area
+under the minimums on Metal2 to TopMetal1 (r47). A second filled copy
+(``make fill-copy-flow``, ``make density-filled-flow``) shows what a finer
+fill reaches: ``flow/density_fill.tcl`` runs the flow's density fill on the
+final layout under the part's rules file, and ``scripts/fill_flow.py`` puts
+its shapes in place of the kit filler's metal fill in the kit-filled copy,
+keeping the kit filler's Activ and GatPoly fill, leaving out every shape
+within 5 um of an SRAM or 3 um of the die's edge, and failing if a planned
+layer gets no fill or a line of the list is unread. The platform's rules
+(``fill.json``: one shape of 2 by 5 um, 1.2 um apart) reach only 23 to 30% on
+Metal2 to Metal5 by the fill step's own count, so the project's rules add
+smaller shapes within the kit's fill rules: 1 to 5 um wide on Metal1 to
+Metal5, 0.45 um apart against the kit's 0.42 um minimum, and 5 and 10 um
+squares 3 um apart on TopMetal1. They keep the platform's distances to the
+block's own shapes, 1.0 um on Metal1 to Metal5 and 4.9 um on TopMetal1, on
+the full part (``flow/density_fill.json``), whose setup slack at 6.0 ns is
+0.064 ns. The compact part's denser logic leaves less room, and at 1.0 um
+its Metal2, Metal3 and Metal5 stayed under 35% (r49), so its rules
+(``flow/density_fill_compact.json``) keep 0.6 um on Metal2 to Metal5, still
+above the kit's 0.42 um; the compact part has 0.79 ns of setup slack. The
+fill's coupling to the block's wires is not in the sign-off's extraction. No
+rules file fills TopMetal2.
+
 Spare cells
 -----------
 

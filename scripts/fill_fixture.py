@@ -1,6 +1,7 @@
 """Writes a miniature block GDS for the fill step's self-tests where no
 layout is built: a die boundary, one SRAM cell with metal inside it, and a
-few wires of the block's own on each planned layer."""
+few wires of the block's own on each planned layer; and, if asked, a fill
+list in the form of flow/density_fill.tcl's for it."""
 
 import argparse
 
@@ -8,12 +9,14 @@ import klayout.db as db
 
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 DIE_BOUNDARY = (189, 4)
+FILL_LIST_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 WIRE_LAYERS = [(1, 0), (5, 0), (8, 0), (10, 0), (30, 0), (50, 0), (67, 0), (126, 0)]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--fill-list", help="also write a fill list for the block")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -38,6 +41,17 @@ def main():
 
     layout.write(args.out)
     print(f"block fixture in {args.out}")
+
+    # Fill list: two squares on each metal layer between the wires, and one
+    # over the SRAM, which the merge step leaves out
+    if args.fill_list:
+        with open(args.fill_list, "w") as fill_list:
+            fill_list.write("# dbu 1000\n")
+            for index, layer in enumerate(FILL_LIST_LAYERS):
+                for x in (20 + 10 * index, 100 + 5 * index):
+                    fill_list.write(f"{layer} {' '.join(str(v) for v in um(x, 14, x + 2, 16))}\n")
+                fill_list.write(f"{layer} {' '.join(str(v) for v in um(30, 90, 32, 92))}\n")
+        print(f"fill list in {args.fill_list}")
 
 
 if __name__ == "__main__":
