@@ -602,7 +602,8 @@ These rows use the same columns.
        ring and every TopMetal2 fill shape afterwards; it fails when a
        planned layer gets no fill.
      - ``r47_density``, fill counts by layer on both parts; ``make
-       fill-selftest`` and ``make fill-fixture-selftest``
+       fill-selftest`` and ``make fill-fixture-selftest``; ``r49_density_flow``,
+       the second copy with the flow's fill, ``make fill-flow-selftest``
    * - M2
      - An including configuration cannot give ``files.gds`` the filled copy,
        and on the unfilled GDS the minimum rules always fail, so the
@@ -612,7 +613,8 @@ These rows use the same columns.
        locked limits and their own files; density stays the command's
        check, recorded like the extra rules, with every failing rule listed
        by layer and window.
-     - ``r47_density``, both runs of each part
+     - ``r47_density``, both runs of each part; ``r49_density_flow``, the
+       flow-filled copy of each part, where only TopMetal2's rule fails
    * - M3
      - The kit's current figures hold for 11 years at 105 C, while the block
        is signed off at 125 C, so calling them conservative was wrong; the

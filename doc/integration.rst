@@ -732,38 +732,47 @@ rules with the SRAMs read as black boxes and found no marker; runs
 on the whole GDS and found 6 markers of rule M2.c1, all inside the kit's SRAM
 cell ``RM_IHPSG13_2P_ROWDEC6``, and none in the block's own shapes.
 
-The kit's density rules ran on both parts' GDS and on a copy filled with the
-kit's filler off the SRAMs and off TopMetal2 (``runs/r47_density.rst``). No
-maximum rule fails on either. The minimums, in % of the die (``.j``, ``.c``,
-``AFil.g``) and of 800 um windows (``Fil.h``, 25%):
+The kit's density rules ran on both parts' GDS, on a copy filled with the
+kit's filler off the SRAMs and off TopMetal2 (``runs/r47_density.rst``),
+and on a copy whose metal fill is the flow's density fill with finer shapes
+(``runs/r49_density_flow.rst``). No maximum rule fails on any of them. The
+minimums, in % of the die (``.j``, ``.c``, ``AFil.g``) and of 800 um windows
+(``Fil.h``, 25%), unfilled / kit filler / flow's fill:
 
-=========== ============ ================================= ================================
-layer       minimum      full part, unfilled / filled      compact part, unfilled / filled
-=========== ============ ================================= ================================
-Activ       35           36.5 / 38.6, passes               34.3 / 36.8
-Metal1      35           36.0, passes                      32.3 / 33.6
-Metal2      35; 25       16.0 / 25.9; windows to 18.1      18.7 / 25.0; windows to 18.6
-Metal3      35; 25       19.2 / 26.3; windows to 18.4      22.4 / 26.0; windows to 20.6
-Metal4      35; 25       17.6 / 25.7; windows to 16.6      20.6 / 25.7; windows to 20.1
-Metal5      35; 25       11.6 / 20.0; windows to 17.1      13.4 / 18.3; windows to 16.6
-TopMetal1   25           8.7 / 24.1                        8.7 / 22.4
-TopMetal2   25           0, the chip's                     0, the chip's
-=========== ============ ================================= ================================
+=========== ======== ============================================ ============================================
+layer       minimum  full part                                    compact part
+=========== ======== ============================================ ============================================
+Activ       35       36.5 / 38.6 / 38.6                           34.3 / 36.8 / 36.8
+Metal1      35       36.0 / passes / 37.6                         32.3 / 33.6 / 35.9
+Metal2      35; 25   16.0 / 25.9, windows to 18.1 / 36.7          18.7 / 25.0, windows to 18.6 / 35.7
+Metal3      35; 25   19.2 / 26.3, windows to 18.4 / 37.8          22.4 / 26.0, windows to 20.6 / 37.1
+Metal4      35; 25   17.6 / 25.7, windows to 16.6 / 42.2          20.6 / 25.7, windows to 20.1 / 42.1
+Metal5      35; 25   11.6 / 20.0, windows to 17.1 / 37.5          13.4 / 18.3, windows to 16.6 / 35.9
+TopMetal1   25       8.7 / 24.1 / 33.4                            8.7 / 22.4 / 30.4
+TopMetal2   25       0, the chip's                                0, the chip's
+=========== ======== ============================================ ============================================
 
-The kit's filler, with its fixed grids of squares, brings the block's logic
-area only to 17 to 20% on Metal2 to Metal5, and the SRAMs, a third of the
-die, hold 20% on Metal5 and 8% on TopMetal1 and take no fill. So the chip's
-fill over the block must do more than the kit's filler does here:
+With the flow's fill, every rule but TopMetal2's passes on both parts, in
+every window; with the kit filler's fixed grids of squares, the logic area
+reaches only 17 to 20% on Metal2 to Metal5. The SRAMs, a third of the die,
+hold 20% on Metal5 and 8% on TopMetal1 and take no fill, so the logic area
+must carry more than 42% of Metal5 on the full part and 43% on the compact
+part. The chip's fill over the block must therefore:
 
-* fill Activ, GatPoly and Metal1 to Metal5 over the block's logic area with
-  a finer fill than the kit filler's squares, to at least 25% in every
-  800 um window on Metal2 to Metal5 and to the chip's global minimums;
-* reach Metal5's 35% and TopMetal1's 25% over the block, which needs more
-  than 42% and 33% of the logic area while the SRAMs stay unfilled, or fill
-  over the SRAMs on Metal5 and TopMetal1, which their GDS does not forbid;
+* fill Activ and GatPoly over the block's logic area at least as the kit
+  filler does, and Metal1 to Metal5 with shapes of 1 to 5 um, as
+  ``flow/density_fill.json`` does, not only with the kit filler's squares,
+  to at least the densities above;
+* keep at least 1.0 um from the block's shapes on Metal1 to Metal5 and
+  4.9 um on TopMetal1 over the full part, whose setup slack at 6.0 ns is
+  0.064 ns; over the compact part, 0.6 um on Metal2 to Metal5 is needed to
+  reach 35% (``flow/density_fill_compact.json``; at 1.0 um Metal2, Metal3
+  and Metal5 stay at 32.3, 33.4 and 31.7%), and it has 0.79 ns of setup
+  slack. The fill's coupling is not in the sign-off's extraction;
 * fill TopMetal2 over the whole block, between the chip's own straps;
-* keep the kit's spacing to the block's shapes, and keep fill off the SRAMs
-  below Metal5.
+* keep fill off the SRAMs (5 um in these copies); fill over them on Metal5
+  and TopMetal1, which their GDS does not forbid, is the chip's decision and
+  was not needed here.
 
 Pin order
 ---------

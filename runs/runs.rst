@@ -54,6 +54,8 @@ r45_release           releases 3.1 and 3.0  release        +0.791  0      +0.090
 r46_current_density   current density       own check      n/a     n/a    n/a     n/a      n/a   n/a       supply 0.23, signal 0.18
 r47_density           metal density         DRC, density   n/a     n/a    n/a     n/a      n/a   n/a       no maximum; minimums listed
 r48_clean_signoff     release 3.2 checks    sign-off       +0.791  0      +0.090  0        0     623,100   SIGNOFF PASS, clean checkout
+r49_density_flow      flow's density fill   DRC, density   n/a     n/a    n/a     n/a      n/a   n/a       only TopMetal2's minimum fails
+r50_release           release 3.2           release        +0.791  0      +0.090  0        0     623,100   SIGNOFF PASS, clean checkout
 ===================== ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock

@@ -9,10 +9,11 @@ two-port SRAMs and about 31,000 standard cells.
 
 This repository releases two parts of one design, the same RTL and function.
 Release 3.2 adds current-density and metal-density analyses of both parts
-(`runs/r46_current_density.rst`, `runs/r47_density.rst`); neither layout
-changed, so the parts are still releases 3.1 and 3.0 below. Its checks are
-commit `25e60db`, and the figures of this README come from
-`r40_signoff`, `r43_compact_signoff`, `r46` and `r47` on the same layouts.
+(`runs/r46_current_density.rst`, `runs/r47_density.rst`,
+`runs/r49_density_flow.rst`); neither layout changed, so the parts are still
+releases 3.1 and 3.0 below. Its checks are commit `f052d36`, and the figures
+of this README come from `r40_signoff`, `r43_compact_signoff`, `r46`, `r47`,
+`r49` and `r50_release` on the same layouts.
 
 
 - **Release 3.1, the compact part** (`PART=compact`): the part for new chips
@@ -29,16 +30,19 @@ commit `25e60db`, and the figures of this README come from
   `make layout` rebuilds release 3.0's final DEF byte for byte
   (`238a4915...`); its figures come from `r40_signoff` on commit `0025c17`.
 
-From a clean checkout of `25e60db` with an empty HOME, `make signoff` passed
-in 62.2 minutes: both final DEFs byte for byte (`238a4915...`,
-`d53aae2b...`), the three whole sign-offs with their records (SIGNOFF PASS),
-both parts' own checks with the supply current-density check and the signal
-screen and their self-tests, the extraction comparisons and hand-offs
-(`runs/r48_clean_signoff.rst`). `.ci/run` passed on clean clones of
-`301ec01` (16.6 minutes) and `25e60db` (12.2 minutes). The three
-`--release` runs were not repeated on `25e60db`; release 3.1's
-(`runs/r45_release.rst`) ran on the same layouts and configurations. The
-commits after `25e60db` change documents and records only.
+From a clean checkout of `000336c` with an empty HOME, on an empty build
+folder, `make signoff` passed in 80.9 minutes: both final DEFs byte for byte
+(`238a4915...`, `d53aae2b...`), the three whole sign-offs with their records
+(SIGNOFF PASS), both parts' own checks with the supply current-density check
+and the signal screen and their self-tests, the extraction comparisons and
+hand-offs. In the same checkout, moved on to `f052d36`, the three release
+runs (`signoff run ... --release` of `cheju_mc`, `cheju_mc_140` and
+`cheju_mc_compact`) each gave SIGNOFF PASS with nothing open
+(`runs/r50_release.rst`; `r48_clean_signoff` did the same `make signoff` on
+`25e60db`). The commits between `000336c` and `f052d36` add the flow-filled
+density copy, which no sign-off reads. `.ci/run` passed on a clean clone of
+`f052d36` with an empty HOME in 13.3 minutes. The commits after
+`f052d36` change documents and records only.
 
 ![Routed layout of release 3.1, the compact part, with the input diodes in red and the spare clusters in green](runs/r43_compact_signoff/layout.png)
 
@@ -65,7 +69,7 @@ commits after `25e60db` change documents and records only.
 | static IR drop | 3% per rail | 0.105% (1.26 mV) from its own 150 feed points | 0.132% (1.58 mV) | the same | r43, r40 |
 | supply current density (fast corner, 1.32 V) | kit's figure, 11 years at 105 C | worst 0.214 (Metal1), SRAM pins 0.014, block pins 0.020 | worst 0.230 at 6.0 ns, SRAM pins 0.019, block pins 0.016 | | r46, `make check-em` |
 | signal average current | kit's figure at one charge a cycle | worst 0.148 (Via1), clocks 0.069 | worst 0.185, clocks 0.053 | | r46, `make check-signal-em` |
-| metal density | no maximum; minimums after the chip's fill | no maximum fails; filled copy misses Metal1 to TopMetal1 minimums | no maximum fails; filled copy misses Metal2 to TopMetal1 minimums | | r47, `make density`, `make density-filled` |
+| metal density | no maximum; minimums after the chip's fill | no maximum fails; copy with the flow's fill: only TopMetal2's minimum (the chip's) fails; kit filler's copy misses Metal1 to TopMetal1 | the same; kit filler's copy misses Metal2 to TopMetal1 | | r47, r49, `make density`, `make density-filled-flow` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers (main rules), LVS clean, no antenna fault | the same | the same | r43, r40 |
 | kit's extra DRC rules | run once | 6 markers of M2.c1 inside the kit's SRAM row decoder, as in 3.0 (r44_compact_drc) | 6 markers of M2.c1 inside the kit's SRAM row decoder | | `make extra-drc` |
 | bench on RTL and netlists | every run passes | 12 of 12 on RTL, synthesized and routed netlists | 12 of 12 | 12 of 12 | r43, r40 |
@@ -116,12 +120,13 @@ Closed: current density of both parts' supply nets, SRAM and block supply
 connections included, and an average-current screen of their clock and
 heaviest signal nets, all within the kit's figures at the fast corner
 (review rows M3 to M5); the kit's density rules run on both parts' GDS and
-on a filled copy (rows M1, M2), with no maximum broken; `make signoff` from a
-clean checkout. No layout changed.
+on two filled copies (rows M1, M2), with no maximum broken, and with the
+flow's density fill every minimum met but TopMetal2's, which is the chip's;
+`make signoff` from a clean checkout and the three release runs, SIGNOFF
+PASS with nothing open. No layout changed.
 
-Open: the three `--release` runs on `25e60db` were not made in this
-release's session. No locked limit was found to misstate the requirements,
-and there is no `signoff/pending`.
+Open: nothing of release 3.2. No locked limit was found to misstate the
+requirements, and there is no `signoff/pending`.
 
 Not met, weak or left out, with the reason:
 
@@ -150,13 +155,18 @@ Not met, weak or left out, with the reason:
   cell `RM_IHPSG13_2P_ROWDEC6` on both parts (`runs/r44_compact_drc.rst`,
   `runs/r40_signoff.rst`); the block's own shapes have none.
 - Density: neither part is delivered with fill. A copy filled with the kit's
-  filler off the SRAMs still misses the minimums of Metal2 to Metal5 (die
-  and 800 um windows), TopMetal1 and, on the compact part, Metal1: the
-  filler's fixed grids bring the logic area to only 17 to 20%, and the
-  SRAMs, a third of the die, hold 20% on Metal5 and 8% on TopMetal1 and take
-  no fill (`runs/r47_density.rst`). The chip's fill must be denser, or cover
-  the SRAMs on Metal5 and TopMetal1 (`doc/integration.rst`, Fill and
-  density). No layout was changed for it.
+  filler off the SRAMs misses the minimums of Metal2 to Metal5 (die and
+  800 um windows), TopMetal1 and, on the compact part, Metal1: its fixed
+  grids bring the logic area to only 17 to 20% (`runs/r47_density.rst`).
+  With the flow's density fill of 1 to 5 um shapes in place of its metal
+  fill, both parts meet every minimum but TopMetal2's, with 0.7 points to
+  spare on the compact part's Metal2 (35.65%) and 0.9 on its Metal5
+  (`runs/r49_density_flow.rst`). That fill keeps 1.0 um from the block's
+  shapes on the full part but needs 0.6 um on the compact part's Metal2 to
+  Metal5, and its coupling to the block's wires is not in the sign-off's
+  extraction, so its timing effect is not analyzed; the kit's extra rules
+  did not run on the filled copies. The chip's fill must be at least as
+  dense (`doc/integration.rst`, Fill and density).
 - The current-density checks judge the kit's 105 C figures; the 125 C
   figures are our estimate (worst 0.46 of it) and are not judged. The kit
   gives no RMS or peak figure, so self-heating is not checked. The signal
@@ -177,7 +187,7 @@ Not met, weak or left out, with the reason:
 
 | release | grade | commit | record | rebuild |
 |---|---|---|---|---|
-| 3.2 | both parts, analyses only | `25e60db` | `runs/r46_current_density.rst`, `runs/r47_density.rst`, `runs/r48_clean_signoff.rst` | `make signoff`; `make density`, `make fill-copy`, `make density-filled` per part |
+| 3.2 | both parts, analyses only | `f052d36` | `runs/r46_current_density.rst`, `runs/r47_density.rst`, `runs/r49_density_flow.rst`, `runs/r50_release.rst` | `make signoff`; `make density`, `make density-filled`, `make density-filled-flow` per part |
 | 3.1 | compact, 140 MHz | `01f9639` | `runs/r43_compact_signoff.rst`, `runs/r45_release.rst` | `make layout-compact` in this checkout |
 | 3.0 | full outline, 166.7 and 140 MHz | `5ac0930` | `runs/r40_signoff.rst` | `make layout` in this checkout (the same final DEF) |
 | 2.2 | 166.7 MHz | `f06e06d` | `runs/r38_release.rst` | `make release-2.2` (release 2.0's layout with the metal-only fix) |
@@ -235,15 +245,17 @@ steps at the fast corner, `signoff/cheju_mc_em.toml` or
 `signoff/cheju_mc_compact_em.toml`, then every supply segment and via against
 the kit's figure) and `make check-signal-em`, and `make signoff` runs their
 self-tests; CI runs the same cases on miniature inputs, with the fill step's.
-`make density` and `make density-filled` run the kit's density rules through
-the sign-off command on the GDS and on the copy of `make fill-copy`, about
-ten minutes each, and fail as the command does.
+`make density`, `make density-filled` and `make density-filled-flow` run the
+kit's density rules through the sign-off command on the GDS, on the copy of
+`make fill-copy` (the kit's filler, 11 to 13 minutes) and on the copy of
+`make fill-copy-flow` (the flow's density fill in place of that copy's metal
+fill), about ten minutes each, and fail as the command does.
 `make paths-place`, `make paths-cts` and `make paths-final` write
 the worst path of each class. `make check-own-selftest`, `make
 handoff-selftest`, `make paths-selftest`, `make check-floorplan-selftest`,
 `make mutant-proofs-selftest`, `make rtl-equivalence-selftest`, `make
-extra-drc-selftest` and `make eco-correlation-selftest` show each own check
-failing on a bad input. `make extra-drc` runs the kit's whole rule set once
+extra-drc-selftest`, `make eco-correlation-selftest`, `make fill-selftest`
+and `make fill-flow-selftest` show each own check failing on a bad input. `make extra-drc` runs the kit's whole rule set once
 (over an hour). Each of these takes `PART=compact`. The release runs are
 `signoff run signoff/cheju_mc_compact.toml --release`, `signoff run
 signoff/cheju_mc.toml --release` and `signoff run signoff/cheju_mc_140.toml
