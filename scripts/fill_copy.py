@@ -4,10 +4,11 @@ import argparse
 import os
 import pathlib
 import subprocess
-import sys
 import time
 
 import klayout.db as db
+
+from fill_common import fail, read_top, write_filled
 
 # GDS layer, filler datatype and no-fill datatype of each planned layer
 FILL_LAYERS = {
@@ -25,11 +26,6 @@ SEAL_RING = (39, 0)
 DIE_BOUNDARY = (189, 4)
 
 
-def fail(message):
-    print(f"FAIL fill {message}")
-    sys.exit(1)
-
-
 def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -41,15 +37,6 @@ def parse_arguments():
                         help="keep the filler off this layer")
     parser.add_argument("--timeout", type=float, default=5400.0)
     return parser.parse_args()
-
-
-def read_top(path):
-    layout = db.Layout()
-    layout.read(str(path))
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        fail(f"{path}: {len(tops)} top cells, expected one")
-    return layout, tops[0]
 
 
 def temporary_layers():
@@ -191,14 +178,7 @@ def main():
         print(f"{name:<10} {count:>12}")
     print(f"{'TopMetal2':<10} {0:>12}  ({topmetal2_removed} removed)")
 
-    empty = [name for name, count in counts.items() if count == 0]
-    for name in empty:
-        print(f"FAIL fill {name}: no fill shapes")
-    if empty:
-        sys.exit(1)
-
-    layout.write(arguments.out)
-    print(f"PASS fill: {sum(counts.values())} shapes on {len(counts)} layers in {arguments.out}")
+    write_filled(layout, counts, arguments.out, "shapes")
 
 
 if __name__ == "__main__":

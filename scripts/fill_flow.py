@@ -3,9 +3,10 @@ off the SRAMs, inside the die's edge margin and never on TopMetal2."""
 
 import argparse
 import pathlib
-import sys
 
 import klayout.db as db
+
+from fill_common import fail, read_top, write_filled
 
 # GDS layer and filler datatype of each layer the flow's fill replaces
 FLOW_LAYERS = {
@@ -20,11 +21,6 @@ FLOW_LAYERS = {
 KIT_LAYERS = {"Activ": (1, 22), "GatPoly": (5, 22)}
 TOPMETAL2_FILL = (134, 22)
 DIE_BOUNDARY = (189, 4)
-
-
-def fail(message):
-    print(f"FAIL fill {message}")
-    sys.exit(1)
 
 
 def parse_arguments():
@@ -67,12 +63,7 @@ def main():
     arguments = parse_arguments()
     pathlib.Path(arguments.out).unlink(missing_ok=True)
 
-    layout = db.Layout()
-    layout.read(arguments.gds)
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        fail(f"{arguments.gds}: {len(tops)} top cells, expected one")
-    top = tops[0]
+    layout, top = read_top(arguments.gds)
     dbu = layout.dbu
 
     die = db.Region(top.shapes(layout.layer(*DIE_BOUNDARY))).bbox()
@@ -122,14 +113,7 @@ def main():
     for name, (layer, datatype) in KIT_LAYERS.items():
         print(f"{name:<10} kit fill kept: {top.shapes(layout.layer(layer, datatype)).size()}")
 
-    empty = [name for name, count in counts.items() if count == 0]
-    for name in empty:
-        print(f"FAIL fill {name}: no fill shapes")
-    if empty:
-        sys.exit(1)
-
-    layout.write(arguments.out)
-    print(f"PASS fill: {sum(counts.values())} flow fill shapes on {len(counts)} layers in {arguments.out}")
+    write_filled(layout, counts, arguments.out, "flow fill shapes")
 
 
 if __name__ == "__main__":
