@@ -68,3 +68,10 @@ miniature block's fill cases, the flow fill's two among them:
 
 ``make fill-flow-selftest`` passed the same two cases on each part's
 kit-filled copy and fill list.
+
+After the release runs, ``7ccd8f2`` moved the lines that the two fill steps
+share into ``scripts/fill_common.py``. The full part's flow-filled copy it
+writes compares equal to the one of ``r49_density_flow`` (KLayout's layout
+compare), ``make fill-selftest`` passed on the full part (both cases, 14.6
+minutes), and ``.ci/run`` passed on a clean clone of ``7ccd8f2`` in 13.6
+minutes.

@@ -41,8 +41,11 @@ runs (`signoff run ... --release` of `cheju_mc`, `cheju_mc_140` and
 (`runs/r50_release.rst`; `r48_clean_signoff` did the same `make signoff` on
 `25e60db`). The commits between `000336c` and `f052d36` add the flow-filled
 density copy, which no sign-off reads. `.ci/run` passed on a clean clone of
-`f052d36` with an empty HOME in 13.3 minutes. The commits after
-`f052d36` change documents and records only.
+`f052d36` with an empty HOME in 13.3 minutes. After `f052d36`, `7ccd8f2`
+moves the two fill steps' shared lines into `scripts/fill_common.py` (the
+flow-filled copy compares equal, `make fill-selftest` passed on the full
+part), and `.ci/run` passed on a clean clone of it in 13.6 minutes; the
+other commits change documents and records only.
 
 ![Routed layout of release 3.1, the compact part, with the input diodes in red and the spare clusters in green](runs/r43_compact_signoff/layout.png)
 
