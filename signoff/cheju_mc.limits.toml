@@ -86,6 +86,17 @@ output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# Memory test pins on the ring clock, from release 4.0 on. Optional so that
+# a netlist from before them still reads against these limits.
+[[timing.port]]
+name = "mbist_*"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+optional = true
+
 # Scan shift at 25 MHz: every port, scan and ring included
 [[timing.port]]
 name = "*"
