@@ -36,6 +36,11 @@ ring_out            out   1     clk_ring  serial settings out, bit 0 of the
 ring_shift          in    1     clk_ring  shift enable
 ring_update         in    1     clk_ring  copy the shift register to the hold
                                           register
+mbist_start         in    1     clk_ring  memory self-test request
+mbist_done          out   1     clk_ring  memory self-test acknowledge, result
+                                          valid
+mbist_fail          out   1     clk_ring  some SRAM failed, valid with
+                                          ``mbist_done``
 scan_en             in    1               scan shift enable, 0 in operation
 test_mode           in    1               reset bypass for test, 0 in operation
 scan_in             in    9               scan chain inputs
@@ -168,3 +173,142 @@ In operation ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` carries
 whatever the chains' last flops hold. In scan shift both are 1, both clocks
 run at 25 MHz, and each ``scan_in[n]`` reaches ``scan_out[n]`` through one
 chain: chains 0 to 7 on ``clk_core`` and chain 8 on ``clk_ring``.
+
+Memory self-test
+----------------
+
+The eight SRAMs are tested at the functional clock through their own BIST
+inputs, by a March C- run that the chip starts and reads on three pins of
+the ring clock. ``mbist_start`` and ``mbist_done`` are a request and an
+acknowledge. A test goes as follows:
+
+1. With both resets released, raise ``mbist_start`` and hold it.
+2. Wait for ``mbist_done`` to rise, and read ``mbist_fail`` with it.
+3. Lower ``mbist_start`` and wait for ``mbist_done`` to fall. The SRAMs are
+   then back in function, and ``mbist_start`` may rise again.
+4. Pulse ``rst_core_n`` before the next frame, because the test overwrites
+   both windows. The settings handed over are kept.
+
+``mbist_start`` is sampled at the rising edges of ``clk_ring``. It is
+ignored at edges 1 and 2 after ``rst_ring_n`` rises, as ``ring_shift`` is,
+and a run starts only on a rise seen after the pin was low since the last
+reset of either domain. ``mbist_done`` and ``mbist_fail`` change together, at
+the third or fourth ``clk_ring`` edge after the core's own done changes, and
+``mbist_fail`` is low whenever ``mbist_done`` is low.
+
+From the request until the SRAMs are handed back, ``node_ready``,
+``fill_prev_ready`` and ``fill_next_ready`` are low, so no link takes a
+beat. A run waits until the pipeline and the output FIFO are empty, which
+needs ``pix_ready`` for pairs still in the block, and then for four more
+cycles, so that the last fill writes have landed. The core's clock gate
+wakes on either edge of the synchronized request, so the core may sleep
+with a finished run and still hand the SRAMs back when the pin falls.
+
+Run length
+~~~~~~~~~~
+
+Count the rising edges of ``clk_core`` from the one at which the request
+leaves the core's synchronizer (edge 0). That is the third, or the fourth,
+``clk_core`` edge after the ``clk_ring`` edge that follows the one that
+samples ``mbist_start`` high. With the pipeline empty, the core raises its
+done at edge 15,376, or 15,377 if the block was asleep at edge 0, after a
+clean run. The accesses themselves take 15,360 consecutive cycles, one access
+to every SRAM in each, from edge 11 (12 if asleep) on. That is 92.3 us at
+6.0 ns and 109.8 us at 7.142 ns. A run with a mismatch ends earlier: the
+core raises its done 13 cycles after the edge at which the SRAM takes the
+failing read.
+
+Algorithm
+~~~~~~~~~
+
+Each SRAM gets six passes of March C-, one for each data background below.
+In a pass, "0" writes or expects the background and "1" its complement.
+All eight SRAMs run in step. Writes use port A and reads port B, as in
+function, with the byte masks all ones.
+
+======= ========= =========================
+element order     operations at each address
+======= ========= =========================
+0       up        w0
+1       up        r0, w1
+2       up        r1, w0
+3       down      r0, w1
+4       down      r1, w0
+5       up        r0
+======= ========= =========================
+
+=========== ===============
+background  word
+=========== ===============
+0           ``0x00000000``
+1           ``0x55555555``
+2           ``0x33333333``
+3           ``0x0F0F0F0F``
+4           ``0x00FF00FF``
+5           ``0x0000FFFF``
+=========== ===============
+
+Backgrounds run in the order 0 to 5, and each pass runs its elements in
+order. One access is made in each cycle, so a read and a write of one
+address never share a cycle, and neither do the write of one address and the
+read of the next. Each SRAM thus takes 7,680 writes and 7,680 reads. Up
+means address 0 to 255 and down 255 to 0, in the SRAM's logical addresses.
+
+BIST enables
+~~~~~~~~~~~~
+
+Both ``A_BIST_EN`` and ``B_BIST_EN`` of every SRAM rise two cycles before
+the first access and fall when the SRAMs are handed back, in each case with
+both ports idle at the clock edges before and after the change. A core reset
+clears them at once. ``A_BIST_CLK`` and ``B_BIST_CLK`` are the port clocks
+of function, which run in every cycle of a run.
+
+Results
+~~~~~~~
+
+``mbist_fail`` is the OR of one sticky flag for each SRAM. A flag is set by
+a read that does not return the expected word. A run stops issuing accesses
+at the first mismatch, and the element, background and address of that read
+are kept. The flags and that record are scan flops in the sequencer, and the
+integration notes give their chains and places for each part. All of them
+are cleared when the next run starts.
+
+================================================ ============================
+register                                         content
+================================================ ============================
+``u_mbist_sequencer.flag[0]`` to ``flag[3]``     previous window, banks
+                                                 ``r0_w0``, ``r0_w1``,
+                                                 ``r1_w0``, ``r1_w1``
+``u_mbist_sequencer.flag[4]`` to ``flag[7]``     next window, the same order
+``u_mbist_sequencer.record_element``             element, 0 to 5
+``u_mbist_sequencer.record_background``          background, 0 to 5
+``u_mbist_sequencer.record_address``             logical address
+================================================ ============================
+
+Resets and early starts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================== ============================================
+event                           effect
+=============================== ============================================
+core reset in a run             run ends at once, SRAMs back in function,
+                                ``mbist_done`` stays low; a start still high
+                                is ignored until it has been low
+ring reset in a run             ``mbist_done`` and ``mbist_fail`` low, the
+                                core hands the SRAMs back as on a fall of
+                                the start; a new run needs the pin low and
+                                then high
+start lowered in a run          run ends, SRAMs handed back, no done
+start lowered after a run       core clears its done and hands the SRAMs
+                                back, also when it slept, then
+                                ``mbist_done`` falls
+start raised before             ignored if the core had not yet handed the
+``mbist_done`` fell             SRAMs back when it saw the rise, and must
+                                then be lowered and raised again; otherwise
+                                a new run starts. ``mbist_done`` falls before
+                                any new result
+=============================== ============================================
+
+A low of ``mbist_start`` that no ``clk_ring`` edge samples is not seen.
+With ``mbist_start`` at 0 the block behaves exactly as without the
+self-test.
