@@ -1049,3 +1049,112 @@ above bring the compact layout to 37.03 mW (``runs/r42_compact_power.rst``).
 The floorplan check and the utilization check read each part's bands from
 its flow settings: 58 to 64% at the floorplan and 58 to 75% at the end for
 the compact part.
+
+Memory self-test
+----------------
+
+From release 4.0 the block tests its eight SRAMs at the functional clock
+through the macros' own BIST inputs. The pins, protocol and results are in
+``interface.rst``. The engine is one sequencer on the core clock in the
+south spine, beside the ring logic and the main clock gate, and one collar
+in each of the four channels, serving the pair of SRAMs that faces it.
+
+We chose March C- with six data backgrounds. It takes ten accesses per
+address and finds stuck-at, transition and address-decoder faults, and
+coupling faults between words. The backgrounds add coupling between the
+bits of a word: each pair of bits differs in at least one of
+``0x55555555``, ``0x33333333``, ``0x0F0F0F0F``, ``0x00FF00FF`` and
+``0x0000FFFF``. Writes go to port A and reads to port B, as in function,
+so the test exercises the paths that the function uses. Port A's read,
+port B's write, the byte masks, retention and the macro's own selection
+between its functional and BIST pins are not tested, and the backgrounds
+and address order are logical. The datasheet's scrambling (row address
+inverted, sub-arrays mirrored) is not checked against the layout.
+
+Sequencer
+~~~~~~~~~
+
+The request from the ring side passes a two-stage synchronizer on the
+ungated clock, which is reset only with both domains, so that a core reset
+alone does not turn a start that is still high into a new rise. Two more
+flops on that clock arm the request once it has been seen low with the
+SRAMs handed back, and hold it as a level until it falls. Everything else
+runs behind the sequencer's own clock gate, which opens only while the
+request and the sequencer's state disagree. Its state machine waits in
+``HOLD`` for the pipeline to drain, sets the BIST enables in ``OWN``,
+issues one access a cycle in ``MARCH``, waits seven cycles in ``DRAIN``
+for the last compare, clears the run flag in ``FINISH`` and raises its done
+in ``FINISHED``. A falling request sends it from any state to ``RELEASE``,
+which clears the BIST enables two cycles after the last access and then
+returns to ``IDLE``.
+
+The same request and state give the idle control a wake-up and hold
+``ports_enabled`` low, so no new function state needs a gate of its own.
+With ``mbist_start`` at 0 the request never rises, and the sequencer's
+outputs and the collars stay at their reset values.
+
+Collars and clocks
+~~~~~~~~~~~~~~~~~~
+
+The sequencer sends every collar a command of 17 bits: BIST enable, run
+flag, write, read, complement, background number and address. A collar
+registers it on arrival, which gives the hop across the macro field a whole
+cycle, and drives both SRAMs of its pair from one set of registers in the
+next cycle. Bit i of the R0 and the MX SRAM lie at the same x, so the
+pattern register that drives both ``A_BIST_DIN`` buses sits between them,
+and only the command enters the channel's mouth. ``A_BIST_REN``,
+``B_BIST_WEN`` and ``B_BIST_DIN`` are tied to 0 and both byte masks to all
+ones.
+
+The kit's Liberty gives the BIST enables no timing arc and times
+``B_DOUT`` from ``B_CLK`` alone. So ``A_BIST_CLK`` joins the write gate's
+output and ``B_BIST_CLK`` the read gate's, and every BIST access is timed
+by the arcs of the functional clock pins. During a run the collar's run
+flag opens the port gates and the tap gates through their test enables,
+together with ``scan_en``, so the SRAMs take a clock in every cycle and act
+only on their BIST memory enables. The BIST enables change only with both
+ports idle in the cycles before and after, since nothing times them.
+
+Compare
+~~~~~~~
+
+The taps load in every cycle of a run, and each collar compares the tap
+register of each of its SRAMs with the expected word, which follows the
+read through the same three register stages as the tap. Each tap bit is
+ANDed with the run flag first, so the XORs and the reduction hold still
+while the taps load in function. The 32 differences are reduced to eight
+registered groups and then to one mismatch bit per SRAM, and the sequencer
+keeps a sticky flag for each. A tag pipeline of six stages in the
+sequencer, the command's latency to the mismatch bit, gives the element,
+background and address of the first failing read.
+
+================================== ======
+pipeline, core cycles              stage
+================================== ======
+sequencer command                  0
+collar command register            1
+BIST pin registers                 2
+SRAM access                        3
+tap register, expected word        4
+group mismatch                     5
+SRAM mismatch                      6
+flag and first-mismatch record     7
+================================== ======
+
+The AND in front of each tap's compare adds one gate load to the tap
+register, whose hop to the filter keeps the 0.45 ns offset that the tap
+gains (see SRAM read budget).
+
+Budgets
+~~~~~~~
+
+A clean run takes 15,376 core cycles from the synchronized request, of
+which 15,360 are accesses. In function every BIST register is behind a
+closed gate, and the collars' compare inputs are held by the run flag.
+Only the two synchronizer stages and the two request flops run on the
+ungated clock, about 12 uW at 140 MHz. The gates' enables are static.
+
+A run reads and writes every SRAM on about every other cycle, which draws
+about what the workload's SRAM traffic does. Its power, static drop and
+supply current density are taken from the testbench's self-test run at the
+fast corner and held to the same limits as the workload's.
