@@ -10,6 +10,9 @@
     "rtl/interpolator.sv",
     "rtl/lane_stepper.sv",
     "rtl/leaf_setup.sv",
+    "rtl/mbist_collar.sv",
+    "rtl/mbist_ring.sv",
+    "rtl/mbist_sequencer.sv",
     "rtl/node_fifo.sv",
     "rtl/pair_address.sv",
     "rtl/pair_credits.sv",

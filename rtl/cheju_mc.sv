@@ -29,6 +29,10 @@ module cheju_mc #(
   input  logic        ring_shift,
   input  logic        ring_update,
 
+  input  logic        mbist_start,
+  output logic        mbist_done,
+  output logic        mbist_fail,
+
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic [8:0]  scan_in,
@@ -110,8 +114,26 @@ module cheju_mc #(
 
   assign handover_wake = handover_pending || handover_landing;
 
+  // Memory self-test signals
+  logic       mbist_request;
+  logic       mbist_core_done;
+  logic       mbist_core_fail;
+  logic       mbist_wake;
+  logic       mbist_hold;
+  logic       collar_enable;
+  logic       command_own;
+  logic       command_run;
+  logic       command_write;
+  logic       command_read;
+  logic       command_complement;
+  logic [2:0] command_background;
+  logic [7:0] command_address;
+  logic [3:0] prev_mismatch;
+  logic [3:0] next_mismatch;
+
   // Idle control and the gated core clock
   logic core_clock;
+  logic idle_ports_enabled;
   logic ports_enabled;
   logic node_acceptable;
   logic fill_prev_acceptable;
@@ -128,11 +150,49 @@ module cheju_mc #(
     .node_acceptable      (node_acceptable),
     .fill_prev_acceptable (fill_prev_acceptable),
     .fill_next_acceptable (fill_next_acceptable),
-    .handover_pending     (handover_wake),
+    .handover_pending     (handover_wake || mbist_wake),
     .busy                 (busy),
     .gated_clock          (core_clock),
-    .ports_enabled        (ports_enabled)
+    .ports_enabled        (idle_ports_enabled)
   );
+
+  // Memory self-test
+  mbist_ring u_mbist_ring (
+    .clock       (clk_ring),
+    .reset_n     (ring_reset_n),
+    .mbist_start (mbist_start),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail),
+    .request     (mbist_request),
+    .core_done   (mbist_core_done),
+    .core_fail   (mbist_core_fail)
+  );
+
+  mbist_sequencer u_mbist_sequencer (
+    .clock              (clk_core),
+    .core_clock         (core_clock),
+    .reset_n            (core_reset_n),
+    .both_reset_n       (both_core_reset_n),
+    .scan_en            (scan_en),
+    .request            (mbist_request),
+    .busy               (busy),
+    .mismatch           ({next_mismatch, prev_mismatch}),
+    .wake               (mbist_wake),
+    .hold               (mbist_hold),
+    .collar_enable      (collar_enable),
+    .command_own        (command_own),
+    .command_run        (command_run),
+    .command_write      (command_write),
+    .command_read       (command_read),
+    .command_complement (command_complement),
+    .command_background (command_background),
+    .command_address    (command_address),
+    .done               (mbist_core_done),
+    .fail               (mbist_core_fail)
+  );
+
+  // No link takes a beat while the self-test owns the SRAMs
+  assign ports_enabled = idle_ports_enabled && !mbist_hold;
 
   // Node FIFO and frame control
   logic             frame_at_start;
@@ -474,7 +534,16 @@ module cheju_mc #(
     .tap_top_left     (prev_top_left),
     .tap_top_right    (prev_top_right),
     .tap_bottom_left  (prev_bottom_left),
-    .tap_bottom_right (prev_bottom_right)
+    .tap_bottom_right (prev_bottom_right),
+    .collar_enable      (collar_enable),
+    .command_own        (command_own),
+    .command_run        (command_run),
+    .command_write      (command_write),
+    .command_read       (command_read),
+    .command_complement (command_complement),
+    .command_background (command_background),
+    .command_address    (command_address),
+    .mismatch           (prev_mismatch)
   );
 
   reference_window u_window_next (
@@ -491,7 +560,16 @@ module cheju_mc #(
     .tap_top_left     (next_top_left),
     .tap_top_right    (next_top_right),
     .tap_bottom_left  (next_bottom_left),
-    .tap_bottom_right (next_bottom_right)
+    .tap_bottom_right (next_bottom_right),
+    .collar_enable      (collar_enable),
+    .command_own        (command_own),
+    .command_run        (command_run),
+    .command_write      (command_write),
+    .command_read       (command_read),
+    .command_complement (command_complement),
+    .command_background (command_background),
+    .command_address    (command_address),
+    .mismatch           (next_mismatch)
   );
 
   // Sample filters

@@ -30,7 +30,16 @@ module reference_window (
   output logic [31:0] tap_top_left,
   output logic [31:0] tap_top_right,
   output logic [31:0] tap_bottom_left,
-  output logic [31:0] tap_bottom_right
+  output logic [31:0] tap_bottom_right,
+  input  logic        collar_enable,
+  input  logic        command_own,
+  input  logic        command_run,
+  input  logic        command_write,
+  input  logic        command_read,
+  input  logic        command_complement,
+  input  logic [2:0]  command_background,
+  input  logic [7:0]  command_address,
+  output logic [3:0]  mismatch
 );
 
   // Banks are indexed {row parity, word parity}
@@ -112,6 +121,76 @@ module reference_window (
     end
   end
 
+  // Self-test collars, one per pair, indexed {word parity}; a collar's SRAMs are {r1, r0}
+  logic [3:0]       tap_test_enable;
+  logic [31:0]      tap_r0_w0;
+  logic [31:0]      tap_r0_w1;
+  logic [31:0]      tap_r1_w0;
+  logic [31:0]      tap_r1_w1;
+  logic [1:0][1:0]  bist_enable;
+  logic [1:0][1:0]  bist_run;
+  logic [1:0][7:0]  bist_write_address;
+  logic [1:0]       bist_write_memory_enable;
+  logic [1:0]       bist_write_enable;
+  logic [1:0][31:0] bist_write_data;
+  logic [1:0][7:0]  bist_read_address;
+  logic [1:0]       bist_read_memory_enable;
+  logic [1:0]       bist_read_enable;
+  logic [1:0][1:0]  collar_mismatch;
+
+  mbist_collar u_collar_w0 (
+    .clock               (clock),
+    .reset_n             (reset_n),
+    .scan_en             (scan_en),
+    .enable              (collar_enable),
+    .command_own         (command_own),
+    .command_run         (command_run),
+    .command_write       (command_write),
+    .command_read        (command_read),
+    .command_complement  (command_complement),
+    .command_background  (command_background),
+    .command_address     (command_address),
+    .tap                 ({tap_r1_w0, tap_r0_w0}),
+    .bist_enable         (bist_enable[0]),
+    .run                 (bist_run[0]),
+    .write_address       (bist_write_address[0]),
+    .write_memory_enable (bist_write_memory_enable[0]),
+    .write_enable        (bist_write_enable[0]),
+    .write_data          (bist_write_data[0]),
+    .read_address        (bist_read_address[0]),
+    .read_memory_enable  (bist_read_memory_enable[0]),
+    .read_enable         (bist_read_enable[0]),
+    .mismatch            (collar_mismatch[0])
+  );
+
+  mbist_collar u_collar_w1 (
+    .clock               (clock),
+    .reset_n             (reset_n),
+    .scan_en             (scan_en),
+    .enable              (collar_enable),
+    .command_own         (command_own),
+    .command_run         (command_run),
+    .command_write       (command_write),
+    .command_read        (command_read),
+    .command_complement  (command_complement),
+    .command_background  (command_background),
+    .command_address     (command_address),
+    .tap                 ({tap_r1_w1, tap_r0_w1}),
+    .bist_enable         (bist_enable[1]),
+    .run                 (bist_run[1]),
+    .write_address       (bist_write_address[1]),
+    .write_memory_enable (bist_write_memory_enable[1]),
+    .write_enable        (bist_write_enable[1]),
+    .write_data          (bist_write_data[1]),
+    .read_address        (bist_read_address[1]),
+    .read_memory_enable  (bist_read_memory_enable[1]),
+    .read_enable         (bist_read_enable[1]),
+    .mismatch            (collar_mismatch[1])
+  );
+
+  // Mismatches in bank order
+  assign mismatch = {collar_mismatch[1][1], collar_mismatch[0][1], collar_mismatch[1][0], collar_mismatch[0][0]};
+
   // Banks
   bank_wrapper u_bank_r0_w0 (
     .clock         (clock),
@@ -121,7 +200,16 @@ module reference_window (
     .write_data    (fill_data[31:0]),
     .read_enable   (read_enable[0]),
     .read_address  (read_address[0]),
-    .read_data     (read_data[0])
+    .read_data     (read_data[0]),
+    .bist_enable              (bist_enable[0][0]),
+    .bist_run                 (bist_run[0][0]),
+    .bist_write_address       (bist_write_address[0]),
+    .bist_write_memory_enable (bist_write_memory_enable[0]),
+    .bist_write_enable        (bist_write_enable[0]),
+    .bist_write_data          (bist_write_data[0]),
+    .bist_read_address        (bist_read_address[0]),
+    .bist_read_memory_enable  (bist_read_memory_enable[0]),
+    .bist_read_enable         (bist_read_enable[0])
   );
 
   bank_wrapper u_bank_r0_w1 (
@@ -132,7 +220,16 @@ module reference_window (
     .write_data    (fill_data[63:32]),
     .read_enable   (read_enable[1]),
     .read_address  (read_address[1]),
-    .read_data     (read_data[1])
+    .read_data     (read_data[1]),
+    .bist_enable              (bist_enable[1][0]),
+    .bist_run                 (bist_run[1][0]),
+    .bist_write_address       (bist_write_address[1]),
+    .bist_write_memory_enable (bist_write_memory_enable[1]),
+    .bist_write_enable        (bist_write_enable[1]),
+    .bist_write_data          (bist_write_data[1]),
+    .bist_read_address        (bist_read_address[1]),
+    .bist_read_memory_enable  (bist_read_memory_enable[1]),
+    .bist_read_enable         (bist_read_enable[1])
   );
 
   bank_wrapper u_bank_r1_w0 (
@@ -143,7 +240,16 @@ module reference_window (
     .write_data    (fill_data[31:0]),
     .read_enable   (read_enable[2]),
     .read_address  (read_address[2]),
-    .read_data     (read_data[2])
+    .read_data     (read_data[2]),
+    .bist_enable              (bist_enable[0][1]),
+    .bist_run                 (bist_run[0][1]),
+    .bist_write_address       (bist_write_address[0]),
+    .bist_write_memory_enable (bist_write_memory_enable[0]),
+    .bist_write_enable        (bist_write_enable[0]),
+    .bist_write_data          (bist_write_data[0]),
+    .bist_read_address        (bist_read_address[0]),
+    .bist_read_memory_enable  (bist_read_memory_enable[0]),
+    .bist_read_enable         (bist_read_enable[0])
   );
 
   bank_wrapper u_bank_r1_w1 (
@@ -154,42 +260,50 @@ module reference_window (
     .write_data    (fill_data[63:32]),
     .read_enable   (read_enable[3]),
     .read_address  (read_address[3]),
-    .read_data     (read_data[3])
+    .read_data     (read_data[3]),
+    .bist_enable              (bist_enable[1][1]),
+    .bist_run                 (bist_run[1][1]),
+    .bist_write_address       (bist_write_address[1]),
+    .bist_write_memory_enable (bist_write_memory_enable[1]),
+    .bist_write_enable        (bist_write_enable[1]),
+    .bist_write_data          (bist_write_data[1]),
+    .bist_read_address        (bist_read_address[1]),
+    .bist_read_memory_enable  (bist_read_memory_enable[1]),
+    .bist_read_enable         (bist_read_enable[1])
   );
 
   // Tap registers
-  logic [31:0] tap_r0_w0;
-  logic [31:0] tap_r0_w1;
-  logic [31:0] tap_r1_w0;
-  logic [31:0] tap_r1_w1;
+  // A run loads every tap in every cycle through the gates' test enables.
+  assign tap_test_enable = {scan_en | bist_run[1][1], scan_en | bist_run[0][1],
+                            scan_en | bist_run[1][0], scan_en | bist_run[0][0]};
 
   // The SRAM read takes most of the cycle, so each bank's tap register is
   // gated by its own cell and has nothing in front of its D input.
   clock_gate u_tap_gate_r0_w0 (
     .clock       (clock),
     .enable      (data_valid[0]),
-    .test_enable (scan_en),
+    .test_enable (tap_test_enable[0]),
     .gated_clock (tap_clock[0])
   );
 
   clock_gate u_tap_gate_r0_w1 (
     .clock       (clock),
     .enable      (data_valid[1]),
-    .test_enable (scan_en),
+    .test_enable (tap_test_enable[1]),
     .gated_clock (tap_clock[1])
   );
 
   clock_gate u_tap_gate_r1_w0 (
     .clock       (clock),
     .enable      (data_valid[2]),
-    .test_enable (scan_en),
+    .test_enable (tap_test_enable[2]),
     .gated_clock (tap_clock[2])
   );
 
   clock_gate u_tap_gate_r1_w1 (
     .clock       (clock),
     .enable      (data_valid[3]),
-    .test_enable (scan_en),
+    .test_enable (tap_test_enable[3]),
     .gated_clock (tap_clock[3])
   );
 
