@@ -113,6 +113,10 @@ set_port_budget $core_outside $pixel_budget \
 set_port_budget $ring_outside 16.0 \
     [get_ports {ring_in ring_shift ring_update}] [get_ports ring_out]
 
+# Memory self-test, the same budget in both modes
+set_port_budget $ring_outside 16.0 \
+    [get_ports mbist_start] [get_ports {mbist_done mbist_fail}]
+
 # Scan chains, eight on clk_core and one on clk_ring
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                                   scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
@@ -147,11 +151,14 @@ if {$mode eq "synthesis"} {
 # A reset is asserted without regard to any clock edge, so it has no hold check.
 set_false_path -hold -from $resets
 
-# Settings hand-over
+# Settings hand-over and memory self-test
 # The hold register reaches the core through a request and acknowledge
-# handshake whose toggles are synchronized on each side. We bound the request,
-# the acknowledge and the transfer register to one core period so that the
-# data settle well before the synchronized request loads them.
+# handshake whose toggles are synchronized on each side. The self-test's start
+# request and its done cross the same way, as levels through two-stage
+# synchronizers, and its fail is copied on the ring side only at the edge where
+# the synchronized done rises, while the core holds it still. We bound every
+# crossing to one core period so that the data settle well before the
+# synchronized control loads them.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # The two clocks are asynchronous, so a hold check between them means nothing.

@@ -53,6 +53,17 @@ scheme = "qualified"
 from = ["u_settings_ring.transfer_data"]
 reason = "the transfer register holds still from its request toggle until the acknowledge returns, and the core loads it one cycle after the synchronized request, from the request's third stage"
 
+# Memory self-test
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ring.request", "u_mbist_sequencer.done"]
+reason = "the self-test's request and acknowledge levels, the sampled start into the core and the core's done into the ring, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_sequencer.fail"]
+reason = "the core's fail is steady from before its done rises until after it falls, and the ring side captures it only on the rise of the synchronized done"
+
 # Workload and idle window for power
 [power]
 workload = "test=workload"
