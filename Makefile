@@ -85,6 +85,8 @@ RELEASE_1_2 := ed04c2088dd954209be4c581e32fecac9570851e
 RELEASE_1_3 := 7b7852d939dafbeeed5e000cc20ddb5234bbf28a
 RELEASE_2_0 := 81cbf40806fded261f880bbe5cd4565f0255c621
 RELEASE_2_2 := f06e06dfa490cf6b42b9821b069ecfe6a4aed584
+RELEASE_3_0 := 5ac09304ce065f6904813e3c0de20514b452ec8e
+RELEASE_3_1 := 01f96399554ef5623ed180e2b671036148495704
 RELEASE_RESULTS := build/flow/orfs/results/ihp-sg13g2/cheju_mc
 RELEASE_1_0_DEF := build/release-1.0/$(RELEASE_RESULTS)/eco/6_final.def
 RELEASE_1_1_DEF := build/release-1.1/$(RELEASE_RESULTS)/eco/6_final.def
@@ -92,9 +94,12 @@ RELEASE_1_2_DEF := build/release-1.2/$(RELEASE_RESULTS)/eco/6_final.def
 RELEASE_1_3_DEF := build/release-1.3/$(RELEASE_RESULTS)/patch/6_final.def
 RELEASE_2_0_DEF := build/release-2.0/$(RELEASE_RESULTS)/eco/6_final.def
 RELEASE_2_2_DEF := build/release-2.2/$(RELEASE_RESULTS)/metal/6_final.def
-# Release 3.0 is the full part of this checkout. Its final DEF gives the
-# compact part its pin order.
-RELEASE_3_0_DEF := $(RELEASE_RESULTS)/eco/6_final.def
+# Release 3.0 is the full part and release 3.1 the compact part of release
+# 3.0's RTL. Their final DEFs give each part of release 4.0 the pins, pin
+# order and outline it keeps, and release 3.0's RTL the function that this
+# RTL must equal with the self-test left idle.
+RELEASE_3_0_DEF := build/release-3.0/$(RELEASE_RESULTS)/eco/6_final.def
+RELEASE_3_1_DEF := build/release-3.1/build/compact/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
 include tools/tools.mk
@@ -356,13 +361,15 @@ define release_layout
 	@test -s $@ && echo "release $(1) layout: $@"
 endef
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 release-2.2
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 release-2.2 release-3.0 release-3.1
 release-1.0: $(RELEASE_1_0_DEF)
 release-1.1: $(RELEASE_1_1_DEF)
 release-1.2: $(RELEASE_1_2_DEF)
 release-1.3: $(RELEASE_1_3_DEF)
 release-2.0: $(RELEASE_2_0_DEF)
 release-2.2: $(RELEASE_2_2_DEF)
+release-3.0: $(RELEASE_3_0_DEF)
+release-3.1: $(RELEASE_3_1_DEF)
 
 $(RELEASE_1_0_DEF):
 	$(call release_layout,1.0,$(RELEASE_1_0))
@@ -384,6 +391,13 @@ $(RELEASE_2_0_DEF):
 # Release 2.2's checkout builds release 2.0's layout and its fix.
 $(RELEASE_2_2_DEF):
 	$(call release_layout,2.2,$(RELEASE_2_2),,metal)
+
+$(RELEASE_3_0_DEF):
+	$(call release_layout,3.0,$(RELEASE_3_0))
+
+# Release 3.1 is the compact part of its commit.
+$(RELEASE_3_1_DEF):
+	$(call release_layout,3.1,$(RELEASE_3_1),,layout-compact)
 
 # Rule M1.b: release 1.1's routed layout with decap cells placed among the
 # fill after routing, through the kit's DRC as the sign-off runs it, and the
@@ -433,13 +447,13 @@ extra-drc-selftest:
 
 # Whole sign-off of the final layout, and its timing alone between layouts
 # make signoff signs off the full part at both clocks and then the compact
-# part, whose pin order is release 3.0's.
+# part, each against its release 3.x layout's pins.
 .PHONY: signoff-part layout-compact signoff-compact
 ifeq ($(PART),full)
 signoff: signoff-part
 	$(MAKE) --no-print-directory PART=compact signoff-part
 
-signoff-part: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_2_2_DEF) $(SYNTH_NETLIST)
+signoff-part: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_3_0_DEF) $(SYNTH_NETLIST)
 	signoff run $(CONFIG)
 	signoff run $(CONFIG_140)
 	$(MAKE) --no-print-directory check-own
@@ -452,15 +466,12 @@ layout-compact signoff-compact: %-compact:
 else
 signoff: signoff-part
 
-signoff-part: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(RELEASE_3_0_DEF)
+signoff-part: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(RELEASE_3_1_DEF)
 	signoff run $(CONFIG)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-em-selftest check-signal-em-selftest
 	$(MAKE) --no-print-directory eco-correlation
 	$(MAKE) --no-print-directory handoff
-
-$(RELEASE_3_0_DEF):
-	$(MAKE) --no-print-directory PART=full layout
 endif
 
 signoff-slack: $(FINAL_DEF)
