@@ -58,6 +58,7 @@ export SPARE_SITES = $(FLOW_DIR)/spare_sites.tcl
 # Pins and scan
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_PLACES = $(FLOW_DIR)/pins_release_1_0.tcl
+export SELF_TEST_PIN_PLACES = $(FLOW_DIR)/pins_self_test.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Placement

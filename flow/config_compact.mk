@@ -30,4 +30,5 @@ export ECO_HOLD_MARGIN = 0.05
 
 # Pins and spares of this outline
 export PIN_PLACES = $(FLOW_DIR)/pins_compact.tcl
+export SELF_TEST_PIN_PLACES = $(FLOW_DIR)/pins_self_test_compact.tcl
 export SPARE_SITES = $(FLOW_DIR)/spare_sites_compact.tcl

@@ -4,10 +4,12 @@
 # placed its LEF, so every signal pin keeps its layer, shape and place
 # (pins_release_1_0.tcl, written by scripts/pin_places.py from release 1.0's
 # final DEF). The compact part packs the same pins, in the same order, into
-# its own outline (pins_compact.tcl, written by scripts/compact_pins.py). Either
-# table places every pin, and the pin placement that follows has none left.
+# its own outline (pins_compact.tcl, written by scripts/compact_pins.py). The
+# self-test pins of release 4.0 come from a short table of each outline. The
+# tables place every pin, and the pin placement that follows has none left.
 
 source $::env(PIN_PLACES)
+source $::env(SELF_TEST_PIN_PLACES)
 
 set block [ord::get_db_block]
 set unplaced {}
