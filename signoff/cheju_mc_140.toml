@@ -39,11 +39,13 @@ max = 7.142
 figure = "power_mw"
 max = 74.0
 
-# Release 3.0 is a new layout inside release 2.2's pins, pin order and
-# outline, which the chip has placed. make release-2.2 rebuilds release 2.2's
-# final DEF from its commit.
+# Release 4.0 is a new layout inside release 3.0's pins, pin order and
+# outline, which the chip has placed, with the three self-test pins added on
+# the south edge. make release-3.0 rebuilds release 3.0's final DEF from its
+# commit.
 [frozen]
-start = "build/release-2.2/build/flow/orfs/results/ihp-sg13g2/cheju_mc/metal/6_final.def"
+start = "build/release-3.0/build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "a new layout of the block that keeps the pins, their order and the outline of release 2.2, which the chip has placed"
+except = ["mbist_start", "mbist_done", "mbist_fail"]
+reason = "a new layout of the block that keeps the pins, their order and the outline of release 3.0, which the chip has placed; the self-test pins of release 4.0 are new and take free tracks on the south edge"
 

@@ -43,9 +43,11 @@ max = 2145000
 figure = "power_mw"
 max = 71.0
 
-# The compact part keeps release 3.0's pins in their order along each edge,
-# packed into its own outline. make layout rebuilds release 3.0's final DEF.
+# Release 4.0's compact part keeps release 3.1's pins, pin order and outline,
+# with the three self-test pins added on the south edge. make release-3.1
+# rebuilds release 3.1's final DEF from its commit.
 [frozen]
-start = "build/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
-keep = ["pin_order"]
-reason = "the compact part keeps the order of release 3.0's pins along each edge, which the chip's routing to the block follows; their places and the outline are its own"
+start = "build/release-3.1/build/compact/flow/orfs/results/ihp-sg13g2/cheju_mc/eco/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+except = ["mbist_start", "mbist_done", "mbist_fail"]
+reason = "a new layout of the compact part that keeps the pins, their order and the outline of release 3.1; the self-test pins of release 4.0 are new and take free tracks on the south edge"
