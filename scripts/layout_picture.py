@@ -16,6 +16,8 @@ parser.add_argument("--mark", action="append", default=[],
                     help="PREFIX:COLOR, e.g. spare_:#ff0000; cells named PREFIX* drawn over the layout")
 parser.add_argument("--mark-listed", action="append", default=[],
                     help="FILE:COLOR; cells named first on the lines of FILE drawn over the layout")
+parser.add_argument("--congestion", action="append", default=[],
+                    help="REPORT:COLOR; gcells of a global route's congestion report drawn over the layout")
 parser.add_argument("--window", help="x1,y1,x2,y2 in um to zoom to")
 args = parser.parse_args()
 
@@ -59,6 +61,21 @@ for number, (name_pattern, color) in enumerate(marks):
         top.shapes(marker).insert(db.Box(x - half, y - half, x + half, y + half))
     properties = lay.LayerPropertiesNode()
     properties.source = f"{1000 + number}/0@1"
+    properties.fill_color = int(color.lstrip("#"), 16)
+    properties.frame_color = int(color.lstrip("#"), 16)
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+
+# Congested gcells, from the bounding boxes of the router's report
+for number, entry in enumerate(args.congestion):
+    path, color = entry.rsplit(":", 1)
+    boxes = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(path).read())
+    marker = layout.layer(2000 + number, 0)
+    for box in boxes:
+        x1, y1, x2, y2 = (int(float(value) / layout.dbu) for value in box)
+        top.shapes(marker).insert(db.Box(x1, y1, x2, y2))
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{2000 + number}/0@1"
     properties.fill_color = int(color.lstrip("#"), 16)
     properties.frame_color = int(color.lstrip("#"), 16)
     properties.dither_pattern = 0
