@@ -117,6 +117,12 @@ set_port_budget $ring_outside 16.0 \
 set_port_budget $ring_outside 16.0 \
     [get_ports mbist_start] [get_ports {mbist_done mbist_fail}]
 
+# The SRAMs' A_BIST_EN and B_BIST_EN pins have no timing arc in the kit's
+# Liberty, so nothing here times them. The sequencer changes them only with
+# both ports idle in the cycles before and after, and the testbench asserts
+# that. Every other BIST pin is timed against its port's clock, which the BIST
+# clock pin shares.
+
 # Scan chains, eight on clk_core and one on clk_ring
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                                   scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
