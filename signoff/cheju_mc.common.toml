@@ -64,12 +64,6 @@ scheme = "qualified"
 from = ["u_mbist_sequencer.fail"]
 reason = "the core's fail is steady from before its done rises until after it falls, and the ring side captures it only on the rise of the synchronized done"
 
-# Workload and idle window for power
-[power]
-workload = "test=workload"
-from_ns = "busy_start_ns"
-to_ns = "busy_end_ns"
-
 # The kit's extra rules run on one core for over an hour at this size, and a
 # release of over 10,000 cells leaves them out too. make extra-drc runs them
 # once on the release layout.

@@ -1,6 +1,7 @@
 # Cheju-MC sign-off at the 166.7 MHz grade
 
-include = ["signoff/cheju_mc.limits.toml", "signoff/cheju_mc.supply.toml", "signoff/cheju_mc.common.toml"]
+include = ["signoff/cheju_mc.limits.toml", "signoff/cheju_mc.supply.toml", "signoff/cheju_mc.common.toml",
+           "signoff/cheju_mc.workload.toml"]
 design = "design.json"
 
 [files]

@@ -1,7 +1,8 @@
 # Cheju-MC sign-off at the specification's 140 MHz core clock, on the same
 # netlist, DEF and GDS as signoff/cheju_mc.toml
 
-include = ["signoff/cheju_mc_140.limits.toml", "signoff/cheju_mc.supply.toml", "signoff/cheju_mc.common.toml"]
+include = ["signoff/cheju_mc_140.limits.toml", "signoff/cheju_mc.supply.toml", "signoff/cheju_mc.common.toml",
+           "signoff/cheju_mc.workload.toml"]
 # The bench, the power run and the sdc check take the core clock from the
 # design file, which gives 7.142 ns.
 design = "design_140.json"

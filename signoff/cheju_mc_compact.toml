@@ -2,7 +2,8 @@
 # signed off at the specification's 140 MHz core clock
 
 include = ["signoff/cheju_mc_compact.limits.toml", "signoff/cheju_mc_compact.supply.toml",
-           "signoff/cheju_mc.common.toml"]
+           "signoff/cheju_mc.common.toml",
+           "signoff/cheju_mc.workload.toml"]
 design = "design_compact.json"
 
 [files]
