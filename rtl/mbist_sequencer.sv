@@ -103,9 +103,12 @@ module mbist_sequencer (
   logic [TAG_STAGES-1:0][2:0]  tag_background;
   logic [TAG_STAGES-1:0][7:0]  tag_address;
   logic [7:0]                  flag;
-  logic [2:0]                  record_element;
-  logic [2:0]                  record_background;
-  logic [7:0]                  record_address;
+
+  // Nothing in the block reads the record: a scan unload does, so synthesis
+  // must keep it.
+  (* keep *) logic [2:0]       record_element;
+  (* keep *) logic [2:0]       record_background;
+  (* keep *) logic [7:0]       record_address;
 
   always_ff @(posedge sequencer_clock) begin
     tag_element <= {tag_element[TAG_STAGES-2:0], command_element};
