@@ -64,14 +64,34 @@ SCAN_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_3_plac
 SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
 SCAN_DIR := $(OWN_BUILD)/scan
 
-check-scan: $(CELL_MODELS)
-	@$(OWN_ENV) $(OWN_SCRIPTS)/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODELS) $(SCAN_DIR)
+# Self-test flags and record, read through the chains after a run with one
+# faulty SRAM, at the places that the final layout's chain list gives
+SCAN_LIST ?= $(HANDOFF)/cheju_mc_scan.txt
+SCAN_FLAG_SRAMS ?= 0 1 2 3 4 5 6 7
+SCAN_FLAG_DIR := $(OWN_BUILD)/scan_flags
+SCAN_FLAG_ENV = $(OWN_ENV) CORE_PERIOD_NS=$(CORE_PERIOD) FAULT_MODEL=tb/sram_fault_shell.sv
 
-check-scan-selftest: $(CELL_MODELS)
+check-scan: $(CELL_MODELS)
+	@status=0; \
+	$(OWN_ENV) $(OWN_SCRIPTS)/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODELS) $(SCAN_DIR) || status=1; \
+	$(SCAN_FLAG_ENV) SCAN_FLAG_SRAMS="$(SCAN_FLAG_SRAMS)" $(OWN_SCRIPTS)/scan_flags.sh $(SCAN_NETLIST) $(SCAN_LIST) \
+	    $(CELL_MODELS) $(SCAN_FLAG_DIR) || status=1; \
+	exit $$status
+
+# The flag case swaps the places of flag[0] and flag[4], and runs a fault in
+# each of those two SRAMs.
+SCAN_FLAG_CASE := tests/cases/scan_flags_swapped.case
+
+check-scan-selftest: $(CELL_MODELS) $(SCAN_LIST)
 	@python3 $(OWN_SCRIPTS)/spoil.py tests/cases/scan_cut_link.case $(SCAN_NETLIST) $(SCAN_DIR)_selftest/netlist.v
 	$(call expect_failure,scan_cut_link,$(call case_expect,tests/cases/scan_cut_link.case),\
 	    $(OWN_ENV) $(OWN_SCRIPTS)/scan_shift.sh $(SCAN_DIR)_selftest/netlist.v $(SCAN_REPORT) $(CELL_MODELS) \
 	    $(SCAN_DIR)_selftest/run,$(SCAN_DIR)_selftest/check.log)
+	@python3 $(OWN_SCRIPTS)/spoil.py $(SCAN_FLAG_CASE) $(SCAN_LIST) $(SCAN_FLAG_DIR)_selftest/cheju_mc_scan.txt
+	$(call expect_failure,scan_flags_swapped,$(call case_expect,$(SCAN_FLAG_CASE)),\
+	    $(SCAN_FLAG_ENV) SCAN_FLAG_SRAMS="0 4" $(OWN_SCRIPTS)/scan_flags.sh $(SCAN_NETLIST) \
+	    $(SCAN_FLAG_DIR)_selftest/cheju_mc_scan.txt $(CELL_MODELS) $(SCAN_FLAG_DIR)_selftest/run,\
+	    $(SCAN_FLAG_DIR)_selftest/check.log)
 
 # Four-state reset
 # The RTL runs with the kit's SRAM model and clock-gate cell, whose models
