@@ -117,7 +117,7 @@ include scripts/em.mk
 include scripts/density.mk
 
 STAMP := scripts/stamp
-FLOOR_SCRIPTS := flow/config.mk $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
+FLOOR_SCRIPTS := flow/config.mk $(FLOW_CONFIG) flow/scan_only.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
                  flow/tracks.tcl flow/pdn.tcl flow/supply_check.tcl flow/flow_reports.tcl $(SDC)
 GLOBAL_SCRIPTS := flow/spares.tcl flow/pins.tcl $(PART_SCRIPTS) flow/scan_stitch.tcl flow/placed.tcl flow/gate_groups.tcl flow/port_buffers.tcl
 LEGAL_SCRIPTS := flow/legal.tcl

@@ -29,6 +29,7 @@ export CORNERS = slow fast
 # netlist of release 1.1 fills it to about 51%.
 export DIE_AREA = 0 0 1935.625 1303.815
 export CORE_AREA = 20.16 22.68 1915.2 1281.42
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_only.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 # The macro script draws its own halos, so the macro placer adds none.

@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
         }
     }
     set name [$inst getName]
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name]
     foreach {pin net} $connections {
