@@ -485,37 +485,47 @@ bench signoff-ci:
 signoff-ci-140:
 	signoff run $(CONFIG_140) --only lock,design,bench,mutants,coverage,faults --out build/signoff/bench_140 -j $(THREADS)
 
-# Function against release 2.2
-# This RTL must equal release 2.2's, its commit's RTL with the fix's patch, and
-# the proof must fail on a copy with the frame-start race put back. Yosys's
-# equivalence passes compare the two (tools/README.rst).
+# Function against release 3.0
+# With mbist_start held at 0, this RTL must equal release 3.0's at every
+# output and every functional SRAM pin, and the memory self-test must stay
+# idle with its BIST enables low. Yosys's equivalence passes make the proof
+# (tools/README.rst). The self-test puts the frame-start race back into one
+# copy and a request on a low mbist_start into another, and each proof must
+# fail with its own message.
 RTL_EQUIVALENCE_DIR := $(BUILD)/rtl_equivalence
-RELEASE_2_2_RTL := $(RTL_EQUIVALENCE_DIR)/release-2.2
+RELEASE_3_0_RTL := $(RTL_EQUIVALENCE_DIR)/release-3.0
 RTL_SPOILED := $(RTL_EQUIVALENCE_DIR)/spoiled
-RTL_SPOILER := tests/faults/t5_frame_start_race.patch
 RTL_PROOF ?= $(RTL_EQUIVALENCE_DIR)/proof
-RELEASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RELEASE_3_0_RTL_FILES = $(addprefix $(RELEASE_3_0_RTL)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_3_0_RTL)/design.json"))["files"]))'))
+RTL_SPOILER_function := tests/faults/t5_frame_start_race.patch
+RTL_SPOILER_idle := tests/faults/mbist_request_on_low_start.patch
+RTL_SPOILED_MESSAGE_function := FAIL rtl equivalence: the designs differ
+RTL_SPOILED_MESSAGE_idle := FAIL rtl equivalence: the self-test leaves idle with mbist_start at 0
 
-$(RELEASE_2_2_RTL)/done:
-	@git cat-file -e $(RELEASE_2_2)^{commit} 2>/dev/null || { \
-	    echo "release 2.2 ($(RELEASE_2_2)) is not in this clone: fetch its history (git fetch --unshallow)"; exit 1; }
+$(RELEASE_3_0_RTL)/done:
+	@git cat-file -e $(RELEASE_3_0)^{commit} 2>/dev/null || { \
+	    echo "release 3.0 ($(RELEASE_3_0)) is not in this clone: fetch its history (git fetch --unshallow)"; exit 1; }
 	rm -rf $(@D) && mkdir -p $(@D)
-	git archive $(RELEASE_2_2) rtl eco/rtl.patch | tar -x -C $(@D)
-	patch -d $(@D) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(@D)/eco/rtl.patch
+	git archive $(RELEASE_3_0) rtl design.json | tar -x -C $(@D)
 	touch $@
 
-.PHONY: rtl-equivalence rtl-equivalence-selftest
-rtl-equivalence: $(RELEASE_2_2_RTL)/done
+.PHONY: rtl-equivalence rtl-equivalence-selftest rtl-equivalence-selftest-function rtl-equivalence-selftest-idle
+rtl-equivalence: $(RELEASE_3_0_RTL)/done
 	@env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NODE_FIFO_QUADS=$(NODE_FIFO_QUADS) scripts/rtl_equivalence.sh \
-	    $(RTL_PROOF) $(addprefix $(RELEASE_2_2_RTL)/,$(RELEASE_RTL_FILES)) -- $(RTL_FILES)
+	    $(RTL_PROOF) $(RELEASE_3_0_RTL_FILES) -- $(RTL_FILES)
 
-rtl-equivalence-selftest: $(RELEASE_2_2_RTL)/done
-	rm -rf $(RTL_SPOILED) && mkdir -p $(RTL_SPOILED)
-	cp -r rtl $(RTL_SPOILED)/
-	patch -d $(RTL_SPOILED) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(RTL_SPOILER)
-	$(call expect_failure,rtl_equivalence_race,FAIL rtl equivalence: the designs differ,\
+# The two spoiled proofs run side by side, as each takes a few minutes.
+rtl-equivalence-selftest: $(RELEASE_3_0_RTL)/done
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target RTL_EQUIVALENCE_DIR=$(RTL_EQUIVALENCE_DIR) \
+	    rtl-equivalence-selftest-function rtl-equivalence-selftest-idle
+
+rtl-equivalence-selftest-function rtl-equivalence-selftest-idle: rtl-equivalence-selftest-%: $(RELEASE_3_0_RTL)/done
+	rm -rf $(RTL_SPOILED)/$* && mkdir -p $(RTL_SPOILED)/$*
+	cp -r rtl $(RTL_SPOILED)/$*/
+	patch -d $(RTL_SPOILED)/$* -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(RTL_SPOILER_$*)
+	$(call expect_failure,rtl_equivalence_$*,$(RTL_SPOILED_MESSAGE_$*),\
 	    $(MAKE) --no-print-directory rtl-equivalence RTL_EQUIVALENCE_DIR=$(RTL_EQUIVALENCE_DIR) \
-	    RTL_FILES="$(addprefix $(RTL_SPOILED)/,$(RTL_FILES))" RTL_PROOF=$(RTL_SPOILED)/proof,$(RTL_SPOILED)/check.log)
+	    RTL_FILES="$(addprefix $(RTL_SPOILED)/$*/,$(RTL_FILES))" RTL_PROOF=$(RTL_SPOILED)/$*/proof,$(RTL_SPOILED)/$*/check.log)
 
 # CI runs both parts' flows side by side. The compact part's bench,
 # mutants and faults repeat cheju_mc_140's on the same RTL, bench and clock,
