@@ -5,7 +5,8 @@ Reads the sign-off power check's per-instance table (power/instances.tsv) and
 the final netlist it was taken on, and prints two tables in reStructuredText:
 power by group (SRAMs, registers, clock gates, clock tree before and behind
 the gates, hold buffers, other logic, spare cells, decaps) and by unit (the top-level instance
-u_NAME). Cells that synthesis or layout left without a unit in their name are
+u_NAME, with the memory self-test's sequencer, ring side and collars as one
+unit, self-test). Cells that synthesis or layout left without a unit in their name are
 given the unit of the first named register or gate that their output reaches;
 clock tree cells, the unit of the registers they clock. With two runs it puts
 them side by side.
@@ -53,7 +54,12 @@ def is_register(master):
     return re.search(r"_s?dfr|_dll", master) is not None
 
 
+SELF_TEST = re.compile(r"^(u_mbist_|u_window_\w+\.u_collar_)")
+
+
 def unit_of_name(name):
+    if SELF_TEST.match(name):
+        return "self-test"
     return name.split(".")[0] if name.startswith("u_") else None
 
 
