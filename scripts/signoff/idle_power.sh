@@ -26,14 +26,15 @@ fail() {
 echo "idle power: $netlist with ${spef:-parasitics estimated from $def}"
 
 # Gate-level bench
-# The bench's own signals are not traced, which also keeps Verilator clear of
+# The SRAMs take the testbench's fault shell around the kit's model, as in the
+# sign-off, since the bench reads the shell's package. The bench's own signals are not traced, which also keeps Verilator clear of
 # an internal error that tracing them raised.
 rm -rf "$folder" && mkdir -p "$work"
 verilator --cc --exe --build --timing --trace-saif --trace-underscore -j "${THREADS:-4}" \
     --top-module cheju_mc_tb -Mdir "$work/obj" -o Vpower \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL "$here/power_trace.vlt" \
     "$cells" "$here/clock_gate_cells.v" \
-    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$bench_dir/sram_fault_shell.sv" \
     "$netlist" "$bench_dir/cheju_mc_model.sv" "$bench_dir/cheju_mc_stimulus.sv" "$bench_dir/cheju_mc_tb.sv" \
     "$here/power_harness.cpp" > "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; fail "the bench does not build on the netlist"; }
