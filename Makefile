@@ -23,6 +23,8 @@ SIGNOFF_OUT := build/signoff/cheju_mc
 PART_SCRIPTS := flow/pins_release_1_0.tcl flow/pins_self_test.tcl flow/spare_sites.tcl
 EM_CONFIG := signoff/cheju_mc_em.toml
 EM_SRAM_MA := 4.6
+EM_BIST_CONFIG := signoff/cheju_mc_bist_em.toml
+EM_BIST_SRAM_MA := 4.6
 FLOW_FILL_RULES := flow/density_fill.json
 else ifeq ($(PART),compact)
 DESIGN := design_compact.json
@@ -36,6 +38,8 @@ SIGNOFF_OUT := build/signoff/cheju_mc_compact
 PART_SCRIPTS := flow/pins_compact.tcl flow/pins_self_test_compact.tcl flow/spare_sites_compact.tcl
 EM_CONFIG := signoff/cheju_mc_compact_em.toml
 EM_SRAM_MA := 3.9
+EM_BIST_CONFIG := signoff/cheju_mc_compact_bist_em.toml
+EM_BIST_SRAM_MA := 3.9
 FLOW_FILL_RULES := flow/density_fill_compact.json
 # One clock, so one power run, and the tree checked against this part's
 # constraints and tap offset
@@ -113,6 +117,7 @@ UTILIZATION_FINAL_DEF := $(FINAL_DEF)
 SPARES_DEF := $(FINAL_DEF)
 include scripts/checks.mk
 EM_OUT := $(SIGNOFF_OUT)_em
+EM_BIST_OUT := $(SIGNOFF_OUT)_bist_em
 include scripts/em.mk
 include scripts/density.mk
 
@@ -447,15 +452,17 @@ extra-drc-selftest:
 
 # Whole sign-off of the final layout, and its timing alone between layouts
 # make signoff signs off the full part at both clocks and then the compact
-# part, each against its release 3.x layout's pins.
+# part, each against its release 3.x layout's pins. SIGNOFF_FLAGS passes
+# --release or --record to each whole sign-off.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-part layout-compact signoff-compact
 ifeq ($(PART),full)
 signoff: signoff-part
-	$(MAKE) --no-print-directory PART=compact signoff-part
+	$(MAKE) --no-print-directory PART=compact signoff-part SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 signoff-part: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_3_0_DEF) $(SYNTH_NETLIST)
-	signoff run $(CONFIG)
-	signoff run $(CONFIG_140)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(CONFIG_140) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-em-selftest check-signal-em-selftest
 	$(MAKE) --no-print-directory eco-correlation
@@ -467,7 +474,7 @@ else
 signoff: signoff-part
 
 signoff-part: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(RELEASE_3_1_DEF)
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-em-selftest check-signal-em-selftest
 	$(MAKE) --no-print-directory eco-correlation

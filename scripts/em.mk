@@ -8,11 +8,17 @@ EM_FIXTURE := $(OWN_BUILD)/em_fixture
 EM_CASES := $(sort $(wildcard tests/cases/em_supply_*.case))
 
 # The supply currents come from the sign-off's power and drop steps at the
-# fast corner, in a run of the analysis configuration alone.
+# fast corner, in a run of the analysis configuration alone: once for the
+# workload and once for the testbench's memory self-test run.
 $(EM_OUT)/report.json: $(FINAL_DEF) $(FINAL_GDS) $(EM_CONFIG) $(CONFIG)
 	signoff run $(EM_CONFIG) --only power,ir --out $(EM_OUT) -j $(THREADS) > $(EM_OUT).log 2>&1 \
 	    || { tail -5 $(EM_OUT).log; exit 1; }
 	@grep -q '^PASS  ir' $(EM_OUT).log || { tail -5 $(EM_OUT).log; exit 1; }
+
+$(EM_BIST_OUT)/report.json: $(FINAL_DEF) $(FINAL_GDS) $(EM_BIST_CONFIG)
+	signoff run $(EM_BIST_CONFIG) --only power,ir --out $(EM_BIST_OUT) -j $(THREADS) > $(EM_BIST_OUT).log 2>&1 \
+	    || { tail -5 $(EM_BIST_OUT).log; exit 1; }
+	@grep -q '^PASS  ir' $(EM_BIST_OUT).log || { tail -5 $(EM_BIST_OUT).log; exit 1; }
 
 # $(1): current folder, $(2): DEF, $(3): technology LEF, $(4): instance power,
 # $(5): expected SRAM current, $(6): output folder
@@ -47,10 +53,14 @@ define em_cases
 endef
 
 .PHONY: check-em check-em-selftest check-em-fixture-selftest
-check-em: $(EM_OUT)/report.json
-	@mkdir -p $(EM_DIR)
+check-em: $(EM_OUT)/report.json $(EM_BIST_OUT)/report.json
+	@mkdir -p $(EM_DIR) $(EM_DIR)_bist
 	@$(call em_check,$(EM_OUT)/ir,$(FINAL_DEF),$(KIT_TECH_LEF),$(EM_OUT)/power/instances.tsv,$(EM_SRAM_MA),$(EM_DIR)) \
-	    > $(EM_DIR)/check.log 2>&1; status=$$?; cat $(EM_DIR)/check.log; exit $$status
+	    > $(EM_DIR)/check.log 2>&1; status=$$?; echo "== workload"; cat $(EM_DIR)/check.log; \
+	    $(call em_check,$(EM_BIST_OUT)/ir,$(FINAL_DEF),$(KIT_TECH_LEF),$(EM_BIST_OUT)/power/instances.tsv,$(EM_BIST_SRAM_MA),$(EM_DIR)_bist) \
+	    > $(EM_DIR)_bist/check.log 2>&1; bist=$$?; echo "== memory self-test"; cat $(EM_DIR)_bist/check.log; \
+	    grep -h 'power\|drop' $(EM_BIST_OUT).log | sed 's/^/    /'; \
+	    test $$status -eq 0 -a $$bist -eq 0
 
 check-em-selftest: $(EM_OUT)/report.json
 	$(call em_cases,$(EM_OUT)/ir,$(FINAL_DEF),$(KIT_TECH_LEF),$(EM_OUT)/power/instances.tsv,$(EM_SRAM_MA),\
