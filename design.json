@@ -42,7 +42,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=gaps +seed=1", "+test=gaps +seed=2", "+test=core_reset", "+test=ring_reset", "+test=settings", "+test=extremes", "+test=idle", "+test=gaps +seed=3", "+test=large", "+test=handover", "+test=wake"]
+    "plusargs": ["+test=workload", "+test=gaps +seed=1 +count=3", "+test=core_reset", "+test=ring_reset", "+test=settings", "+test=extremes", "+test=idle", "+test=large", "+test=handover", "+test=wake", "+test=mbist", "+test=mbist_faults"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/cheju_mc_model.sv",

@@ -6,15 +6,23 @@ module cheju_mc_tb;
   import cheju_mc_stimulus_pkg::*;
 
   // Clocks
+  // Both generators can be parked low and restarted, so that a run of several cases
+  // gives each case the clocks' phases of time zero.
   real period_ns = 7.142;
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
+  bit clocks_held = 1'b0;
+  event clocks_restart;
+  realtime clock_origin_ns = 0.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      if (clocks_held && !clk_core)
+        @(clocks_restart);
+      else
+        clk_core = ~clk_core;
     end
   end
 
@@ -23,14 +31,17 @@ module cheju_mc_tb;
   real ring_pause_ns = 0.0;
 
   initial begin
-    #13.37;
     forever begin
-      #20.0;
-      clk_ring = ~clk_ring;
-      if (!clk_ring && ring_pause_ns > 0.0) begin
-        #(ring_pause_ns);
-        ring_pause_ns = 0.0;
+      #13.37;
+      while (!clocks_held || clk_ring) begin
+        #20.0;
+        clk_ring = ~clk_ring;
+        if (!clk_ring && ring_pause_ns > 0.0) begin
+          #(ring_pause_ns);
+          ring_pause_ns = 0.0;
+        end
       end
+      @(clocks_restart);
     end
   end
 
@@ -54,6 +65,9 @@ module cheju_mc_tb;
   logic ring_shift = 1'b0;
   logic ring_update = 1'b0;
   wire ring_out;
+  logic mbist_start = 1'b0;
+  wire mbist_done;
+  wire mbist_fail;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [8:0] scan_in = '0;
@@ -81,11 +95,21 @@ module cheju_mc_tb;
     .ring_out       (ring_out),
     .ring_shift     (ring_shift),
     .ring_update    (ring_update),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
+
+  // The SRAM models check their pins at the falling edges of the core clock
+  always @(clk_core)
+    sram_fault_pkg::core_clock = clk_core;
+
+  always @(rst_core_n)
+    sram_fault_pkg::core_reset_n = rst_core_n;
 
   // Run control
   string test_name = "workload";
@@ -334,6 +358,21 @@ module cheju_mc_tb;
   int release_edge_min = 3;
   bit release_window = 1'b1;
 
+  // Self-test: rising edges of clk_ring since the clocks' origin, the core edge from which
+  // the readies must be low until the SRAMs are handed back, and the ring-side pins
+  realtime ring_rises[$];
+  longint mbist_hold_from = -1;
+  bit mbist_owned = 1'b0;
+  bit mbist_used = 1'b0;
+  logic mbist_done_seen = 1'b0;
+  logic mbist_fail_seen = 1'b0;
+  longint mbist_done_rise_edge = -1;
+  longint mbist_done_fall_edge = -1;
+  realtime core_reset_fall_ns = -1.0;
+
+  always @(negedge rst_core_n)
+    core_reset_fall_ns = $realtime;
+
   // Quads in the block, oldest first, and the quads whose last pair has left
   localparam int NODE_FIFO_QUADS = 2;
   quad_t accepted[$];
@@ -443,6 +482,8 @@ module cheju_mc_tb;
     longint release_quad;
     frame = fill_frame[link];
     if (!rst_core_n || !frame_start_edge.exists(frame) || frame_start_edge[frame] >= cycle - 1)
+      return 1'b0;
+    if (mbist_start || mbist_hold_from >= 0)
       return 1'b0;
     release_quad = slot_release_quad[link][strip_slot(fill_strip[link])];
     return release_quad < 0 || quad_done.exists(release_quad);
@@ -832,6 +873,17 @@ module cheju_mc_tb;
     if (expect_node_offered && node_valid !== 1'b1)
       fail("node_valid fell while the frame start waited");
 
+    if (mbist_hold_from >= 0 && cycle >= mbist_hold_from) begin
+      if (sram_any_enabled())
+        mbist_owned = 1'b1;
+      if (mbist_owned && !sram_any_enabled()) begin
+        mbist_hold_from = -1;
+      end else if (node_ready_now !== 1'b0 || fill_prev_ready_now !== 1'b0 || fill_next_ready_now !== 1'b0) begin
+        fail($sformatf("self-test: node_ready %b, fill_prev_ready %b, fill_next_ready %b before the SRAMs were handed back",
+                       node_ready_now, fill_prev_ready_now, fill_next_ready_now));
+      end
+    end
+
     if (core_in_reset && rst_core_n)
       release_edge = cycle;
     core_in_reset = !rst_core_n;
@@ -917,6 +969,7 @@ module cheju_mc_tb;
   // Both resets, then the first settings
   task automatic power_up(settings_t settings);
     core_cycles(12);
+    sram_fault_pkg::clear_records();
     @(posedge clk_ring);
     #10.0;
     rst_ring_n = 1'b1;
@@ -1027,7 +1080,9 @@ module cheju_mc_tb;
       @(negedge clk_core);
   endtask
 
-  task automatic finish_run();
+  // Pairs and figures of one case. With mbist_start at 0 throughout, no SRAM may have
+  // seen its BIST enables.
+  task automatic case_end();
     core_cycles(60);
     $display("FIGURE leaves16 %0d", model.leaves16);
     $display("FIGURE leaves8 %0d", model.leaves8);
@@ -1039,11 +1094,165 @@ module cheju_mc_tb;
     if (expected.size() != 0 || pairs_received != pairs_expected || node_queue.size() != 0)
       fail($sformatf("%0d pairs expected, %0d received, %0d quads not sent",
                      pairs_expected, pairs_received, node_queue.size()));
+    if (sram_fault_pkg::found_mask != 8'hFF)
+      fail($sformatf("SRAM models found at flag places %b, expected all eight", 8'(sram_fault_pkg::found_mask)));
+    if (sram_fault_pkg::checked_cycles == 0)
+      fail("the SRAM models checked their pins at no edge");
+    if (!mbist_used) begin
+      for (int i = 0; i < sram_fault_pkg::SRAMS; i++) begin
+        if (sram_fault_pkg::enable_rises[i] != 0 || sram_fault_pkg::writes[i] != 0 || sram_fault_pkg::reads[i] != 0)
+          fail($sformatf("SRAM %0d saw its BIST enables %0d times with mbist_start at 0", i,
+                         sram_fault_pkg::enable_rises[i]));
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    case_end();
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d errors", errors);
     $finish;
+  endtask
+
+  // Next case of a run: both resets with the clocks parked low, every bench variable at
+  // its start value, then the clocks restarted with the phases they had at time zero
+  task automatic restart_case(int unsigned case_seed);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    clocks_held = 1'b1;
+    #200.0;
+    if (clk_core !== 1'b0 || clk_ring !== 1'b0)
+      fail("clocks not parked low for the next case");
+
+    cycle = 0;
+    cycle_limit = 60000;
+    frame_settings.delete();
+    frame_start_edge.delete();
+    node_queue.delete();
+    expected.delete();
+    quads_sent = 0;
+    pairs_expected = 0;
+    pairs_received = 0;
+    node_gap_percent = 0;
+    fill_gap_percent = 0;
+    pix_ready_percent = 100;
+    pix_hold = 1'b0;
+    last_pair_hold = 0;
+    frame_start_free = 1'b0;
+    ring_shift_model = SETTINGS_DEFAULT;
+    ring_hold_model = SETTINGS_DEFAULT;
+    pending_settings = SETTINGS_DEFAULT;
+    ring_edges_after_reset = 0;
+    last_update_ns = -1.0e9;
+    ring_updates = 0;
+    ring_busy = 1'b0;
+    ring_started = 1'b0;
+    ring_updates_seen = 0;
+    update_edge = -1;
+    race_late = 1'b0;
+    race_frame = -1;
+    race_before = -1;
+    race_back = 1'b0;
+    race_edge = 0;
+    race_woke = 1'b0;
+    race_start_edge = 0;
+    race_new_allows = 1'b0;
+    race_watch = 1'b0;
+    race_resolved = 1'b0;
+    race_edge1 = -1;
+    race_offered = -1;
+    race_name = "";
+    race_alt_edge = 0;
+    race_took_alt = 1'b0;
+    race_wake_allowed = 1'b0;
+    race_last_quad_edge = 0;
+    release_frame = -1;
+    release_beat = 0;
+    release_last = 1'b0;
+    release_cycle = -1;
+    node_beat = 0;
+    node_gap = 0;
+    node_taken = 1'b0;
+    first_node_edge = -1;
+    last_pair_edge = -1;
+    fill_frame = '{0, 0};
+    fill_quad_row = '{0, 0};
+    fill_strip = '{-1, -1};
+    fill_row = '{0, 0};
+    fill_beat_index = '{0, 0};
+    fill_gap = '{0, 0};
+    fill_taken = '{1'b0, 1'b0};
+    fill_offer = '{1'b0, 1'b0};
+    fill_beats = '{0, 0};
+    pix_waiting = 1'b0;
+    pix_data_held = '0;
+    pix_pos_held = '0;
+    core_in_reset = 1'b1;
+    release_edge = -1;
+    check_release = 1'b0;
+    release_node_edge = -1;
+    expect_quiet = 1'b0;
+    expect_next_frame_offered = -1;
+    wait_enable = 1'b1;
+    expect_node_refused = 1'b0;
+    expect_node_offered = 1'b0;
+    release_edge_min = 3;
+    release_window = 1'b1;
+    ring_rises.delete();
+    mbist_hold_from = -1;
+    mbist_owned = 1'b0;
+    mbist_used = 1'b0;
+    mbist_done_seen = 1'b0;
+    mbist_fail_seen = 1'b0;
+    mbist_done_rise_edge = -1;
+    mbist_done_fall_edge = -1;
+    accepted.delete();
+    head_pairs = 0;
+    quad_done.delete();
+    slot_release_quad = '{'{-1, -1, -1, -1}, '{-1, -1, -1, -1}};
+    awake_wait = 0;
+    fill_wait = '{0, 0};
+    node_quad_limit = -1;
+    fill_limit = '{-1, -1};
+    wake_source = WAKE_NONE;
+    wake_offset = 0;
+    wake_raise = -1;
+    wake_ready_low = 1'b0;
+    wakes_checked = 0;
+    latency_frame = 1'b0;
+    latency_raise = -1;
+    last_transfer = 0;
+    pix_taken = 1'b0;
+    ring_rise_ns = 0.0;
+    node_valid = 1'b0;
+    node_data = '0;
+    fill_prev_valid = 1'b0;
+    fill_prev_data = '0;
+    fill_next_valid = 1'b0;
+    fill_next_data = '0;
+    pix_ready = 1'b0;
+    ring_in = 1'b0;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    mbist_start = 1'b0;
+    ring_pause_ns = 0.0;
+    sram_fault_pkg::clear_fault();
+    sram_fault_pkg::clear_records();
+
+    seed = case_seed;
+    stimulus = new();
+    stimulus.seed(seed);
+    content_seed = seed * 32'h01000193;
+    model = new();
+    if ($test$plusargs("inject_model_error"))
+      model.error_pair = 300;
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+
+    clock_origin_ns = $realtime;
+    clocks_held = 1'b0;
+    -> clocks_restart;
   endtask
 
   // Sustained workload, then idle
@@ -1094,8 +1303,27 @@ module cheju_mc_tb;
     finish_run();
   endtask
 
-  // Random gaps on every link, then a long back-pressure at the end
+  // Random gaps on every link, then a long back-pressure at the end. +count=N runs the
+  // cases of N seeds from +seed one after another, each from its own start.
   task automatic run_gaps();
+    int count;
+    int unsigned first_seed;
+    count = 1;
+    void'($value$plusargs("count=%d", count));
+    first_seed = seed;
+    for (int index = 0; index < count; index++) begin
+      if (index > 0)
+        restart_case(first_seed + index);
+      gaps_case();
+      if (index < count - 1) begin
+        case_end();
+        $display("case seed %0d ends at cycle %0d, %0d errors so far", seed, cycle, errors);
+      end
+    end
+    finish_run();
+  endtask
+
+  task automatic gaps_case();
     int first;
     int second;
     int third;
@@ -1127,7 +1355,6 @@ module cheju_mc_tb;
     drain(8000);
     if (last_pair_hold != 0)
       fail("the last pair was never held on the link");
-    finish_run();
   endtask
 
   // Core reset alone in mid-quad and in mid-strip
@@ -1471,8 +1698,10 @@ module cheju_mc_tb;
   // Time of the last rising edge of clk_ring
   real ring_rise_ns = 0.0;
 
-  always @(posedge clk_ring)
+  always @(posedge clk_ring) begin
     ring_rise_ns = $realtime;
+    ring_rises.push_back($realtime);
+  end
 
   // Update at the next ring edge that lies at least 1 ns before and 0.5 ns after a core
   // edge, so that the request leaves the synchronizer at edge 2, with edge 1 far enough
@@ -2439,6 +2668,614 @@ module cheju_mc_tb;
     finish_run();
   endtask
 
+  // Memory self-test
+
+  // Ring-side pins. Done and fail change together, fail is high only with done, and both
+  // stay low in a run that never raises mbist_start.
+  always @(negedge clk_ring) begin
+    if (ring_started) begin
+      if (mbist_fail === 1'b1 && mbist_done !== 1'b1)
+        fail("mbist_fail high while mbist_done is low");
+      if (mbist_fail !== mbist_fail_seen && mbist_done === mbist_done_seen)
+        fail($sformatf("mbist_fail changed to %b without mbist_done", mbist_fail));
+      if (!mbist_used && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
+        fail($sformatf("mbist_done %b and mbist_fail %b with mbist_start at 0", mbist_done, mbist_fail));
+      if (mbist_done === 1'b1 && mbist_done_seen !== 1'b1)
+        mbist_done_rise_edge = ring_rises.size() - 1;
+      if (mbist_done === 1'b0 && mbist_done_seen === 1'b1)
+        mbist_done_fall_edge = ring_rises.size() - 1;
+    end
+    mbist_done_seen = mbist_done;
+    mbist_fail_seen = mbist_fail;
+  end
+
+  function automatic bit sram_any_enabled();
+    for (int i = 0; i < sram_fault_pkg::SRAMS; i++) begin
+      if (sram_fault_pkg::enabled[i])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Last fall of a BIST enable, the moment the SRAMs are back in function
+  function automatic realtime sram_handback_ns();
+    realtime latest;
+    latest = -1.0;
+    for (int i = 0; i < sram_fault_pkg::SRAMS; i++) begin
+      if (sram_fault_pkg::enable_fall_ns[i] > latest)
+        latest = sram_fault_pkg::enable_fall_ns[i];
+    end
+    return latest;
+  endfunction
+
+  function automatic int sram_enable_rises();
+    int count;
+    count = 0;
+    for (int i = 0; i < sram_fault_pkg::SRAMS; i++)
+      count += sram_fault_pkg::enable_rises[i];
+    return count;
+  endfunction
+
+  // Rising edges of clk_core, numbered from 0 at the clocks' origin
+  function automatic realtime core_edge_ns(longint edge_index);
+    return clock_origin_ns + period_ns / 2.0 + edge_index * period_ns;
+  endfunction
+
+  // The first core edge after time_ns; one at that very time comes too late to count
+  function automatic longint core_edge_after(realtime time_ns);
+    return longint'($floor((time_ns - clock_origin_ns - period_ns / 2.0) / period_ns + 1.0e-6)) + 1;
+  endfunction
+
+  function automatic longint core_edge_at(realtime time_ns);
+    return longint'($floor((time_ns - clock_origin_ns - period_ns / 2.0) / period_ns + 0.5));
+  endfunction
+
+  function automatic bit same_time(realtime first_ns, realtime second_ns);
+    return first_ns - second_ns < 0.001 && second_ns - first_ns < 0.001;
+  endfunction
+
+  // Ring edges that a clean run takes at 7.142 ns, with some to spare
+  function automatic int mbist_ring_limit();
+    return int'(15400.0 * period_ns / 40.0) + 20;
+  endfunction
+
+  // Raise mbist_start at a falling ring edge. Edge 0 of the run is the third core edge
+  // after the ring edge that follows the one sampling the pin. The bench stretches one low
+  // phase so that this ring edge falls half a core period from the core edges, and the
+  // synchronizer never meets its setup window. The readies must be low from the edge
+  // after the first one that sees the request.
+  longint mbist_edge0 = -1;
+
+  task automatic mbist_raise(bit expect_run = 1'b1);
+    realtime sample_ns;
+    realtime target_ns;
+    @(negedge clk_ring);
+    mbist_start = 1'b1;
+    mbist_used = 1'b1;
+    @(posedge clk_ring);
+    sample_ns = $realtime;
+    target_ns = clock_origin_ns + period_ns * $ceil((sample_ns + 40.0 - clock_origin_ns) / period_ns);
+    ring_pause_ns = target_ns - (sample_ns + 40.0);
+    @(posedge clk_ring);
+    mbist_edge0 = core_edge_after($realtime) + 2;
+    if (expect_run) begin
+      mbist_owned = 1'b0;
+      mbist_hold_from = mbist_edge0 + 2;
+    end
+  endtask
+
+  // Stretch one low phase of clk_ring so that a rising edge falls at target_ns
+  task automatic ring_place(realtime target_ns);
+    real pause_ns;
+    while ($realtime < target_ns - 200.0)
+      @(negedge clk_ring);
+    @(posedge clk_ring);
+    pause_ns = target_ns - ($realtime + 40.0);
+    ring_pause_ns = pause_ns - 40.0 * $floor(pause_ns / 40.0);
+  endtask
+
+  task automatic mbist_wait_done(string name);
+    int waited;
+    waited = 0;
+    while (mbist_done !== 1'b1 && waited < mbist_ring_limit()) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    #1.0;
+    if (mbist_done !== 1'b1)
+      fail($sformatf("%s: mbist_done low %0d ring cycles after the request", name, waited));
+  endtask
+
+  // mbist_done rises at the third ring edge after the core edge of the core's done, or at
+  // the fourth when the first of them falls within 1 ns of that core edge
+  function automatic void mbist_check_done_edge(longint done_edge, string name);
+    realtime done_ns;
+    int first;
+    bit late_allowed;
+    done_ns = core_edge_ns(done_edge);
+    first = ring_rises.size();
+    while (first > 0 && ring_rises[first - 1] > done_ns + 0.001)
+      first--;
+    if (first >= ring_rises.size()) begin
+      fail($sformatf("%s: no ring edge after the core's done at %0.3f ns", name, done_ns));
+      return;
+    end
+    late_allowed = ring_rises[first] - done_ns < 1.0;
+    $display("%s: core done at edge %0d (%0.3f ns), mbist_done at the ring edge %0d after it", name,
+             done_edge - mbist_edge0, done_ns, mbist_done_rise_edge - first + 1);
+    if (mbist_done_rise_edge != first + 2 && !(late_allowed && mbist_done_rise_edge == first + 3))
+      fail($sformatf("%s: mbist_done rose at the ring edge %0d after the core's done at edge %0d, expected the third",
+                     name, mbist_done_rise_edge - first + 1, done_edge - mbist_edge0));
+  endfunction
+
+  // The pins of every SRAM in a whole clean run: 7,680 writes and 7,680 reads on 15,360
+  // consecutive edges, and before them two edges that see the BIST enables high with both
+  // ports idle. The enables therefore change at the third edge before the first access.
+  function automatic void mbist_check_accesses(longint first_edge, string name);
+    for (int i = 0; i < sram_fault_pkg::SRAMS; i++) begin
+      if (sram_fault_pkg::writes[i] != 7680 || sram_fault_pkg::reads[i] != 7680)
+        fail($sformatf("%s: SRAM %0d took %0d writes and %0d reads, expected 7680 of each", name, i,
+                       sram_fault_pkg::writes[i], sram_fault_pkg::reads[i]));
+      if (!same_time(sram_fault_pkg::first_access_ns[i], core_edge_ns(first_edge)))
+        fail($sformatf("%s: SRAM %0d first access at edge %0d, expected edge %0d", name, i,
+                       core_edge_at(sram_fault_pkg::first_access_ns[i]) - mbist_edge0, first_edge - mbist_edge0));
+      if (!same_time(sram_fault_pkg::last_access_ns[i], core_edge_ns(first_edge + 15359)))
+        fail($sformatf("%s: SRAM %0d last access at edge %0d, expected edge %0d", name, i,
+                       core_edge_at(sram_fault_pkg::last_access_ns[i]) - mbist_edge0,
+                       first_edge + 15359 - mbist_edge0));
+      if (!same_time(sram_fault_pkg::enable_rise_ns[i], core_edge_ns(first_edge - 3)))
+        fail($sformatf("%s: SRAM %0d BIST enables rose at edge %0d, expected edge %0d", name, i,
+                       core_edge_at(sram_fault_pkg::enable_rise_ns[i]) - mbist_edge0, first_edge - 3 - mbist_edge0));
+      if (sram_fault_pkg::failing_read_ns[i] >= 0.0)
+        fail($sformatf("%s: SRAM %0d returned a faulty word without a planted fault", name, i));
+    end
+  endfunction
+
+  function automatic void mbist_prepare();
+    sram_fault_pkg::clear_fault();
+    sram_fault_pkg::clear_records();
+  endfunction
+
+  // A whole clean run. ring_offset_ns puts a ring edge that far from the core edge of the
+  // expected done, so that one core cycle more (offset after it) or one less (before it)
+  // moves mbist_done by a ring edge. For a run on an awake core the previous-frame fill
+  // link offers a strip that the block can take as the start rises, and the beats taken
+  // before edge 0 show that it was awake.
+  task automatic mbist_clean_run(string name, real ring_offset_ns, bit awake = 1'b0, bit figures = 1'b0);
+    longint first_edge;
+    longint done_edge;
+    longint fill_before;
+    mbist_prepare();
+    fill_before = fill_beats[FRAME_PREVIOUS];
+    if (awake)
+      fill_limit[FRAME_PREVIOUS] = fill_before + 128;
+    mbist_raise();
+    while (core_edge_after($realtime) <= mbist_edge0)
+      @(negedge clk_core);
+    if (awake && fill_beats[FRAME_PREVIOUS] < fill_before + 8)
+      fail($sformatf("%s: %0d fill beats taken before edge 0, the core may have slept", name,
+                     fill_beats[FRAME_PREVIOUS] - fill_before));
+    first_edge = mbist_edge0 + (awake ? 11 : 12);
+    done_edge = mbist_edge0 + (awake ? 15376 : 15377);
+    ring_place(core_edge_ns(done_edge) + ring_offset_ns);
+    mbist_wait_done(name);
+    if (mbist_fail !== 1'b0)
+      fail($sformatf("%s: mbist_fail %b without a fault", name, mbist_fail));
+    mbist_check_accesses(first_edge, name);
+    mbist_check_done_edge(done_edge, name);
+    if (figures) begin
+      $display("FIGURE mbist_start_ns %0d", longint'(core_edge_ns(mbist_edge0)));
+      $display("FIGURE mbist_access_start_ns %0d", longint'(core_edge_ns(first_edge)));
+      $display("FIGURE mbist_access_end_ns %0d", longint'(core_edge_ns(first_edge + 15360)));
+      $display("FIGURE mbist_end_ns %0d", longint'(core_edge_ns(done_edge)));
+    end
+  endtask
+
+  // Lower mbist_start. The core hands the SRAMs back, and a done that was high falls after it.
+  task automatic mbist_release(string name);
+    int waited;
+    bit done_before;
+    done_before = mbist_done === 1'b1;
+    @(negedge clk_ring);
+    mbist_start = 1'b0;
+    waited = 0;
+    while ((mbist_done !== 1'b0 || sram_any_enabled()) && waited < 12) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    #1.0;
+    if (sram_any_enabled())
+      fail($sformatf("%s: SRAMs not handed back 12 ring cycles after mbist_start fell", name));
+    if (mbist_done !== 1'b0)
+      fail($sformatf("%s: mbist_done still high 12 ring cycles after mbist_start fell", name));
+    else if (done_before && sram_handback_ns() >= ring_rises[mbist_done_fall_edge])
+      fail($sformatf("%s: mbist_done fell before the SRAMs were handed back", name));
+    mbist_hold_from = -1;
+  endtask
+
+  // Wait until every SRAM has taken reads, well into the march
+  task automatic mbist_wait_reads(int count);
+    int waited;
+    waited = 0;
+    while (sram_fault_pkg::reads[7] < count && waited < 20000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+  endtask
+
+  // No self-test may start while mbist_start stays high: no enable rises and no done
+  task automatic mbist_ignored(string name, int ring_count);
+    int rises;
+    longint done_edge;
+    rises = sram_enable_rises();
+    done_edge = mbist_done_rise_edge;
+    ring_cycles(ring_count);
+    if (sram_enable_rises() != rises || mbist_done_rise_edge != done_edge || mbist_done !== 1'b0)
+      fail($sformatf("%s: a run started with mbist_start held high", name));
+  endtask
+
+  // Fault of one class in one SRAM. The cells differ between SRAMs and classes, and the
+  // coupled bits of a word differ first in background 1 + sram % 5.
+  function automatic void mbist_plant(int sram, int fault_class);
+    int victim;
+    int aggressor;
+    victim = (37 * sram + 53 * fault_class + 11) % 256;
+    if (fault_class == sram_fault_pkg::FAULT_COUPLING_WORDS && sram < 4)
+      aggressor = (sram % 2 == 0) ? (victim + 1) % 256 : (victim + 255) % 256;
+    else
+      aggressor = (victim + 18 + 29 * sram + 41 * fault_class) % 256;
+    if (aggressor == victim)
+      aggressor = (victim + 1) % 256;
+    sram_fault_pkg::fault_sram = sram;
+    sram_fault_pkg::fault_class = fault_class;
+    sram_fault_pkg::victim_address = victim;
+    sram_fault_pkg::victim_bit = (5 * sram + 7 * fault_class) % 32;
+    sram_fault_pkg::aggressor_address = aggressor;
+    if (fault_class == sram_fault_pkg::FAULT_COUPLING_BITS)
+      sram_fault_pkg::aggressor_bit = sram_fault_pkg::victim_bit ^ (1 << (sram % 5));
+    else
+      sram_fault_pkg::aggressor_bit = (sram_fault_pkg::victim_bit + 3 * sram + 1) % 32;
+    sram_fault_pkg::fault_value = (sram + fault_class) % 2;
+  endfunction
+
+  string fault_class_names[6] = '{"none", "stuck-at", "transition", "address decoder", "coupling between words",
+                                  "coupling within a word"};
+
+  // A run with one fault must end with mbist_fail high, 13 cycles after the failing read
+  task automatic mbist_fault_run(int sram, int fault_class);
+    string name;
+    longint failing_edge;
+    name = $sformatf("%s fault in SRAM %0d", fault_class_names[fault_class], sram);
+    sram_fault_pkg::clear_records();
+    mbist_plant(sram, fault_class);
+    mbist_raise();
+    mbist_wait_done(name);
+    if (mbist_fail !== 1'b1)
+      fail($sformatf("%s: mbist_fail %b", name, mbist_fail));
+    for (int i = 0; i < sram_fault_pkg::SRAMS; i++) begin
+      if (i == sram && sram_fault_pkg::failing_read_ns[i] < 0.0)
+        fail($sformatf("%s: SRAM %0d never returned a faulty word", name, i));
+      if (i != sram && sram_fault_pkg::failing_read_ns[i] >= 0.0)
+        fail($sformatf("%s: SRAM %0d returned a faulty word", name, i));
+    end
+    if (sram_fault_pkg::failing_read_ns[sram] >= 0.0) begin
+      failing_edge = core_edge_at(sram_fault_pkg::failing_read_ns[sram]);
+      $display("%s: victim %0d bit %0d, aggressor %0d bit %0d, value %0d, failing read at edge %0d, access %0d",
+               name, sram_fault_pkg::victim_address, sram_fault_pkg::victim_bit, sram_fault_pkg::aggressor_address,
+               sram_fault_pkg::aggressor_bit, sram_fault_pkg::fault_value, failing_edge - mbist_edge0,
+               core_edge_at(sram_fault_pkg::failing_read_ns[sram]) - core_edge_at(sram_fault_pkg::first_access_ns[sram]));
+      mbist_check_done_edge(failing_edge + 13, name);
+      if (sram_fault_pkg::last_access_ns[sram] > core_edge_ns(failing_edge + 13))
+        fail($sformatf("%s: accesses went on after the done", name));
+    end
+    sram_fault_pkg::clear_fault();
+  endtask
+
+  // A core reset alone, with the links restarted at a new frame that must then run
+  task automatic mbist_frame_after_reset(settings_t settings, int cycles_low);
+    int frame;
+    frame = add_frame(settings);
+    core_reset(frame, cycles_low);
+    drain(8000);
+  endtask
+
+  // Start lowered after a run for low_samples ring edges and raised again before
+  // mbist_done fell. The rise starts a new run only if the SRAMs were handed back before
+  // the core saw it at edge 0 of the rise; otherwise it waits for another low. The ring
+  // edge after the fall sits half a core period from the core edges. The ring edge after
+  // the rise does too, or with offset given it is placed so that edge 0 of the rise comes
+  // that many edges after the hand-back, as the first case measured it from edge 0 of the
+  // fall.
+  localparam int OFFSET_FREE = -100;
+  longint mbist_handback_delay = -1;
+
+  task automatic mbist_early_restart(string name, int low_samples, int offset = OFFSET_FREE);
+    longint done_edge;
+    int fall_index;
+    longint fall_edge0;
+    realtime sample_ns;
+    realtime target_ns;
+    realtime handback_ns;
+    bit fail_expected;
+    bit new_run;
+    string outcome;
+    int waited;
+    done_edge = mbist_done_rise_edge;
+    fail_expected = sram_fault_pkg::fault_class != sram_fault_pkg::FAULT_NONE;
+    sram_fault_pkg::clear_records();
+
+    @(negedge clk_ring);
+    mbist_start = 1'b0;
+    @(posedge clk_ring);
+    fall_index = ring_rises.size() - 1;
+    sample_ns = $realtime;
+    target_ns = clock_origin_ns + period_ns * $ceil((sample_ns + 40.0 - clock_origin_ns) / period_ns);
+    ring_pause_ns = target_ns - (sample_ns + 40.0);
+    ring_cycles(low_samples);
+    mbist_start = 1'b1;
+    @(posedge clk_ring);
+    fall_edge0 = core_edge_after(ring_rises[fall_index + 1]) + 2;
+    if (offset == OFFSET_FREE) begin
+      target_ns = clock_origin_ns + period_ns * $ceil(($realtime + 40.0 - clock_origin_ns) / period_ns);
+    end else begin
+      target_ns = core_edge_ns(fall_edge0 + mbist_handback_delay + offset - 3) + period_ns / 2.0;
+      if (target_ns < $realtime + 40.0) begin
+        $display("%s: the rise cannot be seen before edge %0d after the hand-back", name,
+                 core_edge_after($realtime + 40.0) + 2 - fall_edge0 - mbist_handback_delay);
+        target_ns = clock_origin_ns + period_ns * $ceil(($realtime + 40.0 - clock_origin_ns) / period_ns);
+      end
+    end
+    ring_pause_ns = target_ns - ($realtime + 40.0);
+    @(posedge clk_ring);
+    mbist_edge0 = core_edge_after($realtime) + 2;
+
+    waited = 0;
+    while (core_edge_after($realtime) < mbist_edge0 + 40 || (sram_any_enabled() && waited < 200)) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    handback_ns = sram_handback_ns();
+    if (handback_ns < 0.0) begin
+      fail($sformatf("%s: SRAMs never handed back", name));
+      return;
+    end
+    if (offset == OFFSET_FREE && mbist_handback_delay < 0)
+      mbist_handback_delay = core_edge_at(handback_ns) - fall_edge0;
+    // The sequencer is idle again two core edges after the BIST enables fall, and a rise
+    // starts a run only where edge 0 comes at least four edges after that fall.
+    new_run = mbist_edge0 >= core_edge_at(handback_ns) + 4;
+    if (new_run)
+      outcome = "a new run must start";
+    else
+      outcome = "the rise must be ignored";
+    $display("%s: SRAMs handed back at edge %0d of the fall, rise seen at edge %0d, so %s", name,
+             core_edge_at(handback_ns) - fall_edge0, mbist_edge0 - fall_edge0, outcome);
+
+    if (new_run) begin
+      mbist_wait_done(name);
+      if (mbist_fail !== fail_expected)
+        fail($sformatf("%s: mbist_fail %b in the new run, expected %b", name, mbist_fail, fail_expected));
+      if (!(mbist_done_fall_edge > done_edge && mbist_done_fall_edge < mbist_done_rise_edge))
+        fail($sformatf("%s: mbist_done did not fall before the new result", name));
+      if (!fail_expected && (sram_fault_pkg::writes[0] != 7680 || sram_fault_pkg::reads[0] != 7680))
+        fail($sformatf("%s: the new run made %0d writes and %0d reads", name, sram_fault_pkg::writes[0],
+                       sram_fault_pkg::reads[0]));
+    end else begin
+      mbist_ignored(name, 40);
+    end
+    mbist_release(name);
+    sram_fault_pkg::clear_fault();
+  endtask
+
+  // A frame whose last pair waits alone on the pixel link as mbist_start rises. No BIST
+  // enable may rise before the pair is taken, and the first four edges after it.
+  task automatic mbist_busy_run(settings_t settings);
+    int frame;
+    longint rise_edge;
+    frame = add_frame(settings);
+    queue_frame(frame, FIELD_RANDOM);
+    last_pair_hold = 600;
+    while (last_pair_hold == 600)
+      @(negedge clk_core);
+    mbist_prepare();
+    mbist_raise();
+    drain(2000);
+    if (last_pair_hold != 0)
+      fail("run behind a waiting pair: the last pair was not held");
+    while (!sram_any_enabled())
+      @(negedge clk_core);
+    rise_edge = core_edge_at(sram_fault_pkg::enable_rise_ns[0]);
+    $display("run behind a waiting pair: pair taken at edge %0d, BIST enables up at edge %0d of the run",
+             last_pair_edge - mbist_edge0, rise_edge - mbist_edge0);
+    if (rise_edge < last_pair_edge + 5)
+      fail($sformatf("run behind a waiting pair: BIST enables up %0d edges after the last pair was taken",
+                     rise_edge - last_pair_edge));
+    mbist_wait_done("run behind a waiting pair");
+    if (mbist_fail !== 1'b0)
+      fail($sformatf("run behind a waiting pair: mbist_fail %b", mbist_fail));
+    mbist_release("run behind a waiting pair");
+  endtask
+
+  // Memory self-test without faults, its pin protocol, resets and early starts
+  task automatic run_mbist();
+    settings_t settings;
+    int frame;
+    longint done_edge;
+    cycle_limit = 400000;
+    settings = make_settings(4, 2, 29, 12, 6);
+    frame = add_frame(settings);
+    power_up(settings);
+    queue_frame(frame, FIELD_RANDOM);
+    drain(8000);
+    core_cycles(300);
+
+    // Clean runs on a sleeping core, with a ring edge 1.5 ns after and before the core's
+    // done, and mbist_start lowered while the core sleeps after the run
+    mbist_clean_run("clean run", 1.5, 1'b0, 1'b1);
+    core_cycles(600);
+    mbist_release("clean run");
+    mbist_clean_run("clean run, ring edge before the done", -1.5);
+    mbist_release("clean run, ring edge before the done");
+
+    // Runs on an awake core. A frame's first quad has left, its fill links have stopped
+    // at the strips that it needed, and its next quad is held.
+    frame = add_frame(settings);
+    fill_limit = '{fill_beats[FRAME_PREVIOUS] + 384, fill_beats[FRAME_NEXT] + 384};
+    node_quad_limit = quads_sent + 1;
+    queue_frame(frame, FIELD_RANDOM);
+    wait_for_quads(node_quad_limit);
+    drain_pairs_only();
+    core_cycles(300);
+    mbist_clean_run("run on an awake core", 1.5, 1'b1);
+    mbist_release("run on an awake core");
+    core_cycles(300);
+    mbist_clean_run("run on an awake core, ring edge before the done", -1.5, 1'b1);
+    mbist_release("run on an awake core, ring edge before the done");
+    node_quad_limit = -1;
+    fill_limit = '{-1, -1};
+    mbist_frame_after_reset(settings, 4);
+
+    // A run waits for a pair still on the pixel link, and for four cycles after it leaves
+    mbist_busy_run(settings);
+
+    // Start lowered in a run: the SRAMs are handed back and no done follows
+    mbist_prepare();
+    done_edge = mbist_done_rise_edge;
+    mbist_raise();
+    mbist_wait_reads(1000);
+    mbist_release("start lowered in a run");
+    mbist_ignored("start lowered in a run", 20);
+
+    // Start raised again before mbist_done fell: after three low ring edges, then after one
+    // with the rise seen from the edge of the hand-back to four edges after it, or as soon
+    // as the ring allows, each behind a short run that a stuck-at fault ends
+    mbist_clean_run("whole run before an early restart", 20.0);
+    mbist_early_restart("start raised again after 3 low ring edges", 3);
+    for (int offset = 0; offset <= 4; offset++) begin
+      mbist_fault_run(offset + 2, sram_fault_pkg::FAULT_STUCK_AT);
+      mbist_plant(offset + 2, sram_fault_pkg::FAULT_STUCK_AT);
+      mbist_early_restart($sformatf("start raised again, seen %0d edges after the hand-back", offset), 1, offset);
+    end
+
+    // Core reset in a run with the start held high: the run ends at once, and a frame runs
+    // with the start still high
+    mbist_prepare();
+    mbist_raise();
+    mbist_wait_reads(3000);
+    mbist_frame_after_reset(settings, 5);
+    if (!same_time(sram_handback_ns(), core_reset_fall_ns))
+      fail($sformatf("core reset in a run: SRAMs handed back at %0.3f ns, the reset fell at %0.3f ns",
+                     sram_handback_ns(), core_reset_fall_ns));
+    mbist_ignored("core reset in a run", 20);
+    mbist_release("core reset in a run");
+    mbist_clean_run("run after a core reset", -1.5);
+    mbist_release("run after a core reset");
+
+    // Ring reset in a run with the start held high: done stays low, the SRAMs are handed
+    // back, and the start is ignored until it has been low
+    mbist_prepare();
+    mbist_raise();
+    mbist_wait_reads(3000);
+    ring_reset_pulse();
+    if (sram_any_enabled())
+      fail("ring reset in a run: SRAMs not handed back 5 ring cycles after the reset");
+    mbist_ignored("ring reset in a run", 30);
+    mbist_release("ring reset in a run");
+
+    // After a ring reset the pin counts from edge 3: high from edge 1 is ignored, and so
+    // is a low at edge 2 alone, while a low at edge 3 arms it
+    mbist_start = 1'b1;
+    rst_ring_n = 1'b0;
+    ring_cycles(2);
+    @(posedge clk_ring);
+    #10.0;
+    rst_ring_n = 1'b1;
+    mbist_ignored("start high from edge 1 after a ring reset", 30);
+    rst_ring_n = 1'b0;
+    ring_cycles(2);
+    @(posedge clk_ring);
+    #10.0;
+    rst_ring_n = 1'b1;
+    ring_cycles(2);
+    mbist_start = 1'b0;
+    @(negedge clk_ring);
+    mbist_start = 1'b1;
+    mbist_ignored("start low at edge 2 alone after a ring reset", 30);
+    rst_ring_n = 1'b0;
+    ring_cycles(2);
+    @(posedge clk_ring);
+    #10.0;
+    rst_ring_n = 1'b1;
+    ring_cycles(3);
+    mbist_start = 1'b0;
+    mbist_prepare();
+    mbist_raise();
+    mbist_wait_reads(100);
+    if (sram_fault_pkg::reads[0] < 100)
+      fail("start low at edge 3 after a ring reset: no run on the rise after it");
+    mbist_release("start low at edge 3 after a ring reset");
+    mbist_clean_run("run after a ring reset", 1.5);
+
+    // A whole run with every link offering a frame, whose readies stay low until the
+    // hand-back; after it and a core reset, the frame runs against the model
+    mbist_release("run after a ring reset");
+    mbist_prepare();
+    mbist_raise();
+    while (!sram_any_enabled())
+      @(negedge clk_core);
+    frame = add_frame(settings);
+    queue_frame(frame, FIELD_RANDOM);
+    mbist_wait_done("run with every link offering");
+    if (mbist_fail !== 1'b0)
+      fail($sformatf("run with every link offering: mbist_fail %b", mbist_fail));
+    mbist_release("run with every link offering");
+    mbist_frame_after_reset(settings, 4);
+    finish_run();
+  endtask
+
+  // Every fault class in every SRAM, one per run, then a ring reset with the result up
+  task automatic run_mbist_faults();
+    settings_t settings;
+    int frame;
+    cycle_limit = 300000;
+    settings = make_settings(3, 2, 51, 20, 9);
+    frame = add_frame(settings);
+    power_up(settings);
+    queue_frame(frame, FIELD_RANDOM);
+    drain(8000);
+    core_cycles(100);
+
+    for (int fault_class = 1; fault_class <= 5; fault_class++) begin
+      for (int sram = 0; sram < sram_fault_pkg::SRAMS; sram++) begin
+        mbist_fault_run(sram, fault_class);
+        if (fault_class < 5 || sram < sram_fault_pkg::SRAMS - 1)
+          mbist_release($sformatf("%s fault in SRAM %0d", fault_class_names[fault_class], sram));
+      end
+    end
+
+    // A ring reset clears mbist_done and mbist_fail at once, and the core hands the SRAMs back
+    @(posedge clk_ring);
+    #10.0;
+    rst_ring_n = 1'b0;
+    #1.0;
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail($sformatf("ring reset with a result: mbist_done %b, mbist_fail %b", mbist_done, mbist_fail));
+    ring_cycles(2);
+    @(posedge clk_ring);
+    #10.0;
+    rst_ring_n = 1'b1;
+    ring_cycles(8);
+    if (sram_any_enabled())
+      fail("ring reset with a result: SRAMs not handed back");
+    mbist_release("ring reset with a result");
+
+    // The flags start clear in the next run
+    mbist_clean_run("clean run after the faults", 1.5);
+    mbist_release("clean run after the faults");
+    mbist_frame_after_reset(settings, 4);
+    finish_run();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2459,6 +3296,8 @@ module cheju_mc_tb;
       "large": run_large();
       "handover": run_handover();
       "wake": run_wake();
+      "mbist": run_mbist();
+      "mbist_faults": run_mbist_faults();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
@@ -2475,9 +3314,13 @@ module cheju_mc_tb;
 
   // Watchdog in simulated time, in case the clocks stop being counted
   initial begin
-    #5.0ms;
-    fail("simulation time limit");
-    $finish;
+    forever begin
+      #10.0us;
+      if ($realtime - clock_origin_ns > 5.0e6) begin
+        fail("simulation time limit");
+        $finish;
+      end
+    end
   end
 
 endmodule

@@ -12,7 +12,7 @@ mkdir -p "$build"
 verilator --binary --timing -j 3 --top-module cheju_mc_tb -Mdir "$build/obj" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $root/tb/sram_fault_shell.sv \
   $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   "$rtl"/*.sv \
