@@ -302,11 +302,12 @@ start lowered in a run          run ends, SRAMs handed back, no done
 start lowered after a run       core clears its done and hands the SRAMs
                                 back, also when it slept, then
                                 ``mbist_done`` falls
-start raised before             ignored if the core had not yet handed the
-``mbist_done`` fell             SRAMs back when it saw the rise, and must
-                                then be lowered and raised again; otherwise
-                                a new run starts. ``mbist_done`` falls before
-                                any new result
+start raised before             ignored if its edge 0 comes less than
+``mbist_done`` fell             four ``clk_core`` edges after the edge at
+                                which the BIST enables fall, and must then
+                                be lowered and raised again; otherwise a new
+                                run starts. ``mbist_done`` falls before any
+                                new result
 =============================== ============================================
 
 A low of ``mbist_start`` that no ``clk_ring`` edge samples is not seen.
