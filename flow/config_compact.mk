@@ -24,12 +24,14 @@ export FINAL_UTILIZATION = 58 75
 # shorter branch was padded to match within the 0.25 ns of skew. At 300 um
 # it has 14 to 19 levels and draws 0.8 mW less. The self-test's gates and the
 # BIST clock pins on the port clocks cost the workload 0.8 mW more, most of
-# it in the trunk's padding, so this part's tree may skew by 0.35 ns: its
+# it in the trunk's padding, so this part's tree may skew by 0.30 ns: its
 # setup paths have 0.8 ns to spare, the ECO stage repairs hold, and the port
-# registers stay well within the 0.5 ns of the port budgets. The ECO stage
+# registers stay well within the 0.5 ns of the port budgets. At 0.35 ns the
+# taps behind one gate spread to 0.65 ns after their SRAM's clock, past the
+# offset's 0.15 ns tolerance. The ECO stage
 # keeps 0.05 ns of hold on extracted parasitics, which track the sign-off's.
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 300 \
-    -max_skew 0.35 -repair_clock_nets
+    -max_skew 0.30 -repair_clock_nets
 export ECO_HOLD_MARGIN = 0.05
 
 # Pins and spares of this outline
