@@ -200,7 +200,11 @@ From the request until the SRAMs are handed back, ``node_ready``,
 ``fill_prev_ready`` and ``fill_next_ready`` are low, so no link takes a
 beat. A run waits until the pipeline and the output FIFO are empty, which
 needs ``pix_ready`` for pairs still in the block, and then for four more
-cycles, so that the last fill writes have landed. The core's clock gate
+cycles, so that the last fill writes have landed. Because the fill readies
+are held low, a quad in the block that waits for a strip never completes, and
+a request made while one waits does not start a run until ``mbist_start`` is
+lowered again. So the chip raises ``mbist_start`` between frames, with every
+quad of the last frame out. The core's clock gate
 wakes on either edge of the synchronized request, so the core may sleep
 with a finished run and still hand the SRAMs back when the pin falls.
 
@@ -257,8 +261,9 @@ means address 0 to 255 and down 255 to 0, in the SRAM's logical addresses.
 BIST enables
 ~~~~~~~~~~~~
 
-Both ``A_BIST_EN`` and ``B_BIST_EN`` of every SRAM rise two cycles before
-the first access and fall when the SRAMs are handed back, in each case with
+Both ``A_BIST_EN`` and ``B_BIST_EN`` of every SRAM rise three core edges
+before the first access, so the SRAM sees them high with both ports idle at
+two edges first, and fall when the SRAMs are handed back, in each case with
 both ports idle at the clock edges before and after the change. A core reset
 clears them at once. ``A_BIST_CLK`` and ``B_BIST_CLK`` are the port clocks
 of function, which run in every cycle of a run.
