@@ -461,6 +461,35 @@ class Netlist:
             net = self.net_of.get((source, repeater[0]))
         return None
 
+    def forced_by(self, inst, pin, port, depth=0):
+        """The value that a pin takes with the port at 1 whatever the other
+        inputs do, through buffers, inverters and simple gates, or None."""
+        net = self.net_of.get((inst, pin))
+        if net is None or net not in self.driver or depth > 40:
+            return None
+        source, source_pin = self.driver[net]
+        if source == "PIN":
+            return 1 if source_pin == port else None
+        component = self.components.get(source)
+        kind = re.match(r"sg13g2_(buf|inv|dlygate\w*|and|nand|or|nor)\d?_", component.master) if component else None
+        if not kind:
+            return None
+        cell = self.master(source)
+        inputs = [name for name, info in cell.pins.items() if info[0] == "INPUT" and info[1] not in ("POWER", "GROUND")]
+        values = [self.forced_by(source, name, port, depth + 1) for name in inputs]
+        gate = kind.group(1)
+        if gate in ("buf",) or gate.startswith("dlygate"):
+            return values[0]
+        if gate == "inv":
+            return None if values[0] is None else 1 - values[0]
+        if gate in ("and", "nand"):
+            value = 0 if 0 in values else (1 if all(v == 1 for v in values) else None)
+        else:
+            value = 1 if 1 in values else (0 if all(v == 0 for v in values) else None)
+        if value is None or gate in ("and", "or"):
+            return value
+        return 1 - value
+
     def clock_root(self, inst):
         net = self.net_of.get((inst, "CLK"))
         for _ in range(200):
@@ -504,9 +533,15 @@ def check_scan(design, cells, checks):
     checks.result("spares off scan", not driven,
                   f"{len(spares)} spare flops and gates, their test enables on ties" if not driven
                   else f"{len(driven)} spares with a test enable from a port, such as {', '.join(driven[:3])}")
-    off = [name for name in flops + gates if netlist.source_port(name, "SCE") != "scan_en"]
+    # A gate that the memory self-test also opens takes scan_en through an OR
+    # with the run flag; scan_en at 1 must still hold its test enable at 1.
+    off = [name for name in flops if netlist.source_port(name, "SCE") != "scan_en"]
+    shared = [name for name in gates if netlist.source_port(name, "SCE") != "scan_en"]
+    off += [name for name in shared if netlist.forced_by(name, "SCE", "scan_en") != 1]
+    shared = [name for name in shared if name not in off]
     checks.result("test enables", not off,
-                  f"{len(flops)} flops and {len(gates)} clock gates on scan_en" if not off
+                  f"{len(flops)} flops and {len(gates)} clock gates on scan_en"
+                  f"{f', {len(shared)} of the gates through logic that scan_en forces open' if shared else ''}" if not off
                   else f"{len(off)} not on scan_en, such as {', '.join(off[:3])}")
     inputs = sorted((name for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name)),
                     key=lambda name: int(re.search(r"\d+", name).group()))
