@@ -24,7 +24,9 @@ PART_SCRIPTS := flow/pins_release_1_0.tcl flow/pins_self_test.tcl flow/spare_sit
 EM_CONFIG := signoff/cheju_mc_em.toml
 EM_SRAM_MA := 4.6
 EM_BIST_CONFIG := signoff/cheju_mc_bist_em.toml
-EM_BIST_SRAM_MA := 4.6
+# One access a cycle in a run: the compact part's 2.49 mA at 7.142 ns (r53)
+# scaled to 6.0 ns
+EM_BIST_SRAM_MA := 3.0
 FLOW_FILL_RULES := flow/density_fill.json
 else ifeq ($(PART),compact)
 DESIGN := design_compact.json
@@ -39,7 +41,8 @@ PART_SCRIPTS := flow/pins_compact.tcl flow/pins_self_test_compact.tcl flow/spare
 EM_CONFIG := signoff/cheju_mc_compact_em.toml
 EM_SRAM_MA := 3.9
 EM_BIST_CONFIG := signoff/cheju_mc_compact_bist_em.toml
-EM_BIST_SRAM_MA := 3.9
+# One access a cycle in a run, about 60% of the workload's SRAM current (r53)
+EM_BIST_SRAM_MA := 2.5
 FLOW_FILL_RULES := flow/density_fill_compact.json
 # One clock, so one power run, and the tree checked against this part's
 # constraints and tap offset
