@@ -56,6 +56,9 @@ r47_density           metal density         DRC, density   n/a     n/a    n/a   
 r48_clean_signoff     release 3.2 checks    sign-off       +0.791  0      +0.090  0        0     623,100   SIGNOFF PASS, clean checkout
 r49_density_flow      flow's density fill   DRC, density   n/a     n/a    n/a     n/a      n/a   n/a       only TopMetal2's minimum fails
 r50_release           release 3.2           release        +0.791  0      +0.090  0        0     623,100   SIGNOFF PASS, clean checkout
+r51_bist_trial        self-test, GR trial   global route   +0.131  0      +0.100  (trial)  n/a   n/a       compact strip kept, full mouths
+r52_bist_bench        self-test bench       RTL, netlists  n/a     n/a    n/a     n/a      n/a   n/a       40 of 40 faults, 12 runs
+r53_signoff           release 4.0           sign-off       +0.072  0      +0.133  0        0     701,620   SIGNOFF PASS x3 (--release)
 ===================== ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
