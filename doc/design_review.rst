@@ -643,3 +643,85 @@ These rows use the same columns.
        and the check sets each SRAM's current beside its expected 4.6 mA
        and 3.9 mA.
      - ``r46_current_density``, 5.0 mA and 4.2 mA per SRAM
+
+Review of the memory self-test plan
+-----------------------------------
+
+The plan for release 4.0 (``plan.rst``, Memory self-test, and
+``interface.rst``, Memory self-test) was worked through against the RTL of
+the bank wrapper, idle control, reference window and settings ring, the
+sign-off command's rules for the testbench, and the kit's SRAM datasheet,
+Liberty and models. Lesser points were fixed in the plan at once: the proof
+against release 3.0 leaves out the BIST pins that release 3.0 ties off and
+proves the BIST enables stay 0 instead, the start synchronizer sits on the
+ungated clock, a run draws about the workload's SRAM power, and the flags'
+scan places differ by part. These rows use the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - row
+     - case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The testbench has twelve runs, all in use, may not reach inside the
+       design, and the RTL has no scan chains, so a fault cannot be put into
+       the kit's memory array and the eight flags cannot be read. BIST lines
+       that no run reaches would also count against coverage.
+     - serious
+     - The self-test cases share two runs, made room for by running the
+       three gap cases in one run with their seeds and order unchanged.
+       Faults come from a shell around the kit's unchanged model, used as
+       the macros' model in the sign-off, which acts only while the BIST
+       enables are set and a run names a fault, one SRAM at a time, so
+       that ``mbist_fail`` names it. The flags and the record are read
+       through the chains on the netlist by ``make check-scan``.
+     - ``test=mbist`` and ``test=mbist_faults`` on RTL and both netlists,
+       ``make check-scan`` on both parts (``r52_bist_bench``)
+   * - B2
+     - With a level start, a core or ring reset in mid-run left the pin
+       high and the run started again, and nothing held the readies low,
+       so a frame could be taken while the BIST owned the SRAMs.
+     - serious
+     - A run starts only on a rise seen after the start was low since
+       either reset, ``mbist_start`` is ignored until the ring's reset
+       synchronizer releases, and ``ports_enabled`` holds the node and fill
+       readies low from the request until the hand-back.
+     - ``test=mbist``, its core reset, ring reset and readies cases
+       (``r52_bist_bench``)
+   * - B3
+     - After a quick fall and rise of the start, ``mbist_done`` could show
+       the previous run's result, and a core asleep after a run never saw
+       the fall, kept the BIST enables set and did not hand the SRAMs back.
+     - serious
+     - Start and done are a request and an acknowledge. The core wakes on
+       either edge of the synchronized start, clears its done and hands
+       back on a running clock, ``mbist_done`` follows only the
+       synchronized core done, and the start may rise again only after
+       done has fallen.
+     - ``test=mbist``, its early start and asleep cases (``r52_bist_bench``)
+   * - B4
+     - Comparing the tap registers, which load on every functional read,
+       would toggle 256 XOR gates and the first reduction stage in
+       function, about 0.1 mW, and the BIST's clock gates about 0.05 mW
+       more, against the compact part's margin of 0.48 mW.
+     - serious
+     - The compare's first stage is an AND with the run flag at each tap
+       bit, the collars and the sequencer sit behind clock gates of their
+       own, and the compact part's power breakdown gains a BIST line.
+     - workload power of both parts against releases 3.0 and 3.1
+       (``r53_signoff``)
+   * - B5
+     - One pattern register per window would run each ``A_BIST_DIN`` bit
+       about 1.05 mm through both channel mouths, where release 3.1 found
+       its overflow, and the compact part's 70 um lane leaves about 15 um
+       at each pin edge.
+     - serious
+     - One collar and pattern register per SRAM pair inside its channel,
+       the background built there, so that only the command enters the
+       mouth, and a global-route trial of each part with the collars
+       placed before detailed routing.
+     - ``r51_bist_trial``, both parts' congestion maps and pictures

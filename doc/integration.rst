@@ -2,7 +2,7 @@ Cheju-MC integration notes
 ==========================
 
 Cheju-MC is delivered as one flat hard macro, ``cheju_mc``, on IHP SG13G2. It
-runs at 166.7 MHz on ``clk_core``, and release 3.0, one set of masks, is
+runs at 166.7 MHz on ``clk_core``, and the full part, one set of masks, is
 signed off both at that clock and at the specification's 140 MHz. It holds
 eight 256x32 two-port SRAMs and takes its settings over a serial ring on
 ``clk_ring``. The outline is 1,935.625 by
@@ -10,11 +10,44 @@ eight 256x32 two-port SRAMs and takes its settings over a serial ring on
 The ports and the settings ring are specified in ``interface.rst``, and the
 floorplan, clocking and budgets in ``plan.rst``. These notes collect what the
 chip needs beyond the views themselves. A chip at 140 MHz that can take a
-smaller outline takes the compact part, release 3.1, described next. The
-rest of these notes hold for both parts where the compact section does not
-say otherwise. Release 3.2 adds the current-density and metal-density
-analyses of both parts (Supply straps, Fill and density); their layouts and
-views are those of releases 3.0 and 3.1, unchanged.
+smaller outline takes the compact part, described next. The rest of these
+notes hold for both parts where the compact section does not say otherwise.
+
+Release 4.0 adds a self-test of the eight SRAMs, run from three new test
+pins, to both parts and lays both out again in their outlines (Release 4.0
+against releases 3.0 and 3.1, Memory self-test). Release 3.2 added the
+current-density and metal-density analyses (Supply straps, Fill and
+density); its layouts were those of releases 3.0 and 3.1.
+
+Release 4.0 against releases 3.0 and 3.1
+----------------------------------------
+
+Release 4.0 is release 3.0's function with a March C- self-test of the
+eight SRAMs through their own BIST inputs. Both parts are laid out anew, so
+every mask and every view is new. A chip on release 3.0 or 3.1 takes the
+part of the same outline with the same pins, and ties ``mbist_start`` low
+if it does not use the self-test.
+
+* Function: with ``mbist_start`` at 0 every output and every functional SRAM
+  pin equals release 3.0's RTL, and the self-test's run flag and every BIST
+  enable stay 0 from reset (``make rtl-equivalence``). The register map of
+  the settings ring is unchanged.
+* New pins: ``mbist_start`` (input), ``mbist_done`` and ``mbist_fail``
+  (outputs), on Metal2 at the south edge after the last pin of release 3.x,
+  on ``clk_ring`` with the ring ports' 16 ns budgets. ``mbist_start`` has
+  its antenna diode like every input.
+* Unchanged: every other pin, its shape, place and order, the outline and
+  core of each part, the supply pins and straps, the keep-outs, the port
+  budgets, the resets, the clocks and the two modes. The frozen check of each
+  part's sign-off compares the pins, their order and the outline with release
+  3.0's (full) or release 3.1's (compact) final DEF, with the three new pins
+  as its only exceptions.
+* Scan: the same nine chains and ports, each about 86 flops longer, with the
+  self-test's registers in them; their order inside is new
+  (``cheju_mc_scan.txt``). The flags and the first-mismatch record sit at the
+  places given under Memory self-test.
+* Changed views: all of them, and the committed ``cheju_mc.sdc``, which
+  budgets the three pins.
 
 Compact part (release 3.1) against release 3.0
 ----------------------------------------------
@@ -41,7 +74,7 @@ its place):
 edge   pins  layer   span, um                 pitch, um
 ====== ===== ======= ======================== =========
 north  132   Metal2  x = 743.52 to 1,050.72   0.96 min
-south  28    Metal2  x = 743.52 to 1,050.72   0.96 min
+south  31    Metal2  x = 743.52 to 1,053.60   0.96 min
 west   66    Metal3  y = 420.42 to 674.10     0.84 min
 east   57    Metal3  y = 536.34 to 755.58     0.84 min
 ====== ===== ======= ======================== =========
@@ -62,22 +95,23 @@ VSS          10 um       190 um    195, 385, 575, 765, 955, 1,145 um
 The sign-off analyses the block's own drop from exactly these 150 crossings
 of each net (``signoff/cheju_mc_compact.supply.toml``, written by
 ``scripts/supply_sources.py`` from the compact part's routed layout): 1.26
-mV, 0.105% of the supply on each rail. The compact part draws 70.52 mW on
+mV, 0.105% of the supply on each rail in release 4.0. The compact part draws 70.75 mW on
 the sustained workload at 7.142 ns (33.49 mW of it in the SRAMs), 59 mA
 from 1.2 V, so the six straps of each net drop less than release 3.0's
 along their shorter length, and the chip keeps about 2.5% of the 3%.
 
-At the fast corner on the 7.142 ns workload the compact part draws 67.53 mA
-on each net (89.2 mW), at most 1.20 mA through one crossing, about 11.3 mA
-on each of the six straps of a net. Its worst current-density ratio is 0.214
+At the fast corner on the 7.142 ns workload the compact part draws 67.74 mA
+on each net (89.5 mW in release 4.0), at most 1.07 mA through one crossing, about 11.3 mA
+on each of the six straps of a net. Its worst current-density ratio is 0.172 in release 4.0 (0.214 in release 3.1)
 (Metal1, 0.43 of the 125 C estimate), its block supply pins 0.020, its SRAM
 pins 0.014 and their Via4 arrays 0.005, and each SRAM draws 4.2 mA; the
-signal screen's worst is 0.148 (``runs/r46_current_density.rst``).
+signal screen's worst is 0.228 in release 4.0 (0.148 in release 3.1,
+``runs/r46_current_density.rst``; ``runs/r53_signoff.rst``).
 
 Its standard cells draw 2.0% of their workload power at idle and in
 mid-frame idle (``idle_power.rpt``, ``full_load_power.rpt``). The scan
-chains keep their ports and lengths (691 or 692 flops, ring chain 125), in
-an order of their own (``cheju_mc_scan.txt``). 25 spare clusters (450
+chains keep the full part's ports, with 776 to 778 flops (ring chain 133)
+in release 4.0, in an order of their own (``cheju_mc_scan.txt``). 25 spare clusters (450
 cells, ``cheju_mc_spares.txt``) reach every cell within 280 um, and none is
 used. Every input has its antenna diode, and the test die of ``make
 PART=compact handoff-chip`` routes every pin with no antenna fault.
@@ -377,8 +411,8 @@ edge   ports                                            pins  layer  span, um
 north  ``fill_prev_*``, ``fill_next_*``                 132   Metal2 743.5 to 1,191.8
 west   ``node_*``                                       66    Metal3 382.6 to 769.0
 east   ``pix_*``                                        57    Metal3 559.0 to 890.0
-south  ``ring_*``, ``clk_*``, ``rst_*``, ``scan_*``,    28    Metal2 743.5 to 1,191.8
-       ``test_mode``
+south  ``ring_*``, ``clk_*``, ``rst_*``, ``scan_*``,    31    Metal2 743.5 to 1,194.7
+       ``test_mode``, ``mbist_*``
 ====== ================================================ ===== ====== =================
 
 North and south spans run from west to east, west and east spans from
@@ -553,6 +587,8 @@ fill links     ``fill_prev_*``, ``fill_next_*``  north  3.9 ns   16 ns
 pixel output   ``pix_valid``, ``pix_ready``,     east   3.2 ns   16 ns
                ``pix_data``, ``pix_pos``
 settings ring  ``ring_*``, against ``clk_ring``  south  16 ns    16 ns
+memory         ``mbist_*``, against ``clk_ring`` south  16 ns    16 ns
+self-test
 scan chains    ``scan_in``, ``scan_out``         south  3.0 ns   16 ns
 ============== ================================= ====== ======== ===========
 
@@ -660,9 +696,12 @@ the specification's limit of 15%. The reports at 6.0 ns are
 ``full_load_power.rpt`` and ``idle_power.rpt``, and those at 7.142 ns carry
 the suffix ``_140``; each was taken on the bench at its clock. These figures
 come from the power check's own windows on the same activity. The
-sign-off's power check gives 85.61 mW for the whole workload run at 6.0 ns,
-45.74 mW of it in standard cells, and 71.94 mW at 7.142 ns, 38.45 mW of it
-in standard cells, the decaps' leakage included (``runs/r40_signoff.rst``).
+sign-off's power check gives 85.47 mW for the whole workload run at 6.0 ns
+in release 4.0 (85.61 mW in release 3.0, 45.74 mW of it in standard cells),
+and 71.84 mW at 7.142 ns (71.94 mW in release 3.0, 38.45 mW of it in
+standard cells, the decaps' leakage included, ``runs/r40_signoff.rst``). The
+table gives release 3.0's windows. In release 4.0 the standard cells at idle
+take 2.4% (6.0 ns) and 2.5% (7.142 ns) on the full part and 2.3% on the compact part of their sustained power (``make check-power-idle``).
 
 Scan
 ----
@@ -671,21 +710,24 @@ There are nine chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains 0
 to 7 are on ``clk_core`` and chain 8 is on ``clk_ring``, so no chain crosses
 a clock and none needs a lockup latch. In scan shift ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 25 MHz. Every clock gate in the
-block is opened by ``scan_en``, so the whole tree runs in shift.
+block is opened by ``scan_en``, so the whole tree runs in shift. The
+table is the full part's. The compact part's chains have the same ports and
+clocks, with 776 to 778 flops on ``clk_core`` and 133 on ``clk_ring``, in an
+order of their own.
 
-===== ======== ===== ======================================= ========================================
-chain clock    flops first flop, at ``scan_in``              last flop, at ``scan_out``
-===== ======== ===== ======================================= ========================================
-0     clk_core 691   ``u_fill_next.write_data[0]``           ``u_fill_next.write_data[26]``
-1     clk_core 692   ``u_fill_next.write_data[30]``          ``u_node_fifo.beat_data[0]``
-2     clk_core 691   ``u_node_fifo.beat_data[7]``            ``u_node_fifo.beat_data[63]``
-3     clk_core 692   ``u_node_fifo.beat_data[61]``           ``u_node_fifo.beat_data[24]``
-4     clk_core 691   ``u_node_fifo.beat_data[29]``           ``u_fill_next.row[1]``
-5     clk_core 692   ``u_window_next.parity_data[1]``        ``u_fill_next.write_data[33]``
-6     clk_core 691   ``u_fill_next.write_data[34]``          ``u_window_next.read_address[28]``
-7     clk_core 692   ``u_fill_next.write_data[45]``          ``u_fill_next.write_data[63]``
-8     clk_ring 125   ``u_settings_ring.shift[12]``           ``u_settings_ring.transfer_data[12]``
-===== ======== ===== ======================================= ========================================
+===== ======== ===== ============================================= =============================================
+chain clock    flops first flop, at ``scan_in``                    last flop, at ``scan_out``
+===== ======== ===== ============================================= =============================================
+0     clk_core 777   ``u_fill_next.write_data[0]``                 ``u_window_next.u_collar_w0.write_data[8]``
+1     clk_core 777   ``u_fill_next.write_data[17]``                ``u_fill_next.write_data[27]``
+2     clk_core 777   ``u_fill_next.write_data[29]``                ``u_window_next.parity_data[1]``
+3     clk_core 777   ``u_window_next.tap_order[12]``               ``u_window_next.read_address[29]``
+4     clk_core 777   ``u_window_next.u_collar_w1.expected[14]``    ``u_window_next.u_collar_w1.expected[16]``
+5     clk_core 777   ``u_window_next.u_collar_w1.expected[4]``     ``u_fill_next.write_data[37]``
+6     clk_core 777   ``u_fill_next.write_data[38]``                ``u_fill_next.write_data[47]``
+7     clk_core 778   ``u_fill_next.write_data[49]``                ``u_fill_next.write_data[63]``
+8     clk_ring 133   ``u_settings_ring.transfer_data[10]``         ``u_settings_ring.transfer_data[8]``
+===== ======== ===== ============================================= =============================================
 
 The flop names carry the suffix that synthesis gave them (such as
 ``$_DFF_P_``), which the table leaves out. The chains are stitched by
@@ -695,11 +737,13 @@ the order runs up the west half of its column from south to north and back
 down the east half, taking the registers of one clock gate one after
 another, and a synchronizer's second stage always follows its first. No
 chain starts or ends on a tap register or a synchronizer stage, because the
-taps are clocked late on purpose and a chain's end is a port register. So the
+taps are clocked late on purpose. So the
 bit shifted in first reaches the chain's last flop after as many shifts as
-the chain has flops, and a chain flushes after 692 shifts at most, 27.7 us
-at 25 MHz. Each release keeps the chains' ports and lengths within one flop
-of the one before, but their order inside differs. ``cheju_mc_scan.txt``
+the chain has flops, and a chain flushes after 778 shifts at most, 31.1 us
+at 25 MHz. Releases up to 3.2 kept the chains' ports and lengths within one
+flop of the one before. Release 4.0 keeps the ports, and its self-test adds
+about 86 flops to each core chain and 8 to the ring chain. The order inside
+differs with every layout. ``cheju_mc_scan.txt``
 lists every flop of every chain in shift order, traced from the routed
 netlist, and marks any flop that takes its scan data inverted. The 31 spare
 flops (``spare_c*_flop``) are on no chain: they hold no function, their
@@ -712,13 +756,106 @@ SRAMs
 -----
 
 The eight SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` from the kit, with
-their own layout in the GDS. Their BIST inputs (``A_BIST_*`` and
-``B_BIST_*``, the BIST clocks and enables included) are tied to 0 inside the
-block, ``A_DLY`` and ``B_DLY`` to 1 and the byte masks to all ones, and none
-of them reaches a port. So the chip cannot run the SRAMs' BIST, and the
-memories are reached only through the block's function. The scan chains
-include the tap registers behind each read port and the address and write
-data registers in front of it, but not the memories.
+their own layout in the GDS. ``A_DLY`` and ``B_DLY`` are tied to 1 and the
+byte masks to all ones. Port A writes and port B reads, in function and in
+the self-test alike. The BIST inputs are driven by the block's own
+self-test and reach no port, and the scan chains include the tap registers
+behind each read port and the address and write data registers in front of
+it, but not the memories.
+
+Memory self-test
+----------------
+
+The block tests its eight SRAMs itself, at the functional clock, by March C-
+with six data backgrounds through the macros' BIST inputs
+(``interface.rst``, Memory self-test). The chip starts it and reads the
+result on three pins of ``clk_ring``. A chip that does not use it ties
+``mbist_start`` low and may leave ``mbist_done`` and ``mbist_fail`` open.
+
+A test goes as follows, with both clocks running and both resets released:
+
+1. Hold ``mbist_start`` low for at least one ``clk_ring`` edge after the
+   third edge that follows the release of ``rst_ring_n``.
+2. Between frames, with every pixel pair of the last frame taken, raise
+   ``mbist_start`` and hold it. A quad that still waits for a strip would
+   keep the run from starting, since the fill readies are held low.
+3. Wait for ``mbist_done``, and read ``mbist_fail`` with it: 0 passes, 1
+   fails. Both change at ``clk_ring`` edges.
+4. To find the failing SRAM, unload the scan chains now, while
+   ``mbist_done`` is still high, and read the flags below. The unload
+   scrambles the block, so pulse both resets after it.
+5. Otherwise lower ``mbist_start`` and wait for ``mbist_done`` to fall. The
+   SRAMs are then back in function.
+6. Pulse ``rst_core_n`` before the next frame, because the test overwrites
+   both reference windows. The settings handed over are kept.
+
+A clean run raises the core's done 15,376 ``clk_core`` cycles after the
+request leaves the core's synchronizer (15,377 if the block was asleep), and
+15,360 of them are accesses. With the sampling of the pin and the two
+synchronizers, ``mbist_done`` rises at most 15,381 core cycles and five
+``clk_ring`` cycles after the edge that samples ``mbist_start`` high: 92.5
+us at 6.0 ns and 110.1 us at 7.142 ns, with the ring at 25 MHz. A run that
+finds a fault stops at the first wrong read and is shorter. While the test owns the SRAMs, ``node_ready``, ``fill_prev_ready`` and
+``fill_next_ready`` are low.
+
+Each SRAM has one flag, and the first wrong read leaves its element,
+background and logical address in a record. These are scan flops, and the
+table gives each one's chain and place on each part: the flop's position
+from ``scan_in`` (1 is the first flop) and the number of shift clocks after
+which its bit shows at ``scan_out``. None is inverted on its way.
+``flag[0]`` to ``flag[3]`` are the previous window's banks ``r0_w0``,
+``r0_w1``, ``r1_w0`` and ``r1_w1``, ``flag[4]`` to ``flag[7]`` the next
+window's in the same order, and each name stands for
+``u_mbist_sequencer.NAME`` with the suffix that synthesis gave it in
+``cheju_mc_scan.txt``. The places differ by part and by release, and
+``make check-scan`` reads them again on the final netlist after a faulty run
+in each SRAM.
+
+======================== ===== ===== ====== ===== ===== ======
+register                 full               compact
+                         chain flop  shifts chain flop  shifts
+======================== ===== ===== ====== ===== ===== ======
+``flag[0]``              2     198   579    4     673   104
+``flag[1]``              2     200   577    4     674   103
+``flag[2]``              2     199   578    4     666   111
+``flag[3]``              2     383   394    4     667   110
+``flag[4]``              2     96    681    4     692   85
+``flag[5]``              2     97    680    4     691   86
+``flag[6]``              2     87    690    4     696   81
+``flag[7]``              2     86    691    4     695   82
+``record_element[0]``    1     666   111    5     109   667
+``record_element[1]``    1     663   114    5     107   669
+``record_element[2]``    1     664   113    5     104   672
+``record_background[0]`` 1     690   87     5     114   662
+``record_background[1]`` 1     688   89     5     105   671
+``record_background[2]`` 1     679   98     5     103   673
+``record_address[0]``    1     691   86     4     73    704
+``record_address[1]``    1     700   77     3     668   109
+``record_address[2]``    1     684   93     4     693   84
+``record_address[3]``    1     694   83     3     669   108
+``record_address[4]``    1     698   79     3     659   118
+``record_address[5]``    1     674   103    3     662   115
+``record_address[6]``    1     706   71     4     688   89
+``record_address[7]``    1     676   101    3     664   113
+======================== ===== ===== ====== ===== ===== ======
+
+During a run each SRAM makes one access in each cycle, so a run draws less
+than the workload. At the fast corner (1.32 V, -40 C), over the accesses of
+the testbench's clean run, the full part draws 65.6 mW at 6.0 ns against
+108.2 mW on the workload, with a static drop of 0.141% (1.86 mV) from its
+162 feed points, and the compact part 54.4 mW at 7.142 ns with 0.076%. Every
+supply segment and via stays within the kit's current figures, worst Metal1
+at 0.220 (full) and 0.175 (compact) of the figure, and each SRAM draws 2.96 mA (full) and 2.49
+mA (compact) against 5.0 and 4.2 mA on the workload (``make check-em``).
+
+The test leaves out port A's read and port B's write, the byte masks,
+retention, the SRAMs' functional input pins and the macro's own selection
+between them and its BIST pins. The chip's functional test reaches those.
+The backgrounds and the address order are logical. The datasheet of
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` gives the macro's scrambling (section
+on scrambling: the Y address is inverted, and the left and right sub-arrays
+are mirrored), which has not been checked against the layout, so the test's
+coverage of coupling between physical neighbours is not known.
 
 Fill and density
 ----------------
@@ -867,16 +1004,17 @@ um       pin                      um       pin                      um       pin
 742.98   ``pix_data[30]``         781.62   ``pix_data[8]``          877.38   ``pix_pos[18]``
 ======== ======================== ======== ======================== ======== ======================== ======== ========================
 
-South edge, 28 pins on Metal2, from west to east:
+South edge, 31 pins on Metal2, from west to east:
 
 ======== ======================== ======== ======================== ======== ======================== ======== ========================
 um       pin                      um       pin                      um       pin                      um       pin
 ======== ======================== ======== ======================== ======== ======================== ======== ========================
-743.52   ``scan_in[0]``           824.16   ``scan_in[8]``           889.44   ``rst_ring_n``           993.12   ``scan_en``
-744.48   ``scan_in[1]``           833.76   ``ring_out``             895.20   ``scan_out[2]``          1007.52  ``scan_out[3]``
-745.44   ``scan_out[0]``          834.72   ``ring_update``          896.16   ``test_mode``            1054.56  ``scan_in[4]``
-746.40   ``scan_out[1]``          837.60   ``ring_in``              897.12   ``scan_in[3]``           1131.36  ``scan_in[5]``
-749.28   ``scan_in[2]``           865.44   ``clk_ring``             898.08   ``rst_core_n``           1142.88  ``scan_out[4]``
-801.12   ``scan_out[6]``          867.36   ``scan_out[8]``          930.72   ``clk_core``             1190.88  ``scan_in[6]``
-817.44   ``ring_shift``           879.84   ``scan_out[5]``          982.56   ``scan_out[7]``          1191.84  ``scan_in[7]``
+743.52   ``scan_in[0]``           833.76   ``ring_out``             896.16   ``test_mode``            1131.36  ``scan_in[5]``
+744.48   ``scan_in[1]``           834.72   ``ring_update``          897.12   ``scan_in[3]``           1142.88  ``scan_out[4]``
+745.44   ``scan_out[0]``          837.60   ``ring_in``              898.08   ``rst_core_n``           1190.88  ``scan_in[6]``
+746.40   ``scan_out[1]``          865.44   ``clk_ring``             930.72   ``clk_core``             1191.84  ``scan_in[7]``
+749.28   ``scan_in[2]``           867.36   ``scan_out[8]``          982.56   ``scan_out[7]``          1192.80  ``mbist_start``
+801.12   ``scan_out[6]``          879.84   ``scan_out[5]``          993.12   ``scan_en``              1193.76  ``mbist_done``
+817.44   ``ring_shift``           889.44   ``rst_ring_n``           1007.52  ``scan_out[3]``          1194.72  ``mbist_fail``
+824.16   ``scan_in[8]``           895.20   ``scan_out[2]``          1054.56  ``scan_in[4]``
 ======== ======================== ======== ======================== ======== ======================== ======== ========================

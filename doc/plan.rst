@@ -1154,7 +1154,16 @@ closed gate, and the collars' compare inputs are held by the run flag.
 Only the two synchronizer stages and the two request flops run on the
 ungated clock, about 12 uW at 140 MHz. The gates' enables are static.
 
-A run reads and writes every SRAM on about every other cycle, which draws
-about what the workload's SRAM traffic does. Its power, static drop and
+A run makes one access to every SRAM in each cycle, a read or a write,
+which draws about 60% of the workload's SRAM current (2.5 against 4.2 mA
+an SRAM at the fast corner on the compact part). Its power, static drop and
 supply current density are taken from the testbench's self-test run at the
 fast corner and held to the same limits as the workload's.
+
+The layouts came out at about 2,080 more synthesized cells than release
+3.0 (8% of the block) and well under the 62,000 ceiling. In function the
+BIST's own registers, gates and logic draw about 0.2 mW. The plan had not
+counted the BIST clock pins, which load the port clocks on every functional
+access, and the compact part's clock tree came out 0.7 mW above release
+3.1's in the trunk, so that part's tree may skew by 0.30 ns instead of 0.25
+ns, which keeps it within its goal (``runs/r53_signoff.rst``).
