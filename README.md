@@ -23,8 +23,9 @@ in their outlines, with every earlier pin in its place and order.
 
 The figures below come from `runs/r53_signoff.rst`: both parts' layouts on
 commit `ba8f10e`, whose files every later commit of this release leaves
-unchanged for the sign-off (they add documents, records and one floorplan
-check). The three whole sign-offs with the release bars (`signoff run
+unchanged for the sign-off (they add documents, records, the floorplan
+check's rule for gates that the self-test also opens, and the self-test run's
+expected SRAM current in `make check-em`). The three whole sign-offs with the release bars (`signoff run
 signoff/cheju_mc.toml --release`, `cheju_mc_140` and `cheju_mc_compact`) each
 gave SIGNOFF PASS with nothing open; `runs/signoff.csv` holds their figures
 from record runs of the same layouts. `make signoff` from a clean checkout was
@@ -171,7 +172,7 @@ Not met, weak or left out, with the reason:
 
 | release | grade | commit | record | rebuild |
 |---|---|---|---|---|
-| 4.0 | both parts, with the memory self-test | see Status | `runs/r51_bist_trial.rst`, `runs/r52_bist_bench.rst`, `runs/r53_signoff.rst` | `make layout`, `make layout-compact` in this checkout |
+| 4.0 | both parts, with the memory self-test | `ba8f10e` (sign-off inputs) | `runs/r51_bist_trial.rst`, `runs/r52_bist_bench.rst`, `runs/r53_signoff.rst` | `make layout`, `make layout-compact` in this checkout |
 | 3.2 | both parts, analyses only | `f052d36` | `runs/r46_current_density.rst`, `runs/r47_density.rst`, `runs/r49_density_flow.rst`, `runs/r50_release.rst` | `make signoff`; `make density`, `make density-filled`, `make density-filled-flow` per part |
 | 3.1 | compact, 140 MHz | `01f9639` | `runs/r43_compact_signoff.rst`, `runs/r45_release.rst` | `make release-3.1` (final DEF `d53aae2b...`) |
 | 3.0 | full outline, 166.7 and 140 MHz | `5ac0930` | `runs/r40_signoff.rst` | `make release-3.0` (final DEF `238a4915...`) |
