@@ -45,6 +45,8 @@ module cheju_mc #(
   logic both_reset_raw_n;
   logic both_core_reset_n;
   logic both_ring_reset_n;
+  logic either_reset_raw_n;
+  logic either_ring_reset_n;
 
   reset_synchronizer u_reset_core (
     .clock                (clk_core),
@@ -77,6 +79,17 @@ module cheju_mc #(
     .reset_n              (both_reset_raw_n),
     .test_mode            (test_mode),
     .synchronized_reset_n (both_ring_reset_n)
+  );
+
+  // Either reset asserted
+  // The self-test's start is armed anew after a reset of either domain.
+  assign either_reset_raw_n = rst_core_n & rst_ring_n;
+
+  reset_synchronizer u_reset_either_ring (
+    .clock                (clk_ring),
+    .reset_n              (either_reset_raw_n),
+    .test_mode            (test_mode),
+    .synchronized_reset_n (either_ring_reset_n)
   );
 
   // Settings ring and hand-over
@@ -116,7 +129,7 @@ module cheju_mc #(
 
   // Memory self-test signals
   logic       mbist_request;
-  logic       mbist_core_done;
+  logic       mbist_core_pass;
   logic       mbist_core_fail;
   logic       mbist_wake;
   logic       mbist_hold;
@@ -158,14 +171,15 @@ module cheju_mc #(
 
   // Memory self-test
   mbist_ring u_mbist_ring (
-    .clock       (clk_ring),
-    .reset_n     (ring_reset_n),
-    .mbist_start (mbist_start),
-    .mbist_done  (mbist_done),
-    .mbist_fail  (mbist_fail),
-    .request     (mbist_request),
-    .core_done   (mbist_core_done),
-    .core_fail   (mbist_core_fail)
+    .clock          (clk_ring),
+    .reset_n        (ring_reset_n),
+    .start_reset_n  (either_ring_reset_n),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail),
+    .request        (mbist_request),
+    .core_done_pass (mbist_core_pass),
+    .core_done_fail (mbist_core_fail)
   );
 
   mbist_sequencer u_mbist_sequencer (
@@ -187,8 +201,8 @@ module cheju_mc #(
     .command_complement (command_complement),
     .command_background (command_background),
     .command_address    (command_address),
-    .done               (mbist_core_done),
-    .fail               (mbist_core_fail)
+    .done_pass          (mbist_core_pass),
+    .done_fail          (mbist_core_fail)
   );
 
   // No link takes a beat while the self-test owns the SRAMs

@@ -1,8 +1,9 @@
 // Core side of the memory self-test. A synchronized request starts a March C- run over
 // six data backgrounds once the function has drained, and the command goes to the
 // collars of all eight SRAMs at once. The run ends after the last read or at the first
-// mismatch, and the SRAMs are handed back only when the request falls. Only the request
-// synchronizer and two flags run on the ungated clock; the rest sits behind its own gate.
+// mismatch with a pass or a fail level, and the SRAMs are handed back only when the
+// request falls. Only the request synchronizer and two flags run on the ungated clock;
+// the rest sits behind its own gate.
 module mbist_sequencer (
   input  logic        clock,
   input  logic        core_clock,
@@ -22,8 +23,8 @@ module mbist_sequencer (
   output logic        command_complement,
   output logic [2:0]  command_background,
   output logic [7:0]  command_address,
-  output logic        done,
-  output logic        fail
+  output logic        done_pass,
+  output logic        done_fail
 );
 
   typedef enum logic [2:0] {
@@ -47,6 +48,7 @@ module mbist_sequencer (
   logic       run_request;
   logic       pending;
   logic       sequencer_clock;
+  logic       fail;
 
   // Request on the ungated clock
   // The synchronizer keeps its value through a core reset alone, so a request
@@ -134,7 +136,8 @@ module mbist_sequencer (
       element <= 3'd0;
       count <= 8'd0;
       second <= 1'b0;
-      done <= 1'b0;
+      done_pass <= 1'b0;
+      done_fail <= 1'b0;
     end else begin
       command_write <= 1'b0;
       command_read <= 1'b0;
@@ -214,7 +217,8 @@ module mbist_sequencer (
           if (step == 3'd1) begin
             state <= FINISHED;
             collar_enable <= 1'b0;
-            done <= 1'b1;
+            done_pass <= !fail;
+            done_fail <= fail;
           end
         end
 
@@ -241,7 +245,8 @@ module mbist_sequencer (
         command_run <= 1'b0;
         command_write <= 1'b0;
         command_read <= 1'b0;
-        done <= 1'b0;
+        done_pass <= 1'b0;
+        done_fail <= 1'b0;
       end
     end
   end

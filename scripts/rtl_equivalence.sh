@@ -29,13 +29,13 @@ mkdir -p "$folder"
 # request stays low.
 idle_signals=(
     "u_mbist_ring.start_sample 1" "u_mbist_ring.request 1"
-    "u_mbist_ring.u_done_sync.stage1 1" "u_mbist_ring.u_done_sync.stage2 1"
+    "u_mbist_ring.u_result_sync.stage1 2" "u_mbist_ring.u_result_sync.stage2 2"
     "u_mbist_sequencer.u_request_sync.stage1 1" "u_mbist_sequencer.u_request_sync.stage2 1"
     "u_mbist_sequencer.run_request 1" "u_mbist_sequencer.state 3"
     "u_mbist_sequencer.collar_enable 1" "u_mbist_sequencer.command_own 1"
     "u_mbist_sequencer.command_run 1" "u_mbist_sequencer.command_write 1"
-    "u_mbist_sequencer.command_read 1" "u_mbist_sequencer.done 1"
-    "u_mbist_sequencer.flag 8" "u_mbist_sequencer.fail 1"
+    "u_mbist_sequencer.command_read 1" "u_mbist_sequencer.done_pass 1"
+    "u_mbist_sequencer.done_fail 1" "u_mbist_sequencer.flag 8" "u_mbist_sequencer.fail 1"
     "u_mbist_sequencer.u_sequencer_gate.u_cell.GATE 1"
 )
 for window in prev next; do

@@ -57,13 +57,8 @@ reason = "the transfer register holds still from its request toggle until the ac
 # Memory self-test
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist_ring.request", "u_mbist_sequencer.done"]
-reason = "the self-test's request and acknowledge levels, the sampled start into the core and the core's done into the ring, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist_sequencer.fail"]
-reason = "the core's fail is steady from before its done rises until after it falls, and the ring side captures it only on the rise of the synchronized done"
+from = ["u_mbist_ring.request", "u_mbist_sequencer.done_pass", "u_mbist_sequencer.done_fail"]
+reason = "the self-test's request into the core and its pass and fail levels into the ring, at most one of them high, each through a two-stage synchronizer"
 
 # The kit's extra rules run on one core for over an hour at this size, and a
 # release of over 10,000 cells leaves them out too. make extra-drc runs them
