@@ -59,9 +59,16 @@ the block holds it and ``pix_data`` and ``pix_pos`` until the pair is taken.
 ``node_ready`` is high when the block is awake, not in reset, the node FIFO
 has room for the beat, and either a quad is under way or, at a frame start,
 the pending ``enable`` is 1. The pending ``enable`` is 1 only if the
-hand-over that brought it carried a nonzero ``width`` and ``height``. At a frame start it also waits while a quad of
-the frame before last is still in the block, because the new frame's settings
-go into that frame's bank. Only frames of one or two quads can meet this.
+hand-over that brought it carried a nonzero ``width`` and ``height``.
+
+A grid leaves the node FIFO when the subdivider takes the quad's last leaf,
+so while the pixel link is stalled the node link takes up to
+``NODE_FIFO_QUADS`` + 4 quads, and exactly ``NODE_FIFO_QUADS`` when they
+split into leaves of 4. At a frame start ``node_ready`` also waits while a
+quad of the frame before last is still in the block, because the new frame's
+settings go into that frame's bank. Only frames shorter than that run-ahead
+can meet this.
+
 ``fill_*_ready`` is high when the block is awake,
 not in reset, the frame's settings are latched, the frame has strips left, and
 the slot of the strip being written is released.
@@ -103,10 +110,10 @@ whatever the node link does.
 
 While a hand-over is pending ``node_ready`` does not rise for a frame's first
 beat, so a frame start offered once it is pending waits for the new copy. A
-first beat that ``node_ready`` allowed before, taken at edge 3 at the latest,
-starts its frame on the old copy, which the frame takes at the next edge,
-before the new copy lands. Once the copy has landed, a frame start that it
-allows is taken at the second edge after the landing, edge 6, whether the
+first beat that ``node_ready`` allowed before, taken at edge 3 (or 4) at the
+latest, starts its frame on the old copy, which the frame takes at the next
+edge, before the new copy lands. Once the copy has landed, a frame start that
+it allows is taken at the second edge after the landing, edge 6 (or 7), whether the
 block was awake or woken by the hand-over. A start offered later is taken at
 the edge where it is offered while the block is awake. A block that the
 hand-over woke may go back to sleep after the landing, and then the offer
@@ -163,8 +170,9 @@ Idle
 
 When nothing is pending the block stops its clock. While it sleeps the ready
 outputs are low. A ``node_valid`` that could start or continue a quad, a fill
-valid that the fill unit could take, or a settings hand-over wakes it, and the
-ready outputs may rise two cycles later.
+valid that the fill unit could take, or a settings hand-over wakes it. A beat
+that wakes the block is taken at the fifth ``clk_core`` edge at which its
+valid is high, at the latest.
 
 Scan
 ----
@@ -190,9 +198,9 @@ acknowledge. A test goes as follows:
    both windows. The settings handed over are kept.
 
 ``mbist_start`` is sampled at the rising edges of ``clk_ring``. It is
-ignored at edges 1 and 2 after ``rst_ring_n`` rises, as ``ring_shift`` is,
-and a run starts only on a rise seen after the pin was low since the last
-reset of either domain. ``mbist_done`` and ``mbist_fail`` change together, at
+ignored while either reset is low and at edges 1 and 2 after the later of
+the two rises, and a run starts only on a rise seen after the pin was low
+since the last reset of either domain. ``mbist_done`` and ``mbist_fail`` change together, at
 the third or fourth ``clk_ring`` edge after the core's own done changes, and
 ``mbist_fail`` is low whenever ``mbist_done`` is low.
 
@@ -304,9 +312,15 @@ ring reset in a run             ``mbist_done`` and ``mbist_fail`` low, the
                                 the start; a new run needs the pin low and
                                 then high
 start lowered in a run          run ends, SRAMs handed back, no done
+core reset or start lowered as  ``mbist_done`` may still rise, with the
+a run ends                      run's ``mbist_fail``, and then falls
 start lowered after a run       core clears its done and hands the SRAMs
                                 back, also when it slept, then
                                 ``mbist_done`` falls
+core reset while ``mbist_done`` ``mbist_done`` and ``mbist_fail`` fall at
+is high                         the third or fourth ``clk_ring`` edge after
+                                the reset; a start still high is ignored
+                                until it has been low
 start raised before             ignored if its edge 0 comes less than
 ``mbist_done`` fell             four ``clk_core`` edges after the edge at
                                 which the BIST enables fall, and must then

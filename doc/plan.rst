@@ -230,7 +230,9 @@ enable     0       0       frames start only while 1, and only with a
                            nonzero width and height
 threshold0 8:1     16      level 0 split threshold, quarter pixels
 threshold1 16:9    8       level 1 split threshold, quarter pixels
-phase      22:17   32      temporal position of the output frame, 64ths
+phase      22:17   32      weight of the next frame in the blend and its
+                           share of the vector, in 64ths; the previous
+                           frame takes 64 - phase of each
 width      30:23   120     frame width in quads, 1 to 255; 0 stops frames
 height     38:31   68      frame height in quads, 1 to 255; 0 stops frames
 ========== ======= ======= ===================================================
@@ -379,8 +381,8 @@ and between frames, so a waiting fill valid alone never opens the gate.
 The gate closes when none of the wake-up conditions holds and the node FIFO,
 the leaf walk, the pipeline and the output FIFO are empty, ``pix_valid`` is
 low and no hand-over is in progress. Before it closes the ready outputs go
-low, so no beat is taken or repeated while the clock is stopped. After a
-wake-up the ready outputs may rise two cycles later. While the block sleeps
+low, so no beat is taken or repeated while the clock is stopped. The
+wake-up latency is given in ``interface.rst`` (Idle). While the block sleeps
 ``node_ready``, ``fill_prev_ready`` and ``fill_next_ready`` are low.
 
 Idle standard-cell power (enabled, no quad pending, fill valids still high)
@@ -1074,17 +1076,24 @@ inverted, sub-arrays mirrored) is not checked against the layout.
 Sequencer
 ~~~~~~~~~
 
-The request from the ring side passes a two-stage synchronizer on the
-ungated clock, which is reset only with both domains, so that a core reset
-alone does not turn a start that is still high into a new rise. Two more
-flops on that clock arm the request once it has been seen low with the
-SRAMs handed back, and hold it as a level until it falls. Everything else
+On the ring side the start pin is sampled, armed once it has been seen low
+and turned into the request by flops that a reset of either domain clears.
+So a core reset alone also lowers the request and needs the pin low again,
+and a request already on its way to the core cannot meet a core that armed
+again after its reset. In the core the request passes a two-stage
+synchronizer on the ungated clock, which is reset only with both domains, so
+that a core reset alone does not turn a start that is still high into a new
+rise. Two more flops on that clock arm the request once it has been seen low
+with the SRAMs handed back, and hold it as a level until it falls. Everything else
 runs behind the sequencer's own clock gate, which opens only while the
 request and the sequencer's state disagree. Its state machine waits in
 ``HOLD`` for the pipeline to drain, sets the BIST enables in ``OWN``,
 issues one access a cycle in ``MARCH``, waits seven cycles in ``DRAIN``
-for the last compare, clears the run flag in ``FINISH`` and raises its done
-in ``FINISHED``. A falling request sends it from any state to ``RELEASE``,
+for the last compare, clears the run flag in ``FINISH`` and raises a pass
+or a fail level in ``FINISHED``. The ring side synchronizes the two levels
+separately. At most one is high and a core reset lowers it, so a done that
+the ring side catches carries the run's own fail, even when the core is
+reset as the done crosses. A falling request sends it from any state to ``RELEASE``,
 which clears the BIST enables two cycles after the last access and then
 returns to ``IDLE``.
 
