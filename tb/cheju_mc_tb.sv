@@ -990,6 +990,17 @@ module cheju_mc_tb;
 
   task automatic core_reset_now(int restart_frame, int cycles_low, int field = FIELD_RANDOM);
     rst_core_n = 1'b0;
+    core_reset_sources(restart_frame, field);
+    @(posedge clk_core);
+    core_cycles(cycles_low);
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Bench side of a core reset just asserted: outputs low, interrupted quads dropped, and
+  // the sources restarted at the first beat of restart_frame
+  task automatic core_reset_sources(int restart_frame, int field);
     #(period_ns / 8.0);
     if (node_ready !== 1'b0 || fill_prev_ready !== 1'b0 || fill_next_ready !== 1'b0 || pix_valid !== 1'b0)
       fail("a ready or pix_valid stayed high as the core reset was asserted");
@@ -1010,11 +1021,6 @@ module cheju_mc_tb;
     queue_frame(restart_frame, field);
     release_node_edge = -1;
     check_release = 1'b1;
-    @(posedge clk_core);
-    core_cycles(cycles_low);
-    @(posedge clk_core);
-    #(period_ns / 4.0);
-    rst_core_n = 1'b1;
   endtask
 
   // Ring helpers for the hand-over cases: a load without update, and one edge's controls
@@ -3096,6 +3102,166 @@ module cheju_mc_tb;
     mbist_release("run behind a waiting pair");
   endtask
 
+  // Start sampled high at ring edge R0, then a core reset of cycles_low cycles asserted
+  // start_edge core edges after R0 and released before the next ring edge. The rise came
+  // before the reset, so the start held high must start no run, and a frame offered after
+  // the reset must run through. R0 is placed on a falling core edge so that the reset can
+  // be counted from it.
+  task automatic mbist_reset_after_start(settings_t settings, int cycles_low, int start_edge);
+    string name;
+    int frame;
+    realtime sample_ns;
+    realtime release_ns;
+    longint done_edge;
+    longint fill_before[2];
+    int pairs_before;
+    int rises;
+    int waited;
+    bit through;
+    name = $sformatf("core reset of %0d cycles at core edge %0d after the start was sampled", cycles_low, start_edge);
+    mbist_prepare();
+    done_edge = mbist_done_rise_edge;
+
+    @(posedge clk_ring);
+    ring_pause_ns = clock_origin_ns + period_ns * $ceil(($realtime + 40.0 - clock_origin_ns) / period_ns)
+                    - ($realtime + 40.0);
+    @(negedge clk_ring);
+    mbist_start = 1'b1;
+    mbist_used = 1'b1;
+    @(posedge clk_ring);
+    sample_ns = $realtime;
+    release_ns = sample_ns + (start_edge + cycles_low) * period_ns + period_ns / 4.0;
+    if (release_ns >= sample_ns + 40.0)
+      fail($sformatf("%s: the reset would end after the next ring edge", name));
+
+    #(start_edge * period_ns + period_ns / 4.0);
+    frame = add_frame(settings);
+    rst_core_n = 1'b0;
+    core_reset_sources(frame, FIELD_RANDOM);
+    #(release_ns - $realtime);
+    rst_core_n = 1'b1;
+    fill_before = fill_beats;
+    pairs_before = pairs_received;
+
+    waited = 0;
+    while ((node_queue.size() > 0 || expected.size() > 0) && waited < 3000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    through = node_queue.size() == 0 && expected.size() == 0;
+    rises = sram_enable_rises();
+    $display("%s: %0d of 7 node beats, %0d and %0d fill beats and %0d of 128 pairs taken in %0d cycles, BIST enables up %0d times, mbist_done %b",
+             name, through ? 7 : node_beat, fill_beats[FRAME_PREVIOUS] - fill_before[FRAME_PREVIOUS],
+             fill_beats[FRAME_NEXT] - fill_before[FRAME_NEXT], pairs_received - pairs_before, waited, rises, mbist_done);
+    if (!through)
+      fail($sformatf("%s: the frame stopped after %0d of 7 node beats and %0d of 128 pairs, node_ready %b, fill readies %b and %b",
+                     name, node_beat, pairs_received - pairs_before, node_ready, fill_prev_ready, fill_next_ready));
+    else if (rises != 0)
+      fail($sformatf("%s: a self-test run started with the start held through the reset", name));
+    else if (mbist_done !== 1'b0 || mbist_done_rise_edge != done_edge)
+      fail($sformatf("%s: mbist_done rose with the start held through the reset", name));
+
+    // A run that should not have started is ended by a core reset, which also refills the
+    // windows that it wrote, so that the next point meets a clean block
+    if (!through || rises != 0) begin
+      core_reset(add_frame(settings), 4);
+      drain(8000);
+    end
+
+    @(negedge clk_ring);
+    mbist_start = 1'b0;
+    rises = sram_enable_rises();
+    done_edge = mbist_done_rise_edge;
+    ring_cycles(20);
+    if (sram_enable_rises() != rises || sram_any_enabled() || mbist_done !== 1'b0 || mbist_done_rise_edge != done_edge)
+      fail($sformatf("%s: lowering the start afterwards started a run or raised mbist_done", name));
+  endtask
+
+  // Faulted run with a one-cycle core reset near its end. An undisturbed run gives the
+  // failing read and the ring edge of mbist_done, counted from edge 0, and every later
+  // attempt must start the same way. The reset at place 0 covers the last core edge before
+  // that ring edge, place 1 the one before it, and so on. A done after the reset must
+  // carry mbist_fail 1, and no done is also allowed.
+  localparam int PLACE_NONE = -1;
+  longint near_done_failing = -1;
+  longint near_done_rise = -1;
+  int near_done_places = 0;
+
+  task automatic mbist_reset_near_done(int sram, int fault_class, int place);
+    string name;
+    longint failing_edge;
+    longint rise_edge;
+    longint pulse_edge;
+    longint done_edge;
+    realtime rise_ns;
+    realtime wait_ns;
+    logic fail_at_rise;
+    bit rose;
+    core_cycles(300);
+
+    if (place == PLACE_NONE) begin
+      name = "faulted run without a reset";
+      mbist_fault_run(sram, fault_class);
+      failing_edge = core_edge_at(sram_fault_pkg::failing_read_ns[sram]) - mbist_edge0;
+      rise_ns = ring_rises[mbist_done_rise_edge];
+      rise_edge = core_edge_after(rise_ns) - 1 - mbist_edge0;
+      if (near_done_failing < 0) begin
+        near_done_failing = failing_edge;
+        near_done_rise = rise_edge;
+        near_done_places = 0;
+        while (core_edge_ns(mbist_edge0 + rise_edge - near_done_places) > rise_ns - 80.0)
+          near_done_places++;
+        $display("%s: failing read at edge %0d, mbist_done after edge %0d, %0d core edges in the last two ring cycles",
+                 name, failing_edge, rise_edge, near_done_places);
+      end else if (failing_edge != near_done_failing || rise_edge != near_done_rise) begin
+        fail($sformatf("%s: failing read at edge %0d and mbist_done after edge %0d, the first run gave %0d and %0d",
+                       name, failing_edge, rise_edge, near_done_failing, near_done_rise));
+      end
+      mbist_release(name);
+      return;
+    end
+
+    name = $sformatf("core reset %0d core edges before mbist_done of a faulted run", place);
+    sram_fault_pkg::clear_records();
+    mbist_plant(sram, fault_class);
+    done_edge = mbist_done_rise_edge;
+    mbist_raise();
+    pulse_edge = mbist_edge0 + near_done_rise - place;
+    wait_ns = core_edge_ns(pulse_edge - 1) + period_ns / 4.0 - $realtime;
+    if (wait_ns > 0.0)
+      #(wait_ns);
+    failing_edge = -1;
+    if (sram_fault_pkg::failing_read_ns[sram] >= 0.0)
+      failing_edge = core_edge_at(sram_fault_pkg::failing_read_ns[sram]) - mbist_edge0;
+    if (wait_ns <= 0.0 || failing_edge != near_done_failing || mbist_done_rise_edge != done_edge) begin
+      fail($sformatf("%s: the run did not start as the undisturbed one, failing read at edge %0d, expected %0d",
+                     name, failing_edge, near_done_failing));
+    end else begin
+      rst_core_n = 1'b0;
+      #(period_ns);
+      rst_core_n = 1'b1;
+      rose = 1'b0;
+      fail_at_rise = 1'b0;
+      repeat (12) begin
+        @(negedge clk_ring);
+        if (!rose && mbist_done === 1'b1) begin
+          rose = 1'b1;
+          fail_at_rise = mbist_fail;
+        end
+      end
+      if (rose)
+        $display("%s: mbist_done rose with mbist_fail %b", name, fail_at_rise);
+      else
+        $display("%s: mbist_done stayed low", name);
+      if (rose && fail_at_rise !== 1'b1)
+        fail($sformatf("%s: mbist_done rose with mbist_fail %b after a failing run", name, fail_at_rise));
+      if (sram_enable_rises() != sram_fault_pkg::SRAMS)
+        fail($sformatf("%s: a run started again with the start held high after the reset", name));
+    end
+    mbist_release(name);
+    sram_fault_pkg::clear_fault();
+  endtask
+
   // Memory self-test without faults, its pin protocol, resets and early starts
   task automatic run_mbist();
     settings_t settings;
@@ -3230,6 +3396,20 @@ module cheju_mc_tb;
       fail($sformatf("run with every link offering: mbist_fail %b", mbist_fail));
     mbist_release("run with every link offering");
     mbist_frame_after_reset(settings, 4);
+
+    // Start sampled high, then a short core reset before the next ring edge, with a frame
+    // of one quad after it
+    settings = make_settings(1, 1, 41, 14, 7);
+    ring_write(settings);
+    frame = add_frame(settings);
+    queue_frame(frame, FIELD_RANDOM);
+    drain(8000);
+    for (int cycles_low = 1; cycles_low <= 3; cycles_low++) begin
+      for (int start_edge = 0; start_edge + cycles_low <= 4; start_edge++) begin
+        core_cycles(50);
+        mbist_reset_after_start(settings, cycles_low, start_edge);
+      end
+    end
     finish_run();
   endtask
 
@@ -3268,6 +3448,14 @@ module cheju_mc_tb;
     if (sram_any_enabled())
       fail("ring reset with a result: SRAMs not handed back");
     mbist_release("ring reset with a result");
+
+    // One-cycle core reset at each core edge of the last two ring cycles before mbist_done
+    // of a run that a stuck-at fault ends early
+    mbist_reset_near_done(6, sram_fault_pkg::FAULT_STUCK_AT, PLACE_NONE);
+    for (int place = 0; place < near_done_places; place++)
+      mbist_reset_near_done(6, sram_fault_pkg::FAULT_STUCK_AT, place);
+    mbist_reset_near_done(6, sram_fault_pkg::FAULT_STUCK_AT, PLACE_NONE);
+    core_cycles(300);
 
     // The flags start clear in the next run
     mbist_clean_run("clean run after the faults", 1.5);
