@@ -30,8 +30,14 @@ export FINAL_UTILIZATION = 58 75
 # taps behind one gate spread to 0.65 ns after their SRAM's clock, past the
 # offset's 0.15 ns tolerance. The ECO stage
 # keeps 0.05 ns of hold on extracted parasitics, which track the sign-off's.
+# The tree builder times this part at the slow corner and by default aims the
+# leaves at the libraries' 84 ps there, about 60 ps at the typical corner,
+# where the sign-off allows 150 ps at a clock pin. An aim of 150 ps at the
+# slow corner, about 105 ps at the typical one, needs a fifth fewer clock
+# buffers, which takes about 1.7 mW of clock power off the same placement
+# with every gate open.
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 300 \
-    -max_skew 0.30 -repair_clock_nets
+    -max_skew 0.30 -max_slew 0.15 -repair_clock_nets
 export ECO_HOLD_MARGIN = 0.05
 
 # Pins and spares of this outline
