@@ -355,7 +355,8 @@ check-flow-selftest:
 	    || { echo "flow-selftest: 0 passed, 1 failed"; exit 1; }
 
 # Earlier releases' final layouts, each rebuilt from its commit at the thread
-# count it was built with
+# count it was built with. The release's make starts from its own default
+# part, whatever part called it.
 # $(1): release, $(2): commit, $(3): a command run in the new checkout first,
 # $(4): the release's own make target, layout if empty
 define release_layout
@@ -364,7 +365,7 @@ define release_layout
 	rm -rf build/release-$(1) && mkdir -p build/release-$(1)
 	git archive $(2) | tar -x -C build/release-$(1)
 	$(if $(3),$(3),@true)
-	$(MAKE) --no-print-directory -C build/release-$(1) $(if $(4),$(4),layout) THREADS=8 > build/release-$(1).log 2>&1 \
+	$(MAKE) --no-print-directory -C build/release-$(1) $(if $(4),$(4),layout) PART=full THREADS=8 > build/release-$(1).log 2>&1 \
 	    || { tail -20 build/release-$(1).log; exit 1; }
 	@test -s $@ && echo "release $(1) layout: $@"
 endef
@@ -699,13 +700,32 @@ $(HANDOFF_SDC): $(SDC) constraints/cheju_mc.sdc
 	  sed -n 's/^set core_period_func .*/&/p' $(SDC); \
 	  grep -v set_driving_cell constraints/cheju_mc.sdc; } > $@
 
+# Parasitics of each corner
+# One extraction at nominal capacitance with the kit's rules, which the
+# sign-off extracts with, scaled for each corner as the sign-off scales its
+# own. The slow and fast factors are read from the ECO stage's flow/eco.tcl,
+# which times its repairs on the same scaling.
+HANDOFF_NOMINAL_SPEF := $(HANDOFF_WORK)/cheju_mc_nominal.spef
+HANDOFF_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+eco_capacitance_factor = $(shell sed -n 's/^set capacitance_factor \[dict create .*$(1) \([0-9.]*\).*\]$$/\1/p' flow/eco.tcl)
+CAPACITANCE_FACTOR_slow := $(call eco_capacitance_factor,slow)
+CAPACITANCE_FACTOR_typ := 1.0
+CAPACITANCE_FACTOR_fast := $(call eco_capacitance_factor,fast)
+
+$(HANDOFF_NOMINAL_SPEF): $(FINAL_DEF) flow/handoff_extract.tcl
+	$(call handoff_session,flow/handoff_extract.tcl,RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_SPEF=$@,extract)
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_SPEFS)): $(HANDOFF)/cheju_mc_%.spef: $(HANDOFF_NOMINAL_SPEF) scripts/scale_spef.py flow/eco.tcl
+	@test -n "$(CAPACITANCE_FACTOR_$*)" || { echo "FAIL handoff: no capacitance factor for corner $* in flow/eco.tcl"; exit 1; }
+	python3 scripts/scale_spef.py --factor $(CAPACITANCE_FACTOR_$*) $< $@.part && mv $@.part $@
+
 # Each corner and mode gets a session of its own. With several corners
 # loaded, the fast model would get the slow clock-to-output and hide hold
 # misses at the chip.
 corner_settings = HANDOFF_CORNER=$(1) HANDOFF_LIBERTY="$(call corner_liberty,$(1))" HANDOFF_SDC=$(HANDOFF_SDC) \
-                  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SIGNOFF_MODE=$(2)
+                  SIGNOFF_MODE=$(2)
 
-$(HANDOFF)/cheju_mc_func_%.lib $(HANDOFF)/cheju_mc_%.spef: $(FINAL_DEF) $(HANDOFF_SDC) flow/handoff_corner.tcl
+$(HANDOFF)/cheju_mc_func_%.lib: $(HANDOFF)/cheju_mc_%.spef $(HANDOFF_SDC) flow/handoff_corner.tcl
 	$(call handoff_session,flow/handoff_corner.tcl,$(call corner_settings,$*,func),func_$*)
 
 $(HANDOFF)/cheju_mc_shift_%.lib: $(HANDOFF)/cheju_mc_%.spef $(HANDOFF_SDC) flow/handoff_corner.tcl
@@ -718,7 +738,7 @@ HANDOFF_STA := env -u SIGNOFF_MODE sta -no_init -no_splash -exit
 HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 handoff_checks = \
 	failed=0; \
-	for check in lef liberty netlist; do \
+	for check in lef liberty netlist spef; do \
 	    case $$check in \
 	    lef) env HANDOFF_LEF=$(1)/cheju_mc.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	             $(HANDOFF_OPENROAD) scripts/check_handoff_lef.tcl;; \
@@ -728,13 +748,16 @@ handoff_checks = \
 	    netlist) env HANDOFF_DIR=$(1) HANDOFF_LIBERTY="$(call corner_liberty,typ)" HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)" \
 	             HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
 	             $(HANDOFF_STA) scripts/check_handoff_netlist.tcl;; \
+	    spef) python3 scripts/check_handoff_spef.py --reference typ \
+	             $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(CAPACITANCE_FACTOR_$(corner)) $(1)/cheju_mc_$(corner).spef);; \
 	    esac > $(2)/check_$$check.log 2>&1; status=$$?; \
 	    grep '^PASS\|^FAIL' $(2)/check_$$check.log || tail -5 $(2)/check_$$check.log; \
 	    test $$status -eq 0 && grep -q '^PASS' $(2)/check_$$check.log || failed=1; \
 	done; \
 	test $$failed -eq 0
 
-HANDOFF_CHECK_SCRIPTS := scripts/check_handoff_lef.tcl scripts/check_handoff_liberty.tcl scripts/check_handoff_netlist.tcl
+HANDOFF_CHECK_SCRIPTS := scripts/check_handoff_lef.tcl scripts/check_handoff_liberty.tcl scripts/check_handoff_netlist.tcl \
+                         scripts/check_handoff_spef.py
 
 $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_CHECK_SCRIPTS)
 	@rm -f $@

@@ -1,9 +1,8 @@
-# Parasitics and timing model of cheju_mc at one corner in one mode
+# Timing model of cheju_mc at one corner in one mode, on that corner's SPEF
 
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(SIGNOFF_MODE)
 set folder $::env(HANDOFF_DIR)
-set spef $folder/cheju_mc_$corner.spef
 
 foreach library $::env(HANDOFF_LIBERTY) {
     read_liberty $library
@@ -15,22 +14,14 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-# Extraction
-# The kit's rules hold one model, so every corner gets the same wires. The
-# functional session extracts them and the shift session reads its file, and
-# both time them after a round trip through SPEF, as in the ECO step.
-if {$mode eq "func"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-}
-read_spef $spef
+# Wires of this corner
+read_spef $folder/cheju_mc_$corner.spef
 
 # Timing model
 # The inputs have no driving cell here, so hold at the port registers reads
 # worse than at sign-off.
-report_worst_slack -max
-report_worst_slack -min
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 set library $folder/cheju_mc_${mode}_$corner.lib
 write_timing_model -library_name cheju_mc_${mode}_$corner -cell_name cheju_mc $library
 

@@ -37,16 +37,41 @@ proc port_names {cell} {
     return [lsort $names]
 }
 
-# First entry of the clk_core to pix_valid delay table
+# First entry of each clock-to-output table, by output, clock, arc and edge
 proc clock_to_output {path} {
     set file [open $path]
-    set text [read $file]
+    set delays {}
+    set pin ""
+    set type ""
+    set edge ""
+    while {[gets $file line] >= 0} {
+        regexp {^        related_pin : "([^"]+)";$} $line all clock
+        if {[regexp {^    pin\("([^"]+)"\) \{$} $line all pin]} {
+            set arc 0
+        } elseif {[regexp {^      timing\(\) \{$} $line]} {
+            set type ""
+        } elseif {[regexp {^        timing_type : (\S+);$} $line all type] && $type eq "rising_edge"} {
+            incr arc
+        } elseif {$type eq "rising_edge" && [regexp {^        cell_(rise|fall)\(} $line all found]} {
+            set edge $found
+        } elseif {$edge ne "" && [regexp {^\s*values\("([^,"]+)[,"]} $line all delay]} {
+            dict set delays [list $pin $clock $arc $edge] $delay
+            set edge ""
+        }
+    }
     close $file
-    set pattern {pin\("pix_valid"\) \{.*?related_pin : "clk_core";.*?cell_rise\([^)]*\) \{\s*values\("([^,"]+)[,"]}
-    if {![regexp $pattern $text all delay]} {
+    dict for {key delay} $delays {
+        lassign $key pin clock arc
+        foreach edge {rise fall} {
+            if {![dict exists $delays [list $pin $clock $arc $edge]]} {
+                fail "$path has no cell_$edge table in arc $arc from $clock to $pin"
+            }
+        }
+    }
+    if {![dict exists $delays {pix_valid clk_core 1 rise}]} {
         fail "$path has no clk_core to pix_valid arc"
     }
-    return $delay
+    return $delays
 }
 
 # Models of each mode, slowest corner first
@@ -97,19 +122,28 @@ foreach {mode corner path} $::env(HANDOFF_MODELS) {
     }
 
     # With several corners in one session, every model would get the slow
-    # clock-to-output, so each must be faster than the one before.
-    set delay [clock_to_output $path]
-    if {[dict exists $previous $mode] && $delay >= [lindex [dict get $previous $mode] 1]} {
-        fail "$model clock to pix_valid $delay ns, not below [dict get $previous $mode] ns"
+    # clock-to-output, so each arc must be faster than at the corner before.
+    set delays [clock_to_output $path]
+    if {[dict exists $previous $mode]} {
+        lassign [dict get $previous $mode] previous_corner previous_delays
+        if {[lsort [dict keys $delays]] ne [lsort [dict keys $previous_delays]]} {
+            fail "$model clock-to-output arcs differ from the $previous_corner model's"
+        }
+        dict for {key delay} $delays {
+            if {$delay >= [dict get $previous_delays $key]} {
+                fail "$model clock to [lindex $key 0] $delay ns, not below $previous_corner [dict get $previous_delays $key] ns"
+            }
+        }
     }
-    dict set previous $mode [list $corner $delay]
-    puts [format "model %s: %d pins as in the LEF, area %.0f um2, clk_core %d setup, %d hold, %d clock-to-output arcs, clk_ring %d, %d, %d, clk_core to pix_valid %.3f ns" \
+    dict set previous $mode [list $corner $delays]
+    puts [format "model %s: %d pins as in the LEF, area %.0f um2, clk_core %d setup, %d hold, %d clock-to-output arcs, clk_ring %d, %d, %d, clk_core to pix_valid %.3f ns, %d clock-to-output tables" \
         $model [llength $names] $area \
         [dict get $arcs "setup clk_core"] [dict get $arcs "hold clk_core"] [dict get $arcs "Reg Clk to Q clk_core"] \
-        [dict get $arcs "setup clk_ring"] [dict get $arcs "hold clk_ring"] [dict get $arcs "Reg Clk to Q clk_ring"] $delay]
+        [dict get $arcs "setup clk_ring"] [dict get $arcs "hold clk_ring"] [dict get $arcs "Reg Clk to Q clk_ring"] \
+        [dict get $delays {pix_valid clk_core 1 rise}] [dict size $delays]]
     incr count
 }
 if {!$count} {
     fail "no models named"
 }
-puts "PASS handoff Liberty: $count models read, each with its clocks, their arcs and the outline's area"
+puts "PASS handoff Liberty: $count models read, each with its clocks, their arcs and the outline's area, and every clock-to-output arc faster than at the corner before"
