@@ -13,11 +13,38 @@ chip needs beyond the views themselves. A chip at 140 MHz that can take a
 smaller outline takes the compact part, described next. The rest of these
 notes hold for both parts where the compact section does not say otherwise.
 
-Release 4.0 adds a self-test of the eight SRAMs, run from three new test
-pins, to both parts and lays both out again in their outlines (Release 4.0
-against releases 3.0 and 3.1, Memory self-test). Release 3.2 added the
+Release 4.1 mends two races between the self-test and a core reset alone,
+times the hand-off's corner views on the sign-off's scaled wires and lays
+both parts out again (Release 4.1 against release 4.0). Release 4.0 added a
+self-test of the eight SRAMs, run from three new test pins, to both parts
+and laid both out again in their outlines (Release 4.0 against releases 3.0
+and 3.1, Memory self-test). Release 3.2 added the
 current-density and metal-density analyses (Supply straps, Fill and
 density); its layouts were those of releases 3.0 and 3.1.
+
+Release 4.1 against release 4.0
+-------------------------------
+
+Release 4.1 is release 4.0 with two mends to the self-test's crossings and
+new corner views. Both parts are laid out anew in the same outlines, with
+every pin in its place and order, so every mask and every view is new. A
+chip on release 4.0 takes release 4.1 of the same part with no change.
+
+* Self-test start: the ring side samples and arms ``mbist_start`` and
+  raises the request in flops that a reset of either domain clears. After a
+  core reset alone the pin must be seen low again before a rise starts a
+  run, as after a ring reset, and a start raised just before such a reset
+  no longer starts a run that holds the readies low.
+* Self-test result: the core gives its result as a pass and a fail level,
+  each through a synchronizer of its own, so a ``mbist_done`` that rises as
+  a core reset meets the end of a run carries that run's ``mbist_fail``.
+* Timing views: each corner's SPEF and timing models are made on the
+  extraction scaled as the sign-off scales it (Views).
+* Unchanged: the function with ``mbist_start`` at 0, still proved equal to
+  release 3.0's RTL, the pins, outlines, supply straps, port budgets,
+  clocks and modes, and the self-test's algorithm and run length.
+* Scan: the ring chain holds four more flops and the core chains one more;
+  the flags and the record sit at the places given under Memory self-test.
 
 Release 4.0 against releases 3.0 and 3.1
 ----------------------------------------
@@ -110,8 +137,8 @@ signal screen's worst is 0.228 in release 4.0 (0.148 in release 3.1,
 
 Its standard cells draw 2.0% of their workload power at idle and in
 mid-frame idle (``idle_power.rpt``, ``full_load_power.rpt``). The scan
-chains keep the full part's ports, with 776 to 778 flops (ring chain 133)
-in release 4.0, in an order of their own (``cheju_mc_scan.txt``). 25 spare clusters (450
+chains keep the full part's ports, with 777 to 778 flops (ring chain 137)
+in release 4.1, in an order of their own (``cheju_mc_scan.txt``). 25 spare clusters (450
 cells, ``cheju_mc_spares.txt``) reach every cell within 280 um, and none is
 used. Every input has its antenna diode, and the test die of ``make
 PART=compact handoff-chip`` routes every pin with no antenna fault.
@@ -360,7 +387,7 @@ file                       content                                      built by
 After the layout and its power check, ``make handoff`` takes under a minute
 with four threads, and the power check before it about four minutes. ``make handoff-selftest`` spoils one view at a time
 (the cases ``tests/cases/handoff_*.case``) and shows that the read-back checks
-fail on each. It takes about four minutes.
+fail on each. It takes about five minutes.
 
 The GDS contains the eight SRAM instances with the kit's full layout, about
 2.3 million shapes under each, and no fill shapes. The kit needs no well-tap
@@ -387,8 +414,10 @@ rests on the cells at -40 C alone. The hold paths into and out of the SRAMs
 lie inside the block and were signed off with the -55 C view. A chip that
 times the block flat at the fast corner has to load that view too.
 
-The kit's extraction rules hold one model, so the three SPEF files carry the
-same wires. The mode constraints ``cheju_mc_func.sdc`` and
+Each SPEF file is the nominal extraction with its capacitance scaled as the
+sign-off scales it, by 1.12 at the slow corner, 1.0 at the typical and 0.88
+at the fast one, and the models of each corner are timed on that corner's
+file. The mode constraints ``cheju_mc_func.sdc`` and
 ``cheju_mc_shift.sdc`` need neither the environment variable ``SIGNOFF_MODE``
 nor the sign-off helper that ``cheju_mc.sdc`` sources. Their port delays
 count from the clock pin of the port register nearest to the mean clock
@@ -624,7 +653,9 @@ enable     0       0       frames start only while 1, and only with a
                            nonzero width and height
 threshold0 8:1     16      level 0 split threshold, quarter pixels
 threshold1 16:9    8       level 1 split threshold, quarter pixels
-phase      22:17   32      temporal position of the output frame, 64ths
+phase      22:17   32      weight of the next frame in the blend and its
+                           share of the vector, in 64ths; the previous
+                           frame takes 64 - phase of each
 width      30:23   120     frame width in quads, 1 to 255; 0 stops frames
 height     38:31   68      frame height in quads, 1 to 255; 0 stops frames
 ========== ======= ======= ===================================================
@@ -664,8 +695,8 @@ are empty, ``pix_valid`` is low and no hand-over is in progress, and before
 it closes the ready outputs go low. While the block sleeps ``node_ready``,
 ``fill_prev_ready`` and ``fill_next_ready`` are low. A ``node_valid`` that
 could start or continue a quad, a fill valid that its fill unit could take,
-or a settings hand-over wakes it, and the ready outputs may rise two cycles
-later. A frame-store client that holds a fill valid high while every slot is
+or a settings hand-over wakes it, with the latency that ``interface.rst``
+gives under Idle. A frame-store client that holds a fill valid high while every slot is
 full, or between frames, does not keep the block awake.
 
 The power reports, ``full_load_power.rpt`` and ``idle_power.rpt``, are
@@ -712,21 +743,21 @@ a clock and none needs a lockup latch. In scan shift ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 25 MHz. Every clock gate in the
 block is opened by ``scan_en``, so the whole tree runs in shift. The
 table is the full part's. The compact part's chains have the same ports and
-clocks, with 776 to 778 flops on ``clk_core`` and 133 on ``clk_ring``, in an
+clocks, with 777 to 778 flops on ``clk_core`` and 137 on ``clk_ring``, in an
 order of their own.
 
 ===== ======== ===== ============================================= =============================================
 chain clock    flops first flop, at ``scan_in``                    last flop, at ``scan_out``
 ===== ======== ===== ============================================= =============================================
-0     clk_core 777   ``u_fill_next.write_data[0]``                 ``u_window_next.u_collar_w0.write_data[8]``
-1     clk_core 777   ``u_fill_next.write_data[17]``                ``u_fill_next.write_data[27]``
-2     clk_core 777   ``u_fill_next.write_data[29]``                ``u_window_next.parity_data[1]``
-3     clk_core 777   ``u_window_next.tap_order[12]``               ``u_window_next.read_address[29]``
-4     clk_core 777   ``u_window_next.u_collar_w1.expected[14]``    ``u_window_next.u_collar_w1.expected[16]``
-5     clk_core 777   ``u_window_next.u_collar_w1.expected[4]``     ``u_fill_next.write_data[37]``
-6     clk_core 777   ``u_fill_next.write_data[38]``                ``u_fill_next.write_data[47]``
+0     clk_core 777   ``u_fill_next.write_data[1]``                 ``u_fill_next.write_data[14]``
+1     clk_core 777   ``u_fill_next.write_data[17]``                ``u_fill_next.write_data[26]``
+2     clk_core 778   ``u_fill_next.write_data[28]``                ``u_window_next.u_collar_w1.expected[2]``
+3     clk_core 777   ``u_node_fifo.beat_data[27]``                 ``u_node_fifo.beat_data[8]``
+4     clk_core 777   ``u_node_fifo.beat_data[54]``                 ``u_node_fifo.beat_data[35]``
+5     clk_core 777   ``u_node_fifo.beat_data[32]``                 ``u_fill_next.write_data[38]``
+6     clk_core 777   ``u_fill_next.write_data[39]``                ``u_fill_next.write_data[47]``
 7     clk_core 778   ``u_fill_next.write_data[49]``                ``u_fill_next.write_data[63]``
-8     clk_ring 133   ``u_settings_ring.transfer_data[10]``         ``u_settings_ring.transfer_data[8]``
+8     clk_ring 137   ``u_mbist_ring.mbist_done``                   ``u_mbist_ring.start_sample``
 ===== ======== ===== ============================================= =============================================
 
 The flop names carry the suffix that synthesis gave them (such as
@@ -742,7 +773,8 @@ bit shifted in first reaches the chain's last flop after as many shifts as
 the chain has flops, and a chain flushes after 778 shifts at most, 31.1 us
 at 25 MHz. Releases up to 3.2 kept the chains' ports and lengths within one
 flop of the one before. Release 4.0 keeps the ports, and its self-test adds
-about 86 flops to each core chain and 8 to the ring chain. The order inside
+about 86 flops to each core chain and 8 to the ring chain, and release 4.1
+adds one to the core chains and four to the ring chain. The order inside
 differs with every layout. ``cheju_mc_scan.txt``
 lists every flop of every chain in shift order, traced from the routed
 netlist, and marks any flop that takes its scan data inverted. The 31 spare
@@ -774,8 +806,8 @@ result on three pins of ``clk_ring``. A chip that does not use it ties
 
 A test goes as follows, with both clocks running and both resets released:
 
-1. Hold ``mbist_start`` low for at least one ``clk_ring`` edge after the
-   third edge that follows the release of ``rst_ring_n``.
+1. Hold ``mbist_start`` low at a ``clk_ring`` edge, the third after the
+   later release of ``rst_ring_n`` and ``rst_core_n`` or a later one.
 2. Between frames, with every pixel pair of the last frame taken, raise
    ``mbist_start`` and hold it. A quad that still waits for a strip would
    keep the run from starting, since the fill readies are held low.
@@ -813,30 +845,31 @@ in each SRAM.
 
 ======================== ===== ===== ====== ===== ===== ======
 register                 full               compact
-                         chain flop  shifts chain flop  shifts
+------------------------ ------------------ ------------------
+\                        chain flop  shifts chain flop  shifts
 ======================== ===== ===== ====== ===== ===== ======
-``flag[0]``              2     198   579    4     673   104
-``flag[1]``              2     200   577    4     674   103
-``flag[2]``              2     199   578    4     666   111
-``flag[3]``              2     383   394    4     667   110
-``flag[4]``              2     96    681    4     692   85
-``flag[5]``              2     97    680    4     691   86
-``flag[6]``              2     87    690    4     696   81
-``flag[7]``              2     86    691    4     695   82
-``record_element[0]``    1     666   111    5     109   667
-``record_element[1]``    1     663   114    5     107   669
-``record_element[2]``    1     664   113    5     104   672
-``record_background[0]`` 1     690   87     5     114   662
-``record_background[1]`` 1     688   89     5     105   671
-``record_background[2]`` 1     679   98     5     103   673
-``record_address[0]``    1     691   86     4     73    704
-``record_address[1]``    1     700   77     3     668   109
-``record_address[2]``    1     684   93     4     693   84
-``record_address[3]``    1     694   83     3     669   108
-``record_address[4]``    1     698   79     3     659   118
-``record_address[5]``    1     674   103    3     662   115
-``record_address[6]``    1     706   71     4     688   89
-``record_address[7]``    1     676   101    3     664   113
+``flag[0]``              2     144   634    4     670   107
+``flag[1]``              2     142   636    4     677   100
+``flag[2]``              2     141   637    4     671   106
+``flag[3]``              2     145   633    4     669   108
+``flag[4]``              2     105   673    4     89    688
+``flag[5]``              2     113   665    4     680   97
+``flag[6]``              2     112   666    4     91    686
+``flag[7]``              2     106   672    4     678   99
+``record_element[0]``    1     646   131    6     75    702
+``record_element[1]``    1     632   145    6     40    737
+``record_element[2]``    1     663   114    6     73    704
+``record_background[0]`` 1     641   136    6     42    735
+``record_background[1]`` 1     659   118    6     76    701
+``record_background[2]`` 1     720   57     6     98    679
+``record_address[0]``    1     673   104    6     724   53
+``record_address[1]``    1     694   83     6     689   88
+``record_address[2]``    1     680   97     6     691   86
+``record_address[3]``    1     710   67     6     688   89
+``record_address[4]``    1     670   107    6     719   58
+``record_address[5]``    1     687   90     6     685   92
+``record_address[6]``    1     702   75     6     721   56
+``record_address[7]``    1     671   106    6     78    699
 ======================== ===== ===== ====== ===== ===== ======
 
 During a run each SRAM makes one access in each cycle, so a run draws less
