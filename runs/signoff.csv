@@ -22,19 +22,19 @@ cheju_mc,bench_mbist_start_ns,16491
 cheju_mc,bench_pixels_per_kilocycle,1865
 cheju_mc,bench_saturated_vectors,0
 cheju_mc,bench_split_quads,33
-cheju_mc,cell_area_um2,701618
+cheju_mc,cell_area_um2,704495
 cheju_mc,core_area_um2,2.38536e+06
 cheju_mc,die_area_um2,2.5237e+06
-cheju_mc,excepted_endpoints,7694
+cheju_mc,excepted_endpoints,7710
 cheju_mc,exceptions,10
-cheju_mc,hold_slack_ns,0.13335
+cheju_mc,hold_slack_ns,0.128383
 cheju_mc,max_delays_ns,46
 cheju_mc,period_ns,6
-cheju_mc,power_mw,85.472
-cheju_mc,setup_slack_ns,0.071515
-cheju_mc,synth_cells,25356
-cheju_mc,timed_endpoints,35774
-cheju_mc,wire_length_um,2.14837e+06
+cheju_mc,power_mw,86.5247
+cheju_mc,setup_slack_ns,0.112059
+cheju_mc,synth_cells,25378
+cheju_mc,timed_endpoints,35803
+cheju_mc,wire_length_um,2.19805e+06
 cheju_mc_140,bench_between_frames_end_ns,39038
 cheju_mc_140,bench_between_frames_start_ns,17612
 cheju_mc_140,bench_busy_end_ns,104245
@@ -58,19 +58,19 @@ cheju_mc_140,bench_mbist_start_ns,17773
 cheju_mc_140,bench_pixels_per_kilocycle,1865
 cheju_mc_140,bench_saturated_vectors,0
 cheju_mc_140,bench_split_quads,33
-cheju_mc_140,cell_area_um2,701618
+cheju_mc_140,cell_area_um2,704495
 cheju_mc_140,core_area_um2,2.38536e+06
 cheju_mc_140,die_area_um2,2.5237e+06
-cheju_mc_140,excepted_endpoints,7694
+cheju_mc_140,excepted_endpoints,7710
 cheju_mc_140,exceptions,10
-cheju_mc_140,hold_slack_ns,0.13335
+cheju_mc_140,hold_slack_ns,0.128383
 cheju_mc_140,max_delays_ns,47.142
 cheju_mc_140,period_ns,7.142
-cheju_mc_140,power_mw,71.8359
-cheju_mc_140,setup_slack_ns,1.21352
-cheju_mc_140,synth_cells,25356
-cheju_mc_140,timed_endpoints,35774
-cheju_mc_140,wire_length_um,2.14837e+06
+cheju_mc_140,power_mw,72.722
+cheju_mc_140,setup_slack_ns,1.25406
+cheju_mc_140,synth_cells,25378
+cheju_mc_140,timed_endpoints,35803
+cheju_mc_140,wire_length_um,2.19805e+06
 cheju_mc_compact,bench_between_frames_end_ns,39038
 cheju_mc_compact,bench_between_frames_start_ns,17612
 cheju_mc_compact,bench_busy_end_ns,104245
@@ -94,16 +94,16 @@ cheju_mc_compact,bench_mbist_start_ns,17773
 cheju_mc_compact,bench_pixels_per_kilocycle,1865
 cheju_mc_compact,bench_saturated_vectors,0
 cheju_mc_compact,bench_split_quads,33
-cheju_mc_compact,cell_area_um2,684760
+cheju_mc_compact,cell_area_um2,680112
 cheju_mc_compact,core_area_um2,2.01546e+06
 cheju_mc_compact,die_area_um2,2.14318e+06
-cheju_mc_compact,excepted_endpoints,7694
+cheju_mc_compact,excepted_endpoints,7710
 cheju_mc_compact,exceptions,10
-cheju_mc_compact,hold_slack_ns,0.062553
+cheju_mc_compact,hold_slack_ns,0.080939
 cheju_mc_compact,max_delays_ns,47.142
 cheju_mc_compact,period_ns,7.142
-cheju_mc_compact,power_mw,70.7544
-cheju_mc_compact,setup_slack_ns,0.943913
-cheju_mc_compact,synth_cells,25216
-cheju_mc_compact,timed_endpoints,35774
-cheju_mc_compact,wire_length_um,2.16095e+06
+cheju_mc_compact,power_mw,69.6036
+cheju_mc_compact,setup_slack_ns,0.940073
+cheju_mc_compact,synth_cells,25299
+cheju_mc_compact,timed_endpoints,35803
+cheju_mc_compact,wire_length_um,2.08188e+06
