@@ -143,7 +143,8 @@ client restart with ``rst_core_n`` at the first beat of a frame.
 
 Count the rising edges of ``clk_ring`` after ``rst_ring_n`` rises.
 ``ring_shift`` and ``ring_update`` are ignored at edges 1 and 2 and act from
-edge 3.
+edge 3. With ``test_mode`` at 1 each reset pin acts on its flops directly,
+past its synchronizer, so they act from edge 1.
 
 Resource races
 --------------

@@ -229,7 +229,8 @@ module cheju_mc_tb;
       ring_edges_after_reset <= 0;
     end else begin
       ring_edges_after_reset <= ring_edges_after_reset + 1;
-      if (ring_edges_after_reset >= 2) begin
+      // test_mode takes the reset past its synchronizer, so no edge is ignored
+      if (ring_edges_after_reset >= 2 || test_mode) begin
         if (ring_update) begin
           ring_hold_model <= ring_shift_model;
           pending_settings <= ring_shift_model;
@@ -1420,6 +1421,7 @@ module cheju_mc_tb;
     settings_t settings;
     settings_t changed;
     settings_t last;
+    settings_t bypass;
     int frame;
     cycle_limit = 25000;
     settings = make_settings(3, 2, 27, 14, 7);
@@ -1479,6 +1481,22 @@ module cheju_mc_tb;
     ring_update = 1'b0;
     ring_write(last);
     frame = add_frame(last);
+    queue_frame(frame, FIELD_RANDOM);
+    wait_for_frame_start(frame);
+
+    // With test_mode at 1 the reset bypasses its synchronizer, so a write from edge 1 acts
+    bypass = make_settings(2, 1, 41, 12, 6);
+    test_mode = 1'b1;
+    @(posedge clk_ring);
+    #10.0;
+    rst_ring_n = 1'b0;
+    ring_cycles(2);
+    @(posedge clk_ring);
+    #10.0;
+    rst_ring_n = 1'b1;
+    ring_write(bypass);
+    test_mode = 1'b0;
+    frame = add_frame(bypass);
     queue_frame(frame, FIELD_RANDOM);
     drain(8000);
     finish_run();
