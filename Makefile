@@ -268,13 +268,16 @@ paths-selftest:
 # ECO extraction against the sign-off's, on the final layout at the slow
 # corner (after a whole sign-off). Both SPEF files are timed in the open
 # timer, so that the comparison does not rest on the ECO stage's own tool.
-# The ECO stage repairs setup with a margin of 0.04 ns, so it may read no
-# endpoint within 1 ns of the worst better than the sign-off by more than
-# that.
+# The ECO stage repairs setup with the margin ECO_SETUP_MARGIN of the flow
+# settings, so it may read no endpoint within 1 ns of the worst better than
+# the sign-off by more than that.
 CORRELATION_DIR ?= $(BUILD)/correlation
 CORRELATION_SESSION := openroad -no_init -no_splash -exit -threads 1
 ECO_SPEF := $(ECO_RESULTS)/6_0_eco_slow.spef
-ECO_REPAIR_MARGIN := 0.04
+ECO_REPAIR_MARGIN := $(shell sed -n 's/^export ECO_SETUP_MARGIN = \([0-9.]*\)$$/\1/p' flow/config.mk)
+ifeq ($(ECO_REPAIR_MARGIN),)
+$(error flow/config.mk sets no ECO_SETUP_MARGIN)
+endif
 correlation_settings = SIGNOFF_MODE=func RC_LIBERTY="$(call corner_liberty,slow)" RC_DEF=$(FINAL_DEF) RC_SDC=$(SDC) \
                        RC_LEF="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef" \
                        RC_SPEF=$(2) RC_REPORT=$(CORRELATION_DIR)/$(1)

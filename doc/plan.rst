@@ -962,10 +962,13 @@ SPEF is read back once per corner with its capacitance scaled by 1.12 at
 the slow corner and 0.88 at the fast one, as the sign-off scales it. The
 constraints are read again on the extracted wires, so that the port delays
 count from the port register nearest the routed tree's mean arrival, as in
-the sign-off. Setup is then repaired with a margin of 0.04 ns, the largest
-difference that these settings left on release 2.0's endpoints (0.034 ns)
-rounded up. ``make eco-correlation`` compares the ECO stage's extraction
-with the sign-off's on each new layout and fails beyond that margin.
+the sign-off. Setup is then repaired with a margin of 0.06 ns
+(``ECO_SETUP_MARGIN``). Release 2.0's endpoints left a difference of 0.034
+ns after these settings, and release 4.1's full part 0.054 ns, on a scan hop
+whose long wire the two extractions split differently into ground and
+coupling capacitance. ``make eco-correlation`` compares the ECO stage's
+extraction with the sign-off's on each new layout and fails beyond that
+margin.
 
 Compact part
 ------------
@@ -1175,4 +1178,8 @@ BIST's own registers, gates and logic draw about 0.2 mW. The plan had not
 counted the BIST clock pins, which load the port clocks on every functional
 access, and the compact part's clock tree came out 0.7 mW above release
 3.1's in the trunk, so that part's tree may skew by 0.30 ns instead of 0.25
-ns, which keeps it within its goal (``runs/r53_signoff.rst``).
+ns. Its tree moves by a few tenths of a milliwatt from one placement to the
+next, and its leaves aim at 150 ps of clock slew at the slow corner, about
+100 ps at the typical one, where the sign-off allows 150 ps. That needs a
+fifth fewer clock buffers and leaves it 1.4 mW within its goal
+(``runs/r54_release.rst``).

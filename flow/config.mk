@@ -93,6 +93,9 @@ export SETUP_SLACK_MARGIN = 0.0
 # The ECO stage times hold on extracted parasitics and may keep a smaller
 # margin (ns).
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Its extraction reads long scan hops up to 0.054 ns faster than the
+# sign-off's, so it repairs setup up to 0.06 ns (make eco-correlation).
+export ECO_SETUP_MARGIN = 0.06
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

@@ -98,7 +98,7 @@ if {[dict get $before setup] >= 0.0 && [dict get $before hold] >= $::env(ECO_HOL
     global_route -start_incremental
 
     repair_design
-    repair_timing -setup -hold -setup_margin 0.04 -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
     # Decaps near new and resized cells make room for them.
     set micron [$block getDbUnitsPerMicron]

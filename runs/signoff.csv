@@ -22,19 +22,19 @@ cheju_mc,bench_mbist_start_ns,16491
 cheju_mc,bench_pixels_per_kilocycle,1865
 cheju_mc,bench_saturated_vectors,0
 cheju_mc,bench_split_quads,33
-cheju_mc,cell_area_um2,704495
+cheju_mc,cell_area_um2,704499
 cheju_mc,core_area_um2,2.38536e+06
 cheju_mc,die_area_um2,2.5237e+06
 cheju_mc,excepted_endpoints,7710
 cheju_mc,exceptions,10
-cheju_mc,hold_slack_ns,0.128383
+cheju_mc,hold_slack_ns,0.128371
 cheju_mc,max_delays_ns,46
 cheju_mc,period_ns,6
-cheju_mc,power_mw,86.5247
-cheju_mc,setup_slack_ns,0.112059
+cheju_mc,power_mw,86.5271
+cheju_mc,setup_slack_ns,0.111754
 cheju_mc,synth_cells,25378
 cheju_mc,timed_endpoints,35803
-cheju_mc,wire_length_um,2.19805e+06
+cheju_mc,wire_length_um,2.19808e+06
 cheju_mc_140,bench_between_frames_end_ns,39038
 cheju_mc_140,bench_between_frames_start_ns,17612
 cheju_mc_140,bench_busy_end_ns,104245
