@@ -58,19 +58,19 @@ cheju_mc_140,bench_mbist_start_ns,17773
 cheju_mc_140,bench_pixels_per_kilocycle,1865
 cheju_mc_140,bench_saturated_vectors,0
 cheju_mc_140,bench_split_quads,33
-cheju_mc_140,cell_area_um2,704495
+cheju_mc_140,cell_area_um2,704499
 cheju_mc_140,core_area_um2,2.38536e+06
 cheju_mc_140,die_area_um2,2.5237e+06
 cheju_mc_140,excepted_endpoints,7710
 cheju_mc_140,exceptions,10
-cheju_mc_140,hold_slack_ns,0.128383
+cheju_mc_140,hold_slack_ns,0.128371
 cheju_mc_140,max_delays_ns,47.142
 cheju_mc_140,period_ns,7.142
-cheju_mc_140,power_mw,72.722
-cheju_mc_140,setup_slack_ns,1.25406
+cheju_mc_140,power_mw,72.7241
+cheju_mc_140,setup_slack_ns,1.25375
 cheju_mc_140,synth_cells,25378
 cheju_mc_140,timed_endpoints,35803
-cheju_mc_140,wire_length_um,2.19805e+06
+cheju_mc_140,wire_length_um,2.19808e+06
 cheju_mc_compact,bench_between_frames_end_ns,39038
 cheju_mc_compact,bench_between_frames_start_ns,17612
 cheju_mc_compact,bench_busy_end_ns,104245
