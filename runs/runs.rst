@@ -59,6 +59,7 @@ r50_release           release 3.2           release        +0.791  0      +0.090
 r51_bist_trial        self-test, GR trial   global route   +0.131  0      +0.100  (trial)  n/a   n/a       compact strip kept, full mouths
 r52_bist_bench        self-test bench       RTL, netlists  n/a     n/a    n/a     n/a      n/a   n/a       40 of 40 faults, 12 runs
 r53_signoff           release 4.0           sign-off       +0.072  0      +0.133  0        0     701,620   SIGNOFF PASS x3 (--release)
+r54_release           release 4.1           release        +0.112  0      +0.128  0        0     704,500   SIGNOFF PASS x3, clean checkout
 ===================== ===================== ============== ======= ====== ======= ======== ===== ========= ==============================
 
 WNS and TNS are slow-corner setup, hold is the fast corner. Before the clock
