@@ -121,19 +121,18 @@ VSS          10 um       190 um    195, 385, 575, 765, 955, 1,145 um
 
 The sign-off analyses the block's own drop from exactly these 150 crossings
 of each net (``signoff/cheju_mc_compact.supply.toml``, written by
-``scripts/supply_sources.py`` from the compact part's routed layout): 1.26
-mV, 0.105% of the supply on each rail in release 4.0. The compact part draws 70.75 mW on
+``scripts/supply_sources.py`` from the compact part's routed layout): 1.14
+mV, 0.095% of the supply on the worse rail in release 4.1. The compact part draws 69.60 mW on
 the sustained workload at 7.142 ns (33.49 mW of it in the SRAMs), 59 mA
 from 1.2 V, so the six straps of each net drop less than release 3.0's
 along their shorter length, and the chip keeps about 2.5% of the 3%.
 
-At the fast corner on the 7.142 ns workload the compact part draws 67.74 mA
-on each net (89.5 mW in release 4.0), at most 1.07 mA through one crossing, about 11.3 mA
-on each of the six straps of a net. Its worst current-density ratio is 0.172 in release 4.0 (0.214 in release 3.1)
-(Metal1, 0.43 of the 125 C estimate), its block supply pins 0.020, its SRAM
-pins 0.014 and their Via4 arrays 0.005, and each SRAM draws 4.2 mA; the
-signal screen's worst is 0.228 in release 4.0 (0.148 in release 3.1,
-``runs/r46_current_density.rst``; ``runs/r53_signoff.rst``).
+At the fast corner on the 7.142 ns workload the compact part draws 66.75 mA
+on each net (88.1 mW in release 4.1), at most 0.78 mA through one crossing, about 11.1 mA
+on each of the six straps of a net. Its worst current-density ratio is 0.195 in release 4.1 (0.214 in release 3.1)
+(Metal1, 0.39 of the 125 C estimate), and each SRAM draws 4.2 mA; the
+signal screen's worst is 0.209 in release 4.1 (0.148 in release 3.1,
+``runs/r46_current_density.rst``; ``runs/r54_release.rst``).
 
 Its standard cells draw 2.0% of their workload power at idle and in
 mid-frame idle (``idle_power.rpt``, ``full_load_power.rpt``). The scan
@@ -727,12 +726,13 @@ the specification's limit of 15%. The reports at 6.0 ns are
 ``full_load_power.rpt`` and ``idle_power.rpt``, and those at 7.142 ns carry
 the suffix ``_140``; each was taken on the bench at its clock. These figures
 come from the power check's own windows on the same activity. The
-sign-off's power check gives 85.47 mW for the whole workload run at 6.0 ns
-in release 4.0 (85.61 mW in release 3.0, 45.74 mW of it in standard cells),
-and 71.84 mW at 7.142 ns (71.94 mW in release 3.0, 38.45 mW of it in
+sign-off's power check gives 86.53 mW for the whole workload run at 6.0 ns
+in release 4.1 (85.61 mW in release 3.0, 45.74 mW of it in standard cells),
+and 72.72 mW at 7.142 ns (71.94 mW in release 3.0, 38.45 mW of it in
 standard cells, the decaps' leakage included, ``runs/r40_signoff.rst``). The
-table gives release 3.0's windows. In release 4.0 the standard cells at idle
-take 2.4% (6.0 ns) and 2.5% (7.142 ns) on the full part and 2.3% on the compact part of their sustained power (``make check-power-idle``).
+table gives release 3.0's windows. In release 4.1 the standard cells at idle
+take 2.6% (6.0 ns) and 2.7% (7.142 ns) on the full part and 2.3% on the
+compact part of their sustained power (``make check-power-idle``).
 
 Scan
 ----
@@ -874,11 +874,11 @@ register                 full               compact
 
 During a run each SRAM makes one access in each cycle, so a run draws less
 than the workload. At the fast corner (1.32 V, -40 C), over the accesses of
-the testbench's clean run, the full part draws 65.6 mW at 6.0 ns against
-108.2 mW on the workload, with a static drop of 0.141% (1.86 mV) from its
-162 feed points, and the compact part 54.4 mW at 7.142 ns with 0.076%. Every
+the testbench's clean run, the full part draws 66.5 mW at 6.0 ns against
+109.4 mW on the workload, with a static drop of 0.098% (1.29 mV) from its
+162 feed points, and the compact part 53.3 mW at 7.142 ns with 0.083%. Every
 supply segment and via stays within the kit's current figures, worst Metal1
-at 0.220 (full) and 0.175 (compact) of the figure, and each SRAM draws 2.96 mA (full) and 2.49
+at 0.218 (full) and 0.170 (compact) of the figure, and each SRAM draws 2.96 mA (full) and 2.49
 mA (compact) against 5.0 and 4.2 mA on the workload (``make check-em``).
 
 The test leaves out port A's read and port B's write, the byte masks,

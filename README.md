@@ -8,118 +8,125 @@ window. It is one flat macro, `cheju_mc`, on IHP SG13G2 with eight 256x32
 two-port SRAMs and about 31,000 standard cells.
 
 This repository releases two parts of one design, the same RTL and function.
-Release 4.0 adds an at-speed March C- self-test of the eight SRAMs through
-their own BIST inputs, started and read on three new test pins
-(`mbist_start`, `mbist_done`, `mbist_fail`), and lays both parts out again
-in their outlines, with every earlier pin in its place and order.
+Release 4.1 mends two races between the memory self-test and a core reset
+alone, writes the hand-off's timing models and SPEF of each corner on the
+sign-off's scaled wires, and lays both parts out again in their outlines,
+with every pin in its place and order. Release 4.0 added the at-speed
+March C- self-test of the eight SRAMs through their own BIST inputs, started
+and read on three test pins (`mbist_start`, `mbist_done`, `mbist_fail`).
 
 - **Full part** (`PART=full`, the default): the specification's outline
-  (1,935.6 x 1,303.8 um) with release 3.0's pins, one layout signed off at
-  6.0 ns (166.7 MHz, `signoff/cheju_mc.toml`) and at 7.142 ns
-  (`signoff/cheju_mc_140.toml`).
+  (1,935.6 x 1,303.8 um) with release 3.0's pins and the three test pins,
+  one layout signed off at 6.0 ns (166.7 MHz, `signoff/cheju_mc.toml`) and
+  at 7.142 ns (`signoff/cheju_mc_140.toml`).
 - **Compact part** (`PART=compact`): release 3.1's outline (1,794.24 x
-  1,194.48 um, 85% of the full die) with release 3.1's pins, signed off at
-  the specification's 7.142 ns only (`signoff/cheju_mc_compact.toml`).
+  1,194.48 um, 85% of the full die) with release 3.1's pins and the three
+  test pins, signed off at the specification's 7.142 ns only
+  (`signoff/cheju_mc_compact.toml`).
 
-The figures below come from `runs/r53_signoff.rst`: both parts' layouts on
-commit `ba8f10e`, whose files every later commit of this release leaves
-unchanged for the sign-off (they add documents, records, the floorplan
-check's rule for gates that the self-test also opens, and the self-test run's
-expected SRAM current in `make check-em`). The three whole sign-offs with the release bars (`signoff run
-signoff/cheju_mc.toml --release`, `cheju_mc_140` and `cheju_mc_compact`) each
-gave SIGNOFF PASS with nothing open; `runs/signoff.csv` holds their figures
-from record runs of the same layouts. `make signoff` from a clean checkout was
-not run for release 4.0 (see Status).
+The figures below come from `runs/r54_release.rst`: `make signoff
+SIGNOFF_FLAGS=--release` on clean checkouts of commit `55e9fcd`, with an
+empty HOME, its full half and its compact half (`make PART=compact signoff`)
+run side by side on two clones, rebuilt both layouts byte for byte and gave
+SIGNOFF PASS with the release bars and nothing open for `cheju_mc`,
+`cheju_mc_140` and `cheju_mc_compact`, and passed every own check and both
+hand-offs. `make signoff` as one command was not run to its end on this
+commit. Later commits add documents and records only. `runs/signoff.csv` holds the
+figures from record runs of the same layouts.
 
-![Routed layout of release 4.0's compact part: previous window's collars red, next window's orange, sequencer and ring side blue, input diodes green](runs/r53_signoff/layout_compact.png)
+![Routed layout of release 4.1's compact part: previous window's collars red, next window's orange, sequencer and ring side blue, input diodes green](runs/r54_release/layout_compact.png)
 
 ## Targets and results
 
-| target | specification | 4.0 compact, 7.142 ns | 4.0 full at 6.0 ns (`cheju_mc`) | 4.0 full at 7.142 ns (`cheju_mc_140`) | run |
+| target | specification | 4.1 compact, 7.142 ns | 4.1 full at 6.0 ns (`cheju_mc`) | 4.1 full at 7.142 ns (`cheju_mc_140`) | run |
 |---|---|---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) with 5% OCV | period goal, setup uncertainty 0.21 ns | setup WNS +0.944 ns | +0.072 ns | +1.214 ns | r53_signoff |
-| hold, fast and slow corners | uncertainty 0.05 ns, slack 0 or better | +0.063 ns | +0.133 ns | +0.133 ns | r53 |
-| ring clock, self-test pins | 40 ns; `mbist_*` 16 ns in `func` | met, budgets binding on all three pins | met | met | r53 |
-| modes | functional and scan shift at 25 MHz | both at three corners | both | both | r53 |
-| port budgets | fill 3.9 ns, node 2.9 ns, pixel 3.2 ns, ring and self-test 16 ns | met | met | met | r53 |
-| die area | compact: at most 2,145,000 um2; full: the 54% start | 2,143,184 um2 | 2,523,697 um2 | the same | r53 |
-| cells | at most 62,000 planned | 25,216 synthesized (self-test about 2,080, 8%) | 25,356 (the same share) | the same | r53 |
-| workload power | 71.0 mW (compact), 88 mW at 6.0 ns, 74 mW at 7.142 ns | 70.75 mW (3.1: 70.52) | 85.47 mW (3.0: 85.61) | 71.84 mW (3.0: 71.94) | r53 |
-| idle power | at most 15% of the workload's standard-cell power | 2.3% | 2.4% | 2.5% | `make check-power-idle` |
-| self-test run | power, drop 3%, current density at the fast corner | 54.4 mW, drop 0.076%, worst supply ratio 0.175 | 65.6 mW, 0.141%, 0.220 | | `make check-em` |
-| self-test time | a whole March C- run of the eight SRAMs | 110.1 us at most (15,381 core and 5 ring cycles) | 92.5 us at most | 110.1 us | `test=mbist`, r52_bist_bench |
-| self-test faults | every class in every SRAM | 40 of 40 found on RTL and both netlists | 40 of 40 | 40 of 40 | r52 |
-| throughput, 128-quad workload | 1,100 pixels per kilocycle | 1,865 (17,563 cycles) | 1,865 | 1,865 | r53 |
-| pins | each part keeps its release 3.x pins, order and outline | 3 new pins, 0 other changes | 3 new pins, 0 other changes | the same | frozen check |
+| core clock, slow corner (1.08 V, 125 C) with 5% OCV | period goal, setup uncertainty 0.21 ns | setup WNS +0.940 ns | +0.112 ns | +1.254 ns | r54_release |
+| hold, fast and slow corners | uncertainty 0.05 ns, slack 0 or better | +0.081 ns | +0.128 ns | +0.128 ns | r54 |
+| ring clock, self-test pins | 40 ns; `mbist_*` 16 ns in `func` | met | met | met | r54 |
+| modes | functional and scan shift at 25 MHz | both at three corners | both | both | r54 |
+| port budgets | fill 3.9 ns, node 2.9 ns, pixel 3.2 ns, ring and self-test 16 ns | met | met | met | r54 |
+| die area | compact: at most 2,145,000 um2; full: the 54% start | 2,143,184 um2 | 2,523,697 um2 | the same | r54 |
+| cells | at most 62,000 planned | 25,299 synthesized | 25,378 | the same | r54 |
+| workload power | 71.0 mW (compact), 88 mW at 6.0 ns, 74 mW at 7.142 ns | 69.60 mW (4.0: 70.75) | 86.53 mW (4.0: 85.47) | 72.72 mW (4.0: 71.84) | r54 |
+| idle power | at most 15% of the workload's standard-cell power | 2.3% | 2.6% | 2.7% | `make check-power-idle` |
+| clock-pin slew | 150 ps at the typical corner | 95.8 ps | 58.0 ps | 58.0 ps | r54 |
+| self-test run | power, drop 3%, current density at the fast corner | 53.3 mW, drop 0.083%, worst supply ratio 0.170 | 66.5 mW, 0.098%, 0.218 | | `make check-em` |
+| self-test time | a whole March C- run of the eight SRAMs | 110.1 us at most (15,381 core and 5 ring cycles) | 92.5 us at most | 110.1 us | `test=mbist` |
+| self-test faults | every class in every SRAM | 40 of 40 found on RTL and both netlists | 40 of 40 | 40 of 40 | r54 |
+| self-test against a core reset alone | a start seen before the reset starts no run; a done carries its run's fail | 9 of 9 reset points and every place before the done, on RTL and both netlists | the same | the same | r54 |
+| throughput, 128-quad workload | 1,100 pixels per kilocycle | 1,865 (17,563 cycles) | 1,865 | 1,865 | r54 |
+| pins | each part keeps its release 3.x pins, order and outline | 3 test pins, 0 other changes | 3 test pins, 0 other changes | the same | frozen check |
 | function | release 3.0's RTL with `mbist_start` at 0 | the same RTL | proved equal, BIST enables proved 0 | | `make rtl-equivalence` |
-| antenna diodes | one at every input | 215 of 215 | 215 of 215 | | r53 |
-| utilization, floorplan and final | compact 58 to 64% and at most 75%; full 49 to 56% | 63.3%, 72.2% | 53.6%, 61.7% | the same | `make check-utilization` |
-| ECO extraction | within the 0.04 ns repair margin of the sign-off's | 0.020 ns at most near the worst | 0.017 ns | | `make eco-correlation` |
-| spare cells | every cell within 280 um of a cluster | 450 in 25 clusters, none used | 558 in 31 (271 um), none used | | `make check-spares` |
-| clock-tree taps | 0.45 +/- 0.15 ns after their `B_CLK` | 0.426 to 0.562 ns | 0.468 to 0.585 ns | | `make check-clock-tree` |
-| supply current density, workload (fast corner) | kit's figure, 11 years at 105 C | worst 0.172 (Metal1) | worst 0.246 (Metal1) at 6.0 ns | | `make check-em` |
-| signal average current | kit's figure at one charge a cycle | worst 0.228 (Via1) | worst 0.266 (Via1) | | `make check-signal-em` |
+| antenna diodes | one at every input | 215 of 215 | 215 of 215 | | r54 |
+| utilization, floorplan and final | compact 58 to 64% and at most 75%; full 49 to 56% | 63.4%, 72.0% | 53.6%, 61.8% | the same | `make check-utilization` |
+| ECO extraction | within the 0.06 ns repair margin of the sign-off's | -0.017 ns (the ECO stage reads slower) | 0.054 ns near the worst | | `make eco-correlation` |
+| spare cells | every cell within 280 um of a cluster | 450 in 25 clusters (275 um), none used | 558 in 31 (271 um), none used | | `make check-spares` |
+| clock-tree taps | 0.45 +/- 0.15 ns after their `B_CLK` | 0.432 to 0.557 ns | 0.483 to 0.578 ns | | `make check-clock-tree` |
+| supply current density, workload (fast corner) | kit's figure, 11 years at 105 C | worst Metal1 0.195 | worst 0.313 (Metal1) at 6.0 ns | | `make check-em` |
+| signal average current | kit's figure at one charge a cycle | worst Via1 0.209 | worst 0.249 (Via1) | | `make check-signal-em` |
 | reset | no control output unknown | none unknown | none unknown | | `make check-reset-x` |
-| static IR drop | 3% per rail | 0.105% (1.26 mV) from its 150 feed points | 0.105% (1.26 mV) from its 162 | | r53 |
-| DRC, LVS, antennas | clean, no waiver | 0 markers (main rules), LVS clean, no antenna fault | the same | the same | r53 |
-| bench on RTL and netlists | every run passes | 12 of 12 on RTL, synthesized and routed netlists | 12 of 12 | 12 of 12 | r53 |
-| mutants | 26 of 30, 14 of 20 control (locked) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | r53 |
-| planted review faults | each caught | 14 of 14 | 14 of 14 | 14 of 14 | r53 |
-| coverage | 90% lines and branches | 100% and 99.8% | 100% and 99.8% | the same | r53 |
-| scan shift | every chain flushes; flags at their places | 9 of 9 (776 to 778 flops, ring chain 133); 8 faulty runs read back | 9 of 9 (777 or 778); 8 of 8 | | `make check-scan` |
+| static IR drop | 3% per rail | 0.095% (1.14 mV) from its 150 feed points | 0.113% (1.36 mV) from its 162 | 0.095% | r54 |
+| DRC, LVS, antennas | clean, no waiver | 0 markers (main rules), LVS clean, no antenna fault | the same | the same | r54 |
+| bench on RTL and netlists | every run passes | 12 of 12 on RTL, synthesized and routed netlists | 12 of 12 | 12 of 12 | r54 |
+| mutants | 26 of 30, 14 of 20 control (locked) | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | r54 |
+| planted review faults | each caught | 14 of 14 | 14 of 14 | 14 of 14 | r54 |
+| coverage | 90% lines and branches | 100% and 99.8% | 100% and 99.8% | the same | r54 |
+| scan shift | every chain flushes; flags at their places | 9 of 9 (777 to 778 flops, ring chain 137); 8 faulty runs read back | 9 of 9 (the same lengths); 8 of 8 | | `make check-scan` |
+| hand-off views | each corner's SPEF and models on that corner's scaled wires | 1.12, 1.0, 0.88 on 34,955 nets | the same on 37,016 nets | | `make handoff` |
 
 `runs/signoff.csv` holds the sign-off's figures under `cheju_mc_compact`,
 `cheju_mc` and `cheju_mc_140`. The SRAM figures rest on the kit's Liberty
 models, whose fast view is characterised at -55 C against the cells' -40 C.
 
-## What changed since release 3.2, and why
+## What changed since release 4.0, and why
 
-- Self-test (`doc/plan.rst` and `doc/interface.rst`, Memory self-test):
-  March C- with six data backgrounds on all eight SRAMs at once, through
-  the macros' BIST inputs, at the functional clock. A sequencer on the core
-  clock sends a short command to one collar per SRAM pair in its channel,
-  which drives the BIST pins, builds the background and compares the read
-  data at the tap registers behind an AND with the run flag, so that nothing
-  behind the taps switches in function (review row B4). The BIST clock pins
-  share their port's clock net, so every BIST access is timed by the kit's
-  Liberty. The start, done and fail pins are on `clk_ring` with the ring
-  ports' budgets; the start is a request that the done acknowledges (rows
-  B2, B3). A run takes 15,376 core cycles; the eight flags and the first
-  mismatch's element, background and address are scan flops, whose places
-  `make check-scan` reads back on each part's netlist.
-- Function: with `mbist_start` at 0 the block is release 3.0's, proved by
-  `make rtl-equivalence`, which now compares with release 3.0's RTL.
-- Testbench: the three gap cases share one run, which makes room for
-  `test=mbist` and `test=mbist_faults`; faults come from a shell around the
-  kit's SRAM model that the sign-off uses as the macros' model (row B1,
-  `tb/README.rst`).
-- Layout: both parts laid out anew in their outlines and floorplans. The
-  three pins follow the last south pin of each outline, so no earlier pin
-  changes its place or neighbours. The floorplan keeps the record
-  registers, which only scan reads, through its dead-logic removal. A
-  global-route trial of each part with the collars placed
-  (`runs/r51_bist_trial.rst`, row B5) kept the compact part's 15 um pin-edge
-  strips. The compact part's tree may skew by 0.30 ns instead of 0.25 ns,
-  which took it from 71.36 to 70.75 mW (`flow/config_compact.mk`).
-- Checks: `make check-em` also analyses the self-test run of each part;
-  `make release-3.0` and `make release-3.1` rebuild the layouts that the
-  frozen checks compare with.
+- Self-test start (`doc/interface.rst`, Memory self-test): a core reset of
+  one to three cycles just after `mbist_start` was sampled high ended
+  before the request reached the core, which armed again on the old low
+  request, so a run started and held the readies low while the start stayed
+  high. The ring side now samples and arms the start and raises the request
+  in flops that a reset of either domain clears.
+- Self-test result: a core reset just before the done of a failing run
+  cleared the core's fail while the done was already crossing, so
+  `mbist_done` could rise with `mbist_fail` 0. The core now gives a pass and
+  a fail level, at most one high, each through its own synchronizer. The
+  settings hand-over, the block's other crossing, is reset with both domains
+  only and needed no change.
+- Testbench: `test=mbist` sweeps a short core reset over the edges after
+  the start is sampled and `test=mbist_faults` a one-cycle reset over the
+  last two ring cycles before a faulted run's done; both fail on release
+  4.0's RTL. `test=ring_reset` also runs a ring reset with `test_mode` at 1,
+  for a mutant of the reset bypass that had survived.
+- Hand-off: each corner's SPEF is the nominal extraction with the kit's
+  rules scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast), as the sign-off
+  scales its own, and each corner's func and shift models are timed on it;
+  the read-back checks fail on an unscaled corner.
+- Layout: both parts laid out anew. The compact part's tree came out 0.65
+  mW over its goal in the new placement, and its leaves now aim at 150 ps
+  of clock slew at the slow corner (about 100 ps at the typical one, where
+  the sign-off allows 150 ps), which took it to 69.60 mW
+  (`flow/config_compact.mk`).
+- Build: `make signoff` passed `PART=compact` down to release 3.1's own
+  make, which then built nothing, so release 4.0's `make signoff` stopped
+  at the compact part from a clean checkout. Each release's make now starts
+  from its own default part.
+- Documents: the node link's run-ahead and the frame-start wait, the
+  wake-up latency, the hand-over's late case, the phase, the self-test's
+  start after either reset and its races with a core reset at the end of a
+  run, and the reset bypass in `test_mode` (`doc/interface.rst`).
 
 ## Status
 
-Closed: the memory self-test in the RTL, its specification, review rows B1
-to B5, the testbench (40 of 40 fault cases, on RTL and both netlists), the
-proof against release 3.0, the constraints and crossings, both layouts
-with their ECO stages, the three release runs, the own checks of both
-parts (scan with the flags' places, reset, clock tree, utilization, spares,
-idle power, supply and signal current density, the self-test run's power
-and drop), the extraction comparisons and hand-offs.
-
-Open: `make signoff` from a clean checkout of this release has not been run;
-it takes longer than this release's last session left after the release
-runs, so the issue stays open until it has passed. `make ci` passed on a
-clean clone of `8cda8b0` with an empty HOME in 24.1 minutes, with the release runs sharing the machine. No locked limit was found to misstate the
-requirements, and there is no `signoff/pending`.
+Closed: the two self-test mends with their bench cases, the proof against
+release 3.0, the hand-off's scaled corner views with their check, both
+layouts, the three release runs and the own checks of both parts and both
+hand-offs from clean checkouts of `55e9fcd`, run as `make signoff`'s two
+halves side by side (`runs/r54_release.rst`). Open: `make signoff` as one
+command to its end on this commit. `make
+ci` passed on a clean clone of `55e9fcd` with an empty HOME in
+21.9 minutes, with the clean `make signoff` sharing the machine. No
+locked limit was found to misstate the requirements, and there is no
+`signoff/pending`.
 
 Not met, weak or left out, with the reason:
 
@@ -135,27 +142,30 @@ Not met, weak or left out, with the reason:
   neighbours is not known to be covered. Port A's read, port B's write, the
   byte masks, retention, the SRAMs' functional inputs and the macro's
   selection between them and the BIST inputs are not tested.
-- A start raised again within three core edges of the BIST enables' fall is
-  ignored and must be lowered and raised again. The interface first said
-  otherwise; the testbench found it, and the interface now gives the exact
-  edge (`runs/r52_bist_bench.rst`).
-- The compact part's power, 70.75 mW against 71.0 mW, needed the clock
-  tree's skew bound raised from 0.25 to 0.30 ns. The BIST clock pins load
-  the port clocks on every functional access, which the plan had not
-  counted, and the compact part's tree moves by a few tenths of a milliwatt
-  from one placement to the next, so a new layout may need the margin again
-  (`runs/r53_signoff.rst`).
-- The full part's global route ends 35 tracks over the router's adjusted
-  capacity at the previous window's channel mouths, all with free tracks;
-  detailed routing leaves no marker (`runs/r51_bist_trial.rst`).
+- The bench's core reset after the start is made with the sampling edge on
+  a falling core edge only, and a ring reset in that window is not made
+  (`tb/README.rst`, Known misses).
+- The compact part's tree moves by a few tenths of a milliwatt from one
+  placement to the next; the slew aim gives it 1.4 mW of margin where
+  release 4.0 had 0.25 mW. The full part's tree drew 0.72 mW more than in
+  release 4.0 for the same reason, within its goal.
+- The layout tool's extraction, which the ECO stage and the hand-off use,
+  and the sign-off's take the same rules file but split ground and
+  coupling capacitance differently: about 3.5% more capacitance in total on
+  the layout tool's, and on long scan hops up to 0.054 ns less delay. The
+  ECO stage's setup margin was raised from 0.04 to 0.06 ns to cover it,
+  and the hand-off's SPEF files are the layout tool's extraction scaled,
+  not the sign-off's.
+- The full part's global route ends 30 tracks over the router's adjusted
+  capacity on 29 edges at the channel mouths, all with free tracks;
+  detailed routing leaves no marker.
 - The self-test's line in the power breakdown includes the clock-tree
-  cells whose nearest register is a self-test register, about 0.5 mW of
-  trunk that also serves other units; its own cells draw about 0.2 mW.
+  cells whose nearest register is a self-test register; its own cells draw
+  about 0.12 mW.
 - The record bits and flags are read back through the chains by the
   project's check, not by the sign-off, which does not trace chains.
-- Mutants: the two never-reset synchronizer and interpolator flops survive
-  as before (24 and 27), and the sign-off's proof of the clamp-bound
-  mutant (17) ends in some runs and not in others.
+- Mutants: the never-reset `u_interpolator.pair_fits` survives as before
+  (27), and the sign-off proved 3 others equivalent.
 - The current-density checks judge the kit's 105 C figures; the 125 C
   figures are our estimate and are not judged. The kit gives no RMS or peak
   figure, so self-heating is not checked.
@@ -172,7 +182,8 @@ Not met, weak or left out, with the reason:
 
 | release | grade | commit | record | rebuild |
 |---|---|---|---|---|
-| 4.0 | both parts, with the memory self-test | `ba8f10e` (sign-off inputs) | `runs/r51_bist_trial.rst`, `runs/r52_bist_bench.rst`, `runs/r53_signoff.rst` | `make layout`, `make layout-compact` in this checkout |
+| 4.1 | both parts, the self-test against a core reset alone | `55e9fcd` (sign-off inputs) | `runs/r54_release.rst` | `make layout`, `make layout-compact` in this checkout (final DEFs `5f72996a...`, `0bde7ec9...`) |
+| 4.0 | both parts, with the memory self-test | `ba8f10e` (sign-off inputs) | `runs/r51_bist_trial.rst`, `runs/r52_bist_bench.rst`, `runs/r53_signoff.rst`, `runs/r54_release.rst` | `make layout`, `make release-3.1` and `make PART=compact signoff` in its checkout (final DEFs `983fd9ca...`, `69c64589...`) |
 | 3.2 | both parts, analyses only | `f052d36` | `runs/r46_current_density.rst`, `runs/r47_density.rst`, `runs/r49_density_flow.rst`, `runs/r50_release.rst` | `make signoff`; `make density`, `make density-filled`, `make density-filled-flow` per part |
 | 3.1 | compact, 140 MHz | `01f9639` | `runs/r43_compact_signoff.rst`, `runs/r45_release.rst` | `make release-3.1` (final DEF `d53aae2b...`) |
 | 3.0 | full outline, 166.7 and 140 MHz | `5ac0930` | `runs/r40_signoff.rst` | `make release-3.0` (final DEF `238a4915...`) |
@@ -193,7 +204,7 @@ update the settings only between frames. Each `make release-N` target
 rebuilds that release's layout from its commit into `build/release-N` (it
 needs the clone's history, `git fetch --unshallow` in a shallow one), and
 `make signoff` in that folder rebuilds all of it. Releases 3.0 and 3.1
-were rebuilt byte for byte on this machine, since each part of release 4.0
+were rebuilt byte for byte on this machine, since each part of release 4.1
 is checked against their pins.
 
 ## Build and test
