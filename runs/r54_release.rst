@@ -192,7 +192,7 @@ hand when it passed on to the compact half after the full half had passed
 in 75 minutes, and ``make PART=compact signoff SIGNOFF_FLAGS=--release`` in
 the second, which is that compact half and passed in 52.3 minutes. Only
 one whole sign-off ran at a time. ``make signoff`` as one command was not
-run to its end on this commit.
+run to its end on this commit; it ran on ``683575e`` (below).
 
 Every layout was rebuilt byte for byte: the full part ``5f72996a...``, the
 compact part ``0bde7ec9...``, and releases 3.0 (``238a4915...``) and 3.1
@@ -265,5 +265,31 @@ check                               compact                              full
 Pictures: ``layout_full.png`` and ``layout_compact.png`` (previous window's
 collars red, next window's orange, sequencer and ring side blue, input
 diodes green). Not run here: the kit's extra DRC rules (``make extra-drc``,
-over an hour), the density analyses of ``make density`` on these GDS files,
-and ``make signoff`` as one command to its end.
+over an hour) and the density analyses of ``make density`` on these GDS
+files.
+
+``make signoff`` as one command
+---------------------------------
+
+A clean clone of commit ``683575e``, whose sign-off inputs (RTL, bench,
+constraints, flow, settings and sign-off files) are those of ``55e9fcd``
+and whose later commits add the 140 record row, documents and this record,
+ran ``make signoff SIGNOFF_FLAGS=--release`` with an empty ``HOME`` and an
+empty build folder, alone on the machine. It ended with exit status 0 after
+110.5 minutes (6,627 s): both layouts and releases 3.0 and 3.1 rebuilt byte
+for byte (``5f72996a...``, ``0bde7ec9...``, ``238a4915...``,
+``d53aae2b...``), then for each part its sign-off, own checks, extraction
+comparison and hand-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS cheju_mc: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS cheju_mc_140: 31 passed; not applicable: lock, rebuilt, levels
+   PASS rc compare: 2 extractions, 37016 nets, 91834 stages, 17916 endpoints, largest difference near the worst 0.0539 ns (u_fill_next.write_data[1]$_DFFE_PP_/SCD) within 0.060 ns
+   PASS handoff SPEF: slow 1.12, fast 0.88 times the typ capacitance on each of 37016 nets, with the same resistance
+   SIGNOFF PASS cheju_mc_compact: 31 passed; not applicable: lock, rebuilt, levels
+   PASS handoff SPEF: slow 1.12, fast 0.88 times the typ capacitance on each of 34955 nets, with the same resistance
+   exit status 0 after 6627 s
+
+Each ``report.json`` gave verdict PASS with the release bars, nothing not
+run, and the figures of the table above to the digit given there.

@@ -30,8 +30,10 @@ empty HOME, its full half and its compact half (`make PART=compact signoff`)
 run side by side on two clones, rebuilt both layouts byte for byte and gave
 SIGNOFF PASS with the release bars and nothing open for `cheju_mc`,
 `cheju_mc_140` and `cheju_mc_compact`, and passed every own check and both
-hand-offs. `make signoff` as one command was not run to its end on this
-commit. Later commits add documents and records only. `runs/signoff.csv` holds the
+hand-offs. Then `make signoff SIGNOFF_FLAGS=--release` ran as one command
+to its end on a clean checkout of `683575e`, whose sign-off inputs are
+`55e9fcd`'s, and passed in 110.5 minutes with the same layouts, byte for
+byte, and the same figures. Later commits add documents and records only. `runs/signoff.csv` holds the
 figures from record runs of the same layouts.
 
 ![Routed layout of release 4.1's compact part: previous window's collars red, next window's orange, sequencer and ring side blue, input diodes green](runs/r54_release/layout_compact.png)
@@ -121,8 +123,10 @@ Closed: the two self-test mends with their bench cases, the proof against
 release 3.0, the hand-off's scaled corner views with their check, both
 layouts, the three release runs and the own checks of both parts and both
 hand-offs from clean checkouts of `55e9fcd`, run as `make signoff`'s two
-halves side by side (`runs/r54_release.rst`). Open: `make signoff` as one
-command to its end on this commit. `make
+halves side by side, and `make signoff SIGNOFF_FLAGS=--release` as one
+command to its end on a clean checkout of `683575e` (same sign-off inputs),
+which passed in 110.5 minutes (`runs/r54_release.rst`). Nothing of release
+4.1 is open. `make
 ci` passed on a clean clone of `55e9fcd` with an empty HOME in
 21.9 minutes, with the clean `make signoff` sharing the machine. No
 locked limit was found to misstate the requirements, and there is no
